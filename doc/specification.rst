@@ -1,0 +1,512 @@
+ical specification
+==================
+
+ical is the interleave calibrator of one receive channel of a 9 GSPS
+converter. Every 1.125 GHz cycle it takes eight 12-bit samples from the
+converter's retimer, removes the offset and gain error of each of the 16
+sub-ADCs and the timing skew of each of the four track-and-holds, and
+passes eight corrected 16-bit samples to the digital down-converter. A
+background estimator gathers statistics of the corrected stream into four
+SRAMs, and a sign-LMS loop controller turns them into new coefficients.
+Software reaches the coefficients, step sizes and freeze bits over
+AXI4-Lite.
+
+The block is hardened as one flat macro named ``ical`` in ASAP7. The port
+and register tables are in the interface description. This document fixes
+every number that you need to build or verify the block.
+
+Samples and phases
+------------------
+
+Slot 0 of ``adc_data`` is the earliest sample of a cycle and slot 7 the
+latest. Slot ``s`` occupies bits ``12s+11`` to ``12s``. ``adc_ph0`` is the
+composite phase of slot 0, so slot ``s`` carries phase
+``p = (ph0 + s) mod 16``. A continuous stream advances ``ph0`` by 8 every
+cycle, so each lane sees two phases, ``p`` and ``p + 8``, on alternate
+cycles.
+
+Phase ``p`` belongs to track-and-hold ``t = p mod 4`` and to that
+track-and-hold's sub-ADC ``u = p div 4``. Offset and gain are indexed by
+``p``. Skew is indexed by ``t``.
+
+The datapath ignores ``adc_valid``. The input register loads every cycle,
+the valid bit travels beside the data, and ``ddc_valid`` is ``adc_valid``
+delayed by exactly 11 cycles. A sample next to an invalid cycle is
+corrected with whatever the input register held, and the reference model
+does the same. ``adc_ph0`` travels beside the data in the same way and is
+used by the lookup stage and by the estimator.
+
+Correction lane
+---------------
+
+There are eight identical lanes, one per slot. All arithmetic is two's
+complement and exact up to the final rounding. Units are given in input
+LSBs (one step of the 12-bit input).
+
+.. list-table:: Lane quantities
+   :header-rows: 1
+
+   * - Quantity
+     - Definition
+     - Width
+     - Unit
+   * - ``x``
+     - input sample
+     - 12 signed
+     - 1 LSB
+   * - ``offset``
+     - coefficient of phase ``p``
+     - 12 signed
+     - 1/16 LSB
+   * - ``gain``
+     - coefficient of phase ``p``, unsigned 2.14
+     - 16 unsigned
+     - 2^-14
+   * - ``c``
+     - skew coefficient of track-and-hold ``t``
+     - 12 signed
+     - 2^-15 sample period
+   * - ``v = 16x - offset``
+     - offset removed
+     - 17 signed
+     - 1/16 LSB
+   * - ``y = v * gain``
+     - gain applied, no bit dropped
+     - 33 signed
+     - 2^-18 LSB
+   * - ``D_k = y[n+k] - y[n-k]``
+     - differences, k = 1, 2, 3
+     - 34 signed
+     - 2^-18 LSB
+   * - ``e = 96 D_1 - 19 D_2 + 2 D_3``
+     - differentiator sum
+     - 41 signed
+     - 2^-18 LSB
+   * - ``m = c * e``
+     - skew product
+     - 53 signed
+     - 2^-40 LSB
+   * - ``z = y * 2^22 - m``
+     - corrected sample, full precision
+     - 56 signed
+     - 2^-40 LSB
+   * - ``q``
+     - ``z / 2^36`` rounded half to even
+     - 21 signed
+     - 1/16 LSB
+   * - output
+     - ``q`` saturated to [-32768, 32767]
+     - 16 signed
+     - 1/16 LSB
+
+The differentiator is ``d = e / 128``, in LSB per sample period. Its taps
+are 96/128, -19/128 and 2/128 at distances 1, 2 and 3, with the opposite
+signs at -1, -2 and -3. Each tap has at most three non-zero signed digits
+(96 = 128 - 32, 19 = 16 + 4 - 1, 2). The weighted sum of the taps,
+2 (96 - 2 x 19 + 3 x 2) / 128, is exactly 1, so a slow ramp of one LSB per
+sample gives ``d = 1``. The skew scale is ``K = 15``: ``c = 1`` stands for
+2^-15 of a sample period (3.4 fs at 9 GSPS), and the range of ``c`` is
+-1/16 to just under +1/16 of a period.
+
+The correction is ``z = y - c d``. A track-and-hold that samples
+``tau`` periods late gives ``y[n] = s(n + tau)``, about ``s(n) + tau s'(n)``,
+so ``c = tau x 2^15`` removes the error to first order.
+
+Rounding is half to even at the 1/16 LSB step. With ``r = z mod 2^36``,
+``q = floor(z / 2^36)`` is incremented when ``r > 2^35``, or when
+``r = 2^35`` and ``floor(z / 2^36)`` is odd.
+
+Neighbours
+~~~~~~~~~~
+
+``y[n+k]`` and ``y[n-k]`` are the samples ``k`` slots later and earlier in
+time. For lane ``s`` they are lane ``s + k`` of the same cycle while
+``s + k <= 7`` and lane ``s + k - 8`` of the next cycle otherwise, and
+lane ``s - k`` of the same cycle while ``s - k >= 0`` and lane
+``s - k + 8`` of the previous cycle otherwise. Every cycle is taken as a
+neighbour, valid or not.
+
+Pipeline
+~~~~~~~~
+
+The latency from the input register to the output register is exactly
+11 cycles. A sample captured at clock edge 0 appears on ``ddc_data`` after
+edge 11.
+
+.. list-table:: Lane stages
+   :header-rows: 1
+
+   * - Edge
+     - Stage
+     - Logic ahead of the register
+   * - 0
+     - input
+     - none, ``adc_data``, ``adc_ph0`` and ``adc_valid`` are captured directly
+   * - 1
+     - lookup
+     - phase of the lane, then offset, gain and skew from the active set
+   * - 2
+     - offset
+     - ``v = 16x - offset``
+   * - 3
+     - gain, first half
+     - ``v * gain[7:0]`` and ``v * gain[15:8]``
+   * - 4
+     - gain, second half
+     - sum of the two partial products, ``y``
+   * - 5
+     - neighbour
+     - none, ``y`` of this cycle is held while the next cycle's ``y`` arrives
+   * - 6
+     - differentiator, first half
+     - ``D_1``, ``D_2`` and ``D_3``
+   * - 7
+     - differentiator, second half
+     - ``e``
+   * - 8
+     - skew, first half
+     - ``e * c[5:0]`` (``c[5:0]`` unsigned) and ``e * c[11:6]`` (signed)
+   * - 9
+     - skew, second half
+     - ``z = y * 2^22 - m`` from the two partial products
+   * - 10
+     - round
+     - round half to even, ``q``
+   * - 11
+     - output
+     - saturation, and the register drives ``ddc_data`` directly
+
+All three coefficients of a sample are looked up at edge 1 and travel
+with it, as does ``y``. A swap therefore changes every lane and all three
+corrections from the same sample cycle on. Wires between lanes leave a
+register (edge 4, 5 or 6 of the sending lane) and carry no logic until the
+differentiator stage of the receiving lane.
+
+Coefficient bank
+----------------
+
+The bank holds two sets, A and B. Each set has 16 offsets, 16 gains and
+4 skews, 496 bits in all. One select bit names the active set (0 for A).
+After reset both sets hold offset 0, gain 16384 (1.0) and skew 0, and set
+A is active.
+
+A swap toggles the select bit on one clock edge, so the shadow set becomes
+active and the old active set becomes the shadow. The select register is
+copied once per lane, and all eight copies toggle on the same edge from one
+registered swap request. Every swap, from either source, increments a
+16-bit generation count, which wraps.
+
+Only the shadow set is ever written. The 36 entries are numbered as
+follows.
+
+.. list-table:: Coefficient entries
+   :header-rows: 1
+
+   * - Entry
+     - Coefficient
+     - Width
+   * - 0 to 15
+     - offset of phase ``p = entry``
+     - 12 signed
+   * - 16 to 31
+     - gain of phase ``p = entry - 16``
+     - 16 unsigned
+   * - 32 to 35
+     - skew of track-and-hold ``t = entry - 32``
+     - 12 signed
+
+The copy command writes all 36 entries of the active set into the shadow
+set in one cycle, so that software edits start from the coefficients in
+use.
+
+While either loop runs, the loop controller owns the shadow set. Software
+writes to the shadow set, and the swap and copy commands, are accepted
+only while both freeze bits of ``CONTROL`` are set and the controller is
+idle (``STATUS.BUSY`` is 0). Otherwise they complete with SLVERR and change
+nothing. The controller swaps only while it is busy, so a software swap and
+a controller swap never take effect in the same cycle: if both arrive
+together, the software swap is refused.
+
+Estimator
+---------
+
+The estimator reads the corrected samples at the output registers,
+together with the delayed ``ph0`` and ``ddc_valid``, through a tap bus
+that is registered twice. It takes ``EST_SLOTS`` of the eight lanes.
+``EST_SLOTS`` is a parameter of the top module, from 2 to 8, set to 4.
+
+Time is divided by a free-running counter into blocks of 32 cycles and
+rotations of eight blocks (256 cycles). In block ``b`` (0 to 7 within the
+rotation) the estimator takes lanes ``(b EST_SLOTS + j) mod 8`` for
+``j = 0`` to ``EST_SLOTS - 1``. Over one rotation every lane is taken
+exactly ``EST_SLOTS`` times, so every phase gets ``16 EST_SLOTS`` samples
+per rotation.
+
+A block counts only when its 32 cycles are all valid, the cycle before it
+and the cycle after it are valid too, and ``ph0`` advances by exactly 8
+(mod 16) from each of these 34 cycles to the next. A block that breaks
+this rule is discarded and increments the ``DISCARDS`` count. Its sums
+change nothing else.
+
+For each taken lane and each of its two phases, the block gives:
+
+- ``S1``: the sum of the 16 samples ``x`` of that phase in the block,
+- ``S2``: the sum of ``x^2``,
+- ``R``: the sum of ``x x_next``, where ``x_next`` is the next sample in
+  time (lane ``s + 1`` of the same cycle, or lane 0 of the next cycle for
+  lane 7).
+
+``x`` is the 16-bit output sample. The accumulators are 40 bits wide, and
+each product is registered before it is added. At the end of a block the
+sums are handed to the statistics memory and the accumulators start again
+from zero in the same cycle.
+
+Input cycle 0 is the sample captured at the first clock edge at which the
+core logic is out of reset, that is, the third rising edge of ``clk`` after
+``rst_n`` rises. Block ``k`` holds the outputs of input cycles ``32k`` to
+``32k + 31``, and its position in the rotation is ``k mod 8``. Cycles
+before input cycle 0 count as invalid, so the first block after a reset is
+always discarded.
+
+A window is a whole number of rotations, set by the ``WINDOW`` register.
+After reset it is ``ceil(65536 / EST_SLOTS)`` rotations, the smallest
+number that gives at least 2^20 samples per phase (16384 rotations, 2^22
+cycles or 3.73 ms at 4 slots). A written value below 16 rotations (4096
+cycles) is stored as 16. The register is read at every rotation boundary,
+and a window closes at the first rotation boundary at which it has lasted
+at least ``WINDOW`` rotations. A new value therefore takes effect at the
+next rotation boundary, so a window that is shortened in progress is not
+held to the old length of up to 3.7 ms.
+
+.. list-table:: Reset value of ``WINDOW``
+   :header-rows: 1
+
+   * - ``EST_SLOTS``
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+     - 8
+   * - rotations
+     - 32768
+     - 21846
+     - 16384
+     - 13108
+     - 10923
+     - 9363
+     - 8192
+
+Statistics memory
+-----------------
+
+An epoch is one window, and epochs are numbered 0 to 15 in a ring; the
+number wraps after 15. There are four ``fakeram_256x64`` SRAMs, one per
+track-and-hold. SRAM ``t`` stores the phases ``p`` with ``p mod 4 = t`` at
+word address ``{epoch[3:0], u[1:0], stat[1:0]}`` with ``u = p div 4``.
+
+.. list-table:: Statistics words
+   :header-rows: 1
+
+   * - stat
+     - Content
+     - Width in the word
+   * - 0
+     - window total of ``S1``, saturating, sign-extended to 64 bits
+     - 36 signed
+   * - 1
+     - window total of ``S2``, saturating, zero-extended
+     - 51 unsigned
+   * - 2
+     - window total of ``R``, saturating, sign-extended
+     - 52 signed
+   * - 3
+     - record: bits 31 to 0 the number of samples of the phase in the
+       epoch, bits 47 to 32 the generation in force when the epoch began,
+       bits 63 to 48 zero
+     - 64
+
+A saturating total sticks at the most positive or most negative value of
+its width. A 16-bit written mask, one bit per phase, is cleared at the
+start of every epoch and by reset. The first update of a phase in an epoch
+writes the block's sums plainly, which also clears what the ring slot held
+16 epochs ago. Every later update of that phase in the epoch adds its sums
+by read-modify-write. The mask, not the block number, decides.
+
+When the window's last block has been stored, the epoch closes. Each phase
+whose mask bit is still clear gets zero in its three totals, then every
+phase gets its record word, and the epoch's number is passed to the loop
+controller. The next epoch's first block arrives at least 32 cycles later.
+
+The SRAMs are single-port. A read-modify-write takes a read cycle and a
+write cycle. The update engine always has priority. The free cycles serve
+the loop controller first and AXI reads second. Because every pending
+update of an SRAM is written before that SRAM serves a read, a read always
+returns the value after the updates that were handed over before it.
+Each SRAM sits behind a wrapper that stops its clock in cycles without an
+access.
+
+Software reads the statistics through an indirect window: it writes
+``STAT_SELECT`` with epoch, phase and stat, then reads ``STAT_LOW``, which
+captures the 64-bit word and returns bits 31 to 0, then ``STAT_HIGH``,
+which returns bits 63 to 32 of the captured word.
+
+Loop controller
+---------------
+
+The controller processes each epoch once its record words are written.
+Two counters alternate the loops. In the inner phase the inner loop runs
+on each of ``P`` consecutive epochs. The controller then enters the outer
+phase, in which the inner loop is held. An epoch is clean when the
+generation at its close equals the generation in its record, that is, no
+swap happened during it. In the outer phase a clean epoch adds its ``R``
+totals to four sums, one per track-and-hold, and counts; an epoch that is
+not clean clears the sums and the count. When ``N`` clean epochs have been
+summed, the outer loop steps once and the inner phase begins again. The
+first epoch of the outer phase is never clean if the last inner run
+swapped, since that swap happened while it was gathered. ``P`` and ``N``
+come from ``SCHEDULE`` and are 1 to 15.
+
+A freeze bit is read when the controller starts on an epoch, so a change
+takes effect at the next epoch boundary. A frozen loop makes no update, but
+the phases still alternate, so unfreezing needs no restart. When both
+loops are frozen the controller reads nothing and stays idle. Otherwise it
+is busy (``STATUS.BUSY``) from the epoch's close until it has finished.
+
+The updates are as follows. ``sign(0)`` is 0.
+
+.. list-table:: Loop updates
+   :header-rows: 1
+
+   * - Loop
+     - Index
+     - Metric
+     - Update, when ``|metric| > threshold``
+   * - Offset
+     - sub-ADC ``p``
+     - ``S1_p``
+     - ``offset_p += STEP.OFFSET sign(metric)``
+   * - Gain
+     - sub-ADC ``p``
+     - ``S2_p - floor(sum of S2 over the 16 phases / 16)``
+     - ``gain_p -= STEP.GAIN sign(metric)``
+   * - Skew
+     - track-and-hold ``t`` = 1, 2, 3
+     - ``R(t, t+1) - R(t-1, t)``
+     - ``c_t += polarity STEP.SKEW sign(metric)``
+
+The thresholds are ``DEADBAND_OFFSET`` for the offset loop and
+``DEADBAND_GAIN x 2^16`` and ``DEADBAND_SKEW x 2^16`` for the others.
+``R(a, a+1)`` is the sum of ``R`` over the four phases of track-and-hold
+``a`` and the ``N`` clean epochs; ``R(3, 4)`` is that of track-and-hold 3.
+Polarity is +1, or -1 when ``CONTROL.SKEW_NEGATIVE`` is set. Track-and-hold 0
+is the reference and its skew never moves. Offsets and skews saturate at
+-2048 and 2047, gains at 0 and 65535.
+
+A late track-and-hold lengthens the gap before its samples and shortens the
+gap after them, so ``R(t, t+1)`` exceeds ``R(t-1, t)`` for inputs whose
+autocorrelation falls with the lag near one sample, that is, inputs with
+most of their power below a quarter of the sample rate. For inputs with
+most of their power above a quarter of the sample rate the slope reverses,
+and you must set ``SKEW_NEGATIVE``.
+
+An inner run reads ``S2`` of all 16 phases and forms their sum, then for
+each phase reads ``S1`` and ``S2`` again and computes the new offset and
+gain. An outer step uses the sums kept in the controller. A run writes all
+36 entries of the shadow set, each the active value plus its update (skews
+or offsets and gains unchanged where the loop did not run), and requests a
+swap if any entry differs from the active set. A run that changes nothing
+leaves no swap. One 64-bit adder and comparator serve both loops. A run
+takes under 400 cycles, well inside the shortest window.
+
+Clocks, resets and crossings
+----------------------------
+
+.. list-table:: Clocks
+   :header-rows: 1
+
+   * - Clock
+     - Port
+     - ``func``
+     - ``shift``
+   * - ``clk``
+     - ``clk``
+     - 0.888889 ns (1.125 GHz)
+     - 5.0 ns
+   * - ``aclk``
+     - ``aclk``
+     - 1.777778 ns (562.5 MHz)
+     - 5.0 ns
+
+The SoC divides ``aclk`` from the same source as ``clk``, and every
+``aclk`` rising edge coincides with a ``clk`` rising edge at the pins. The
+two clocks are timed together as one family, with no synchronizer and no
+exception between them. The AXI slave alone runs on ``aclk``. The register
+block, the coefficient bank and all calibration logic run on ``clk``.
+
+A level held for one ``aclk`` cycle is seen on two ``clk`` edges, so every
+request from the AXI side is sent as a toggle of a request bit, with the
+address and data held stable beside it, and the core side turns each
+change into exactly one single-cycle pulse. The answer returns as a toggle
+of an acknowledge bit, with the read data and response held beside it.
+
+Each domain has its own asynchronous active-low reset, ``rst_n`` for
+``clk`` and ``s_axi_aresetn`` for ``aclk``. Each enters a reset
+synchronizer in its own domain that asserts at once and releases on the
+second rising clock edge after the reset input rises. Its two flops have an
+asynchronous reset and are left out of the scan chains. All other logic
+uses synchronous resets from the synchronizer outputs. ``ddc_valid``,
+``s_axi_bvalid`` and ``s_axi_rvalid`` are forced low combinationally from
+the moment their domain's synchronizer asserts.
+
+Each side sees the other side's synchronized reset. While either side is in
+reset, the other side copies the request or acknowledge toggle into its own
+last-seen copy every cycle, so a toggle that changed because its owner was
+reset is never taken as a request or an answer.
+
+.. list-table:: What each reset alone does
+   :header-rows: 1
+
+   * - Port or state
+     - ``rst_n`` low, ``s_axi_aresetn`` high
+     - ``s_axi_aresetn`` low, ``rst_n`` high
+   * - ``ddc_valid``
+     - low at once, until the eleventh edge after the core leaves reset
+       brings a valid sample through
+     - unaffected
+   * - ``ddc_data``
+     - keeps running through the lane pipeline, not reset
+     - unaffected
+   * - coefficients, registers, estimator, statistics mask, controller
+     - return to their reset values
+     - unaffected, calibration goes on
+   * - SRAM contents
+     - kept, but every phase's first update in the new epoch is a plain
+       write
+     - unaffected
+   * - ``s_axi_awready``, ``s_axi_wready``, ``s_axi_arready``
+     - low while the core is in reset
+     - low while in reset
+   * - ``s_axi_bvalid``, ``s_axi_rvalid``
+     - an access accepted before the core reset, and not yet answered,
+       completes with SLVERR
+     - low at once
+   * - access in the first cycle after the reset ends
+     - accepted, and served with the reset values
+     - accepted
+
+Scan
+----
+
+The modes are ``func``, with ``scan_en`` at 0, and ``shift``, with
+``scan_en`` at 1 and both clocks at 200 MHz. There are 16 scan chains of at
+most 750 flops each, stitched by location after the first global placement.
+The ``aclk`` flops have a chain of their own, and the other 15 chains hold
+the ``clk`` flops, so at most 11,250 ``clk`` flops fit. A chain never
+crosses between ``clk`` and ``aclk`` flops and never ends on a
+synchronizer's first stage. Each ``scan_out`` bit is its chain's last flop
+gated by ``scan_en``, so it is constant in ``func``. The RTL ties
+``scan_out`` low and leaves ``scan_in`` unread, and the stitching step adds
+the gates and connects the chains.
+Every clock gate's test enable is driven by ``scan_en``.
