@@ -115,10 +115,12 @@ waits. The response holds until ``s_axi_bready`` or ``s_axi_rready``.
 two address bits are ignored. All three ready outputs are low while either
 domain is in reset.
 
-An accepted access is passed to the register block on ``clk`` and its
-answer returns a few cycles later; the exact number of cycles is free. A
-read of ``STAT_LOW`` also waits for a free SRAM cycle, which takes at most
-one block (32 ``clk`` cycles).
+The ready outputs are registered, so they rise in the cycle after the
+slave sees the valid inputs. An accepted access is passed to the register
+block on ``clk`` and its answer returns a few cycles later. The exact
+number of cycles is free. A read of ``STAT_LOW`` also waits for a free
+SRAM cycle after the update engine and the loop controller, which takes at
+most one controller run (under 400 ``clk`` cycles).
 
 Every write must have ``s_axi_wstrb`` = ``4'b1111``. Any other strobe
 completes with SLVERR and changes nothing.
@@ -245,14 +247,14 @@ An access completes with SLVERR and changes nothing when:
 - its address is not in the table above, for read or write;
 - it writes a read-only register (``INFO``, ``STATUS``, ``DISCARDS``,
   ``STAT_LOW``, ``STAT_HIGH``, ``ACTIVE[i]``);
-- it writes ``SHADOW[i]`` or ``COMMAND`` while ``FREEZE_INNER`` or
-  ``FREEZE_OUTER`` is 0, or while ``BUSY`` is 1;
+- it writes ``SHADOW[i]`` or ``COMMAND``, whatever its bits, while
+  ``FREEZE_INNER`` or ``FREEZE_OUTER`` is 0, or while ``BUSY`` is 1;
 - it writes ``COMMAND`` with both ``SWAP`` and ``COPY`` set;
 - its write strobe is not ``4'b1111``;
 - it was accepted and the core entered reset before it was answered.
 
-A write of ``COMMAND`` with neither bit set completes with OKAY and does
-nothing.
+A write of ``COMMAND`` with neither bit set, while both loops are frozen
+and the controller is idle, completes with OKAY and does nothing.
 
 Where requests meet
 ~~~~~~~~~~~~~~~~~~~
@@ -281,5 +283,18 @@ Where requests meet
    * - AXI reset while a request is pending on the core side
      - the core completes the request it already saw, and its answer is
        dropped; the toggles are resynchronized so no request is invented
+   * - AXI reset while the core waits to answer a request
+     - the core drops the request and answers nothing, so a new access
+       after the reset gets its own answer
    * - access in the first cycle after a reset ends
-     - accepted and served normally
+     - accepted and served normally; the core reset ends for the slave on
+       the second ``aclk`` edge after ``rst_n`` rises
+   * - ``WINDOW`` write in the cycle of a rotation boundary
+     - the boundary reads the register as it was before the write
+   * - ``ACTIVE[i]`` or ``STATUS`` read in the cycle of a swap
+     - the order is free: the read returns either set
+   * - ``SHADOW[i]`` read during a controller run
+     - returns the shadow entry as it is, which may already hold the run's
+       new value
+   * - ``DISCARDS`` read in the cycle of a discard
+     - the order is free: the read returns the old or the new count

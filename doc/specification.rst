@@ -244,7 +244,7 @@ per rotation.
 
 A block counts only when its 32 cycles are all valid, the cycle before it
 and the cycle after it are valid too, and ``ph0`` advances by exactly 8
-(mod 16) from each of these 34 cycles to the next. A block that breaks
+(mod 16) at each of the 33 steps between these 34 cycles. A block that breaks
 this rule is discarded and increments the ``DISCARDS`` count. Its sums
 change nothing else.
 
@@ -328,8 +328,10 @@ word address ``{epoch[3:0], u[1:0], stat[1:0]}`` with ``u = p div 4``.
      - 64
 
 A saturating total sticks at the most positive or most negative value of
-its width. A 16-bit written mask, one bit per phase, is cleared at the
-start of every epoch and by reset. The first update of a phase in an epoch
+its width. A 16-bit written mask, one bit per phase, is cleared when
+an epoch closes and by reset. Every handed-over block belongs to the epoch
+in which its last cycle lies, so the last block of a window is still stored
+under that window's mask. The first update of a phase in an epoch
 writes the block's sums plainly, which also clears what the ring slot held
 16 epochs ago. Every later update of that phase in the epoch adds its sums
 by read-modify-write. The mask, not the block number, decides.
@@ -360,19 +362,30 @@ Two counters alternate the loops. In the inner phase the inner loop runs
 on each of ``P`` consecutive epochs. The controller then enters the outer
 phase, in which the inner loop is held. An epoch is clean when the
 generation at its close equals the generation in its record, that is, no
-swap happened during it. In the outer phase a clean epoch adds its ``R``
-totals to four sums, one per track-and-hold, and counts; an epoch that is
-not clean clears the sums and the count. When ``N`` clean epochs have been
+swap happened during it. An epoch is even when the 16 sample counts
+in its record words are equal. In the outer phase an epoch that is clean
+and even adds its ``R`` totals to four sums, one per track-and-hold, and
+counts. Any other epoch clears the sums and the count, and so does every
+swap, from either source, whenever it happens, even while the controller
+is idle. When ``N`` epochs have been
 summed, the outer loop steps once and the inner phase begins again. The
 first epoch of the outer phase is never clean if the last inner run
 swapped, since that swap happened while it was gathered. ``P`` and ``N``
 come from ``SCHEDULE`` and are 1 to 15.
 
-A freeze bit is read when the controller starts on an epoch, so a change
+The freeze bits are read in the cycle of the epoch's close, so a change
 takes effect at the next epoch boundary. A frozen loop makes no update, but
 the phases still alternate, so unfreezing needs no restart. When both
-loops are frozen the controller reads nothing and stays idle. Otherwise it
-is busy (``STATUS.BUSY``) from the epoch's close until it has finished.
+loops are frozen at the close, the controller reads nothing, stays idle
+and only advances its counts. Otherwise it is busy (``STATUS.BUSY``) from
+the close until it has finished, swap included.
+
+The record's generation is taken when the epoch's first sample reaches the
+estimator, about 12 cycles after that sample's lookup. A software swap in
+those 12 cycles leaves the epoch counted as clean although its first
+samples used the old set. The controller's own swaps come later in the
+epoch than that, so only software can cause it, and the error is at most
+12 cycles of a window of at least 4096.
 
 The updates are as follows. ``sign(0)`` is 0.
 
@@ -406,14 +419,24 @@ is the reference and its skew never moves. Offsets and skews saturate at
 
 A late track-and-hold lengthens the gap before its samples and shortens the
 gap after them, so ``R(t, t+1)`` exceeds ``R(t-1, t)`` for inputs whose
-autocorrelation falls with the lag near one sample, that is, inputs with
-most of their power below a quarter of the sample rate. For inputs with
-most of their power above a quarter of the sample rate the slope reverses,
-and you must set ``SKEW_NEGATIVE``.
+autocorrelation falls with the lag near one sample. For a tone at a
+fraction ``f`` of the sample rate the slope of the autocorrelation at one
+sample is ``-2 pi f sin(2 pi f)`` times its power, which is negative
+everywhere in the first Nyquist zone (``0 < f < 1/2``), so the default
+polarity serves every input below half the sample rate. An input in the
+second Nyquist zone (``1/2 < f < 1``) is sampled as its alias, but its
+timing error follows the true frequency, so the metric changes sign, and
+you must set ``SKEW_NEGATIVE``. The metric fades near DC and near half the
+sample rate, where the skew cannot be estimated.
 
-An inner run reads ``S2`` of all 16 phases and forms their sum, then for
-each phase reads ``S1`` and ``S2`` again and computes the new offset and
-gain. An outer step uses the sums kept in the controller. A run writes all
+Every run first reads the record words of the 16 phases to decide
+whether the epoch is clean and even. An inner run then reads ``S2`` of all
+16 phases and forms their sum, then for each phase reads ``S1`` and ``S2``
+again and computes the new offset and gain. The gain update is skipped in
+an epoch that is not even, because phases with fewer samples have a
+smaller ``S2`` and would have their gains raised (a periodic gap of one
+invalid cycle per rotation would otherwise leave a 15% gain error at
+4 slots). The offset update depends only on the sign of ``S1`` and runs. An outer step uses the sums kept in the controller. A run writes all
 36 entries of the shadow set, each the active value plus its update (skews
 or offsets and gains unchanged where the loop did not run), and requests a
 swap if any entry differs from the active set. A run that changes nothing
@@ -454,16 +477,24 @@ of an acknowledge bit, with the read data and response held beside it.
 Each domain has its own asynchronous active-low reset, ``rst_n`` for
 ``clk`` and ``s_axi_aresetn`` for ``aclk``. Each enters a reset
 synchronizer in its own domain that asserts at once and releases on the
-second rising clock edge after the reset input rises. Its two flops have an
+second rising clock edge after the reset input rises. ``rst_n`` also enters
+a third synchronizer on ``aclk``, which gives the AXI slave its own view of
+the core reset. That view lasts at least two ``aclk`` edges, however short
+the ``rst_n`` pulse, so the slave never misses a core reset, and it ends
+no earlier than the core's own. Its two flops have an
 asynchronous reset and are left out of the scan chains. All other logic
 uses synchronous resets from the synchronizer outputs. ``ddc_valid``,
 ``s_axi_bvalid`` and ``s_axi_rvalid`` are forced low combinationally from
 the moment their domain's synchronizer asserts.
 
 Each side sees the other side's synchronized reset. While either side is in
-reset, the other side copies the request or acknowledge toggle into its own
-last-seen copy every cycle, so a toggle that changed because its owner was
-reset is never taken as a request or an answer.
+reset, both sides load their last-seen copies from the live toggles every
+cycle, in place of a reset value, so a toggle that changed because its
+owner was reset is never taken as a request or an answer. While the AXI
+side is in reset, the core also drops any request that it has not yet
+answered (a statistics read that waits for the SRAM, for example), so no
+late answer can reach an access that the slave accepts after its reset. A
+write that the core has already carried out stays done.
 
 .. list-table:: What each reset alone does
    :header-rows: 1
@@ -472,8 +503,8 @@ reset is never taken as a request or an answer.
      - ``rst_n`` low, ``s_axi_aresetn`` high
      - ``s_axi_aresetn`` low, ``rst_n`` high
    * - ``ddc_valid``
-     - low at once, until the eleventh edge after the core leaves reset
-       brings a valid sample through
+     - low at once; after ``rst_n`` rises it follows ``adc_valid`` of input
+       cycle 0 from the 14th rising edge of ``clk`` on
      - unaffected
    * - ``ddc_data``
      - keeps running through the lane pipeline, not reset

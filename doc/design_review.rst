@@ -1,0 +1,136 @@
+Design review
+=============
+
+The plan was reviewed once, before any design work, against the statement
+of work. Three independent passes saw only the requirements and the plan.
+Each worked concrete cases by hand, ran nothing, and reported only faults
+that it could show with a failing case. The plan was fixed before the
+specification was written. The table keeps each finding, its fix as the
+specification now states it, and the test or run that covers it. Testbench
+runs are named by their ``+test=`` value, model tests by their file under
+``model/tests``, and flow runs by their record in ``runs/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - A sub-ADC with +0.5 LSB offset gives a window sum near +8 x 2^20.
+       Stepping against the sign of the sum drives the offset to -2048.
+     - High
+     - The updates are equations: ``offset_p += STEP.OFFSET sign(S1_p)``.
+     - ``loop_offset`` run, model test of the offset loop
+   * - DR-2
+     - At 4 slots block 1 is the first block of eight phases. Treating it as
+       a later block adds onto the ring slot's totals from 16 epochs before.
+     - High
+     - A per-phase written mask, cleared each epoch and by reset, chooses
+       plain write or read-modify-write.
+     - ``stats_ring`` run (17 epochs, non-zero SRAM contents at start),
+       model ring test
+   * - DR-3
+     - A request level held for one ``aclk`` cycle is seen on two ``clk``
+       edges, so the select toggles twice.
+     - High
+     - Every AXI request is a toggle that makes exactly one core pulse.
+     - ``swap`` run
+   * - DR-4
+     - The north-west quarter cannot hold a 2 x 2 SRAM cluster, the control
+       units and the estimator.
+     - High
+     - One SRAM row (MY, R0, MY, R0) under the AXI strip, the estimator in
+       the east half, region areas from the first synthesis.
+     - Floorplan and placement run, floorplan check
+   * - DR-5
+     - With N = 15 the outer loop averages 14 epochs taken before its own
+       last step, and the residual swings about 7 steps.
+     - Medium
+     - A swap during an epoch makes it unclean and restarts the count; the
+       outer loop steps once per N clean epochs.
+     - ``loop_skew`` run, model outer-loop test
+   * - DR-6
+     - The outer loop starves while the inner loop keeps moving.
+     - Medium
+     - The loops take turns: P inner epochs, then N clean outer epochs.
+     - ``loop_offset`` run, model schedule test
+   * - DR-7
+     - Lane flops were undercounted, so the chains overflow at high slot
+       counts.
+     - Medium
+     - Lanes recounted, ``EST_SLOTS`` bounded by 15 ``clk`` chains of 750.
+     - First synthesis counts in ``runs/``, scan chain check
+   * - DR-8
+     - A full window of -2048 gives S2 = 2^50 and R = +2^50, which 50- and
+       51-bit fields read as 0 and -2^50.
+     - Medium
+     - 51-bit S2 and 52-bit R, saturating.
+     - Model test of the full 2^20-sample window; ``full_scale`` run at the
+       16-rotation window (the full window is too long for simulation)
+   * - DR-9
+     - A plain two-stage synchronizer keeps BVALID high for up to 3.6 ns of
+       AXI reset.
+     - Medium
+     - Reset synchronizers assert at once; BVALID, RVALID and
+       ``ddc_valid`` are forced low from reset assertion.
+     - ``resets`` run with the AXI protocol checker
+   * - DR-10
+     - For inputs above a quarter of the sample rate the skew metric changes
+       sign and the loop walks away.
+     - Medium
+     - ``CONTROL.SKEW_NEGATIVE`` inverts the skew loop. Working the
+       metric through for a tone showed that the stated boundary was wrong:
+       the sign holds over the whole first Nyquist zone and reverses only
+       for inputs above half the sample rate, so the specification sets
+       the polarity by Nyquist zone.
+     - ``loop_skew`` run and model test with a second-zone tone (the miss
+       with +1 is recorded)
+   * - DR-11
+     - After a freeze the shadow set is a generation old, so a software swap
+       rolls back 35 entries.
+     - Low
+     - ``COMMAND.COPY`` copies the active set into the shadow set.
+     - ``swap`` run
+   * - DR-12
+     - A 64-sample window is shorter than a controller run.
+     - Low
+     - ``WINDOW`` is stored as 16 rotations (4096 cycles) when written lower.
+     - ``registers`` run, model clamp test
+   * - DR-13
+     - The block check ignores the cycles next to the block, which the
+       differentiator and the next-sample product reach.
+     - Low
+     - The cycles before and after a block must also be valid and step
+       ``ph0`` by 8.
+     - ``stats_ring`` run (an invalid cycle after a block), model block
+       test
+   * - DR-14
+     - The 12-bit AXI address space cannot map the 8 KB of statistics.
+     - Low
+     - An indirect window: ``STAT_SELECT``, ``STAT_LOW`` and
+       ``STAT_HIGH``.
+     - ``stats_ring`` run, which reads every word through the window
+   * - DR-15
+     - The SRAM has only a typical view, and sign-off derates it by 10%
+       while SS cells are 1.35 to 1.5 times slower.
+     - Low
+     - The constraints derate the SRAM 50% late and 30% early, and those
+       figures are marked as estimates.
+     - Slow- and fast-corner timing of the SRAM paths in ``runs/``
+   * - DR-16
+     - The SRAM Liberty charges every clock edge, 3.16 mW free-running
+       against the 2.5 mW assumed.
+     - Low
+     - Each SRAM's clock is gated when idle, and sign-off adds 2.5 mW to
+       each SRAM's own power.
+     - Sign-off power and IR figures
+   * - DR-17
+     - Slot counts that do not divide 8 give no exact 2^20 window.
+     - Low
+     - A window is a whole number of rotations, the smallest that gives at
+       least 2^20 samples per phase.
+     - ``registers`` run (reset value against ``INFO``), model window test
