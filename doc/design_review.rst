@@ -134,3 +134,87 @@ runs are named by their ``+test=`` value, model tests by their file under
      - A window is a whole number of rotations, the smallest that gives at
        least 2^20 samples per phase.
      - ``registers`` run (reset value against ``INFO``), model window test
+
+Review of the specification
+---------------------------
+
+The specification changed the plan in a few places (the window length,
+the clean-epoch rule), so it was reviewed the same way, by a pass that saw
+only the statement of work, the specification and the interface
+description. Its findings and their outcome follow.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 32 8 30 24
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - SR-1
+     - A track-and-hold 0.01 period late with a tone at 0.3 of the sample
+       rate gives a positive skew metric, so setting the polarity to -1
+       above a quarter of the sample rate drives the skew to saturation.
+     - High
+     - The polarity follows the Nyquist zone (see DR-10).
+     - ``loop_skew`` run, model high-band test
+   * - SR-2
+     - The side in reset resets its own last-seen toggle, so after a core
+       reset the last access is replayed, and after an AXI reset a stale
+       answer ends the next access.
+     - High
+     - Both sides reload their last-seen copies from the live toggles
+       during either reset.
+     - ``resets`` run
+   * - SR-3
+     - An AXI reset while the core waits up to 28 cycles to answer a
+       ``STAT_LOW`` read lets the late answer end the first access after
+       the reset.
+     - High
+     - The core drops unanswered requests while the AXI side is in reset.
+     - ``resets`` run
+   * - SR-4
+     - One invalid cycle at the same place in every rotation leaves eight
+       phases with 48 samples against 64, and the gain loop raises their
+       gains by 15%.
+     - High
+     - Gain and skew updates skip epochs whose 16 sample counts differ.
+     - Model gain test with a periodic gap
+   * - SR-5
+     - Read literally, the mask was cleared before the last block of the
+       window was stored, which would overwrite the window's totals.
+     - Medium
+     - The mask is cleared when the epoch closes, and each block belongs
+       to the epoch of its last cycle.
+     - ``stats_ring`` run
+   * - SR-6
+     - The controller's priority can hold an AXI statistics read for more
+       than one block.
+     - Medium
+     - The stated bound is one controller run.
+     - ``stats_ring`` run
+   * - SR-7
+     - A short ``rst_n`` pulse can fall between two ``aclk`` edges, so the
+       slave misses the core reset.
+     - Medium
+     - A third synchronizer gives the slave its own view of ``rst_n``.
+     - ``resets`` run
+   * - SR-8
+     - At 8 slots the flop count passes the 11,250 that 15 chains hold.
+     - Medium
+     - ``EST_SLOTS`` is set from the synthesized counts within the chain
+       bound.
+     - First synthesis counts in ``runs/``
+   * - SR-9
+     - A software swap while both loops are frozen left the outer sums of
+       earlier epochs in place.
+     - Low
+     - Every swap clears the outer sums and count.
+     - ``loop_skew`` run, model outer-loop test
+   * - SR-10
+     - At 8 slots a 65535-rotation window saturates S1 and S2.
+     - Low
+     - None. The widths hold the default window of 2^20 samples per phase,
+       and a longer window saturates by design.
+     - Model saturation test
