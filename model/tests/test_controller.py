@@ -1,0 +1,181 @@
+# Loop controller tests
+
+import math
+
+import pytest
+
+from ical_model import (
+    PHASES, STAT_R, Coefficients, LoopController, Settings, StatisticsMemory, inner_run,
+    outer_step, schedule_store, window_reset, window_store,
+)
+
+
+def closed_epoch(s1, s2, r, epoch=0, generation=0):
+    memory = StatisticsMemory()
+    memory.begin_epoch(epoch, generation)
+    for phase in range(PHASES):
+        memory.update(phase, s1[phase], s2[phase], r[phase])
+    memory.close()
+    return memory
+
+
+def test_offset_updates():
+    s1 = [0, 5, -5, 6, -6, 100, -100, 1, -1, 0, 0, 0, 0, 0, 0, 0]
+    memory = closed_epoch(s1, [1000] * 16, [0] * 16)
+    active = Coefficients(offset=[0] * 5 + [2047, -2048] + [0] * 9)
+    settings = Settings(deadband_offset=5, step_offset=3)
+    new = inner_run(memory, 0, active, settings)
+
+    # dead band is exclusive, sign(0) is 0, rails hold
+    assert new.offset[:9] == [0, 0, 0, 3, -3, 2047, -2048, 0, 0]
+    assert new.gain == active.gain
+
+
+def test_gain_updates():
+    base = 1 << 30
+    s2 = [base] * 16
+    s2[3] = base + (3 << 16)
+    s2[4] = base - (3 << 16)
+    s2[5] = base + (2 << 16) + 1
+    s2[6] = base - (2 << 16)
+    memory = closed_epoch([0] * 16, s2, [0] * 16)
+    active = Coefficients(gain=[16384] * 16)
+    new = inner_run(memory, 0, active, Settings(deadband_gain=2, step_gain=7))
+    assert new.gain[3:7] == [16384 - 7, 16384 + 7, 16384 - 7, 16384]
+    assert new.gain[:3] == [16384] * 3 and new.gain[7:] == [16384] * 9
+
+    # rails
+    s2 = [0] * 16
+    s2[0], s2[1] = 1 << 40, 1 << 39
+    memory = closed_epoch([0] * 16, s2, [0] * 16)
+    active = Coefficients(gain=[0, 3] + [65535] * 14)
+    new = inner_run(memory, 0, active, Settings(step_gain=255))
+    assert new.gain == [0, 0] + [65535] * 14
+
+
+def test_gain_metric_uses_floor_of_mean():
+    s2 = [0] * 16
+    s2[0] = 17
+    memory = closed_epoch([0] * 16, s2, [0] * 16)
+    new = inner_run(memory, 0, Coefficients(), Settings())
+    assert new.gain[0] == 16383 and new.gain[1:] == [16385] * 15
+
+    # a mean of 2.5 is taken as 2
+    memory = closed_epoch([0] * 16, [2] * 8 + [3] * 8, [0] * 16)
+    assert inner_run(memory, 0, Coefficients(), Settings()).gain == [16384] * 8 + [16383] * 8
+
+
+@pytest.mark.parametrize("negative", [False, True])
+def test_skew_updates(negative):
+    polarity = -1 if negative else 1
+    sums = [100, 300, 300, 300 - (3 << 16)]
+    active = Coefficients(skew=[5, 2047, 10, 20])
+    new = outer_step(sums, active, Settings(step_skew=4, skew_negative=negative))
+    assert new.skew[0] == 5
+    assert new.skew[1] == min(2047 + 4 * polarity, 2047)
+    assert new.skew[2] == 10
+    assert new.skew[3] == 20 - 4 * polarity
+
+    # dead band is exclusive
+    new = outer_step(sums, active, Settings(step_skew=4, deadband_skew=3))
+    assert new.skew == [5, 2047, 10, 20]
+    new = outer_step([0, 0, 0, -(3 << 16) - 1], active, Settings(step_skew=4, deadband_skew=3))
+    assert new.skew == [5, 2047, 10, 16]
+
+
+def test_swap_only_on_change():
+    controller = LoopController()
+    memory = closed_epoch([0] * 16, [5] * 16, [0] * 16)
+    decision = controller.process(memory, 0, 0, Coefficients(), Settings())
+    assert decision.action == "inner" and decision.coefficients is None
+
+    s1 = [0] * 16
+    s1[4] = -1
+    memory = closed_epoch(s1, [5] * 16, [0] * 16)
+    decision = controller.process(memory, 0, 0, Coefficients(), Settings())
+    assert decision.coefficients.offset[4] == -1
+
+    # a step that the rail swallows changes nothing
+    memory = closed_epoch(s1, [5] * 16, [0] * 16)
+    decision = controller.process(memory, 0, 0, Coefficients(offset=[-2048] * 16), Settings())
+    assert decision.coefficients is None
+
+
+def test_schedule_and_clean_epochs():
+    settings = Settings(schedule_p=2, schedule_n=3, freeze_inner=True)
+    controller = LoopController()
+    r = [0, 0, 0, 0, 0, 1, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0]
+    actions = []
+    generation = 0
+    for epoch in range(14):
+        # a swap lands during epoch 5
+        start = generation
+        if epoch == 5:
+            generation += 1
+        memory = closed_epoch([0] * 16, [0] * 16, [v << 20 for v in r], epoch, start)
+        decision = controller.process(memory, epoch, generation, Coefficients(), settings)
+        actions.append(decision.action)
+        if decision.action == "outer":
+            assert decision.coefficients.skew == [0, 1, -1, 0]
+    assert actions == ["inner", "inner", "clean", "clean", "outer",
+                       "inner", "inner", "clean", "clean", "outer",
+                       "inner", "inner", "clean", "clean"]
+
+    # an unclean epoch in the outer phase clears the count
+    controller = LoopController()
+    actions = []
+    for epoch in range(7):
+        memory = closed_epoch([0] * 16, [0] * 16, [0] * 16, epoch, 0)
+        decision = controller.process(memory, epoch, 1 if epoch == 3 else 0, Coefficients(), settings)
+        actions.append(decision.action)
+    assert actions == ["inner", "inner", "clean", "unclean", "clean", "clean", "outer"]
+
+
+def test_both_frozen_is_idle():
+    controller = LoopController()
+    s1 = [7] * 16
+    memory = closed_epoch(s1, [0] * 16, [0] * 16)
+    settings = Settings(freeze_inner=True, freeze_outer=True, schedule_p=1)
+    for _ in range(3):
+        decision = controller.process(memory, 0, 0, Coefficients(), settings)
+        assert decision.action == "idle" and decision.coefficients is None
+    assert not controller.outer and controller.inner_done == 0
+
+    # one frozen loop still lets the phases alternate
+    settings = Settings(freeze_inner=True, schedule_p=1, schedule_n=1)
+    actions = [controller.process(memory, 0, 0, Coefficients(), settings).action for _ in range(4)]
+    assert actions == ["inner", "outer", "inner", "outer"]
+
+
+def test_schedule_fields():
+    assert schedule_store(0) == 1 and schedule_store(1) == 1 and schedule_store(15) == 15
+
+
+def test_window_clamp_dr12():
+    for value in range(16):
+        assert window_store(value) == 16
+    assert window_store(16) == 16
+    assert window_store(17) == 17
+    assert window_store(0xFFFF) == 0xFFFF
+    assert window_store(0x10005) == 16
+
+
+@pytest.mark.parametrize("slots", range(2, 9))
+def test_window_reset_dr17(slots):
+    table = {2: 32768, 3: 21846, 4: 16384, 5: 13108, 6: 10923, 7: 9363, 8: 8192}
+    window = window_reset(slots)
+    assert window == table[slots] == math.ceil(65536 / slots)
+    assert 16 * slots * window >= 1 << 20
+    assert 16 * slots * (window - 1) < 1 << 20
+    assert Settings(slots=slots).window == window
+    assert window_store(window) == window
+
+
+def test_r_sums_use_record_generation():
+    memory = closed_epoch([0] * 16, [0] * 16, list(range(16)), 2, 9)
+    controller = LoopController()
+    controller.outer = True
+    decision = controller.process(memory, 2, 9, Coefficients(), Settings(schedule_n=2))
+    assert decision.action == "clean"
+    assert controller.sums == [0 + 4 + 8 + 12, 1 + 5 + 9 + 13, 2 + 6 + 10 + 14, 3 + 7 + 11 + 15]
+    assert memory.total(2, 3, STAT_R) == 3
