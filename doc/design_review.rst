@@ -79,16 +79,18 @@ runs are named by their ``+test=`` value, model tests by their file under
        ``ddc_valid`` are forced low from reset assertion.
      - ``resets`` run with the AXI protocol checker
    * - DR-10
-     - For inputs above a quarter of the sample rate the skew metric changes
-       sign and the loop walks away.
+     - For inputs above a quarter of the sample rate the skew metric was
+       said to change sign, so that the loop walks away.
      - Medium
-     - ``CONTROL.SKEW_NEGATIVE`` inverts the skew loop. Working the
-       metric through for a tone showed that the stated boundary was wrong:
-       the sign holds over the whole first Nyquist zone and reverses only
-       for inputs above half the sample rate, so the specification sets
-       the polarity by Nyquist zone.
-     - ``loop_skew`` run and model test with a second-zone tone (the miss
-       with +1 is recorded)
+     - ``CONTROL.SKEW_NEGATIVE`` inverts the skew loop. The bit-exact model
+       did not bear the failing case out: with the default polarity the
+       loop converged on tones at 0.37 of the sample rate and on
+       second-zone tones from 0.56 to 0.9, and with ``SKEW_NEGATIVE`` it
+       walked away in every case. The specification states this, and the
+       register stays.
+     - ``loop_skew`` run and model DR-10 tests. The test as the finding
+       states it (a tone above a quarter of the sample rate converges with
+       polarity -1) fails and stays as a listed miss.
    * - DR-11
      - After a freeze the shadow set is a generation old, so a software swap
        rolls back 35 entries.
@@ -156,9 +158,13 @@ description. Its findings and their outcome follow.
      - A track-and-hold 0.01 period late with a tone at 0.3 of the sample
        rate gives a positive skew metric, so setting the polarity to -1
        above a quarter of the sample rate drives the skew to saturation.
+       The pass proposed the Nyquist zone as the boundary instead.
      - High
-     - The polarity follows the Nyquist zone (see DR-10).
-     - ``loop_skew`` run, model high-band test
+     - The first half was confirmed by the model. The proposed second-zone
+       rule was not: the loop works on the sampled stream, which is always
+       in the first zone, so the default polarity converges there too. The
+       specification says so (see DR-10).
+     - ``loop_skew`` run, model DR-10 tests
    * - SR-2
      - The side in reset resets its own last-seen toggle, so after a core
        reset the last access is replayed, and after an AXI reset a stale

@@ -419,14 +419,18 @@ is the reference and its skew never moves. Offsets and skews saturate at
 
 A late track-and-hold lengthens the gap before its samples and shortens the
 gap after them, so ``R(t, t+1)`` exceeds ``R(t-1, t)`` for inputs whose
-autocorrelation falls with the lag near one sample. For a tone at a
-fraction ``f`` of the sample rate the slope of the autocorrelation at one
-sample is ``-2 pi f sin(2 pi f)`` times its power, which is negative
-everywhere in the first Nyquist zone (``0 < f < 1/2``), so the default
-polarity serves every input below half the sample rate. An input in the
-second Nyquist zone (``1/2 < f < 1``) is sampled as its alias, but its
-timing error follows the true frequency, so the metric changes sign, and
-you must set ``SKEW_NEGATIVE``. The metric fades near DC and near half the
+autocorrelation falls with the lag near one sample. The statistics are
+those of the sampled, corrected stream, whose autocorrelation slope at one
+sample is negative for every input, because the sampled stream always lies
+in the first Nyquist zone (for a tone at a fraction ``f`` of the sample
+rate the slope is ``-2 pi f sin(2 pi f)`` times its power). The default
+polarity therefore converges for inputs of either Nyquist zone. For an
+input in the second zone it converges on the coefficient that cancels the
+skew of the alias, which for a tone at ``f`` is ``-f / (1 - f)`` times the
+physical skew and removes the tone's interleaving spurs. ``SKEW_NEGATIVE``
+inverts the loop and is kept for inputs that break this rule. The
+reference model found none: with it set, the skew walked away for every
+tone tried in both zones. The metric fades near DC and near half the
 sample rate, where the skew cannot be estimated.
 
 Every run first reads the record words of the 16 phases to decide

@@ -365,7 +365,19 @@ class Settings:
             self.window = window_reset(self.slots)
 
 
-def inner_run(memory, epoch, active, settings):
+def record_counts(memory, epoch):
+    return [memory.word(epoch, phase, STAT_RECORD) & 0xFFFFFFFF for phase in range(PHASES)]
+
+
+def is_even(memory, epoch):
+    return len(set(record_counts(memory, epoch))) == 1
+
+
+def inner_run(memory, epoch, active, settings, even_rule=True):
+    # Phases with fewer samples have a smaller S2 and would have their gains
+    # raised, so the gain update waits for an even epoch. even_rule=False
+    # drops that guard and is there only to show what it prevents.
+    gain_loop = is_even(memory, epoch) or not even_rule
     s2 = [memory.total(epoch, phase, STAT_S2) for phase in range(PHASES)]
     mean = sum(s2) // PHASES
     new = active.copy()
@@ -375,7 +387,7 @@ def inner_run(memory, epoch, active, settings):
             step = (settings.step_offset & 0xFF) * sign(s1)
             new.offset[phase] = clamp(active.offset[phase] + step, OFFSET_RANGE)
         metric = s2[phase] - mean
-        if abs(metric) > (settings.deadband_gain & 0xFFFFFFFF) << 16:
+        if gain_loop and abs(metric) > (settings.deadband_gain & 0xFFFFFFFF) << 16:
             step = (settings.step_gain & 0xFF) * sign(metric)
             new.gain[phase] = clamp(active.gain[phase] - step, GAIN_RANGE)
     return new
@@ -399,7 +411,8 @@ class Decision:
 
 
 class LoopController:
-    def __init__(self):
+    def __init__(self, even_rule=True):
+        self.even_rule = even_rule
         self.outer = False
         self.inner_done = 0
         self.clean = 0
@@ -409,8 +422,32 @@ class LoopController:
         self.clean = 0
         self.sums = [0] * TRACK_AND_HOLDS
 
+    def swap(self):
+        self.restart_outer()
+
+    def advance_inner(self, settings):
+        self.inner_done += 1
+        if self.inner_done >= schedule_store(settings.schedule_p):
+            self.outer = True
+            self.inner_done = 0
+            self.restart_outer()
+
+    def advance_outer(self, settings):
+        self.clean += 1
+        if self.clean >= schedule_store(settings.schedule_n):
+            self.outer = False
+            self.restart_outer()
+            return True
+        return False
+
     def process(self, memory, epoch, generation, active, settings):
+        # With both loops frozen nothing is read, so the epoch counts
+        # whether it was clean and even or not.
         if settings.freeze_inner and settings.freeze_outer:
+            if self.outer:
+                self.advance_outer(settings)
+            else:
+                self.advance_inner(settings)
             return Decision("idle")
         new = None
 
@@ -418,30 +455,27 @@ class LoopController:
         if not self.outer:
             action = "inner"
             if not settings.freeze_inner:
-                new = inner_run(memory, epoch, active, settings)
-            self.inner_done += 1
-            if self.inner_done >= schedule_store(settings.schedule_p):
-                self.outer = True
-                self.inner_done = 0
-                self.restart_outer()
+                new = inner_run(memory, epoch, active, settings, self.even_rule)
+            self.advance_inner(settings)
 
-        # sum clean epochs in the outer phase
+        # sum clean, even epochs in the outer phase
         else:
             record = memory.word(epoch, 0, STAT_RECORD)
-            if (record >> 32) & 0xFFFF == generation & 0xFFFF:
+            if (record >> 32) & 0xFFFF != generation & 0xFFFF:
+                action = "unclean"
+                self.restart_outer()
+            elif not is_even(memory, epoch):
+                action = "uneven"
+                self.restart_outer()
+            else:
                 action = "clean"
                 for phase in range(PHASES):
                     self.sums[phase % TRACK_AND_HOLDS] += memory.total(epoch, phase, STAT_R)
-                self.clean += 1
-            else:
-                action = "unclean"
-                self.restart_outer()
-            if self.clean >= schedule_store(settings.schedule_n):
-                action = "outer"
-                if not settings.freeze_outer:
-                    new = outer_step(self.sums, active, settings)
-                self.outer = False
-                self.restart_outer()
+                sums = list(self.sums)
+                if self.advance_outer(settings):
+                    action = "outer"
+                    if not settings.freeze_outer:
+                        new = outer_step(sums, active, settings)
 
         if new is not None and new.entries() == active.entries():
             new = None
@@ -469,11 +503,18 @@ class EpochCalibrator:
         self.controller = LoopController()
         self.active = Coefficients()
         self.pending = None
+        self.requested = None
         self.generation = 0
         self.epoch = 0
         self.cycle = 0
         self.discards = 0
         self.history = []
+
+    def software_swap(self, coefficients):
+        if not (self.settings.freeze_inner and self.settings.freeze_outer):
+            return False
+        self.requested = coefficients.copy()
+        return True
 
     def run(self, epochs):
         for _ in range(epochs):
@@ -485,12 +526,15 @@ class EpochCalibrator:
         first = self.cycle
         generation_start = self.generation
 
-        # The swap asked for by the last epoch lands early in this one, after
-        # its generation was recorded. The whole epoch uses the new set.
-        if self.pending is not None:
-            self.active = self.pending
-            self.pending = None
-            self.generation = (self.generation + 1) & 0xFFFF
+        # Swaps asked for by the controller at the last close, or by software
+        # since, land early in this epoch after its generation was recorded.
+        # The whole epoch uses the new set.
+        for coefficients in (self.pending, self.requested):
+            if coefficients is not None:
+                self.active = coefficients
+                self.generation = (self.generation + 1) & 0xFFFF
+                self.controller.swap()
+        self.pending = self.requested = None
 
         # correct the epoch with one guard cycle on each side
         valid, ph0, samples = self.source(first - 2, first + cycles + 2)

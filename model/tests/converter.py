@@ -2,7 +2,7 @@
 
 import numpy as np
 
-from ical_model import LANES, PHASES, TRACK_AND_HOLDS
+from ical_model import LANES, PHASES, ROTATION_CYCLES, TRACK_AND_HOLDS
 
 
 def hashed_uniform(index, seed):
@@ -55,12 +55,13 @@ class Sum:
 
 
 class Converter:
-    def __init__(self, signal, offset=None, gain=None, skew=None, ph0_start=0):
+    def __init__(self, signal, offset=None, gain=None, skew=None, ph0_start=0, gaps=()):
         self.signal = signal
         self.offset = np.zeros(PHASES) if offset is None else np.asarray(offset, dtype=float)
         self.gain = np.ones(PHASES) if gain is None else np.asarray(gain, dtype=float)
         self.skew = np.zeros(TRACK_AND_HOLDS) if skew is None else np.asarray(skew, dtype=float)
         self.ph0_start = ph0_start
+        self.gaps = list(gaps)
 
     def __call__(self, start, stop):
         cycles = np.arange(start, stop)
@@ -73,6 +74,8 @@ class Converter:
 
         # quantize to 12 bits
         samples = np.clip(np.floor(value + 0.5), -2048, 2047).astype(np.int64)
-        valid = np.ones(len(cycles), dtype=bool)
+
+        # drop the gap cycles of every rotation
+        valid = ~np.isin(cycles % ROTATION_CYCLES, self.gaps)
         ph0 = (self.ph0_start + LANES * cycles) % PHASES
         return valid, ph0, samples

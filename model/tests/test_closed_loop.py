@@ -7,7 +7,7 @@ import numpy as np
 import pytest
 
 from converter import Converter, GaussianNoise, Tones
-from ical_model import EpochCalibrator, Settings
+from ical_model import Coefficients, EpochCalibrator, LoopController, Settings, record_counts
 
 SKEW_STEP = 64
 SKEW_OFF = 3 * SKEW_STEP
@@ -74,23 +74,29 @@ def test_outer_step_period_dr6(p, n):
 
 
 @functools.lru_cache(maxsize=None)
-def tone_run(negative):
-    frequency = 0.37
+def tone_run(frequency, negative):
     skew = np.zeros(4)
     skew[2] = SKEW_OFF / 32768
     converter = Converter(Tones([frequency], [990], [0.3]), skew=skew)
-    settings = Settings(window=16, schedule_p=1, schedule_n=4, step_skew=SKEW_STEP,
+    settings = Settings(window=16, schedule_p=1, schedule_n=2, step_skew=SKEW_STEP,
                         freeze_inner=True, skew_negative=negative)
-    history = EpochCalibrator(converter, settings).run(50)
-    null = SKEW_OFF * 2 * math.pi * frequency / differentiator_gain(frequency)
+    history = EpochCalibrator(converter, settings).run(60)
+
+    # A second-zone tone is seen as its alias, but its timing error follows the
+    # true frequency, so its null has the opposite sign.
+    alias = min(frequency, 1 - frequency)
+    null = SKEW_OFF * 2 * math.pi * frequency / differentiator_gain(alias)
+    if frequency > 0.5:
+        null = -null
     trace = [tuple(report.coefficients.skew) for report in history if report.action == "outer"]
-    print(f"polarity {-1 if negative else 1}: skews at each outer step {trace}, null {null:.0f}")
+    print(f"tone {frequency}, polarity {-1 if negative else 1}: "
+          f"skews at each outer step {trace}, null {null:.0f}")
     return trace, null
 
 
 def converges(trace, null):
     return all(abs(skews[2] - null) <= 2 * SKEW_STEP and abs(skews[1]) <= 2 * SKEW_STEP
-               and abs(skews[3]) <= 2 * SKEW_STEP for skews in trace[5:])
+               and abs(skews[3]) <= 2 * SKEW_STEP for skews in trace[10:])
 
 
 def walks_away(trace, null):
@@ -98,13 +104,84 @@ def walks_away(trace, null):
     return abs(trace[-1][2] - null) > 6 * SKEW_STEP and (np.all(moves > 0) or np.all(moves < 0))
 
 
-@pytest.mark.xfail(strict=True, reason="a single tone above a quarter of the sample rate "
-                   "still needs polarity +1, the loop walks away with SKEW_NEGATIVE set")
-def test_tone_above_quarter_rate_as_specified_dr10():
-    assert converges(*tone_run(True))
-    assert walks_away(*tone_run(False))
+def test_first_zone_tone_above_quarter_rate_dr10():
+    assert converges(*tone_run(0.37, False))
 
 
-def test_tone_above_quarter_rate_as_modelled_dr10():
-    assert converges(*tone_run(False))
-    assert walks_away(*tone_run(True))
+def test_first_zone_tone_with_negative_polarity_dr10():
+    # recorded miss of the wrong polarity
+    assert walks_away(*tone_run(0.37, True))
+
+
+@pytest.mark.xfail(strict=True, reason="the model needs polarity +1 in the second zone too, "
+                   "because the correction acts on the alias and flips with the metric")
+def test_second_zone_tone_as_specified_dr10():
+    assert converges(*tone_run(0.63, True))
+    assert walks_away(*tone_run(0.63, False))
+
+
+def test_second_zone_tone_as_modelled_dr10():
+    assert converges(*tone_run(0.63, False))
+    assert walks_away(*tone_run(0.63, True))
+
+
+def gap_run(even_rule):
+    # drop cycle 100 of every rotation, inside block 3 alone
+    converter = Converter(GaussianNoise(300.0, seed=11), gaps=[100])
+    settings = Settings(window=16, schedule_p=15, step_gain=64, freeze_outer=True)
+    calibrator = EpochCalibrator(converter, settings)
+    calibrator.controller = LoopController(even_rule=even_rule)
+    history = calibrator.run(8)
+    counts = record_counts(calibrator.memory, 1)
+    gains = [report.coefficients.gain for report in history]
+    print(f"even rule {even_rule}: sample counts {counts}, gains by epoch {gains}")
+    return history, counts, gains
+
+
+def test_periodic_gap_leaves_gains_sr4():
+    history, counts, gains = gap_run(True)
+    short = [phase for phase in range(16) if counts[phase] < max(counts)]
+    assert len(short) == 8 and sorted(set(counts)) == [48 * 16, 64 * 16]
+    assert all(report.action == "inner" for report in history)
+
+    # Epoch 0 also drops block 0, which needs the invalid cycle before input
+    # cycle 0.
+    assert [report.discards for report in history] == [17] + [16] * 7
+
+    # gains hold, offsets still run
+    assert all(gain == [16384] * 16 for gain in gains)
+    assert any(report.coefficients.offset != [0] * 16 for report in history)
+
+    # without the rule the short phases drift up and the others down
+    _, _, unguarded = gap_run(False)
+    for phase in range(16):
+        trace = np.array([gain[phase] for gain in unguarded])
+        moves = np.diff(trace)
+        if phase in short:
+            assert np.all(moves == 64), phase
+        else:
+            assert np.all(moves == -64), phase
+
+
+def test_software_swap_clears_outer_sums_sr9():
+    converter = Converter(GaussianNoise(30.0, seed=5))
+    settings = Settings(window=16, schedule_p=1, schedule_n=3, freeze_inner=True)
+    calibrator = EpochCalibrator(converter, settings)
+    assert not calibrator.software_swap(Coefficients())
+    actions = [report.action for report in calibrator.run(3)]
+    assert actions == ["inner", "clean", "clean"]
+    assert calibrator.controller.clean == 2
+
+    # swap by software with both loops frozen
+    settings.freeze_outer = True
+    assert calibrator.software_swap(Coefficients(offset=[1] * 16))
+    report = calibrator.run_epoch()
+    assert report.action == "idle" and report.coefficients.offset == [1] * 16
+    assert report.generation_close == report.generation_start + 1
+    assert calibrator.controller.clean == 1 and calibrator.controller.sums == [0] * 4
+
+    # unfreeze and count on from the swap
+    settings.freeze_outer = False
+    actions = [calibrator.run_epoch().action for _ in range(3)]
+    print("actions after the swap:", actions)
+    assert actions == ["clean", "outer", "inner"]

@@ -6,15 +6,16 @@ import pytest
 
 from ical_model import (
     PHASES, STAT_R, Coefficients, LoopController, Settings, StatisticsMemory, inner_run,
-    outer_step, schedule_store, window_reset, window_store,
+    is_even, outer_step, record_counts, schedule_store, window_reset, window_store,
 )
 
 
-def closed_epoch(s1, s2, r, epoch=0, generation=0):
+def closed_epoch(s1, s2, r, epoch=0, generation=0, samples=None):
+    samples = samples or [16] * PHASES
     memory = StatisticsMemory()
     memory.begin_epoch(epoch, generation)
     for phase in range(PHASES):
-        memory.update(phase, s1[phase], s2[phase], r[phase])
+        memory.update(phase, s1[phase], s2[phase], r[phase], samples[phase])
     memory.close()
     return memory
 
@@ -131,20 +132,90 @@ def test_schedule_and_clean_epochs():
     assert actions == ["inner", "inner", "clean", "unclean", "clean", "clean", "outer"]
 
 
-def test_both_frozen_is_idle():
+def test_both_frozen_is_idle_and_counts():
     controller = LoopController()
-    s1 = [7] * 16
-    memory = closed_epoch(s1, [0] * 16, [0] * 16)
-    settings = Settings(freeze_inner=True, freeze_outer=True, schedule_p=1)
-    for _ in range(3):
-        decision = controller.process(memory, 0, 0, Coefficients(), settings)
+    settings = Settings(freeze_inner=True, freeze_outer=True, schedule_p=2, schedule_n=3)
+    states = []
+    for epoch in range(6):
+        # give no memory, so any read fails
+        decision = controller.process(None, epoch, 0, Coefficients(), settings)
         assert decision.action == "idle" and decision.coefficients is None
-    assert not controller.outer and controller.inner_done == 0
+        states.append((controller.outer, controller.inner_done, controller.clean))
+    print("idle states:", states)
+    assert states == [(False, 1, 0), (True, 0, 0), (True, 0, 1),
+                      (True, 0, 2), (False, 0, 0), (False, 1, 0)]
+    assert controller.sums == [0] * 4
+
+    # unfreeze the outer loop in the outer phase and carry on from the count
+    controller = LoopController()
+    r = [0, 0, 0, 0, 0, 1, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0]
+    memory = closed_epoch([0] * 16, [0] * 16, [v << 20 for v in r])
+    actions = [controller.process(None, 0, 0, Coefficients(), settings).action for _ in range(3)]
+    settings.freeze_outer = False
+    for _ in range(4):
+        decision = controller.process(memory, 0, 0, Coefficients(), settings)
+        actions.append(decision.action)
+    print("actions:", actions)
+    assert actions == ["idle", "idle", "idle", "clean", "outer", "inner", "inner"]
 
     # one frozen loop still lets the phases alternate
+    controller = LoopController()
     settings = Settings(freeze_inner=True, schedule_p=1, schedule_n=1)
     actions = [controller.process(memory, 0, 0, Coefficients(), settings).action for _ in range(4)]
     assert actions == ["inner", "outer", "inner", "outer"]
+
+
+def test_uneven_epoch_skips_gain_sr4():
+    s1 = [3] * 8 + [-3] * 8
+    s2 = [1 << 30] * 8 + [3 << 28] * 8
+    even = closed_epoch(s1, s2, [0] * 16)
+    uneven = closed_epoch(s1, s2, [0] * 16, samples=[16] * 8 + [12] * 8)
+    assert is_even(even, 0) and not is_even(uneven, 0)
+    assert record_counts(uneven, 0) == [16] * 8 + [12] * 8
+
+    # offsets move in both, gains only in the even epoch
+    for memory in (even, uneven):
+        new = inner_run(memory, 0, Coefficients(), Settings())
+        assert new.offset == [1] * 8 + [-1] * 8
+    assert inner_run(even, 0, Coefficients(), Settings()).gain == [16383] * 8 + [16385] * 8
+    assert inner_run(uneven, 0, Coefficients(), Settings()).gain == [16384] * 16
+    assert inner_run(uneven, 0, Coefficients(), Settings(), even_rule=False).gain == \
+        [16383] * 8 + [16385] * 8
+
+    # a clean but uneven epoch in the outer phase clears the sums and the count
+    settings = Settings(schedule_p=1, schedule_n=2, freeze_inner=True)
+    r = [v << 20 for v in range(16)]
+    controller = LoopController()
+    actions = []
+    for epoch in range(6):
+        samples = [16] * 15 + [0] if epoch == 2 else None
+        memory = closed_epoch([0] * 16, [0] * 16, r, epoch, 0, samples)
+        actions.append(controller.process(memory, epoch, 0, Coefficients(), settings).action)
+        if epoch == 1:
+            assert controller.sums != [0] * 4 and controller.clean == 1
+        if epoch == 2:
+            assert controller.sums == [0] * 4 and controller.clean == 0
+    print("actions:", actions)
+    assert actions == ["inner", "clean", "uneven", "clean", "outer", "inner"]
+
+
+def test_swap_clears_outer_sums_sr9():
+    memory = closed_epoch([0] * 16, [0] * 16, [v << 20 for v in range(16)])
+    controller = LoopController()
+    settings = Settings(schedule_p=1, schedule_n=4, freeze_inner=True)
+    actions = [controller.process(memory, 0, 0, Coefficients(), settings).action for _ in range(3)]
+    assert actions == ["inner", "clean", "clean"]
+    assert controller.clean == 2 and controller.sums != [0] * 4
+
+    # clear on a swap, in the outer phase and while idle
+    controller.swap()
+    assert controller.outer and controller.clean == 0 and controller.sums == [0] * 4
+    settings.freeze_outer = True
+    controller.process(None, 0, 0, Coefficients(), settings)
+    controller.process(None, 0, 0, Coefficients(), settings)
+    controller.swap()
+    controller.process(None, 0, 0, Coefficients(), settings)
+    assert controller.outer and controller.clean == 1
 
 
 def test_schedule_fields():
