@@ -1,0 +1,81 @@
+# ical build
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+.PHONY: all synth equiv early bench model vectors lock check signoff slots FORCE
+
+all: synth
+
+# Design
+TOP := $(shell python3 -c 'import json; print(json.load(open("design.json"))["top"])')
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+FUNC_SDC := constraints/ical_func.sdc
+SHIFT_SDC := constraints/ical_shift.sdc
+SIGNOFF_CONFIG := signoff/ical.toml
+SIGNOFF := signoff
+
+# Build folder
+# build/ may be a link into /var/cache, left by an earlier session or missing
+# its target. Create the target then, or a plain folder in a fresh checkout.
+$(shell mkdir -p "$$(readlink -m build)")
+
+# Content stamps
+# A stage is redone when the content of its inputs changes, not their dates.
+# The stamp holds the sums of the inputs and the settings, and is rewritten
+# only when they differ, so make sees a new date on a real change alone.
+# $(call content_stamp,STAMP,FILES,SETTINGS)
+define content_stamp
+$(1): FORCE
+	@mkdir -p $$(@D)
+	@{ sha256sum $(2); printf '%s\n' '$(3)'; } > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "stamp: $$@ changed"; fi
+endef
+
+include tools/tools.mk
+-include flow/flow.mk
+
+# Synthesis and equivalence
+synth: $(SYNTH_NETLIST)
+
+equiv: $(EQUIV_PASS)
+
+SLOTS ?= 4 8
+slots: $(foreach count,$(SLOTS),build/syn/slots$(count)/$(TOP).counts)
+	@for count in $(SLOTS); do echo "EST_SLOTS=$$count"; cat build/syn/slots$$count/$(TOP).counts; done
+
+# Early sign-off, on the placed layout once there is one
+PLACED_DEF ?= build/$(TOP)/place.def
+EARLY_INPUT = $(if $(wildcard $(PLACED_DEF)),$(PLACED_DEF),$(SYNTH_NETLIST))
+
+early: $(EARLY_INPUT)
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(EARLY_INPUT) --out build/syn/early
+
+# Bench and model
+bench:
+	tb/run_bench.sh
+
+model:
+	python3 -m pytest -q model/tests
+
+# Vectors follow the estimator slots that the RTL sets
+EST_SLOTS := $(shell sed -n 's/^ *parameter EST_SLOTS *= *\([0-9]*\).*/\1/p' rtl/ical.v)
+
+vectors:
+	python3 model/make_vectors.py --slots $(EST_SLOTS) --out tests/cases
+
+# Sign-off
+lock:
+	$(SIGNOFF) lock
+
+# The flow's target that ends at global placement
+FLOW_CHECK_TARGET ?= place
+
+check:
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/ci
+	$(MAKE) $(FLOW_CHECK_TARGET)
+	$(MAKE) equiv
+	$(MAKE) early
+
+signoff:
+	$(SIGNOFF) run $(SIGNOFF_CONFIG)

@@ -1,0 +1,189 @@
+# Floorplan
+
+set ::from ""
+source [file join [file dirname [info script]] setup.tcl]
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+foreach lib [[ord::get_db] getLibs] {
+  set row_site [$lib findSite $::site]
+  if {$row_site ne "NULL"} break
+}
+set site_width [expr {[$row_site getWidth] / double($dbu)}]
+set row_height [expr {[$row_site getHeight] / double($dbu)}]
+
+proc snap {value step} {
+  format %.3f [expr {round($value / $step) * $step}]
+}
+
+# Sum the netlist's areas
+set cell_area 0.0
+set sram_area 0.0
+set srams {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[$master getWidth] * [$master getHeight] / double($dbu) / $dbu}]
+  if {[$master isBlock]} {
+    set sram_area [expr {$sram_area + $area}]
+    lappend srams $inst
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+
+# Size the L at the target utilization
+# The core L, inset by the margin from every edge, notch edges included, is
+# (3a/4) H^2 - 2m (a + 1) H + 4 m^2 for a box of a H by H, so H solves a quadratic.
+set margin $::floorplan(core_margin)
+set aspect $::floorplan(aspect)
+set l_target [expr {($cell_area + $sram_area) / $::floorplan(utilization)}]
+set quadratic_b [expr {2.0 * $margin * ($aspect + 1)}]
+set quadratic_a [expr {0.75 * $aspect}]
+set height_exact [expr {($quadratic_b + sqrt($quadratic_b ** 2 - 4 * $quadratic_a * (4 * $margin ** 2 - $l_target))) / (2 * $quadratic_a)}]
+set height [snap $height_exact [expr {4 * $row_height}]]
+set width [snap [expr {$height * $aspect}] [expr {8 * $site_width}]]
+set x_mid [expr {$width / 2.0}]
+set y_mid [expr {$height / 2.0}]
+set l_area [expr {$width * $height - $x_mid * $y_mid}]
+set core_area [expr {($width - 2 * $margin) * ($y_mid - 2 * $margin) + ($x_mid - 2 * $margin) * $y_mid}]
+
+puts "floorplan: cells [format %.1f $cell_area] um2 + SRAMs [format %.1f $sram_area] um2 = [format %.1f [expr {$cell_area + $sram_area}]] um2"
+puts "floorplan: at [expr {100 * $::floorplan(utilization)}]% the core L needs [format %.1f $l_target] um2, so H = [format %.2f $height_exact] um"
+puts "floorplan: box $width x $height um, notch $x_mid x $y_mid um, outline L [format %.1f $l_area] um2"
+puts "floorplan: core L [format %.1f $core_area] um2 at a margin of $margin um, utilization [format %.2f [expr {100 * ($cell_area + $sram_area) / $core_area}]]%"
+
+# Make the L outline and its rows
+set die [list $x_mid 0 $width 0 $width $height 0 $height 0 $y_mid $x_mid $y_mid]
+set x_inner [expr {$x_mid + $margin}]
+set y_inner [expr {$y_mid + $margin}]
+set x_outer [expr {$width - $margin}]
+set y_outer [expr {$height - $margin}]
+set core [list $x_inner $margin $x_outer $margin $x_outer $y_outer $margin $y_outer $margin $y_inner $x_inner $y_inner]
+initialize_floorplan -die_area $die -core_area $core -site $::site
+source $::platform/openRoad/make_tracks.tcl
+run_hook floorplan_tracks
+
+source [file join [file dirname [info script]] slices.tcl]
+set srams [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $srams]
+set sram_master [[lindex $srams 0] getMaster]
+set sram_width [expr {[$sram_master getWidth] / double($dbu)}]
+set sram_height [expr {[$sram_master getHeight] / double($dbu)}]
+set geometry [floorplan_geometry $width $height $sram_width $sram_height $row_height $site_width]
+
+# Place the SRAM row
+foreach inst $srams spot [dict get $geometry srams] {
+  lassign $spot x y orient
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
+  $inst setPlacementStatus FIRM
+  set box [$inst getBBox]
+  puts "floorplan: [$inst getName] $orient at ([expr {[$box xMin] / double($dbu)}], [expr {[$box yMin] / double($dbu)}])"
+}
+
+# Block the notch for cells and wires
+set clearance $::floorplan(notch_clearance)
+set notch [list 0 0 [expr {$x_mid - $clearance}] [expr {$y_mid - $clearance}]]
+set notch_dbu [lmap value $notch {expr {round($value * $dbu)}}]
+odb::dbBlockage_create $block {*}$notch_dbu
+foreach layer [[ord::get_db_tech] getLayers] {
+  if {[$layer getType] eq "ROUTING"} {
+    odb::dbObstruction_create $block $layer {*}$notch_dbu
+  }
+}
+
+# Cut rows at the macros and place taps
+tapcell \
+  -distance $::floorplan(tap_distance) \
+  -tapcell_master TAPCELL_ASAP7_75t_[lindex $::vts 0] \
+  -endcap_master TAPCELL_ASAP7_75t_[lindex $::vts 0] \
+  -halo_width_x $::floorplan(macro_halo) \
+  -halo_width_y $::floorplan(macro_halo)
+
+# Place pins in evenly spaced rows along one edge, on the M4 and M5 tracks
+# (0.024 wide, 0.048 apart from 0.012)
+proc place_pin_row {pins edge from to} {
+  set count [llength $pins]
+  if {$count == 0} return
+  set pitch [expr {($to - $from) / double($count)}]
+  if {$edge eq "vertical"} {
+    set layer $::floorplan(pin_layer_h)
+    set size [list $::floorplan(pin_length) 0.024]
+  } else {
+    set layer $::floorplan(pin_layer_v)
+    set size [list 0.024 $::floorplan(pin_length)]
+  }
+  set half [expr {$::floorplan(pin_length) / 2.0}]
+  set index 0
+  foreach pin $pins {
+    set along [expr {$from + ($index + 0.5) * $pitch}]
+    set along [expr {0.012 + round(($along - 0.012) / 0.048) * 0.048}]
+    lassign $::pin_edge($edge) line inward
+    if {$edge eq "vertical"} {
+      set location [list [expr {$line + $inward * $half}] $along]
+    } else {
+      set location [list $along [expr {$line + $inward * $half}]]
+    }
+    place_pin -pin_name $pin -layer $layer -location $location -pin_size $size
+    incr index
+  }
+}
+
+proc bus_bits {name from to} {
+  set bits {}
+  for {set bit $from} {$bit <= $to} {incr bit} {
+    lappend bits "$name\[$bit\]"
+  }
+  return $bits
+}
+
+proc port_names {pattern} {
+  lsort -dictionary [lmap port [get_ports $pattern] {get_full_name $port}]
+}
+
+set slices [dict get $geometry slices]
+set corner_zone $::floorplan(corner_pins)
+
+# Place the converter's pins on the notch's inner edges
+set ::pin_edge(vertical) [list $x_mid 1]
+for {set lane 0} {$lane < 4} {incr lane} {
+  lassign [lindex [dict get $slices $lane] 0] direction x0 y0 x1 y1
+  set y1 [expr {min($y1, $y_mid - $corner_zone)}]
+  place_pin_row [bus_bits adc_data [expr {12 * $lane}] [expr {12 * $lane + 11}]] vertical $y0 $y1
+}
+set corner_pins [concat clk rst_n adc_valid [port_names adc_ph0*]]
+place_pin_row $corner_pins vertical [expr {$y_mid - $corner_zone}] $y_mid
+
+set ::pin_edge(horizontal) [list $y_mid 1]
+for {set lane 4} {$lane < 8} {incr lane} {
+  lassign [lindex [dict get $slices $lane] 0] direction x0 y0 x1 y1
+  set x1 [expr {min($x1, $x_mid - 0.3)}]
+  place_pin_row [bus_bits adc_data [expr {12 * $lane}] [expr {12 * $lane + 11}]] horizontal $x0 $x1
+}
+
+# Place the down-converter's pins on the east edge
+set ::pin_edge(vertical) [list $width -1]
+for {set lane 0} {$lane < 8} {incr lane} {
+  lassign [lindex [dict get $slices $lane] end] direction x0 y0 x1 y1
+  place_pin_row [bus_bits ddc_data [expr {16 * $lane}] [expr {16 * $lane + 15}]] vertical $y0 $y1
+}
+lassign [dict get $geometry estimator] x0 y0 x1 y1
+place_pin_row ddc_valid vertical $y0 [expr {$y0 + 1.0}]
+
+# Place scan and AXI pins on the north edge over the AXI strip
+set ::pin_edge(horizontal) [list $height -1]
+set scan_pins [concat scan_en [port_names scan_in*] [port_names scan_out*]]
+set axi_pins [concat aclk [port_names s_axi_*]]
+set north_from [expr {$margin + 1.0}]
+set north_to [expr {$x_inner - 1.0}]
+set north_split [expr {$north_from + ($north_to - $north_from) * [llength $scan_pins] / double([llength $scan_pins] + [llength $axi_pins])}]
+place_pin_row $scan_pins horizontal $north_from $north_split
+place_pin_row $axi_pins horizontal $north_split $north_to
+
+# Report the SRAM row, the corner strip and the slices
+lassign [dict get $geometry sram_row] sram_x0 sram_y0 sram_x1 sram_y1
+puts "floorplan: SRAM row $sram_x0 to $sram_x1 um, channel [dict get $geometry channel] um"
+puts "floorplan: corner strip [format %.2f [expr {[dict get $geometry strip_top] - $y_inner}]] um high"
+foreach lane [lsort -integer [dict keys $slices]] {
+  puts "floorplan: lane $lane slice [dict get $slices $lane]"
+}
+
+save_stage floorplan

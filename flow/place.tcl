@@ -1,0 +1,48 @@
+# Placement
+
+set ::from lanes
+source [file join [file dirname [info script]] setup.tcl]
+
+set_routing_layers -signal M2-$::floorplan(top_signal_layer) -clock M4-$::floorplan(top_signal_layer)
+set_global_routing_layer_adjustment M2-$::floorplan(top_signal_layer) $::place(layer_adjustment)
+
+# Spread the cells around the fixed lane registers
+global_placement -timing_driven -density $::place(density)
+estimate_parasitics -placement
+report_worst_slack -max -digits 3
+report_tns -digits 3
+write_def $::build/global_place.def
+
+# Bind the lane registers to their slices' fences
+set block [ord::get_db_block]
+set groups [dict create]
+foreach region [$block getRegions] {
+  if {[regexp {^lane_slice_([0-9]+)$} [$region getName] -> lane]} {
+    dict set groups $lane [odb::dbGroup_create $region lane_registers_$lane]
+  }
+}
+set fenced 0
+foreach inst [$block getInsts] {
+  if {![regexp $::lanes(register_master) [[$inst getMaster] getName]]} continue
+  if {![regexp $::lanes(register_pattern) [string map {\\ ""} [$inst getName]] -> lane]} continue
+  [dict get $groups $lane] addInst $inst
+  incr fenced
+}
+puts "place: $fenced lane registers fenced in [dict size $groups] slices"
+
+# Stitch the scan chains by location
+source [file join [file dirname [info script]] scan_stitch.tcl]
+
+# Repair slews, loads and fanout, then legalize
+estimate_parasitics -placement
+repair_design
+detailed_placement
+check_placement
+
+estimate_parasitics -placement
+report_design_area
+report_worst_slack -max -digits 3
+report_tns -digits 3
+report_worst_slack -min -digits 3
+
+save_stage place
