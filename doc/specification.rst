@@ -233,7 +233,8 @@ Estimator
 The estimator reads the corrected samples at the output registers,
 together with the delayed ``ph0`` and ``ddc_valid``, through a tap bus
 that is registered twice. It takes ``EST_SLOTS`` of the eight lanes.
-``EST_SLOTS`` is a parameter of the top module, from 2 to 8, set to 4.
+``EST_SLOTS`` is a parameter of the top module, from 2 to 8, set to 2
+(see Size below).
 
 Time is divided by a free-running counter into blocks of 32 cycles and
 rotations of eight blocks (256 cycles). In block ``b`` (0 to 7 within the
@@ -270,8 +271,8 @@ always discarded.
 
 A window is a whole number of rotations, set by the ``WINDOW`` register.
 After reset it is ``ceil(65536 / EST_SLOTS)`` rotations, the smallest
-number that gives at least 2^20 samples per phase (16384 rotations, 2^22
-cycles or 3.73 ms at 4 slots). A written value below 16 rotations (4096
+number that gives at least 2^20 samples per phase (32768 rotations, 2^23
+cycles or 7.46 ms at 2 slots). A written value below 16 rotations (4096
 cycles) is stored as 16. The register is read at every rotation boundary,
 and a window closes at the first rotation boundary at which it has lasted
 at least ``WINDOW`` rotations. A new value therefore takes effect at the
@@ -545,3 +546,44 @@ gated by ``scan_en``, so it is constant in ``func``. The RTL ties
 ``scan_out`` low and leaves ``scan_in`` unread, and the stitching step adds
 the gates and connects the chains.
 Every clock gate's test enable is driven by ``scan_en``.
+
+Size
+----
+
+The first synthesis of the complete RTL, at the slow corner with registers
+kept by name, gave the counts below for each estimator size. The eight
+lanes alone hold about 35,800 cells, so no size comes near the planned
+50,000. ``EST_SLOTS`` = 2 comes nearest, and its ``clk`` flops fit the 15
+chains of 750. Three slots would also fit (11,116 flops), and four would
+not (11,855). The record of that synthesis is in ``runs/``.
+
+.. list-table:: First synthesis by estimator size
+   :header-rows: 1
+
+   * - ``EST_SLOTS``
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+     - 8
+   * - Cells
+     - 59,475
+     - 63,426
+     - 67,533
+     - 71,800
+     - 76,198
+     - 79,809
+     - 83,115
+   * - ``clk`` flops
+     - 10,365
+     - 11,116
+     - 11,855
+     - 12,610
+     - 13,353
+     - 14,104
+     - 14,839
+
+With 2 slots a 2^20-sample window per phase takes 7.46 ms, twice the time
+at 4 slots.

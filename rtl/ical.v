@@ -1,7 +1,7 @@
 // Interleave calibrator top
 
 module ical #(
-    parameter EST_SLOTS = 4
+    parameter EST_SLOTS = 2
 ) (
     input          clk,
     input          rst_n,
