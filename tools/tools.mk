@@ -71,3 +71,61 @@ $(EQUIV_PASS): $(SYNTH_NETLIST) $(SYNTH_STAMP) tools/equiv.yaml
 	@echo "equiv: $(SYNTH_NETLIST) against the RTL in $$(readlink -f $(EQUIV_DIR))"
 	@cd "$$(readlink -f $(EQUIV_DIR))" && $(EQUIV) --config job.yaml 2>&1 | tee equiv.log
 	@touch $@
+
+# Checks in the simulator
+# The kit has Verilog models of its RVT cells only, so the models of each
+# flavour are renamed copies, made at run time in the checks folder. The copies
+# also give every flop and latch output 20 ps, so that in a zero-delay run a
+# flop behind a deeper branch of the clock tree cannot take its neighbour's new
+# value.
+CHECKS_DIR := build/checks
+CELL_MODEL_DIR := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+CELL_MODELS := $(foreach group,AO INVBUF OA SEQ SIMPLE,$(wildcard $(CELL_MODEL_DIR)/asap7sc7p5t_$(group)_RVT_TT_*.v))
+SEQ_MODELS := $(filter %_SEQ_RVT_TT_220101.v,$(CELL_MODELS))
+FLAVOUR_MODELS := $(foreach vt,R L SL,$(CHECKS_DIR)/models/cells_$(vt).v)
+SRAM_MODEL := tb/fakeram_256x64.v
+SIM_SEED ?= 1
+CHECK_SIM := $(SIM) sim --threads $(TOOL_THREADS) --seed $(SIM_SEED) --timescale 1ns/1ps
+
+.PHONY: scan-check xprop-check
+
+$(CHECKS_DIR)/models/cells_%.v: $(CELL_MODELS)
+	@mkdir -p $(@D)
+	@echo "models: $* cells from the kit's RVT models"
+	@cat $^ | sed -e 's/_ASAP7_75t_R\b/_ASAP7_75t_$*/g' \
+	    -e 's/^\(\s*\)buf (\(QN\?\), \(int_fwire_IQN\?\));/\1buf #(0.02) (\2, \3);/' > $@
+
+# Scan shift of the netlist written from a layout
+# The layout and its chain list are copied first, because a placement run may
+# rewrite build/$(TOP) meanwhile. The stitcher writes the list before the
+# database, so a list newer than its layout means a run is under way.
+SCAN_LAYOUT ?= build/$(TOP)/place.odb
+SCAN_CHAINS ?= build/$(TOP)/scan_chains.txt
+SCAN_DIR := $(CHECKS_DIR)/scan
+SCAN_NETLIST := $(SCAN_DIR)/$(basename $(notdir $(SCAN_LAYOUT))).v
+
+scan-check: $(FLAVOUR_MODELS)
+	@mkdir -p $(SCAN_DIR)
+	@echo "scan-check: copying $(SCAN_LAYOUT) and $(SCAN_CHAINS) into $(SCAN_DIR)"
+	@[ $(SCAN_LAYOUT) -ef $(SCAN_DIR)/$(notdir $(SCAN_LAYOUT)) ] || cp -p $(SCAN_LAYOUT) $(SCAN_DIR)/
+	@[ $(SCAN_CHAINS) -ef $(SCAN_DIR)/chains.txt ] || cp -p $(SCAN_CHAINS) $(SCAN_DIR)/chains.txt
+	@if [ $(SCAN_DIR)/chains.txt -nt $(SCAN_DIR)/$(notdir $(SCAN_LAYOUT)) ]; then \
+	    echo "scan-check: FAIL $(SCAN_CHAINS) is newer than $(SCAN_LAYOUT), a placement run may be under way"; exit 1; fi
+	@echo "scan-check: writing $(SCAN_NETLIST)"
+	@CHECK_LAYOUT=$(SCAN_DIR)/$(notdir $(SCAN_LAYOUT)) CHECK_NETLIST=$(SCAN_NETLIST) \
+	    $(PNR_EXE) -threads $(TOOL_THREADS) -exit tests/write_netlist.tcl 2>&1 | tee $(SCAN_DIR)/netlist.log
+	@printf '%s\n' $^ $(SRAM_MODEL) $(SCAN_NETLIST) tests/scan_shift_tb.sv > $(SCAN_DIR)/files.f
+	@echo "scan-check: simulating the shift"
+	@$(CHECK_SIM) -f $(SCAN_DIR)/files.f --top scan_shift_tb -nospecify +chains=$(SCAN_DIR)/chains.txt +seed=$(SIM_SEED) 2>&1 | tee $(SCAN_DIR)/sim.log
+	@grep -q '^scan: PASSED' $(SCAN_DIR)/sim.log || { echo "scan-check: FAIL, the simulation ended without passing"; exit 1; }
+
+# Unknowns on the control outputs of the RTL after reset
+XPROP_RTL ?= $(RTL_FILES)
+XPROP_DIR := $(CHECKS_DIR)/xprop
+
+xprop-check:
+	@mkdir -p $(XPROP_DIR)
+	@printf '%s\n' "-v $(SEQ_MODELS)" $(SRAM_MODEL) $(XPROP_RTL) tests/xprop_tb.sv > $(XPROP_DIR)/files.f
+	@echo "xprop-check: simulating the RTL from reset"
+	@$(CHECK_SIM) -f $(XPROP_DIR)/files.f --top xprop_tb 2>&1 | tee $(XPROP_DIR)/sim.log
+	@grep -q '^xprop: PASSED' $(XPROP_DIR)/sim.log || { echo "xprop-check: FAIL, the simulation ended without passing"; exit 1; }
