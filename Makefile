@@ -34,6 +34,7 @@ endef
 
 include tools/tools.mk
 -include flow/flow.mk
+-include flow/backend.mk
 
 # Synthesis and equivalence
 synth: $(SYNTH_NETLIST)
@@ -79,3 +80,12 @@ check:
 
 signoff:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG)
+
+# Checks beyond sign-off
+.PHONY: checks vt-check
+VT_FILES ?= $(SYNTH_NETLIST) $(PLACED_DEF) $(wildcard build/$(TOP)/final.def)
+
+vt-check:
+	python3 scripts/check_vt.py $(VT_FILES)
+
+checks: vt-check scan-check xprop-check
