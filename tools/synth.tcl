@@ -51,8 +51,18 @@ puts "synth: [llength $gates] clock gates kept"
 
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
+# Aim at the placed layout
+# The layout reads late data 4% slower than the constraints say (the sign-off
+# aim) and adds crosstalk, so synthesis takes 14% late where the SDC takes 5%.
+# The scan swap after the floorplan puts slower flops on every path, which
+# the extra 50 ps of setup uncertainty stands for.
+set_timing_derate -late -cell_delay 1.14
+set_timing_derate -late -net_delay 1.14
+set_clock_uncertainty -setup 77 [get_clocks clk]
+set_clock_uncertainty -setup 103 [get_clocks aclk]
+
 # Build
-synthesize -stages $out/stages
+synthesize -effort high -stages $out/stages
 
 # Write the netlist and reports
 write_netlist -flat -paths $out/$top.v
