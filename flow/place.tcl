@@ -37,6 +37,12 @@ source [file join [file dirname [info script]] scan_stitch.tcl]
 estimate_parasitics -placement
 repair_design
 detailed_placement
+
+# Repair setup on the legal placement
+# Hold waits for the clock tree, since the clocks are still ideal here.
+estimate_parasitics -placement
+repair_timing -setup
+detailed_placement
 check_placement
 
 estimate_parasitics -placement

@@ -1,0 +1,8 @@
+run,stage,wns_ps,tns_ns,hold_ps,overflow,drc,cell_area_um2,cells,note
+place-slots2-baseline,global_place,-493.3,-26.906,,0.0987,,,,first layout at EST_SLOTS = 2 with the netlist made for the constraints as given
+place-slots2-baseline,place,-194.7,-66.986,-25.8,0.0987,0,9940,59475,repair_design only; worst end SRAM write data in u_stats; cells are the synthesized count
+place-synth-aim,global_place,-297.3,-8.308,,0.0984,,,,synthesis at a late derate of 1.14 and 50 ps more setup uncertainty at high effort
+place-synth-aim,repair_design,-244.3,-42.612,,0.0984,,,,after repair_design and legalization
+place-synth-aim,place,19.4,0.000,-28.8,0.0984,0,9856,64686,repair_timing -setup added to placement; SLVT 19.7% of cells; kept
+place-stats-pipe,global_place,-412.2,-45.933,,0.0992,,,,as place-synth-aim with the engine's SRAM port registered in rtl/ical_stats.v
+place-stats-pipe,place,16.7,0.000,-28.0,0.0992,0,10266,68424,add and saturation still in one stage; more repair and area; RTL change withdrawn
