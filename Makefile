@@ -74,9 +74,12 @@ FLOW_CHECK_TARGET ?= place
 
 check:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/ci
+	$(MAKE) model
 	$(MAKE) $(FLOW_CHECK_TARGET)
+	$(MAKE) layout_checks
 	$(MAKE) equiv
 	$(MAKE) early
+	$(MAKE) checks
 
 signoff:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG)

@@ -48,3 +48,4 @@ layout_checks: $(FLOW_DIR)/floorplan.odb $(FLOW_DIR)/place.odb
 	python3 scripts/check_floorplan.py --stage floorplan --slices $(FLOW_DIR)/slices.txt $(FLOW_DIR)/floorplan.def
 	python3 scripts/check_floorplan.py --stage place --slices $(FLOW_DIR)/slices.txt --chains $(FLOW_DIR)/scan_chains.txt $(FLOW_DIR)/place.def
 	python3 scripts/check_slices.py --slices $(FLOW_DIR)/slices.txt $(FLOW_DIR)/place.def
+	ICAL_LAYOUT=$(FLOW_DIR)/place.odb $(PNR_EXE) -threads 2 -exit scripts/check_layout.tcl

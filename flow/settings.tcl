@@ -4,9 +4,9 @@
 # ICAL_BUILD, ICAL_NETLIST and ICAL_SDC point a trial run elsewhere.
 set ::design ical
 set ::platform $::env(FLOW_HOME)/platforms/asap7
-set ::build [expr {[info exists ::env(ICAL_BUILD)] ? $::env(ICAL_BUILD) : "build/ical"}]
-set ::netlist [expr {[info exists ::env(ICAL_NETLIST)] ? $::env(ICAL_NETLIST) : "build/ical/synth/ical.v"}]
-set ::sdc_files [expr {[info exists ::env(ICAL_SDC)] ? $::env(ICAL_SDC) : "constraints/ical_func.sdc"}]
+set ::build [expr {[info exists ::env(ICAL_BUILD)] && $::env(ICAL_BUILD) ne "" ? $::env(ICAL_BUILD) : "build/ical"}]
+set ::netlist [expr {[info exists ::env(ICAL_NETLIST)] && $::env(ICAL_NETLIST) ne "" ? $::env(ICAL_NETLIST) : "build/ical/synth/ical.v"}]
+set ::sdc_files [expr {[info exists ::env(ICAL_SDC)] && $::env(ICAL_SDC) ne "" ? $::env(ICAL_SDC) : "constraints/ical_func.sdc"}]
 set ::site asap7sc7p5t
 set ::sram_master fakeram_256x64
 set ::dont_use {DFFHQx4_ASAP7_75t_* *x1p*_ASAP7_75t_* *xp*_ASAP7_75t_* SDF* ICG*}

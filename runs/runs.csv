@@ -1,4 +1,6 @@
 run,stage,wns_ps,tns_ns,hold_ps,overflow,drc,cell_area_um2,cells,note
+place-slots4-trial,global_place,-801,-109.6,,,,,65011,first placement at EST_SLOTS = 4 before any timing work; 113 clk flops left off the chains
+place-slots4-trial,place,-356,-125.3,-25,,0,9321.6,65011,repair_design only; worst ends the statistics engines' SRAM write data and lane stages 4 and 9
 place-slots2-baseline,global_place,-493.3,-26.906,,0.0987,,,,first layout at EST_SLOTS = 2 with the netlist made for the constraints as given
 place-slots2-baseline,place,-194.7,-66.986,-25.8,0.0987,0,9940,59475,repair_design only; worst end SRAM write data in u_stats; cells are the synthesized count
 place-synth-aim,global_place,-297.3,-8.308,,0.0984,,,,synthesis at a late derate of 1.14 and 50 ps more setup uncertainty at high effort
