@@ -15,16 +15,40 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 0.888889, "target_ns": 0.888889},
-    {"port": "aclk", "period_ns": 1.777778, "target_ns": 1.777778}
+    {
+      "port": "clk",
+      "period_ns": 0.888889,
+      "target_ns": 0.888889
+    },
+    {
+      "port": "aclk",
+      "period_ns": 1.777778,
+      "target_ns": 1.777778
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "s_axi_aresetn", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "s_axi_aresetn",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "ical_tb",
-    "files": ["tb/ical_tb_pkg.sv", "tb/axi_checker.sv", "tb/ical_tb.sv"],
+    "files": [
+      "tb/ical_tb_pkg.sv",
+      "tb/axi_checker.sv",
+      "tb/ical_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
@@ -42,9 +66,22 @@
   },
   "spec": "doc/specification.rst",
   "model": "model/ical_model.py",
-  "macros": ["fakeram_256x64"],
+  "macros": [
+    "fakeram_256x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/ical_func.sdc"]},
-  "goal": {"figure": "throughput_gsps", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/settings.tcl",
+    "sdc": [
+      "constraints/ical_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "throughput_gsps",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

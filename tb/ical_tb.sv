@@ -1,0 +1,2451 @@
+// ical testbench
+
+module ical_tb;
+
+  import ical_tb_pkg::*;
+
+  localparam int RING = 4096;
+  localparam int RING_MASK = RING - 1;
+  localparam int POOL = 1024;
+  localparam int CHECK_LAG = 600;
+  localparam longint NEVER = 64'sd1 <<< 60;
+
+  // ports
+  logic         clk = 1'b0;
+  logic         aclk = 1'b0;
+  logic         rst_n = 1'b0;
+  logic         s_axi_aresetn = 1'b0;
+  logic [95:0]  adc_data = '0;
+  logic [3:0]   adc_ph0 = '0;
+  logic         adc_valid = 1'b0;
+  wire  [127:0] ddc_data;
+  wire          ddc_valid;
+  logic         s_axi_awvalid = 1'b0;
+  wire          s_axi_awready;
+  logic [11:0]  s_axi_awaddr = '0;
+  logic         s_axi_wvalid = 1'b0;
+  wire          s_axi_wready;
+  logic [31:0]  s_axi_wdata = '0;
+  logic [3:0]   s_axi_wstrb = '0;
+  wire          s_axi_bvalid;
+  logic         s_axi_bready = 1'b0;
+  wire  [1:0]   s_axi_bresp;
+  logic         s_axi_arvalid = 1'b0;
+  wire          s_axi_arready;
+  logic [11:0]  s_axi_araddr = '0;
+  wire          s_axi_rvalid;
+  logic         s_axi_rready = 1'b0;
+  wire  [31:0]  s_axi_rdata;
+  wire  [1:0]   s_axi_rresp;
+  logic         scan_en = 1'b0;
+  logic [15:0]  scan_in = 16'h5A3C;
+  wire  [15:0]  scan_out;
+
+  ical dut (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .adc_data      (adc_data),
+    .adc_ph0       (adc_ph0),
+    .adc_valid     (adc_valid),
+    .ddc_data      (ddc_data),
+    .ddc_valid     (ddc_valid),
+    .aclk          (aclk),
+    .s_axi_aresetn (s_axi_aresetn),
+    .s_axi_awvalid (s_axi_awvalid),
+    .s_axi_awready (s_axi_awready),
+    .s_axi_awaddr  (s_axi_awaddr),
+    .s_axi_wvalid  (s_axi_wvalid),
+    .s_axi_wready  (s_axi_wready),
+    .s_axi_wdata   (s_axi_wdata),
+    .s_axi_wstrb   (s_axi_wstrb),
+    .s_axi_bvalid  (s_axi_bvalid),
+    .s_axi_bready  (s_axi_bready),
+    .s_axi_bresp   (s_axi_bresp),
+    .s_axi_arvalid (s_axi_arvalid),
+    .s_axi_arready (s_axi_arready),
+    .s_axi_araddr  (s_axi_araddr),
+    .s_axi_rvalid  (s_axi_rvalid),
+    .s_axi_rready  (s_axi_rready),
+    .s_axi_rdata   (s_axi_rdata),
+    .s_axi_rresp   (s_axi_rresp),
+    .scan_en       (scan_en),
+    .scan_in       (scan_in),
+    .scan_out      (scan_out)
+  );
+
+  int axi_violations;
+  int axi_handshakes;
+
+  axi_checker u_axi_checker (
+    .aclk       (aclk),
+    .aresetn    (s_axi_aresetn),
+    .core_rst_n (rst_n),
+    .awvalid    (s_axi_awvalid),
+    .awready    (s_axi_awready),
+    .awaddr     (s_axi_awaddr),
+    .wvalid     (s_axi_wvalid),
+    .wready     (s_axi_wready),
+    .wdata      (s_axi_wdata),
+    .wstrb      (s_axi_wstrb),
+    .bvalid     (s_axi_bvalid),
+    .bready     (s_axi_bready),
+    .bresp      (s_axi_bresp),
+    .arvalid    (s_axi_arvalid),
+    .arready    (s_axi_arready),
+    .araddr     (s_axi_araddr),
+    .rvalid     (s_axi_rvalid),
+    .rready     (s_axi_rready),
+    .rdata      (s_axi_rdata),
+    .rresp      (s_axi_rresp),
+    .violations (axi_violations),
+    .handshakes (axi_handshakes)
+  );
+
+  // clocks, edge count and the bench's view of the reset synchronizers
+  longint edge_total = 0;
+  int     core_run = 0;
+  int     axi_run = 0;
+  int     hist_n [RING];
+
+  initial begin : clock_generator
+    real next_time;
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 0.888889;
+    next_time = period_ns / 2.0;
+    forever begin
+      #(next_time - $realtime);
+      next_time = next_time + period_ns / 2.0;
+      clk = 1'b1;
+      aclk = ~aclk;
+      edge_total++;
+      core_run = rst_n ? core_run + 1 : 0;
+      if (aclk)
+        axi_run = s_axi_aresetn ? axi_run + 1 : 0;
+      hist_n[edge_total & RING_MASK] = rst_n ? core_run - 3 : -1000;
+      #(next_time - $realtime);
+      next_time = next_time + period_ns / 2.0;
+      clk = 1'b0;
+    end
+  end
+
+  task automatic wait_edges(int count);
+    repeat (count) @(negedge clk);
+  endtask
+
+  // drive resets a quarter period after a falling edge, away from every sampling point
+  task automatic quarter_after_fall();
+    @(negedge clk);
+    #(period_ns / 4.0);
+  endtask
+
+  // run settings and results
+  string  test_name = "workload";
+  real    period_ns = 0.888889;
+  int     est_slots = 4;
+  int     errors = 0;
+  int     notes = 0;
+  longint checked_cycles = 0;
+  longint checked_samples = 0;
+  logic [31:0] random_state = 32'h2545F491;
+
+  function automatic logic [31:0] random32();
+    random_state = xorshift(random_state);
+    return random_state;
+  endfunction
+
+  function automatic int random_below(int limit);
+    return int'(random32() % limit);
+  endfunction
+
+  function automatic void fail(string what);
+    errors++;
+    if (errors <= 40)
+      $display("ERROR edge %0d: %s", edge_total, what);
+    else if (errors == 41)
+      $display("ERROR further errors are not printed");
+  endfunction
+
+  function automatic void note(string what);
+    notes++;
+    $display("NOTE edge %0d: %s", edge_total, what);
+  endfunction
+
+  // ------------------------------------------------------------------
+  // coefficient pool and the bench's model of the bank
+  // ------------------------------------------------------------------
+
+  logic signed [31:0] pool [POOL][ENTRIES];
+  int                 pool_next = 1;
+  logic signed [31:0] bank_active [ENTRIES];
+  logic signed [31:0] bank_shadow [ENTRIES];
+  int                 generation = 0;
+  int                 active_select = 0;
+  int                 current_set = 0;
+  longint             unknown_until = 4;
+
+  function automatic int pool_store(logic signed [31:0] entries [ENTRIES]);
+    int id;
+    id = pool_next;
+    pool_next = (pool_next + 1) % POOL;
+    if (pool_next == 0)
+      pool_next = 1;
+    for (int i = 0; i < ENTRIES; i++)
+      pool[id][i] = entries[i];
+    return id;
+  endfunction
+
+  function automatic void bank_reset();
+    for (int i = 0; i < ENTRIES; i++) begin
+      bank_active[i] = entry_default(i);
+      bank_shadow[i] = entry_default(i);
+      pool[0][i] = entry_default(i);
+    end
+    generation = 0;
+    active_select = 0;
+  endfunction
+
+  // ------------------------------------------------------------------
+  // input and output history
+  // ------------------------------------------------------------------
+
+  logic [95:0]  hist_data [RING];
+  logic [3:0]   hist_ph0 [RING];
+  logic         hist_valid [RING];
+  int           hist_set [RING];
+  logic [127:0] obs_data [RING];
+  logic         obs_valid [RING];
+  logic         obs_gate [RING];
+
+  // stimulus sources
+  typedef enum int {STIM_RANDOM, STIM_XORSHIFT, STIM_CONST, STIM_FILE, STIM_NOISE, STIM_TONES} stim_kind_t;
+
+  stim_kind_t  stim_kind = STIM_RANDOM;
+  int          gap_per_mille = 0;
+  int          jump_per_mille = 0;
+  logic [3:0]  ph0_start = 4'd0;
+  logic [3:0]  last_ph0 = 4'd0;
+  logic [11:0] const_sample = 12'h800;
+  longint      valid_cycle_limit = NEVER;
+  logic [31:0] xorshift_state;
+  longint      xorshift_cycle = -1;
+  int          noise_offset_phase = 5;
+  int          noise_gain_phase = 10;
+  real         noise_gain = 1.02;
+  int          noise_amplitude = 1000;
+  int          noise_sign [2][8];
+  int          tone_count = 0;
+  real         tone_frequency [4];
+  real         tone_amplitude [4];
+  real         tone_phase [4];
+  real         hold_delay [4];
+
+  // lanes vectors
+  localparam int FILE_LINES = 8192;
+  logic [15:0]  coef_lines [ENTRIES];
+  logic [103:0] stim_lines [FILE_LINES];
+  logic [135:0] expect_lines [FILE_LINES];
+  int           file_length = 0;
+  int           file_position = 0;
+  longint       file_first_edge = NEVER;
+  int           file_compared = 0;
+  int           file_mismatches = 0;
+  int           file_reference_disagreements = 0;
+
+  function automatic logic [11:0] clamp12(real value);
+    int rounded;
+    rounded = $rtoi(value >= 0.0 ? value + 0.5 : value - 0.5);
+    if (rounded > 2047)
+      rounded = 2047;
+    if (rounded < -2048)
+      rounded = -2048;
+    return rounded[11:0];
+  endfunction
+
+  // choose the sample cycle for the next edge
+  task automatic drive_next(longint edge_number);
+    logic [95:0] data;
+    logic [3:0]  ph0;
+    logic        valid;
+    longint      cycle;
+    cycle = rst_n ? longint'(core_run + 1 - 3) : -1000;
+    data = '0;
+    ph0 = last_ph0 + 4'd8;
+    valid = 1'b1;
+
+    case (stim_kind)
+      STIM_RANDOM: begin
+        for (int s = 0; s < 8; s++)
+          data[12*s +: 12] = random32() >> 20;
+        if (jump_per_mille > 0 && random_below(1000) < jump_per_mille)
+          ph0 = random32() >> 28;
+        if (gap_per_mille > 0 && random_below(1000) < gap_per_mille)
+          valid = 1'b0;
+      end
+      STIM_XORSHIFT: begin
+        ph0 = ph0_start + 4'(8 * cycle);
+        valid = cycle >= 0 && cycle <= valid_cycle_limit;
+        if (cycle >= 0 && cycle == xorshift_cycle + 1) begin
+          for (int s = 0; s < 8; s++) begin
+            xorshift_state = xorshift(xorshift_state);
+            data[12*s +: 12] = xorshift_state[31:20];
+          end
+          xorshift_cycle = cycle;
+        end else if (cycle >= 0 && cycle != xorshift_cycle + 1) begin
+          fail($sformatf("xorshift stream lost its place at cycle %0d", cycle));
+        end
+      end
+      STIM_CONST: begin
+        ph0 = ph0_start + 4'(8 * cycle);
+        for (int s = 0; s < 8; s++)
+          data[12*s +: 12] = const_sample;
+      end
+      STIM_FILE: begin
+        if (file_position < file_length) begin
+          if (file_position == 0)
+            file_first_edge = edge_number;
+          {valid, ph0, data} = stim_lines[file_position][100:0];
+          file_position++;
+        end else begin
+          for (int s = 0; s < 8; s++)
+            data[12*s +: 12] = random32() >> 20;
+          if (random_below(1000) < 30)
+            ph0 = random32() >> 28;
+          if (random_below(1000) < 50)
+            valid = 1'b0;
+        end
+      end
+      STIM_NOISE: begin
+        int group;
+        ph0 = ph0_start + 4'(8 * cycle);
+        group = int'(((cycle % 8) + 8) % 8);
+        for (int s = 0; s < 8; s++) begin
+          int  phase;
+          real sample;
+          phase = (int'(ph0) + s) % 16;
+          if (group % 4 < 2)
+            noise_sign[group % 2][s] = random32() >> 31 ? 1 : -1;
+          sample = (group % 4 < 2 ? 1.0 : -1.0) * noise_sign[group % 2][s] * noise_amplitude;
+          if (phase == noise_gain_phase)
+            sample = sample * noise_gain;
+          if (phase == noise_offset_phase && group < 4)
+            sample = sample + 1.0;
+          data[12*s +: 12] = clamp12(sample);
+        end
+      end
+      STIM_TONES: begin
+        for (int s = 0; s < 8; s++) begin
+          real t;
+          real sample;
+          t = real'(8 * edge_number + s) + hold_delay[(int'(ph0) + s) % 4];
+          sample = 0.0;
+          for (int k = 0; k < tone_count; k++)
+            sample = sample + tone_amplitude[k] * $cos(2.0 * 3.14159265358979 * tone_frequency[k] * t + tone_phase[k]);
+          data[12*s +: 12] = clamp12(sample);
+        end
+      end
+      default: ;
+    endcase
+
+    adc_data = data;
+    adc_ph0 = ph0;
+    adc_valid = valid;
+    last_ph0 = ph0;
+    hist_data[edge_number & RING_MASK] = data;
+    hist_ph0[edge_number & RING_MASK] = ph0;
+    hist_valid[edge_number & RING_MASK] = valid;
+    hist_set[edge_number & RING_MASK] = edge_number <= unknown_until ? -1 : current_set;
+  endtask
+
+  // ------------------------------------------------------------------
+  // reference of the correction lane
+  // ------------------------------------------------------------------
+
+  // pending swap, found at the outputs between switch_low and switch_high
+  bit     switch_pending = 1'b0;
+  int     switch_new_set = -1;
+  longint switch_low = 0;
+  longint switch_high = NEVER;
+  longint last_switch_edge = -1;
+  int     switches_resolved = 0;
+
+  longint rounding_ties = 0;
+
+  function automatic int set_at(longint capture, longint switch_edge, int new_set);
+    if (capture >= switch_edge)
+      return new_set;
+    return hist_set[capture & RING_MASK];
+  endfunction
+
+  function automatic logic [127:0] expected_cycle(longint capture, longint switch_edge, int new_set);
+    longint y [24];
+    logic [127:0] result;
+    int centre_set;
+    for (int c = 0; c < 3; c++) begin
+      longint edge_c;
+      int id;
+      edge_c = capture - 1 + c;
+      id = set_at(edge_c, switch_edge, new_set);
+      for (int s = 0; s < 8; s++) begin
+        int phase;
+        phase = (int'(hist_ph0[edge_c & RING_MASK]) + s) % 16;
+        y[8*c + s] = lane_y(hist_data[edge_c & RING_MASK][12*s +: 12], pool[id][phase], pool[id][16 + phase]);
+      end
+    end
+    centre_set = set_at(capture, switch_edge, new_set);
+    for (int s = 0; s < 8; s++) begin
+      longint d1, d2, d3, e, m, z, skew;
+      int phase;
+      phase = (int'(hist_ph0[capture & RING_MASK]) + s) % 16;
+      skew = longint'(pool[centre_set][32 + phase % 4]);
+      d1 = y[8 + s + 1] - y[8 + s - 1];
+      d2 = y[8 + s + 2] - y[8 + s - 2];
+      d3 = y[8 + s + 3] - y[8 + s - 3];
+      e = 96 * d1 - 19 * d2 + 2 * d3;
+      m = skew * e;
+      z = (y[8 + s] <<< 22) - m;
+      if ((z & ((64'sd1 <<< 36) - 1)) == (64'sd1 <<< 35))
+        rounding_ties++;
+      result[16*s +: 16] = round_saturate(z);
+    end
+    return result;
+  endfunction
+
+  function automatic bit sets_known(longint capture);
+    for (longint c = capture - 1; c <= capture + 1; c++)
+      if (hist_set[c & RING_MASK] < 0)
+        return 1'b0;
+    return 1'b1;
+  endfunction
+
+  // ------------------------------------------------------------------
+  // estimator model
+  // ------------------------------------------------------------------
+
+  bit     est_on = 1'b0;
+  int     est_blocks_per_epoch = 128;
+  longint est_prev_cycle = -2000;
+  bit     est_prev_valid = 1'b0;
+  logic [3:0] est_prev_ph0;
+  logic [127:0] est_prev_out;
+  int     est_good = 0;
+  longint est_block_s1 [16];
+  longint est_block_s2 [16];
+  longint est_block_r [16];
+  int     est_block_count [16];
+  bit     est_mask [16];
+  longint est_count [16];
+  int     est_epoch_generation = 0;
+  int     est_epoch = 0;
+  int     est_discards = 0;
+  int     est_closed = 0;
+  logic [63:0] est_ring [16][16][4];
+  bit     est_ring_known [16];
+
+  function automatic void est_clear_block();
+    for (int p = 0; p < 16; p++) begin
+      est_block_s1[p] = 0;
+      est_block_s2[p] = 0;
+      est_block_r[p] = 0;
+      est_block_count[p] = 0;
+    end
+  endfunction
+
+  function automatic void est_restart();
+    est_clear_block();
+    for (int p = 0; p < 16; p++) begin
+      est_mask[p] = 1'b0;
+      est_count[p] = 0;
+    end
+    est_good = 0;
+    est_epoch = 0;
+    est_discards = 0;
+    est_closed = 0;
+    est_epoch_generation = 0;
+    est_prev_cycle = -2000;
+  endfunction
+
+  function automatic longint out_sample(logic [127:0] out, int lane);
+    return longint'($signed(out[16*lane +: 16]));
+  endfunction
+
+  function automatic void est_step(longint cycle, bit valid, logic [3:0] ph0, logic [127:0] out);
+    bit v;
+    v = valid && cycle >= 0;
+    if (cycle == 0)
+      est_restart();
+    if (cycle > 0 && est_prev_cycle != cycle - 1)
+      return;
+
+    // finish the previous cycle now that lane 0 of this one is known
+    if (est_prev_cycle >= 0 && est_prev_cycle == cycle - 1) begin
+      int block;
+      block = int'(est_prev_cycle / 32) % 8;
+      for (int j = 0; j < est_slots; j++) begin
+        int lane, phase;
+        longint x, next;
+        lane = (block * est_slots + j) % 8;
+        phase = (int'(est_prev_ph0) + lane) % 16;
+        x = out_sample(est_prev_out, lane);
+        next = lane < 7 ? out_sample(est_prev_out, lane + 1) : out_sample(out, 0);
+        est_block_s1[phase] += x;
+        est_block_s2[phase] += x * x;
+        est_block_r[phase] += x * next;
+        est_block_count[phase]++;
+      end
+    end
+
+    // chain of valid cycles advancing by 8
+    if (!v)
+      est_good = 0;
+    else if (est_prev_cycle == cycle - 1 && est_prev_valid && ph0 == est_prev_ph0 + 4'd8)
+      est_good++;
+    else
+      est_good = 1;
+
+    // block decision
+    if (cycle >= 32 && cycle % 32 == 0) begin
+      longint block;
+      int slot;
+      block = cycle / 32 - 1;
+      slot = est_epoch % 16;
+      if (est_good >= 34) begin
+        for (int p = 0; p < 16; p++) begin
+          if (est_block_count[p] == 0)
+            continue;
+          if (!est_mask[p]) begin
+            est_ring[slot][p][0] = est_block_s1[p];
+            est_ring[slot][p][1] = est_block_s2[p];
+            est_ring[slot][p][2] = est_block_r[p];
+            est_mask[p] = 1'b1;
+          end else begin
+            est_ring[slot][p][0] = saturate_signed(longint'(est_ring[slot][p][0]) + est_block_s1[p], 36);
+            est_ring[slot][p][1] = saturate_unsigned(longint'(est_ring[slot][p][1]) + est_block_s2[p], 51);
+            est_ring[slot][p][2] = saturate_signed(longint'(est_ring[slot][p][2]) + est_block_r[p], 52);
+          end
+          est_count[p] += est_block_count[p];
+        end
+      end else begin
+        est_discards++;
+      end
+      est_clear_block();
+      if ((block + 1) % est_blocks_per_epoch == 0) begin
+        for (int p = 0; p < 16; p++) begin
+          if (!est_mask[p]) begin
+            est_ring[slot][p][0] = 0;
+            est_ring[slot][p][1] = 0;
+            est_ring[slot][p][2] = 0;
+          end
+          est_ring[slot][p][3] = {16'd0, 16'(est_epoch_generation), 32'(est_count[p])};
+          est_mask[p] = 1'b0;
+          est_count[p] = 0;
+        end
+        est_ring_known[slot] = 1'b1;
+        est_epoch++;
+        est_closed++;
+        est_epoch_generation = generation;
+      end
+    end
+
+    est_prev_cycle = cycle;
+    est_prev_valid = v;
+    est_prev_ph0 = ph0;
+    est_prev_out = out;
+  endfunction
+
+  // ------------------------------------------------------------------
+  // output checks, run a fixed lag behind the outputs
+  // ------------------------------------------------------------------
+
+  longint check_next = 8;
+  longint marker_capture = -1;
+  int     latency_seen = -1;
+  bit     throughput_on = 1'b0;
+  longint throughput_cycles = 0;
+  longint throughput_valid = 0;
+  longint mismatch_prints = 0;
+
+  function automatic void report_mismatch(longint capture, logic [127:0] expected, logic [127:0] seen);
+    mismatch_prints++;
+    if (mismatch_prints <= 8)
+      fail($sformatf("capture edge %0d: ddc_data %h, expected %h (ph0 %0d, set %0d)", capture, seen, expected,
+                     hist_ph0[capture & RING_MASK], hist_set[capture & RING_MASK]));
+    else
+      errors++;
+  endfunction
+
+  // narrow the swap point with this output, then commit it once it is fixed
+  function automatic bit check_switch(longint capture, logic [127:0] seen);
+    bit match_all_new, match_at, match_next, match_old;
+    bit any_new, any_at, any_next, any_old;
+    longint low, high;
+    any_new = switch_low <= capture - 1 && switch_low <= switch_high;
+    any_at = switch_low <= capture && capture <= switch_high;
+    any_next = switch_low <= capture + 1 && capture + 1 <= switch_high;
+    any_old = switch_high >= capture + 2;
+    match_all_new = any_new && expected_cycle(capture, capture - 1, switch_new_set) == seen;
+    match_at = any_at && expected_cycle(capture, capture, switch_new_set) == seen;
+    match_next = any_next && expected_cycle(capture, capture + 1, switch_new_set) == seen;
+    match_old = any_old && expected_cycle(capture, NEVER, switch_new_set) == seen;
+    if (!(match_all_new || match_at || match_next || match_old)) begin
+      report_mismatch(capture, expected_cycle(capture, NEVER, switch_new_set), seen);
+      $display("       after a swap the output matches neither the old set, the new set nor one switch point");
+      return 1'b0;
+    end
+    low = NEVER;
+    high = -1;
+    if (match_all_new) begin
+      low = switch_low;
+      high = capture - 1;
+    end
+    if (match_at) begin
+      if (capture < low) low = capture;
+      if (capture > high) high = capture;
+    end
+    if (match_next) begin
+      if (capture + 1 < low) low = capture + 1;
+      if (capture + 1 > high) high = capture + 1;
+    end
+    if (match_old) begin
+      if (capture + 2 < low) low = capture + 2;
+      high = switch_high;
+    end
+    switch_low = low;
+    switch_high = high;
+    return 1'b1;
+  endfunction
+
+  function automatic void commit_switch(longint upto);
+    for (longint c = switch_low; c <= upto; c++)
+      if (hist_set[c & RING_MASK] >= 0)
+        hist_set[c & RING_MASK] = switch_new_set;
+    current_set = switch_new_set;
+    last_switch_edge = switch_low;
+    switches_resolved++;
+    switch_pending = 1'b0;
+  endfunction
+
+  function automatic void check_capture(longint capture, longint now);
+    int out_edge;
+    logic expect_valid;
+    logic [127:0] expected;
+    logic [127:0] seen;
+    bit known;
+    out_edge = int'((capture + 11) & RING_MASK);
+    expect_valid = obs_gate[out_edge] && hist_valid[capture & RING_MASK];
+    seen = obs_data[out_edge];
+    if (obs_valid[out_edge] !== expect_valid) begin
+      mismatch_prints++;
+      if (mismatch_prints <= 8)
+        fail($sformatf("capture edge %0d: ddc_valid %b, expected %b", capture, obs_valid[out_edge], expect_valid));
+      else
+        errors++;
+    end
+
+    known = sets_known(capture);
+    if (switch_pending && capture + 1 >= switch_low) begin
+      if (!known)
+        return;
+      void'(check_switch(capture, seen));
+      if (switch_pending && capture >= switch_high + 1)
+        commit_switch(now + 1);
+      expected = seen;
+    end else if (known) begin
+      expected = expected_cycle(capture, NEVER, -1);
+      if (expected !== seen)
+        report_mismatch(capture, expected, seen);
+    end else begin
+      est_prev_cycle = -2000;
+      return;
+    end
+    checked_cycles++;
+    if (expect_valid)
+      checked_samples += 8;
+
+    // lanes vectors
+    if (file_length > 0 && capture >= file_first_edge && capture < file_first_edge + file_length) begin
+      int line;
+      logic [127:0] model_data;
+      logic model_valid;
+      line = int'(capture - file_first_edge);
+      model_data = expect_lines[line][127:0];
+      model_valid = expect_lines[line][128];
+      if (expect_lines[line][132]) begin
+        file_compared++;
+        if (model_valid !== obs_valid[out_edge] || model_data !== seen) begin
+          file_mismatches++;
+          if (file_mismatches <= 5)
+            fail($sformatf("lanes line %0d: ddc_valid %b ddc_data %h, vector %b %h", line, obs_valid[out_edge], seen,
+                           model_valid, model_data));
+        end
+        if (model_data !== expected || model_valid !== expect_valid) begin
+          file_reference_disagreements++;
+          if (file_reference_disagreements <= 5)
+            fail($sformatf("lanes line %0d: the bench reference gives %b %h, the vector %b %h", line, expect_valid,
+                           expected, model_valid, model_data));
+        end
+      end
+    end
+
+    // estimator model
+    if (est_on)
+      est_step(longint'(hist_n[capture & RING_MASK]), hist_valid[capture & RING_MASK], hist_ph0[capture & RING_MASK],
+               expected);
+
+    // latency on a marker sample
+    if (capture == marker_capture) begin
+      latency_seen = -1;
+      for (int l = 1; l <= 24; l++) begin
+        if (obs_data[(capture + l) & RING_MASK] === expected) begin
+          latency_seen = l;
+          break;
+        end
+      end
+      $display("MARKER capture edge %0d, corrected sample seen after %0d edges", capture, latency_seen);
+      if (latency_seen != 11)
+        fail($sformatf("latency is %0d edges, expected 11", latency_seen));
+    end
+  endfunction
+
+  // per-cycle work on every falling clk edge
+  always @(negedge clk) begin : cycle_work
+    longint now;
+    now = edge_total;
+    obs_data[now & RING_MASK] = ddc_data;
+    obs_valid[now & RING_MASK] = ddc_valid;
+    obs_gate[now & RING_MASK] = rst_n && core_run >= 14;
+    if (scan_out !== 16'd0)
+      fail($sformatf("scan_out is %h with scan_en low", scan_out));
+    if (throughput_on) begin
+      throughput_cycles++;
+      if (ddc_valid)
+        throughput_valid += 8;
+    end
+
+    drive_next(now + 1);
+
+    while (check_next + 11 + CHECK_LAG <= now) begin
+      if (switch_pending && switch_new_set < 0 && check_next + 1 >= switch_low)
+        break;
+      check_capture(check_next, now);
+      check_next++;
+    end
+    if (now - check_next > RING - 64)
+      fail("output checks fell too far behind");
+  end
+
+  // let the checks catch up with everything driven so far
+  task automatic drain_checks();
+    longint target;
+    target = edge_total;
+    while (check_next < target - 16 && edge_total < target + 3 * RING)
+      @(negedge clk);
+  endtask
+
+  // ------------------------------------------------------------------
+  // AXI4-Lite master
+  // ------------------------------------------------------------------
+
+  int axi_timeout = 400;
+  int accesses_since_axi_reset = 0;
+  int bready_delay_max = 0;
+
+  // just after and just before an aclk rising edge
+  task automatic to_drive();
+    do @(negedge clk); while (aclk !== 1'b1);
+  endtask
+
+  task automatic to_sample();
+    do @(negedge clk); while (aclk !== 1'b0);
+  endtask
+
+  task automatic issue_write(input logic [11:0] address, input logic [31:0] data, input logic [3:0] strobe,
+                             output bit accepted);
+    bit address_done, data_done;
+    int guard;
+    to_drive();
+    s_axi_awaddr = address;
+    s_axi_awvalid = 1'b1;
+    s_axi_wdata = data;
+    s_axi_wstrb = strobe;
+    s_axi_wvalid = 1'b1;
+    address_done = 1'b0;
+    data_done = 1'b0;
+    guard = 0;
+    accepted = 1'b1;
+    while (!(address_done && data_done)) begin
+      to_sample();
+      if (s_axi_awvalid && s_axi_awready) address_done = 1'b1;
+      if (s_axi_wvalid && s_axi_wready) data_done = 1'b1;
+      to_drive();
+      if (address_done) s_axi_awvalid = 1'b0;
+      if (data_done) s_axi_wvalid = 1'b0;
+      guard++;
+      if (guard > axi_timeout) begin
+        fail($sformatf("write to %h not accepted", address));
+        s_axi_awvalid = 1'b0;
+        s_axi_wvalid = 1'b0;
+        accepted = 1'b0;
+        return;
+      end
+    end
+    accesses_since_axi_reset++;
+  endtask
+
+  task automatic take_write_response(output logic [1:0] response, output bit answered);
+    int guard;
+    int delay;
+    bit taken;
+    delay = bready_delay_max > 0 ? random_below(bready_delay_max + 1) : 0;
+    s_axi_bready = delay == 0;
+    guard = 0;
+    taken = 1'b0;
+    answered = 1'b0;
+    response = 2'bxx;
+    while (!taken) begin
+      to_sample();
+      if (s_axi_bvalid && s_axi_bready) begin
+        taken = 1'b1;
+        response = s_axi_bresp;
+      end
+      to_drive();
+      if (taken) s_axi_bready = 1'b0;
+      else if (delay > 0) begin
+        delay--;
+        s_axi_bready = delay == 0;
+      end
+      guard++;
+      if (guard > axi_timeout) begin
+        fail("write response missing");
+        s_axi_bready = 1'b0;
+        return;
+      end
+    end
+    answered = 1'b1;
+  endtask
+
+  task automatic issue_read(input logic [11:0] address, output bit accepted);
+    int guard;
+    bit done;
+    to_drive();
+    s_axi_araddr = address;
+    s_axi_arvalid = 1'b1;
+    guard = 0;
+    done = 1'b0;
+    accepted = 1'b1;
+    while (!done) begin
+      to_sample();
+      if (s_axi_arvalid && s_axi_arready) done = 1'b1;
+      to_drive();
+      if (done) s_axi_arvalid = 1'b0;
+      guard++;
+      if (guard > axi_timeout) begin
+        fail($sformatf("read of %h not accepted", address));
+        s_axi_arvalid = 1'b0;
+        accepted = 1'b0;
+        return;
+      end
+    end
+    accesses_since_axi_reset++;
+  endtask
+
+  task automatic take_read_response(output logic [31:0] data, output logic [1:0] response, output bit answered);
+    int guard;
+    int delay;
+    bit taken;
+    delay = bready_delay_max > 0 ? random_below(bready_delay_max + 1) : 0;
+    s_axi_rready = delay == 0;
+    guard = 0;
+    taken = 1'b0;
+    answered = 1'b0;
+    data = 'x;
+    response = 2'bxx;
+    while (!taken) begin
+      to_sample();
+      if (s_axi_rvalid && s_axi_rready) begin
+        taken = 1'b1;
+        data = s_axi_rdata;
+        response = s_axi_rresp;
+      end
+      to_drive();
+      if (taken) s_axi_rready = 1'b0;
+      else if (delay > 0) begin
+        delay--;
+        s_axi_rready = delay == 0;
+      end
+      guard++;
+      if (guard > axi_timeout) begin
+        fail("read response missing");
+        s_axi_rready = 1'b0;
+        return;
+      end
+    end
+    answered = 1'b1;
+  endtask
+
+  task automatic axi_write(input logic [11:0] address, input logic [31:0] data, output logic [1:0] response,
+                           input logic [3:0] strobe = 4'hF);
+    bit accepted, answered;
+    response = 2'bxx;
+    issue_write(address, data, strobe, accepted);
+    if (accepted)
+      take_write_response(response, answered);
+  endtask
+
+  task automatic axi_read(input logic [11:0] address, output logic [31:0] data, output logic [1:0] response);
+    bit accepted, answered;
+    data = 'x;
+    response = 2'bxx;
+    issue_read(address, accepted);
+    if (accepted)
+      take_read_response(data, response, answered);
+  endtask
+
+  // checked accesses
+  task automatic write_ok(input logic [11:0] address, input logic [31:0] data);
+    logic [1:0] response;
+    axi_write(address, data, response);
+    if (response !== RESP_OKAY)
+      fail($sformatf("write %h to %h answered %0d, expected OKAY", data, address, response));
+  endtask
+
+  task automatic write_error(input logic [11:0] address, input logic [31:0] data, input logic [3:0] strobe = 4'hF);
+    logic [1:0] response;
+    axi_write(address, data, response, strobe);
+    if (response !== RESP_SLVERR)
+      fail($sformatf("write %h to %h (strobe %b) answered %0d, expected SLVERR", data, address, strobe, response));
+  endtask
+
+  task automatic read_ok(input logic [11:0] address, output logic [31:0] data);
+    logic [1:0] response;
+    axi_read(address, data, response);
+    if (response !== RESP_OKAY)
+      fail($sformatf("read of %h answered %0d, expected OKAY", address, response));
+  endtask
+
+  task automatic read_expect(input logic [11:0] address, input logic [31:0] expected, input string what = "");
+    logic [31:0] data;
+    read_ok(address, data);
+    if (data !== expected)
+      fail($sformatf("read of %h %s gave %h, expected %h", address, what, data, expected));
+  endtask
+
+  task automatic read_error(input logic [11:0] address);
+    logic [31:0] data;
+    logic [1:0] response;
+    axi_read(address, data, response);
+    if (response !== RESP_SLVERR)
+      fail($sformatf("read of %h answered %0d, expected SLVERR", address, response));
+  endtask
+
+  // ------------------------------------------------------------------
+  // coefficient programming through the shadow set
+  // ------------------------------------------------------------------
+
+  task automatic write_shadow(int entry, logic [31:0] value);
+    write_ok(REG_SHADOW + 12'(4 * entry), value);
+    bank_shadow[entry] = entry_stored(entry, value);
+  endtask
+
+  // a swap is expected to show at the outputs after this access
+  task automatic expect_swap_start();
+    logic signed [31:0] swapped [ENTRIES];
+    for (int i = 0; i < ENTRIES; i++) begin
+      swapped[i] = bank_shadow[i];
+      bank_shadow[i] = bank_active[i];
+      bank_active[i] = swapped[i];
+    end
+    switch_new_set = pool_store(bank_active);
+    switch_low = edge_total - 2;
+    switch_high = NEVER;
+    switch_pending = 1'b1;
+    generation = (generation + 1) % 65536;
+    active_select ^= 1;
+  endtask
+
+  task automatic software_swap();
+    logic [1:0] response;
+    bit accepted, answered;
+    logic [31:0] status;
+    issue_write(REG_COMMAND, 32'h1, 4'hF, accepted);
+    expect_swap_start();
+    take_write_response(response, answered);
+    if (response !== RESP_OKAY)
+      fail($sformatf("swap command answered %0d", response));
+    switch_high = edge_total + 8;
+    read_ok(REG_STATUS, status);
+    if (status[2] !== 1'(active_select) || status[31:16] !== 16'(generation))
+      fail($sformatf("STATUS after a swap is %h, expected ACTIVE_SET %0d GENERATION %0d", status, active_select,
+                     generation));
+  endtask
+
+  task automatic software_copy();
+    write_ok(REG_COMMAND, 32'h2);
+    for (int i = 0; i < ENTRIES; i++)
+      bank_shadow[i] = bank_active[i];
+  endtask
+
+  task automatic wait_switch_resolved();
+    int guard;
+    guard = 0;
+    while (switch_pending && guard < 2 * RING) begin
+      @(negedge clk);
+      guard++;
+    end
+    if (switch_pending)
+      fail("swap point never resolved");
+  endtask
+
+  task automatic program_shadow(logic signed [31:0] entries [ENTRIES]);
+    for (int i = 0; i < ENTRIES; i++)
+      write_shadow(i, entries[i]);
+  endtask
+
+  task automatic check_bank_readback(string label);
+    logic [31:0] data;
+    for (int i = 0; i < ENTRIES; i++) begin
+      read_ok(REG_ACTIVE + 12'(4 * i), data);
+      if (data !== bank_active[i])
+        fail($sformatf("%s: ACTIVE[%0d] reads %h, expected %h", label, i, data, bank_active[i]));
+      read_ok(REG_SHADOW + 12'(4 * i), data);
+      if (data !== bank_shadow[i])
+        fail($sformatf("%s: SHADOW[%0d] reads %h, expected %h", label, i, data, bank_shadow[i]));
+    end
+  endtask
+
+  function automatic void random_set(output logic signed [31:0] entries [ENTRIES], input int style);
+    for (int i = 0; i < 16; i++) begin
+      case (style)
+        0: entries[i] = $signed(random_below(601)) - 300;
+        default: entries[i] = $signed(random_below(4096)) - 2048;
+      endcase
+    end
+    for (int i = 16; i < 32; i++) begin
+      case (style)
+        0: entries[i] = 16384 + $signed(random_below(4001)) - 2000;
+        default: entries[i] = random_below(65536);
+      endcase
+    end
+    for (int i = 32; i < 36; i++)
+      entries[i] = $signed(random_below(4096)) - 2048;
+
+    // odd offsets and gains of an odd multiple of 2^13 with no skew land exactly on rounding ties
+    if (style == 2)
+      for (int i = 0; i < 16; i++) begin
+        entries[i] = 2 * ($signed(random_below(1024)) - 512) + 1;
+        entries[16 + i] = 8192 * (2 * random_below(4) + 1);
+        if (i < 4) entries[32 + i] = 0;
+      end
+  endfunction
+
+  // ------------------------------------------------------------------
+  // resets
+  // ------------------------------------------------------------------
+
+  task automatic assert_core_reset(bit immediate);
+    longint edge_now;
+    if (switch_pending)
+      wait_switch_resolved();
+    if (immediate)
+      #(period_ns / 4.0);
+    else
+      quarter_after_fall();
+    rst_n = 1'b0;
+    edge_now = edge_total;
+    switch_pending = 1'b0;
+    for (longint c = edge_now - 1; c <= edge_now + 1; c++)
+      hist_set[c & RING_MASK] = -1;
+    unknown_until = edge_now + 3;
+    current_set = 0;
+    bank_reset();
+    #0.01;
+    if (ddc_valid !== 1'b0)
+      fail("ddc_valid did not drop at once when rst_n fell");
+  endtask
+
+  task automatic release_core_reset();
+    quarter_after_fall();
+    rst_n = 1'b1;
+  endtask
+
+  task automatic assert_axi_reset();
+    quarter_after_fall();
+    s_axi_aresetn = 1'b0;
+    accesses_since_axi_reset = 0;
+    #0.01;
+    if (s_axi_bvalid !== 1'b0 || s_axi_rvalid !== 1'b0)
+      fail("BVALID or RVALID did not drop at once when s_axi_aresetn fell");
+  endtask
+
+  task automatic release_axi_reset();
+    quarter_after_fall();
+    s_axi_aresetn = 1'b1;
+  endtask
+
+  task automatic start_run();
+    bank_reset();
+    controller_model_reset();
+    rst_n = 1'b0;
+    s_axi_aresetn = 1'b0;
+    wait_edges(20);
+    quarter_after_fall();
+    rst_n = 1'b1;
+    s_axi_aresetn = 1'b1;
+    wait_edges(2);
+  endtask
+
+  task automatic read_info();
+    logic [31:0] data;
+    read_ok(REG_INFO, data);
+    est_slots = int'(data[3:0]);
+    if (data[31:4] !== 0 || est_slots < 2 || est_slots > 8)
+      fail($sformatf("INFO reads %h, EST_SLOTS must be 2 to 8", data));
+    if (est_slots < 2 || est_slots > 8)
+      est_slots = 4;
+    $display("INFO reads %h, EST_SLOTS %0d", data, est_slots);
+  endtask
+
+  function automatic int window_reset_value();
+    return (65536 + est_slots - 1) / est_slots;
+  endfunction
+
+  task automatic measure_latency();
+    marker_capture = edge_total + 2;
+  endtask
+
+  // ------------------------------------------------------------------
+  // status and statistics helpers
+  // ------------------------------------------------------------------
+
+  task automatic read_status(output logic [31:0] status);
+    read_ok(REG_STATUS, status);
+  endtask
+
+  task automatic read_stat_word(int slot, int phase, int stat, output logic [63:0] word);
+    logic [31:0] low, high;
+    write_ok(REG_STAT_SELECT, {22'd0, 2'(stat), 4'(phase), 4'(slot)});
+    read_ok(REG_STAT_LOW, low);
+    read_ok(REG_STAT_HIGH, high);
+    word = {high, low};
+  endtask
+
+  // wait until STATUS.EPOCH leaves the given value
+  task automatic wait_epoch_change(input int from_epoch, input int limit_edges, output int epoch, output bit seen);
+    logic [31:0] status;
+    longint deadline;
+    deadline = edge_total + limit_edges;
+    seen = 1'b0;
+    epoch = from_epoch;
+    while (edge_total < deadline) begin
+      read_status(status);
+      if (int'(status[7:4]) != from_epoch) begin
+        epoch = int'(status[7:4]);
+        seen = 1'b1;
+        return;
+      end
+      wait_edges(8);
+    end
+  endtask
+
+  // wait for the controller's run on the epoch that just closed
+  task automatic wait_run_done(output int busy_edges, output bit was_busy);
+    logic [31:0] status;
+    longint start, first_busy;
+    start = edge_total;
+    was_busy = 1'b0;
+    busy_edges = 0;
+    first_busy = -1;
+    while (edge_total < start + 900) begin
+      read_status(status);
+      if (status[0]) begin
+        if (!was_busy) first_busy = edge_total;
+        was_busy = 1'b1;
+      end else if (was_busy) begin
+        busy_edges = int'(edge_total - start);
+        return;
+      end
+    end
+    if (was_busy)
+      fail("controller still busy 900 cycles after the epoch closed");
+  endtask
+
+  // ------------------------------------------------------------------
+  // tests
+  // ------------------------------------------------------------------
+
+  task automatic test_workload();
+    logic signed [31:0] entries [ENTRIES];
+    logic [31:0] data;
+    stim_kind = STIM_RANDOM;
+    start_run();
+    read_info();
+    measure_latency();
+    bready_delay_max = 2;
+    write_ok(REG_CONTROL, 32'h3);
+    throughput_on = 1'b1;
+    for (int round = 0; round < 4; round++) begin
+      $display("workload: coefficient set %0d", round);
+      random_set(entries, round == 3 ? 2 : round % 2);
+      if (round == 2) begin
+        software_copy();
+        for (int i = 0; i < 8; i++)
+          write_shadow(random_below(ENTRIES), random32());
+      end else begin
+        program_shadow(entries);
+      end
+      software_swap();
+      wait_switch_resolved();
+      $display("workload: swap %0d took effect from capture edge %0d", round, last_switch_edge);
+    end
+    while (throughput_cycles < 4000)
+      wait_edges(16);
+    throughput_on = 1'b0;
+    check_bank_readback("workload");
+    $display("FIGURE samples_per_cycle %0.4f", real'(throughput_valid) / real'(throughput_cycles));
+    $display("workload: %0d valid samples in %0d cycles", throughput_valid, throughput_cycles);
+    if (throughput_valid != 8 * throughput_cycles)
+      fail("the output did not carry eight valid samples on every cycle");
+  endtask
+
+  task automatic load_lanes_vectors(output bit ok);
+    int fd;
+    ok = 1'b0;
+    foreach (stim_lines[i]) stim_lines[i] = {104{1'b1}};
+    foreach (expect_lines[i]) expect_lines[i] = {136{1'b1}};
+    foreach (coef_lines[i]) coef_lines[i] = 'x;
+    fd = $fopen("tests/cases/lanes.coef.hex", "r");
+    if (fd == 0) begin
+      fail("tests/cases/lanes.coef.hex is missing");
+      return;
+    end
+    $fclose(fd);
+    $readmemh("tests/cases/lanes.coef.hex", coef_lines);
+    $readmemh("tests/cases/lanes.stim.hex", stim_lines);
+    $readmemh("tests/cases/lanes.expect.hex", expect_lines);
+    file_length = 0;
+    while (file_length < FILE_LINES && stim_lines[file_length][103:101] == 3'b000)
+      file_length++;
+    for (int i = 0; i < file_length; i++)
+      if (expect_lines[i][135:133] != 3'b000 || expect_lines[i][131:129] != 3'b000) begin
+        fail($sformatf("lanes.expect.hex line %0d is malformed", i));
+        return;
+      end
+    $display("lanes: %0d vector lines", file_length);
+    ok = file_length > 0;
+  endtask
+
+  task automatic test_lanes();
+    logic signed [31:0] entries [ENTRIES];
+    bit ok;
+    load_lanes_vectors(ok);
+    stim_kind = STIM_RANDOM;
+    start_run();
+    read_info();
+    measure_latency();
+    write_ok(REG_CONTROL, 32'h3);
+    for (int i = 0; i < ENTRIES; i++)
+      entries[i] = entry_is_gain(i) ? {16'd0, coef_lines[i]} : {{16{coef_lines[i][15]}}, coef_lines[i]};
+    program_shadow(entries);
+    software_swap();
+    wait_switch_resolved();
+    if (!ok)
+      return;
+    file_position = 0;
+    stim_kind = STIM_FILE;
+    while (file_position < file_length)
+      wait_edges(64);
+    $display("lanes: vectors driven from capture edge %0d, now random with valid gaps and ph0 jumps", file_first_edge);
+    wait_edges(2000);
+    drain_checks();
+    $display("lanes: %0d vector lines compared, %0d mismatches", file_compared, file_mismatches);
+  endtask
+
+  task automatic test_swap();
+    logic signed [31:0] entries [ENTRIES];
+    logic signed [31:0] kept [ENTRIES];
+    logic [31:0] status;
+    logic [31:0] data;
+    stim_kind = STIM_RANDOM;
+    start_run();
+    read_info();
+    measure_latency();
+    write_ok(REG_CONTROL, 32'h3);
+
+    // DR-3 with two very different sets
+    for (int i = 0; i < 16; i++) entries[i] = (i % 2) ? 32'sd1500 : -32'sd1500;
+    for (int i = 16; i < 32; i++) entries[i] = (i % 2) ? 32'sd32768 : 32'sd8192;
+    for (int i = 32; i < 36; i++) entries[i] = (i % 2) ? 32'sd2047 : -32'sd2048;
+    program_shadow(entries);
+    read_status(status);
+    software_swap();
+    wait_switch_resolved();
+    $display("swap: set B active from capture edge %0d on all eight lanes", last_switch_edge);
+    for (int i = 0; i < 16; i++) entries[i] = (i % 2) ? -32'sd900 : 32'sd1900;
+    for (int i = 16; i < 32; i++) entries[i] = (i % 2) ? 32'sd12000 : 32'sd50000;
+    for (int i = 32; i < 36; i++) entries[i] = (i % 2) ? -32'sd1200 : 32'sd700;
+    program_shadow(entries);
+    software_swap();
+    wait_switch_resolved();
+    $display("swap: set A active again from capture edge %0d", last_switch_edge);
+
+    // DR-11 copy, edit one entry, swap, read back
+    software_copy();
+    check_bank_readback("after copy");
+    write_shadow(20, 32'h0000_6A5C);
+    software_swap();
+    wait_switch_resolved();
+    check_bank_readback("after copy, edit and swap");
+
+    // shadow writes and commands refused unless both loops are frozen
+    for (int control = 0; control < 3; control++) begin
+      write_ok(REG_CONTROL, control);
+      write_error(REG_SHADOW + 12'(4 * 3), 32'h0000_0123);
+      write_error(REG_SHADOW + 12'(4 * 33), 32'h0000_0321);
+      write_error(REG_COMMAND, 32'h1);
+      write_error(REG_COMMAND, 32'h2);
+      read_status(status);
+      if (status[31:16] !== 16'(generation) || status[2] !== 1'(active_select))
+        fail($sformatf("STATUS %h changed after refused commands with CONTROL %0d", status, control));
+    end
+    write_ok(REG_CONTROL, 32'h3);
+    check_bank_readback("after refused writes");
+    wait_edges(300);
+    drain_checks();
+  endtask
+
+  task automatic test_registers();
+    logic [31:0] data;
+    logic [31:0] status;
+    logic [1:0] response;
+    bit accepted, answered;
+    longint offered;
+    logic [11:0] unmapped [11] = '{12'h02C, 12'h03C, 12'h040, 12'h0FC, 12'h190, 12'h1FC, 12'h290, 12'h2FC, 12'h300,
+                                   12'h800, 12'hFFC};
+    stim_kind = STIM_RANDOM;
+    est_on = 1'b1;
+    est_blocks_per_epoch = 1 << 30;
+    bank_reset();
+    rst_n = 1'b0;
+    s_axi_aresetn = 1'b0;
+    wait_edges(20);
+    quarter_after_fall();
+    rst_n = 1'b1;
+    s_axi_aresetn = 1'b1;
+
+    // reset values, the first access in the first aclk cycle after reset
+    read_info();
+    read_expect(REG_DISCARDS, 32'h0, "(reset value)");
+    read_expect(REG_CONTROL, 32'h0, "(reset value)");
+    read_expect(REG_COMMAND, 32'h0, "(reads 0)");
+    read_expect(REG_STATUS, 32'h0, "(reset value)");
+    read_expect(REG_WINDOW, window_reset_value(), "(DR-17 reset value)");
+    read_expect(REG_SCHEDULE, 32'h0000_0404, "(reset value)");
+    read_expect(REG_STEP, 32'h0001_0101, "(reset value)");
+    read_expect(REG_DEADBAND_OFFSET, 32'h0, "(reset value)");
+    read_expect(REG_DEADBAND_GAIN, 32'h0, "(reset value)");
+    read_expect(REG_DEADBAND_SKEW, 32'h0, "(reset value)");
+    read_expect(REG_STAT_SELECT, 32'h0, "(reset value)");
+    read_expect(REG_STAT_HIGH, 32'h0, "(reset value)");
+    check_bank_readback("reset values");
+    measure_latency();
+
+    // read and write with field masks and clamps
+    bready_delay_max = 3;
+    write_ok(REG_CONTROL, 32'hFFFF_FFF8);
+    read_expect(REG_CONTROL, 32'h0, "(unlisted bits)");
+    write_ok(REG_CONTROL, 32'h0000_0005);
+    read_expect(REG_CONTROL, 32'h5);
+    write_ok(REG_CONTROL, 32'hFFFF_FFFF);
+    read_expect(REG_CONTROL, 32'h7);
+    write_ok(REG_WINDOW, 32'hABCD_1234);
+    read_expect(REG_WINDOW, 32'h1234);
+    write_ok(REG_WINDOW, 32'd15);
+    read_expect(REG_WINDOW, 32'd16, "(DR-12 clamp of 15)");
+    write_ok(REG_WINDOW, 32'd0);
+    read_expect(REG_WINDOW, 32'd16, "(DR-12 clamp of 0)");
+    write_ok(REG_WINDOW, 32'h0001_0001);
+    read_expect(REG_WINDOW, 32'd16, "(DR-12 clamp of 1 in the low bits)");
+    write_ok(REG_WINDOW, 32'd17);
+    read_expect(REG_WINDOW, 32'd17);
+    write_ok(REG_WINDOW, 32'hFFFF);
+    read_expect(REG_WINDOW, 32'hFFFF);
+    write_ok(REG_SCHEDULE, 32'hFFFF_FFFF);
+    read_expect(REG_SCHEDULE, 32'h0F0F);
+    write_ok(REG_SCHEDULE, 32'h0);
+    read_expect(REG_SCHEDULE, 32'h0101, "(DR-12 P and N written 0)");
+    write_ok(REG_SCHEDULE, 32'h0000_0A00);
+    read_expect(REG_SCHEDULE, 32'h0A01, "(DR-12 P written 0)");
+    write_ok(REG_SCHEDULE, 32'h0000_F0F6);
+    read_expect(REG_SCHEDULE, 32'h0106, "(DR-12 N written 0)");
+    write_ok(REG_SCHEDULE, 32'h0000_0C03);
+    read_expect(REG_SCHEDULE, 32'h0C03);
+    write_ok(REG_STEP, 32'hFFFF_FFFF);
+    read_expect(REG_STEP, 32'h00FF_FFFF);
+    write_ok(REG_STEP, 32'h5A3C_C35A);
+    read_expect(REG_STEP, 32'h003C_C35A);
+    for (int r = 0; r < 3; r++) begin
+      logic [11:0] address;
+      address = r == 0 ? REG_DEADBAND_OFFSET : r == 1 ? REG_DEADBAND_GAIN : REG_DEADBAND_SKEW;
+      write_ok(address, 32'hFFFF_FFFF);
+      read_expect(address, 32'hFFFF_FFFF);
+      write_ok(address, 32'hA5C3_3C5A ^ r);
+      read_expect(address, 32'hA5C3_3C5A ^ r);
+    end
+    write_ok(REG_STAT_SELECT, 32'hFFFF_FFFF);
+    read_expect(REG_STAT_SELECT, 32'h3FF);
+    write_ok(REG_STAT_SELECT, 32'h0000_0256);
+    read_expect(REG_STAT_SELECT, 32'h256);
+
+    // the low two address bits are ignored
+    read_expect(REG_CONTROL | 12'h3, 32'h7, "(address low bits 3)");
+    write_ok(REG_WINDOW | 12'h2, 32'd300);
+    read_expect(REG_WINDOW | 12'h1, 32'd300, "(address low bits 1 and 2)");
+
+    // shadow entries keep their low bits and sign-extend offsets and skews
+    write_ok(REG_CONTROL, 32'h3);
+    for (int i = 0; i < ENTRIES; i++) begin
+      logic [31:0] pattern;
+      pattern = random32();
+      pattern[11:0] = 12'(i * 113 + 2048 * (i % 2));
+      write_shadow(i, pattern);
+    end
+    check_bank_readback("shadow patterns");
+
+    // unmapped addresses
+    foreach (unmapped[i]) begin
+      read_error(unmapped[i]);
+      write_error(unmapped[i], 32'h0000_0003);
+    end
+
+    // read-only registers
+    write_error(REG_INFO, 32'h0000_0007);
+    write_error(REG_STATUS, 32'hFFFF_FFFF);
+    write_error(REG_DISCARDS, 32'h0);
+    write_error(REG_STAT_LOW, 32'h1234_5678);
+    write_error(REG_STAT_HIGH, 32'h1234_5678);
+    write_error(REG_ACTIVE, 32'h0000_0011);
+    write_error(REG_ACTIVE + 12'(4 * 17), 32'h0000_1111);
+    write_error(REG_ACTIVE + 12'(4 * 35), 32'h0000_0111);
+    read_expect(REG_INFO, est_slots, "(after a refused write)");
+    read_expect(REG_STAT_HIGH, 32'h0, "(after a refused write)");
+
+    // write strobes
+    write_error(REG_CONTROL, 32'h0, 4'b0111);
+    write_error(REG_CONTROL, 32'h0, 4'b0000);
+    write_error(REG_WINDOW, 32'd99, 4'b0001);
+    write_error(REG_STEP, 32'h0, 4'b1110);
+    write_error(REG_SHADOW + 12'(4 * 5), 32'h0, 4'b0011);
+    write_error(REG_COMMAND, 32'h1, 4'b0001);
+    read_expect(REG_CONTROL, 32'h3, "(after refused strobes)");
+    read_expect(REG_WINDOW, 32'd300, "(after refused strobes)");
+    read_expect(REG_STEP, 32'h003C_C35A, "(after refused strobes)");
+
+    // both command bits, and no command bit
+    write_error(REG_COMMAND, 32'h3);
+    write_ok(REG_COMMAND, 32'h0);
+    write_ok(REG_COMMAND, 32'hFFFF_FFFC);
+    read_status(status);
+    if (status[31:16] !== 16'd0 || status[2] !== 1'b0)
+      fail($sformatf("STATUS %h after refused and empty commands", status));
+    check_bank_readback("after refused commands");
+
+    // not frozen
+    for (int control = 0; control < 3; control++) begin
+      write_ok(REG_CONTROL, control);
+      write_error(REG_SHADOW + 12'(4 * 7), 32'h0000_0777);
+      write_error(REG_COMMAND, 32'h1);
+      write_error(REG_COMMAND, 32'h2);
+    end
+    write_ok(REG_CONTROL, 32'h3);
+    check_bank_readback("after writes while not frozen");
+
+    // address waits for data, data waits for address
+    lone_channel_write(1'b1, REG_DEADBAND_GAIN, 32'h1111_2222);
+    read_expect(REG_DEADBAND_GAIN, 32'h1111_2222, "(address offered before its data)");
+    lone_channel_write(1'b0, REG_DEADBAND_GAIN, 32'h3333_4444);
+    read_expect(REG_DEADBAND_GAIN, 32'h3333_4444, "(data offered before its address)");
+
+    // a write and a read offered together: the write goes first
+    begin
+      bit write_done, read_done, read_first;
+      int guard;
+      to_drive();
+      s_axi_awaddr = REG_DEADBAND_OFFSET;
+      s_axi_wdata = 32'h0BAD_F00D;
+      s_axi_wstrb = 4'hF;
+      s_axi_awvalid = 1'b1;
+      s_axi_wvalid = 1'b1;
+      s_axi_araddr = REG_DEADBAND_OFFSET;
+      s_axi_arvalid = 1'b1;
+      s_axi_bready = 1'b1;
+      s_axi_rready = 1'b1;
+      write_done = 1'b0;
+      read_done = 1'b0;
+      read_first = 1'b0;
+      guard = 0;
+      while (!(write_done && read_done) && guard < 200) begin
+        bit aw_hit, ar_hit;
+        to_sample();
+        aw_hit = s_axi_awvalid && s_axi_awready && s_axi_wvalid && s_axi_wready;
+        ar_hit = s_axi_arvalid && s_axi_arready;
+        if (ar_hit && !write_done)
+          read_first = 1'b1;
+        if (s_axi_rvalid && s_axi_rready && s_axi_rdata !== 32'h0BAD_F00D)
+          fail($sformatf("read offered with a write returned %h, expected the written value", s_axi_rdata));
+        if (s_axi_bvalid && s_axi_bready && s_axi_bresp !== RESP_OKAY)
+          fail("write offered with a read answered SLVERR");
+        to_drive();
+        if (aw_hit) begin
+          s_axi_awvalid = 1'b0;
+          s_axi_wvalid = 1'b0;
+          write_done = 1'b1;
+        end
+        if (ar_hit) begin
+          s_axi_arvalid = 1'b0;
+          read_done = 1'b1;
+        end
+        guard++;
+      end
+      repeat (30) to_drive();
+      s_axi_bready = 1'b0;
+      s_axi_rready = 1'b0;
+      if (read_first)
+        fail("a read offered with a write was accepted first");
+      if (!(write_done && read_done))
+        fail("a write and a read offered together did not both complete");
+    end
+
+    // one access at a time: a read waits while a write response is held
+    issue_write(REG_DEADBAND_SKEW, 32'h7777_0000, 4'hF, accepted);
+    s_axi_bready = 1'b0;
+    to_drive();
+    s_axi_araddr = REG_DEADBAND_SKEW;
+    s_axi_arvalid = 1'b1;
+    repeat (40) begin
+      to_sample();
+      if (s_axi_arready)
+        fail("a read was accepted while a write response was held");
+    end
+    take_write_response(response, answered);
+    while (!(s_axi_arvalid && s_axi_arready)) begin
+      to_sample();
+      if (s_axi_arready) begin
+        to_drive();
+        s_axi_arvalid = 1'b0;
+        break;
+      end
+    end
+    take_read_response(data, response, answered);
+    if (data !== 32'h7777_0000)
+      fail($sformatf("read after a held write returned %h", data));
+
+    // DISCARDS after a few blocks of steady traffic is one, then counts gaps
+    read_expect(REG_DISCARDS, 32'd1, "(first block after reset)");
+    gap_per_mille = 1000;
+    wait_edges(3);
+    gap_per_mille = 0;
+    wait_edges(150);
+    read_ok(REG_DISCARDS, data);
+    if (data < 2 || data > 3)
+      fail($sformatf("DISCARDS is %0d after a gap of three cycles, expected 2 or 3", data));
+    wait_edges(300);
+    drain_checks();
+    read_ok(REG_DISCARDS, data);
+    if (data !== est_discards)
+      fail($sformatf("DISCARDS is %0d, the bench model counts %0d", data, est_discards));
+  endtask
+
+  // offer one write channel alone for a while, then the other
+  task automatic lone_channel_write(bit address_first, logic [11:0] address, logic [31:0] data);
+    logic [1:0] response;
+    bit answered;
+    int guard;
+    to_drive();
+    s_axi_awaddr = address;
+    s_axi_wdata = data;
+    s_axi_wstrb = 4'hF;
+    if (address_first) s_axi_awvalid = 1'b1;
+    else s_axi_wvalid = 1'b1;
+    repeat (6) begin
+      to_sample();
+      if (s_axi_awready || s_axi_wready)
+        fail($sformatf("write %s accepted alone", address_first ? "address" : "data"));
+    end
+    to_drive();
+    s_axi_awvalid = 1'b1;
+    s_axi_wvalid = 1'b1;
+    guard = 0;
+    do begin
+      to_sample();
+      guard++;
+    end while (!(s_axi_awready && s_axi_wready) && guard < axi_timeout);
+    to_drive();
+    s_axi_awvalid = 1'b0;
+    s_axi_wvalid = 1'b0;
+    accesses_since_axi_reset++;
+    take_write_response(response, answered);
+    if (response !== RESP_OKAY)
+      fail("write offered one channel at a time answered SLVERR");
+  endtask
+
+  task automatic test_resets();
+    logic signed [31:0] entries [ENTRIES];
+    logic [31:0] data, status;
+    logic [1:0] response;
+    bit accepted, answered;
+    int waited;
+    stim_kind = STIM_RANDOM;
+    start_run();
+    read_info();
+    measure_latency();
+    write_ok(REG_CONTROL, 32'h3);
+    random_set(entries, 0);
+    program_shadow(entries);
+    software_swap();
+    wait_switch_resolved();
+
+    for (int episode = 0; episode < 2; episode++) begin
+      // AXI reset alone with a write response held, odd and even request counts
+      $display("resets: AXI reset with a swap response held (%0d accesses since AXI reset)",
+               accesses_since_axi_reset);
+      if ((accesses_since_axi_reset % 2) != episode)
+        read_ok(REG_STATUS, status);
+      random_set(entries, 0);
+      program_shadow(entries);
+      issue_write(REG_COMMAND, 32'h1, 4'hF, accepted);
+      expect_swap_start();
+      s_axi_bready = 1'b0;
+      waited = 0;
+      while (!s_axi_bvalid && waited < 200) begin
+        to_sample();
+        waited++;
+      end
+      if (!s_axi_bvalid) fail("swap response did not arrive");
+      if (s_axi_bresp !== RESP_OKAY) fail("swap answered SLVERR");
+      switch_high = edge_total + 8;
+      assert_axi_reset();
+      repeat (10) begin
+        to_sample();
+        if (s_axi_awready || s_axi_wready || s_axi_arready || s_axi_bvalid || s_axi_rvalid)
+          fail("AXI outputs active while s_axi_aresetn is low");
+      end
+      release_axi_reset();
+      read_first_after_reset(REG_STATUS, data, "AXI");
+      if (data[31:16] !== 16'(generation) || data[2] !== 1'(active_select))
+        fail($sformatf("STATUS %h after the AXI reset, expected GENERATION %0d", data, generation));
+      wait_switch_resolved();
+      wait_edges(100);
+      read_status(status);
+      if (status[31:16] !== 16'(generation))
+        fail($sformatf("GENERATION %0d after the AXI reset, expected %0d: an access was invented",
+                       status[31:16], generation));
+    end
+
+    // AXI reset alone with a read response held
+    $display("resets: AXI reset with a read response held");
+    issue_read(REG_SHADOW + 12'(4 * 21), accepted);
+    s_axi_rready = 1'b0;
+    waited = 0;
+    while (!s_axi_rvalid && waited < 200) begin
+      to_sample();
+      waited++;
+    end
+    if (!s_axi_rvalid) fail("read response did not arrive");
+    assert_axi_reset();
+    wait_edges(16);
+    release_axi_reset();
+    read_first_after_reset(REG_DEADBAND_GAIN, data, "AXI");
+    if (data !== 32'h0) fail($sformatf("DEADBAND_GAIN %h after the AXI reset", data));
+    write_ok(REG_DEADBAND_GAIN, 32'h0000_4444);
+    read_expect(REG_DEADBAND_GAIN, 32'h0000_4444);
+
+    // AXI reset alone while a request waits on the core side
+    $display("resets: AXI reset while a write waits on the core side");
+    issue_write(REG_DEADBAND_OFFSET, 32'h0000_5151, 4'hF, accepted);
+    assert_axi_reset();
+    wait_edges(12);
+    release_axi_reset();
+    read_first_after_reset(REG_DEADBAND_OFFSET, data, "AXI");
+    if (data !== 32'h0000_5151 && data !== 32'h0)
+      fail($sformatf("DEADBAND_OFFSET %h after the AXI reset, expected the old or the new value", data));
+    else
+      $display("resets: the write waiting at the AXI reset %s", data == 32'h5151 ? "completed" : "was dropped");
+    read_status(status);
+    if (status[31:16] !== 16'(generation))
+      fail("GENERATION changed after an AXI reset with a write waiting");
+
+    // core reset alone with a write in flight, odd and even request counts
+    for (int episode = 0; episode < 2; episode++) begin
+      $display("resets: core reset with a write in flight (%0d accesses since AXI reset)", accesses_since_axi_reset);
+      write_ok(REG_WINDOW, 32'd40);
+      write_ok(REG_CONTROL, 32'h3);
+      if ((accesses_since_axi_reset % 2) != episode)
+        read_ok(REG_STATUS, status);
+      issue_write(REG_STEP, 32'h0003_0201, 4'hF, accepted);
+      assert_core_reset(1'b1);
+      take_write_response(response, answered);
+      if (response !== RESP_SLVERR)
+        fail($sformatf("write in flight at the core reset answered %0d, expected SLVERR", response));
+      offer_read_in_core_reset(REG_WINDOW, data);
+      if (data !== window_reset_value())
+        fail($sformatf("WINDOW %h in the first access after the core reset, expected its reset value", data));
+      read_expect(REG_STEP, 32'h0001_0101, "(after the core reset)");
+      read_expect(REG_CONTROL, 32'h0, "(after the core reset)");
+      read_expect(REG_STATUS, 32'h0, "(after the core reset)");
+    end
+
+    // core reset with a response held, then with a read in flight
+    $display("resets: core reset with a write response held");
+    issue_write(REG_DEADBAND_SKEW, 32'h0000_0099, 4'hF, accepted);
+    s_axi_bready = 1'b0;
+    waited = 0;
+    while (!s_axi_bvalid && waited < 200) begin
+      to_sample();
+      waited++;
+    end
+    assert_core_reset(1'b0);
+    wait_edges(20);
+    if (!s_axi_bvalid || s_axi_bresp !== RESP_OKAY)
+      fail("a write response held before the core reset was lost or changed");
+    take_write_response(response, answered);
+    release_core_reset();
+    wait_edges(4);
+    $display("resets: core reset with a read in flight");
+    issue_read(REG_CONTROL, accepted);
+    assert_core_reset(1'b1);
+    take_read_response(data, response, answered);
+    if (response !== RESP_SLVERR)
+      fail($sformatf("read in flight at the core reset answered %0d, expected SLVERR", response));
+    wait_edges(10);
+    release_core_reset();
+    wait_edges(30);
+    read_expect(REG_DEADBAND_SKEW, 32'h0, "(after the core reset)");
+    write_ok(REG_CONTROL, 32'h3);
+    random_set(entries, 1);
+    program_shadow(entries);
+    software_swap();
+    wait_switch_resolved();
+    wait_edges(300);
+    drain_checks();
+  endtask
+
+  // offer a read while the core is in reset; it must wait, then be accepted right after
+  task automatic offer_read_in_core_reset(input logic [11:0] address, output logic [31:0] data);
+    logic [1:0] response;
+    bit answered;
+    int edges_after_release;
+    to_drive();
+    s_axi_araddr = address;
+    s_axi_arvalid = 1'b1;
+    repeat (8) begin
+      to_sample();
+      if (s_axi_arready || s_axi_awready || s_axi_wready)
+        fail("a READY output is high while the core is in reset");
+    end
+    release_core_reset();
+    edges_after_release = 0;
+    forever begin
+      to_sample();
+      edges_after_release++;
+      if (s_axi_arready) break;
+      if (edges_after_release > 8) begin
+        fail("read offered across the core reset not accepted within 8 aclk cycles of the release");
+        break;
+      end
+    end
+    to_drive();
+    s_axi_arvalid = 1'b0;
+    accesses_since_axi_reset++;
+    $display("resets: read offered in core reset accepted %0d aclk edges after rst_n rose", edges_after_release);
+    take_read_response(data, response, answered);
+    if (response !== RESP_OKAY)
+      fail("first access after the core reset answered SLVERR");
+  endtask
+
+  // a read offered at the release of a reset is accepted within a few aclk cycles
+  task automatic read_first_after_reset(input logic [11:0] address, output logic [31:0] data, input string which);
+    logic [1:0] response;
+    bit answered;
+    int edges_after_release;
+    to_drive();
+    s_axi_araddr = address;
+    s_axi_arvalid = 1'b1;
+    edges_after_release = 0;
+    forever begin
+      to_sample();
+      edges_after_release++;
+      if (s_axi_arready) break;
+      if (edges_after_release > 8) begin
+        fail($sformatf("read offered at the %s reset release not accepted within 8 aclk cycles", which));
+        break;
+      end
+    end
+    to_drive();
+    s_axi_arvalid = 1'b0;
+    accesses_since_axi_reset++;
+    $display("resets: first read after the %s reset accepted at aclk edge %0d after the release", which,
+             edges_after_release);
+    take_read_response(data, response, answered);
+    if (response !== RESP_OKAY)
+      fail($sformatf("first access after the %s reset answered SLVERR", which));
+  endtask
+
+  // statistics words: the DUT against the model and an expect file
+  task automatic compare_ring(string file_name, int first_slot, int slot_count, output int compared);
+    logic [79:0] lines [1024];
+    logic [63:0] dut_word;
+    logic [63:0] file_word [16][16][4];
+    bit          file_has [16][16][4];
+    int          fd;
+    int          file_errors, model_errors;
+    compared = 0;
+    file_errors = 0;
+    model_errors = 0;
+    foreach (file_has[i, j, k]) file_has[i][j][k] = 1'b0;
+    foreach (lines[i]) lines[i] = {80{1'b1}};
+    fd = 0;
+    if (file_name.len() > 0)
+      fd = $fopen(file_name, "r");
+    if (fd != 0) begin
+      $fclose(fd);
+      $readmemh(file_name, lines);
+      foreach (lines[i]) begin
+        if (lines[i][71:66] != 6'd0) continue;
+        file_has[lines[i][79:76]][lines[i][75:72]][lines[i][65:64]] = 1'b1;
+        file_word[lines[i][79:76]][lines[i][75:72]][lines[i][65:64]] = lines[i][63:0];
+      end
+    end else if (file_name.len() > 0) begin
+      fail($sformatf("%s is missing", file_name));
+    end
+    for (int e = first_slot; e < first_slot + slot_count; e++) begin
+      for (int p = 0; p < 16; p++) begin
+        for (int stat = 0; stat < 4; stat++) begin
+          read_stat_word(e % 16, p, stat, dut_word);
+          compared++;
+          if (file_has[e % 16][p][stat] && dut_word !== file_word[e % 16][p][stat]) begin
+            file_errors++;
+            if (file_errors <= 6)
+              fail($sformatf("slot %0d phase %0d stat %0d: read %h, %s has %h", e % 16, p, stat, dut_word,
+                             file_name, file_word[e % 16][p][stat]));
+          end
+          if (est_ring_known[e % 16] && dut_word !== est_ring[e % 16][p][stat]) begin
+            model_errors++;
+            if (model_errors <= 6)
+              fail($sformatf("slot %0d phase %0d stat %0d: read %h, bench model has %h", e % 16, p, stat, dut_word,
+                             est_ring[e % 16][p][stat]));
+          end
+          if (file_has[e % 16][p][stat] && est_ring_known[e % 16] &&
+              file_word[e % 16][p][stat] !== est_ring[e % 16][p][stat] && model_errors + file_errors == 0)
+            note($sformatf("slot %0d phase %0d stat %0d: %s and the bench model disagree", e % 16, p, stat,
+                           file_name));
+        end
+      end
+    end
+    $display("statistics: %0d words read, %0d differ from %s, %0d from the bench model", compared, file_errors,
+             file_name.len() > 0 ? file_name : "(no file)", model_errors);
+  endtask
+
+  // wait until a number of epochs have closed since reset
+  task automatic wait_epochs_closed(int target, int limit_edges);
+    int epoch, closed;
+    bit seen;
+    closed = 0;
+    epoch = 0;
+    while (closed < target) begin
+      wait_epoch_change(epoch, limit_edges, epoch, seen);
+      if (!seen) begin
+        fail($sformatf("epoch %0d did not close", closed));
+        return;
+      end
+      closed++;
+    end
+  endtask
+
+  task automatic test_stats_ring();
+    logic [31:0] data;
+    logic [31:0] discards_before;
+    int compared;
+    stim_kind = STIM_XORSHIFT;
+    xorshift_state = 32'h1CA1_0001;
+    xorshift_cycle = -1;
+    ph0_start = 4'd3;
+    est_blocks_per_epoch = 128;
+    est_on = 1'b1;
+    start_run();
+    read_info();
+    write_ok(REG_CONTROL, 32'h3);
+    write_ok(REG_WINDOW, 32'd16);
+    measure_latency();
+
+    // stop after the cycle that follows the last block of epoch 16, so epoch 17 stores nothing
+    valid_cycle_limit = 17 * 4096;
+    wait_epochs_closed(17, 5000);
+    write_ok(REG_WINDOW, 32'hFFFF);
+    wait_edges(400);
+    drain_checks();
+    est_blocks_per_epoch = 1 << 30;
+    $display("stats_ring: 17 epochs closed, the model closed %0d, reading the ring", est_closed);
+    compare_ring("tests/cases/stats_ring.expect.hex", 0, 16, compared);
+
+    // DR-13: a core reset, then an invalid cycle inside a block and one right after a block
+    $display("stats_ring: DR-13 discards");
+    stim_kind = STIM_RANDOM;
+    gap_per_mille = 0;
+    assert_core_reset(1'b0);
+    est_blocks_per_epoch = 128;
+    wait_edges(8);
+    release_core_reset();
+    wait_edges(2);
+    write_ok(REG_CONTROL, 32'h3);
+    write_ok(REG_WINDOW, 32'd16);
+    dr13_base = edge_total - longint'(hist_n[edge_total & RING_MASK]);
+    inject_gap_at_cycle(32 * 42 + 1);
+    inject_gap_at_cycle(32 * 199);
+    wait_epochs_closed(2, 6000);
+    wait_edges(400);
+    drain_checks();
+    read_ok(REG_DISCARDS, data);
+    $display("stats_ring: DISCARDS %0d, model %0d (first block, one block, then two blocks)", data, est_discards);
+    if (data !== est_discards || est_discards != 4)
+      fail($sformatf("DISCARDS %0d, expected %0d", data, est_discards));
+    compare_ring("", 0, 2, compared);
+
+    // the gap inside block 42 costs its own lanes, the gap right after block 198 costs both blocks
+    begin
+      logic [63:0] word;
+      int full, lane, expected_count [2];
+      full = 256 * est_slots;
+      for (int p = 0; p < 16; p++) begin
+        lane = (p - int'(hist_ph0[dr13_base & RING_MASK]) + 16) % 8;
+        expected_count[0] = full - 16 * (block_takes_lane(0, lane) + block_takes_lane(42, lane));
+        expected_count[1] = full - 16 * (block_takes_lane(198, lane) + block_takes_lane(199, lane));
+        for (int e = 0; e < 2; e++) begin
+          read_stat_word(e, p, 3, word);
+          if (word[31:0] != expected_count[e])
+            fail($sformatf("DR-13: epoch %0d phase %0d (lane %0d) holds %0d samples, expected %0d", e, p, lane,
+                           word[31:0], expected_count[e]));
+        end
+      end
+      $display("stats_ring: record sample counts of epochs 0 and 1 checked against the discarded blocks");
+    end
+  endtask
+
+  longint dr13_base = 0;
+
+  function automatic int block_takes_lane(int block, int lane);
+    for (int j = 0; j < est_slots; j++)
+      if (((block % 8) * est_slots + j) % 8 == lane)
+        return 1;
+    return 0;
+  endfunction
+
+  // make one input cycle invalid, by its index after the last core reset
+  task automatic inject_gap_at_cycle(longint cycle);
+    fork
+      begin
+        longint base;
+        base = edge_total - longint'(hist_n[edge_total & RING_MASK]);
+        while (edge_total + 1 < base + cycle)
+          @(negedge clk);
+        #(period_ns / 8.0);
+        adc_valid = 1'b0;
+        hist_valid[(edge_total + 1) & RING_MASK] = 1'b0;
+      end
+    join_none
+  endtask
+
+  task automatic test_full_scale();
+    int compared;
+    stim_kind = STIM_CONST;
+    const_sample = 12'h800;
+    ph0_start = 4'd0;
+    est_blocks_per_epoch = 128;
+    est_on = 1'b1;
+    start_run();
+    read_info();
+    write_ok(REG_CONTROL, 32'h3);
+    write_ok(REG_WINDOW, 32'd16);
+    wait_epochs_closed(1, 5000);
+    wait_edges(200);
+    drain_checks();
+    compare_ring("tests/cases/full_scale.expect.hex", 0, 1, compared);
+    stim_kind = STIM_RANDOM;
+    wait_edges(40);
+    measure_latency();
+    wait_edges(100);
+    drain_checks();
+  endtask
+
+  // one epoch's outcome in the closed-loop tests
+  task automatic read_active(output logic signed [31:0] entries [ENTRIES]);
+    logic [31:0] data;
+    for (int i = 0; i < ENTRIES; i++) begin
+      read_ok(REG_ACTIVE + 12'(4 * i), data);
+      entries[i] = $signed(data);
+    end
+  endtask
+
+  // the bench's model of the loop controller
+  int     loop_p = 4;
+  int     loop_n = 4;
+  int     loop_control = 0;
+  int     step_offset = 1;
+  int     step_gain = 1;
+  int     step_skew = 1;
+  longint deadband_offset = 0;
+  longint deadband_gain = 0;
+  longint deadband_skew = 0;
+  bit     model_outer = 1'b0;
+  int     model_inner_count = 0;
+  int     model_outer_count = 0;
+  longint model_sums [4];
+  int     model_epoch_generation = 0;
+  int     runs_checked = 0;
+
+  function automatic void controller_model_reset();
+    loop_p = 4;
+    loop_n = 4;
+    loop_control = 0;
+    step_offset = 1;
+    step_gain = 1;
+    step_skew = 1;
+    deadband_offset = 0;
+    deadband_gain = 0;
+    deadband_skew = 0;
+    model_outer = 1'b0;
+    model_inner_count = 0;
+    model_outer_count = 0;
+    for (int t = 0; t < 4; t++) model_sums[t] = 0;
+    model_epoch_generation = 0;
+  endfunction
+
+  task automatic set_loop_registers(int schedule, int step, int control);
+    write_ok(REG_SCHEDULE, schedule);
+    write_ok(REG_STEP, step);
+    write_ok(REG_CONTROL, control);
+    loop_p = schedule & 15;
+    loop_n = (schedule >> 8) & 15;
+    step_offset = step & 255;
+    step_gain = (step >> 8) & 255;
+    step_skew = (step >> 16) & 255;
+    loop_control = control;
+  endtask
+
+  function automatic longint sign_of(longint value);
+    return value > 0 ? 1 : value < 0 ? -1 : 0;
+  endfunction
+
+  function automatic longint magnitude(longint value);
+    return value < 0 ? -value : value;
+  endfunction
+
+  function automatic logic signed [31:0] clamp_entry(longint value, longint low, longint high);
+    if (value < low) return 32'(low);
+    if (value > high) return 32'(high);
+    return 32'(value);
+  endfunction
+
+  // follow one epoch close: predict the controller's run from the statistics it read, then compare
+  task automatic follow_epoch(input int from_epoch, output int epoch, output bit swapped,
+                              output logic signed [31:0] entries [ENTRIES], output logic [31:0] status);
+    logic signed [31:0] expected [ENTRIES];
+    logic [63:0] word;
+    longint s1 [16];
+    longint s2 [16];
+    longint r [16];
+    longint s2_total, metric;
+    bit seen, was_busy, clean, inner_run, outer_step, frozen_inner, frozen_outer;
+    int busy_edges, slot, closing_generation, record_generation;
+    closing_generation = generation;
+    wait_epoch_change(from_epoch, 6000, epoch, seen);
+    swapped = 1'b0;
+    if (!seen) begin
+      fail("epoch did not close");
+      return;
+    end
+    switch_new_set = -1;
+    switch_low = edge_total - 300;
+    switch_high = NEVER;
+    switch_pending = 1'b1;
+    wait_run_done(busy_edges, was_busy);
+    slot = (epoch + 15) % 16;
+    frozen_inner = loop_control[0];
+    frozen_outer = loop_control[1];
+
+    // statistics of the closed epoch
+    read_stat_word(slot, 0, 3, word);
+    record_generation = int'(word[47:32]);
+    if (record_generation != model_epoch_generation)
+      fail($sformatf("record of slot %0d holds generation %0d, expected %0d", slot, record_generation,
+                     model_epoch_generation));
+    clean = closing_generation == record_generation;
+    inner_run = !model_outer && !frozen_inner;
+    for (int p = 0; p < 16; p++) begin
+      if (inner_run) begin
+        read_stat_word(slot, p, 0, word);
+        s1[p] = longint'($signed(word));
+        read_stat_word(slot, p, 1, word);
+        s2[p] = longint'(word);
+      end
+      if (model_outer) begin
+        read_stat_word(slot, p, 2, word);
+        r[p] = longint'($signed(word));
+      end
+    end
+
+    // expected run
+    for (int i = 0; i < ENTRIES; i++) expected[i] = bank_active[i];
+    outer_step = 1'b0;
+    if (!model_outer) begin
+      if (inner_run) begin
+        s2_total = 0;
+        for (int p = 0; p < 16; p++) s2_total += s2[p];
+        for (int p = 0; p < 16; p++) begin
+          if (magnitude(s1[p]) > deadband_offset)
+            expected[p] = clamp_entry(longint'(bank_active[p]) + step_offset * sign_of(s1[p]), -2048, 2047);
+          metric = s2[p] - s2_total / 16;
+          if (magnitude(metric) > (deadband_gain <<< 16))
+            expected[16 + p] = clamp_entry(longint'(bank_active[16 + p]) - step_gain * sign_of(metric), 0, 65535);
+        end
+      end
+      model_inner_count++;
+      if (model_inner_count >= loop_p) begin
+        model_outer = 1'b1;
+        model_outer_count = 0;
+        for (int t = 0; t < 4; t++) model_sums[t] = 0;
+      end
+    end else begin
+      if (clean) begin
+        for (int p = 0; p < 16; p++) model_sums[p % 4] += r[p];
+        model_outer_count++;
+      end else begin
+        model_outer_count = 0;
+        for (int t = 0; t < 4; t++) model_sums[t] = 0;
+      end
+      if (model_outer_count >= loop_n) begin
+        outer_step = 1'b1;
+        if (!frozen_outer)
+          for (int t = 1; t < 4; t++) begin
+            metric = model_sums[t] - model_sums[t - 1];
+            if (magnitude(metric) > (deadband_skew <<< 16))
+              expected[32 + t] = clamp_entry(longint'(bank_active[32 + t]) +
+                                             (loop_control[2] ? -1 : 1) * step_skew * sign_of(metric), -2048, 2047);
+          end
+        model_outer = 1'b0;
+        model_inner_count = 0;
+      end
+    end
+    model_epoch_generation = closing_generation;
+
+    // the run as seen through the registers
+    read_status(status);
+    swapped = int'(status[31:16]) != generation;
+    if (swapped) begin
+      if (int'(status[31:16]) != (generation + 1) % 65536)
+        fail($sformatf("GENERATION went from %0d to %0d in one run", generation, status[31:16]));
+      generation = int'(status[31:16]);
+      active_select ^= 1;
+      read_active(entries);
+      for (int i = 0; i < ENTRIES; i++)
+        bank_active[i] = entries[i];
+      switch_new_set = pool_store(entries);
+      switch_high = edge_total;
+    end else begin
+      for (int i = 0; i < ENTRIES; i++)
+        entries[i] = bank_active[i];
+      switch_pending = 1'b0;
+    end
+    if (status[2] !== 1'(active_select))
+      fail($sformatf("STATUS.ACTIVE_SET %b, expected %0d", status[2], active_select));
+    if (status[1] !== model_outer)
+      fail($sformatf("STATUS.OUTER %b after the run on slot %0d, the model is in the %s phase", status[1], slot,
+                     model_outer ? "outer" : "inner"));
+    runs_checked++;
+    for (int i = 0; i < ENTRIES; i++)
+      if (entries[i] != expected[i]) begin
+        fail($sformatf("run on slot %0d (%s): entry %0d is %0d, the update rule gives %0d", slot,
+                       outer_step ? "outer step" : inner_run ? "inner run" : "no update", i, entries[i], expected[i]));
+        if (inner_run && i < 32)
+          $display("       phase %0d: S1 %0d, S2 %0d, sum of S2 over 16 phases %0d, gain metric %0d", i % 16,
+                   s1[i % 16], s2[i % 16], s2_total, s2[i % 16] - s2_total / 16);
+        if (outer_step && i >= 32)
+          $display("       R sums over the clean epochs: %0d %0d %0d %0d", model_sums[0], model_sums[1],
+                   model_sums[2], model_sums[3]);
+      end
+    if (!was_busy && !(frozen_inner && frozen_outer))
+      note("the controller was not seen busy after the epoch closed");
+    if (busy_edges > 480)
+      fail($sformatf("the controller was busy for %0d cycles after the close", busy_edges));
+  endtask
+
+  task automatic test_loop_offset();
+    logic signed [31:0] entries [ENTRIES];
+    logic signed [31:0] previous [ENTRIES];
+    logic [31:0] status;
+    int epoch, inner_runs, outer_steps, offset_step;
+    bit swapped;
+    stim_kind = STIM_NOISE;
+    ph0_start = 4'd0;
+    noise_offset_phase = 5;
+    noise_gain_phase = 10;
+    noise_gain = 1.02;
+    noise_amplitude = 1000;
+    start_run();
+    read_info();
+    write_ok(REG_WINDOW, 32'd16);
+    offset_step = 2;
+    set_loop_registers(32'h0000_0104, 32'h0001_0100 | offset_step, 0);
+    measure_latency();
+    for (int i = 0; i < ENTRIES; i++) previous[i] = entry_default(i);
+    epoch = 0;
+    inner_runs = 0;
+    outer_steps = 0;
+    for (int e = 0; e < 12; e++) begin
+      bit offsets_moved, skews_moved, expect_outer;
+      int kind;
+      follow_epoch(epoch, epoch, swapped, entries, status);
+      kind = e % 6;
+      offsets_moved = 1'b0;
+      skews_moved = 1'b0;
+      for (int i = 0; i < 32; i++) if (entries[i] != previous[i]) offsets_moved = 1'b1;
+      for (int i = 32; i < 36; i++) if (entries[i] != previous[i]) skews_moved = 1'b1;
+      if (entries[32] != 0) fail("the skew of track-and-hold 0 moved");
+      if (kind < 4) begin
+        inner_runs++;
+        if (skews_moved) fail($sformatf("epoch %0d: skews moved in an inner run", e));
+      end else begin
+        if (offsets_moved) fail($sformatf("epoch %0d: offsets or gains moved in the outer phase", e));
+        if (kind == 4 && skews_moved) fail($sformatf("epoch %0d: the outer loop stepped on an unclean epoch", e));
+        if (kind == 5 && skews_moved) outer_steps++;
+        if (kind == 5 && !skews_moved) note($sformatf("epoch %0d: outer step left every skew unchanged", e));
+      end
+      expect_outer = (e + 1) % 6 >= 4;
+      if (status[1] !== expect_outer)
+        fail($sformatf("epoch %0d closed: STATUS.OUTER %b, expected %b", e, status[1], expect_outer));
+      if (swapped != (offsets_moved || skews_moved))
+        fail($sformatf("epoch %0d: swap %0d but entries changed %0d", e, swapped, offsets_moved || skews_moved));
+      $display("loop_offset: epoch %0d %-7s offset[%0d] %0d gain[%0d] %0d skews %0d %0d %0d generation %0d", e,
+               kind < 4 ? "inner" : kind == 5 ? "outer" : "unclean", noise_offset_phase, entries[noise_offset_phase],
+               noise_gain_phase, entries[16 + noise_gain_phase], entries[33], entries[34], entries[35], generation);
+      if (kind < 4 && inner_runs <= 4 && entries[noise_offset_phase] != offset_step * inner_runs)
+        fail($sformatf("epoch %0d: offset %0d, expected %0d while converging", e, entries[noise_offset_phase],
+                       offset_step * inner_runs));
+      if (inner_runs >= 4 && (entries[noise_offset_phase] < 8 - offset_step || entries[noise_offset_phase] > 8 + offset_step))
+        fail($sformatf("epoch %0d: offset %0d outside 8 plus or minus one step", e, entries[noise_offset_phase]));
+      for (int i = 0; i < ENTRIES; i++) previous[i] = entries[i];
+    end
+    if (outer_steps == 0)
+      fail("no outer step seen at the epochs P + N + 1 apart");
+    for (int p = 0; p < 16; p++)
+      if (p != noise_gain_phase && entries[16 + p] <= entries[16 + noise_gain_phase])
+        fail($sformatf("gain of phase %0d (%0d) not above the high-gain phase (%0d)", p, entries[16 + p],
+                       entries[16 + noise_gain_phase]));
+
+    // writes while the controller is busy are refused even with both loops frozen
+    begin
+      logic [31:0] data;
+      logic [1:0] shadow_response, swap_response;
+      bit seen, busy_seen;
+      int guard;
+      wait_epoch_change(epoch, 6000, epoch, seen);
+      busy_seen = 1'b0;
+      guard = 0;
+      switch_new_set = -1;
+      switch_low = edge_total - 300;
+      switch_high = NEVER;
+      switch_pending = 1'b1;
+      while (!busy_seen && guard < 20) begin
+        read_status(status);
+        busy_seen = status[0];
+        guard++;
+      end
+      write_ok(REG_CONTROL, 32'h3);
+      axi_write(REG_SHADOW, 32'h0000_0055, shadow_response);
+      axi_write(REG_COMMAND, 32'h1, swap_response);
+      read_status(status);
+      if (status[0]) begin
+        if (shadow_response !== RESP_SLVERR || swap_response !== RESP_SLVERR)
+          fail($sformatf("shadow write %0d and swap %0d while BUSY, expected SLVERR", shadow_response, swap_response));
+        else
+          $display("loop_offset: shadow write and swap refused while the controller was busy");
+      end else begin
+        note("the controller finished before the probe: BUSY refusal not checked");
+      end
+      guard = 0;
+      do begin
+        read_status(status);
+        guard++;
+      end while (status[0] && guard < 100);
+      read_active(entries);
+      if (int'(status[31:16]) != generation) begin
+        generation = int'(status[31:16]);
+        active_select ^= 1;
+        switch_new_set = pool_store(entries);
+        switch_high = edge_total;
+      end else begin
+        switch_pending = 1'b0;
+      end
+      wait_epoch_change(epoch, 6000, epoch, seen);
+      wait_edges(600);
+      read_status(status);
+      if (status[0] || int'(status[31:16]) != generation)
+        fail($sformatf("STATUS %h: the controller ran with both loops frozen", status));
+    end
+    drain_checks();
+  endtask
+
+  // closed skew loop with one track-and-hold late; returns the skews after each outer step
+  task automatic skew_experiment(input int control, input int schedule, input int late_hold, input int steps_late,
+                                 input int step_size, input int outer_steps, output int skews [8][4]);
+    logic signed [31:0] entries [ENTRIES];
+    logic [31:0] status;
+    int epoch, step;
+    bit swapped;
+    for (int t = 0; t < 4; t++) hold_delay[t] = 0.0;
+    hold_delay[late_hold] = real'(steps_late * step_size) / 32768.0;
+    write_ok(REG_WINDOW, 32'd16);
+    set_loop_registers(schedule, {8'd0, 8'(step_size), 16'h0101}, control);
+    epoch = 0;
+    step = 0;
+    while (step < outer_steps) begin
+      follow_epoch(epoch, epoch, swapped, entries, status);
+      for (int i = 0; i < 32; i++)
+        if (entries[i] != entry_default(i))
+          fail($sformatf("entry %0d moved with the inner loop frozen", i));
+      if (status[1] === 1'b0 && swapped) begin
+        for (int t = 0; t < 4; t++) skews[step][t] = entries[32 + t] / step_size;
+        $display("skew: outer step %0d, skews in steps %0d %0d %0d %0d", step + 1, skews[step][0], skews[step][1],
+                 skews[step][2], skews[step][3]);
+        step++;
+      end else if (swapped) begin
+        fail("a swap happened outside an outer step");
+      end
+      if (edge_total > 3_000_000) begin
+        fail("too few outer steps");
+        return;
+      end
+    end
+  endtask
+
+  task automatic test_loop_skew();
+    int skews [8][4];
+    bit converged;
+    stim_kind = STIM_TONES;
+    tone_count = 3;
+    tone_frequency = '{0.0713, 0.1377, 0.1931, 0.0};
+    tone_amplitude = '{600.0, 500.0, 400.0, 0.0};
+    tone_phase = '{0.3, 1.7, 4.1, 0.0};
+    ph0_start = 4'd0;
+    start_run();
+    read_info();
+    measure_latency();
+    skew_experiment(32'h1, 32'h0F01, 2, 3, 128, 4, skews);
+    for (int s = 2; s < 4; s++) begin
+      if (skews[s][2] < 2 || skews[s][2] > 4 || skews[s][1] < -1 || skews[s][1] > 1 || skews[s][3] < -1 ||
+          skews[s][3] > 1 || skews[s][0] != 0)
+        fail($sformatf("after outer step %0d the skews %0d %0d %0d %0d are not within one step of 0 0 3 0", s + 1,
+                       skews[s][0], skews[s][1], skews[s][2], skews[s][3]));
+    end
+    drain_checks();
+  endtask
+
+  task automatic test_loop_polarity();
+    int negative [8][4];
+    int positive [8][4];
+    bit negative_ok, positive_ok;
+    stim_kind = STIM_TONES;
+    tone_count = 1;
+    tone_frequency = '{0.3613, 0.0, 0.0, 0.0};
+    tone_amplitude = '{1500.0, 0.0, 0.0, 0.0};
+    tone_phase = '{0.7, 0.0, 0.0, 0.0};
+    ph0_start = 4'd0;
+    start_run();
+    read_info();
+    measure_latency();
+    skew_experiment(32'h5, 32'h0101, 2, 3, 128, 6, negative);
+    assert_core_reset(1'b0);
+    controller_model_reset();
+    wait_edges(8);
+    release_core_reset();
+    wait_edges(4);
+    skew_experiment(32'h1, 32'h0101, 2, 3, 128, 6, positive);
+    for (int t = 1; t < 4; t++)
+      if (negative[0][t] != -positive[0][t])
+        fail($sformatf("first outer step of track-and-hold %0d: %0d with SKEW_NEGATIVE, %0d without", t,
+                       negative[0][t], positive[0][t]));
+    negative_ok = 1'b1;
+    positive_ok = 1'b1;
+    for (int s = 4; s < 6; s++) begin
+      if (negative[s][2] < 2 || negative[s][2] > 4 || negative[s][1] < -1 || negative[s][1] > 1 ||
+          negative[s][3] < -1 || negative[s][3] > 1)
+        negative_ok = 1'b0;
+      if (positive[s][2] < 2 || positive[s][2] > 4 || positive[s][1] < -1 || positive[s][1] > 1 ||
+          positive[s][3] < -1 || positive[s][3] > 1)
+        positive_ok = 1'b0;
+    end
+    if (!negative_ok)
+      fail($sformatf("DR-10: with SKEW_NEGATIVE the skews end at %0d %0d %0d %0d steps, not within one step of 0 0 3 0",
+                     negative[5][0], negative[5][1], negative[5][2], negative[5][3]));
+    if (!positive_ok)
+      note($sformatf("DR-10: with polarity +1 the skews end at %0d %0d %0d %0d steps, the loop misses as expected",
+                     positive[5][0], positive[5][1], positive[5][2], positive[5][3]));
+    else
+      note("DR-10: with polarity +1 the skews also settle within one step");
+    drain_checks();
+  endtask
+
+  // ------------------------------------------------------------------
+  // run selection, watchdog and verdict
+  // ------------------------------------------------------------------
+
+  longint watchdog_edges = 400_000;
+
+  initial begin : watchdog
+    wait (edge_total > 10);
+    while (edge_total < watchdog_edges)
+      @(negedge clk);
+    $display("ERROR watchdog: run %s passed %0d cycles", test_name, watchdog_edges);
+    $display("BENCH FAIL");
+    $finish;
+  end
+
+  initial begin : main
+    bank_reset();
+    for (int c = 0; c < RING; c++) begin
+      hist_set[c] = -1;
+      hist_n[c] = -1000;
+    end
+    void'($value$plusargs("test=%s", test_name));
+    $display("RUN %s", test_name);
+    case (test_name)
+      "workload":     begin watchdog_edges = 40_000;    test_workload();     end
+      "lanes":        begin watchdog_edges = 40_000;    test_lanes();        end
+      "swap":         begin watchdog_edges = 40_000;    test_swap();         end
+      "registers":    begin watchdog_edges = 40_000;    test_registers();    end
+      "resets":       begin watchdog_edges = 40_000;    test_resets();       end
+      "stats_ring":   begin watchdog_edges = 200_000;   test_stats_ring();   end
+      "full_scale":   begin watchdog_edges = 40_000;    test_full_scale();   end
+      "loop_offset":  begin watchdog_edges = 120_000;   test_loop_offset();  end
+      "loop_skew":    begin watchdog_edges = 400_000;   test_loop_skew();    end
+      "loop_polarity": begin watchdog_edges = 200_000;  test_loop_polarity(); end
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    drain_checks();
+    wait_edges(4);
+    $display("FIGURE latency_cycles %0d", latency_seen);
+    $display("FIGURE cycles %0d", edge_total);
+    $display("SUMMARY run %s: %0d cycles checked, %0d valid samples, %0d swaps found at the outputs, %0d AXI responses, %0d controller runs checked, %0d rounding ties",
+             test_name, checked_cycles, checked_samples, switches_resolved, axi_handshakes, runs_checked, rounding_ties);
+    if (latency_seen != 11)
+      fail("no latency measurement of 11 edges");
+    if (axi_violations != 0)
+      fail($sformatf("%0d AXI protocol violations", axi_violations));
+    if (checked_cycles == 0)
+      fail("no output was checked");
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL (%0d errors, %0d notes)", errors, notes);
+    $finish;
+  end
+
+endmodule

@@ -1,0 +1,59 @@
+#!/usr/bin/env bash
+# Build and run the ical testbench
+set -u
+
+root=$(cd "$(dirname "$0")/.." && pwd)
+cd "$root"
+out=build/bench
+mkdir -p "$out"
+
+# Read the source lists from design.json
+rtl_files=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+bench_files=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+runs=$(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))')
+if [ $# -gt 0 ]; then
+    runs=$(printf '+test=%s\n' "$@")
+fi
+
+# Write a behavioural model of the kit's clock gate for local builds
+cat > "$out/ICGx1_ASAP7_75t_R.v" <<'VERILOG'
+module ICGx1_ASAP7_75t_R (input CLK, input ENA, input SE, output GCLK);
+    reg enable_latch;
+    always_latch if (!CLK) enable_latch = ENA | SE;
+    assign GCLK = CLK & enable_latch;
+endmodule
+VERILOG
+
+# Build the bench
+echo "building the bench in $out"
+if ! verilator --binary --timing -j 4 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+        --top-module ical_tb -Mdir "$out/obj" -o ical_tb \
+        "$out/ICGx1_ASAP7_75t_R.v" tb/fakeram_256x64.v $rtl_files $bench_files \
+        > "$out/build.log" 2>&1; then
+    tail -n 30 "$out/build.log"
+    echo "build failed"
+    exit 1
+fi
+
+# Run each test
+passed=0
+failed=0
+while IFS= read -r plusargs; do
+    [ -z "$plusargs" ] && continue
+    name=$(echo "$plusargs" | sed 's/^+//; s/ +/,/g')
+    log="$out/${name//[^A-Za-z0-9_,=.-]/_}.log"
+    start=$(date +%s.%N)
+    # shellcheck disable=SC2086
+    "$out/obj/ical_tb" $plusargs +period_ns=0.888889 > "$log" 2>&1
+    seconds=$(echo "$(date +%s.%N) - $start" | bc)
+    last=$(grep -v '^- ' "$log" | tail -n 1)
+    if [ "$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL\|%Error\|Assertion failed' "$log"; then
+        passed=$((passed + 1))
+        printf '%-28s PASS %6.2f s\n' "$name" "$seconds"
+    else
+        failed=$((failed + 1))
+        printf '%-28s FAIL %6.2f s  (%s)\n' "$name" "$seconds" "$log"
+    fi
+done <<< "$runs"
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
