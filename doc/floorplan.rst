@@ -239,9 +239,36 @@ cuts stand 34 nm apart and the rule deck wants 45 nm. The SRAMs' supply pins
 are M4 rails across each macro. The M5 straps run over the SRAMs, which
 obstruct M1 to M4 only, and a macro grid joins the M4 rails to them.
 
+Power feed
+~~~~~~~~~~
+
 For the static IR drop, the chip's grid is taken to cross the block with M8
 straps at a pitch of 21.6 um for each net, so that each M7 strap is fed every
 21.6 um along its length, at the crossings with the chip's straps of its net.
+The chip's VDD straps are assumed at y = 5.4 + 21.6k um and its VSS straps
+half a pitch higher, at y = 16.2 + 21.6k um.
+
+.. list-table:: Assumed chip straps over the block
+   :header-rows: 1
+
+   * - Net
+     - Layer
+     - Pitch
+     - First strap
+   * - ``VDD``
+     - M8, horizontal
+     - 21.6 um
+     - y = 5.4 um
+   * - ``VSS``
+     - M8, horizontal
+     - 21.6 um
+     - y = 16.2 um
+
+``scripts/feed_points.py`` reads the M7 straps from the final DEF and writes
+each crossing as a feed point under ``[power]`` in ``signoff/ical.toml``. Run
+it again whenever the grid or the outline changes::
+
+    python3 scripts/feed_points.py build/ical/final.def --toml signoff/ical.toml
 
 Scan
 ~~~~

@@ -33,6 +33,28 @@ puts "place: $fenced lane registers fenced in [dict size $groups] slices"
 # Stitch the scan chains by location
 source [file join [file dirname [info script]] scan_stitch.tcl]
 
+# Buffer the inputs that meet logic
+# Sign-off wants a buffer between a switching input and logic. The ports
+# carry delays and drivers, so the repair steps leave them unbuffered.
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {[$bterm getIoType] ne "INPUT" || $name in $::place(unbuffered_ports)} continue
+  set net [$bterm getNet]
+  if {$net eq "NULL"} continue
+  set meets_logic 0
+  foreach iterm [$net getITerms] {
+    if {![[[$iterm getInst] getMaster] isSequential]} {
+      set meets_logic 1
+    }
+  }
+  if {!$meets_logic} continue
+  insert_buffer -net [$net getName] -buffer_cell $::place(port_buffer) \
+    -buffer_name port_buffer_$port_buffers -net_name port_net_$port_buffers
+  incr port_buffers
+}
+puts "place: $port_buffers input ports buffered"
+
 # Repair slews, loads and fanout, then legalize
 estimate_parasitics -placement
 repair_design

@@ -24,7 +24,7 @@ set ::floorplan(sram_orient) {MY R0 MY R0}
 set ::floorplan(axi_strip) 8.64
 set ::floorplan(corner_width) 21.6
 set ::floorplan(estimator_band) 0.12
-set ::floorplan(notch_clearance) 0.1
+set ::floorplan(notch_clearance) 0.5
 set ::floorplan(corner_pins) 2.4
 set ::floorplan(pin_length) 0.192
 set ::floorplan(pin_layer_h) M4
@@ -63,3 +63,5 @@ set ::lanes(register_status) FIRM
 set ::place(density) 0.62
 set ::place(clock_wire_layer) M5
 set ::place(layer_adjustment) 0.25
+set ::place(port_buffer) BUFx2_ASAP7_75t_R
+set ::place(unbuffered_ports) {clk aclk}

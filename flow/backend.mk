@@ -1,0 +1,62 @@
+# Layout stages after placement
+
+.PHONY: cts route final eco views picture
+
+# ICAL_BUILD moves a trial run out of the main build folder
+BACKEND_DIR := $(or $(ICAL_BUILD),$(FLOW_DIR))
+export ICAL_BUILD
+OPENROAD ?= openroad
+PYTHON_EXE ?= python3
+BACKEND_COMMON := $(FLOW_COMMON) $(SHIFT_SDC) scripts/clock_report.tcl
+
+# Stamps of each stage's own inputs
+$(eval $(call content_stamp,$(BACKEND_DIR)/cts.stamp,flow/cts.tcl $(BACKEND_COMMON),$(FLOW_SETTINGS) $(BACKEND_DIR)))
+$(eval $(call content_stamp,$(BACKEND_DIR)/route.stamp,flow/route.tcl $(BACKEND_COMMON),$(FLOW_SETTINGS) $(BACKEND_DIR)))
+$(eval $(call content_stamp,$(BACKEND_DIR)/final.stamp,flow/final.tcl scripts/def2gds.py scripts/layout_picture.tcl $(BACKEND_COMMON),$(FLOW_SETTINGS) $(BACKEND_DIR)))
+$(eval $(call content_stamp,$(BACKEND_DIR)/eco.stamp,flow/eco.tcl scripts/def2gds.py $(BACKEND_COMMON),$(FLOW_SETTINGS) $(BACKEND_DIR)))
+$(eval $(call content_stamp,$(BACKEND_DIR)/views.stamp,flow/views.tcl $(BACKEND_COMMON),$(FLOW_SETTINGS) $(BACKEND_DIR)))
+
+# run_backend STAGE
+define run_backend
+	$(PNR) -exit flow/$(1).tcl 2>&1 | tee $(BACKEND_DIR)/$(1).log
+	test -s $(BACKEND_DIR)/$(1).odb
+endef
+
+# stream_gds DEF GDS
+define stream_gds
+	$(PYTHON_EXE) scripts/def2gds.py --def $(1) --out $(2) 2>&1 | tee -a $(BACKEND_DIR)/gds.log
+	test -s $(2)
+endef
+
+$(BACKEND_DIR)/cts.odb: $(BACKEND_DIR)/cts.stamp $(BACKEND_DIR)/place.odb
+	$(call run_backend,cts)
+
+$(BACKEND_DIR)/route.odb: $(BACKEND_DIR)/route.stamp $(BACKEND_DIR)/cts.odb
+	$(call run_backend,route)
+
+$(BACKEND_DIR)/final.odb: $(BACKEND_DIR)/final.stamp $(BACKEND_DIR)/route.odb
+	$(call run_backend,final)
+	@rm -f $(BACKEND_DIR)/gds.log
+	$(call stream_gds,$(BACKEND_DIR)/final.def,$(BACKEND_DIR)/final.gds)
+	QT_QPA_PLATFORM=offscreen ICAL_DEF=$(BACKEND_DIR)/final.def ICAL_PICTURE=doc/layout.png \
+	  $(OPENROAD) -no_init -exit scripts/layout_picture.tcl 2>&1 | tee $(BACKEND_DIR)/picture.log
+	test -s doc/layout.png
+
+# The ECO takes the routed design as it is and writes final.def and final.gds anew
+$(BACKEND_DIR)/eco.odb: $(BACKEND_DIR)/eco.stamp $(BACKEND_DIR)/final.odb
+	$(call run_backend,eco)
+	$(call stream_gds,$(BACKEND_DIR)/final.def,$(BACKEND_DIR)/final.gds)
+
+$(BACKEND_DIR)/views/ical.lef: $(BACKEND_DIR)/views.stamp $(BACKEND_DIR)/final.odb
+	@rm -rf $(BACKEND_DIR)/views
+	@mkdir -p $(BACKEND_DIR)/views
+	for corner in slow fast; do \
+	  ICAL_CORNER=$$corner $(PNR) -exit flow/views.tcl 2>&1 | tee $(BACKEND_DIR)/views_$$corner.log; \
+	done
+	test -s $@
+
+cts: $(BACKEND_DIR)/cts.odb
+route: $(BACKEND_DIR)/route.odb
+final: $(BACKEND_DIR)/final.odb
+eco: $(BACKEND_DIR)/eco.odb
+views: $(BACKEND_DIR)/views/ical.lef
