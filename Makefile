@@ -3,7 +3,7 @@
 SHELL := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
 .DELETE_ON_ERROR:
-.PHONY: all synth equiv early bench model vectors lock check signoff slots FORCE
+.PHONY: all synth equiv early bench model vectors lock check signoff signoff-checks slots FORCE
 
 all: synth
 
@@ -81,8 +81,20 @@ check:
 	$(MAKE) early
 	$(MAKE) checks
 
-signoff:
-	$(SIGNOFF) run $(SIGNOFF_CONFIG)
+# The whole sign-off, then the checks that it does not make
+ROUTED_DEF := build/$(TOP)/final.def
+
+signoff: final views
+	status=0; \
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) || status=$$?; \
+	$(MAKE) signoff-checks || status=1; \
+	exit $$status
+
+signoff-checks:
+	python3 scripts/check_slices.py --slices build/$(TOP)/slices.txt $(ROUTED_DEF)
+	python3 scripts/check_floorplan.py --stage place --slices build/$(TOP)/slices.txt --chains build/$(TOP)/scan_chains.txt $(ROUTED_DEF)
+	$(MAKE) scan-check SCAN_LAYOUT=$(ROUTED_DEF)
+	$(MAKE) xprop-check vt-check
 
 # Checks beyond sign-off
 .PHONY: checks vt-check

@@ -52,7 +52,11 @@ runs are named by their ``+test=`` value, model tests by their file under
      - Medium
      - A swap during an epoch makes it unclean and restarts the count; the
        outer loop steps once per N clean epochs.
-     - ``loop_skew`` run, model outer-loop test
+     - ``loop_skew`` run with a noise-like input and the model's DR-5
+       test. With three tones below a quarter of the sample rate the
+       skews cycle up to two steps off (``loop_skew_tones``, a listed
+       miss), because the three track-and-holds step together and each
+       metric couples its neighbours.
    * - DR-6
      - The outer loop starves while the inner loop keeps moving.
      - Medium

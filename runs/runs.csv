@@ -8,3 +8,5 @@ place-synth-aim,repair_design,-244.3,-42.612,,0.0984,,,,after repair_design and 
 place-synth-aim,place,19.4,0.000,-28.8,0.0984,0,9856,64686,repair_timing -setup added to placement; SLVT 19.7% of cells; kept
 place-stats-pipe,global_place,-412.2,-45.933,,0.0992,,,,as place-synth-aim with the engine's SRAM port registered in rtl/ical_stats.v
 place-stats-pipe,place,16.7,0.000,-28.0,0.0992,0,10266,68424,add and saturation still in one stage; more repair and area; RTL change withdrawn
+backend-trial,cts,-2.0,-0.0085,-49.9,,,,,clock trees on the 4-slot trial placement; SRAM gates sized and moved up the tree
+backend-trial,route,-7.7,,-10.1,251,0,11385,79725,router's reading after two rounds of routed repair; sign-off read setup +81.7 ps SS and hold +1.9 ps FF; electrical failed on 80 unbuffered inputs
