@@ -29,7 +29,7 @@ SLOW_LIBS := $(foreach vt,$(LIB_FLAVOURS),$(foreach group,$(LIB_GROUPS),$(LIB_DI
 SYNTH_DIR := build/$(TOP)/synth
 SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
 SYNTH_STAMP := $(SYNTH_DIR)/inputs.sha256
-SYNTH_INPUTS := $(RTL_FILES) $(FUNC_SDC) tools/synth.tcl design.json
+SYNTH_INPUTS := $(RTL_FILES) $(FUNC_SDC) tools/synth.tcl
 
 $(eval $(call content_stamp,$(SYNTH_STAMP),$(SYNTH_INPUTS),$(SYNTH_VERSION) $(SLOW_LIBS)))
 
