@@ -90,11 +90,15 @@ signoff: final views
 	$(MAKE) signoff-checks || status=1; \
 	exit $$status
 
+# Every check runs, and any failure fails the target
 signoff-checks:
-	python3 scripts/check_slices.py --slices build/$(TOP)/slices.txt $(ROUTED_DEF)
-	python3 scripts/check_floorplan.py --stage place --slices build/$(TOP)/slices.txt --chains build/$(TOP)/scan_chains.txt $(ROUTED_DEF)
-	$(MAKE) scan-check SCAN_LAYOUT=$(ROUTED_DEF)
-	$(MAKE) xprop-check vt-check
+	status=0; \
+	python3 scripts/check_slices.py --slices build/$(TOP)/slices.txt $(ROUTED_DEF) || status=1; \
+	python3 scripts/check_floorplan.py --stage place --slices build/$(TOP)/slices.txt --chains build/$(TOP)/scan_chains.txt $(ROUTED_DEF) || status=1; \
+	$(MAKE) scan-check SCAN_LAYOUT=$(ROUTED_DEF) || status=1; \
+	$(MAKE) xprop-check || status=1; \
+	$(MAKE) vt-check || status=1; \
+	exit $$status
 
 # Checks beyond sign-off
 .PHONY: checks vt-check

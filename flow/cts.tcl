@@ -109,7 +109,7 @@ report_tns -digits 3
 report_worst_slack -min -digits 3
 
 # Repair setup, then hold with margin at the fast corner
-repair_design
+repair_design -slew_margin $::backend(slew_margin) -cap_margin $::backend(cap_margin)
 repair_timing -setup
 repair_timing -hold -hold_margin 10
 detailed_placement

@@ -55,7 +55,7 @@ set pins_before [net_pins $block]
 
 # Repair slews, setup and hold
 global_route -start_incremental
-repair_design
+repair_design -slew_margin $::backend(slew_margin) -cap_margin $::backend(cap_margin)
 repair_timing -setup
 repair_timing -hold -hold_margin 5
 

@@ -71,9 +71,11 @@ set sram_height [expr {[$sram_master getHeight] / double($dbu)}]
 set geometry [floorplan_geometry $width $height $sram_width $sram_height $row_height $site_width]
 
 # Place the SRAM row
+# The placer moves each macro by less than a track so that its pins lie on
+# the M4 tracks; the router finds no access to pins between tracks.
 foreach inst $srams spot [dict get $geometry srams] {
   lassign $spot x y orient
-  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient
   $inst setPlacementStatus FIRM
   set box [$inst getBBox]
   puts "floorplan: [$inst getName] $orient at ([expr {[$box xMin] / double($dbu)}], [expr {[$box yMin] / double($dbu)}])"
@@ -116,11 +118,12 @@ proc place_pin_row {pins edge from to} {
   foreach pin $pins {
     set along [expr {$from + ($index + 0.5) * $pitch}]
     set along [expr {0.012 + round(($along - 0.012) / 0.048) * 0.048}]
-    lassign $::pin_edge($edge) line inward
+    lassign $::pin_edge($edge) line inward inset
+    set depth [expr {$half + $inset}]
     if {$edge eq "vertical"} {
-      set location [list [expr {$line + $inward * $half}] $along]
+      set location [list [expr {$line + $inward * $depth}] $along]
     } else {
-      set location [list $along [expr {$line + $inward * $half}]]
+      set location [list $along [expr {$line + $inward * $depth}]]
     }
     place_pin -pin_name $pin -layer $layer -location $location -pin_size $size
     incr index
@@ -143,7 +146,10 @@ set slices [dict get $geometry slices]
 set corner_zone $::floorplan(corner_pins)
 
 # Place the converter's pins on the notch's inner edges
-set ::pin_edge(vertical) [list $x_mid 1]
+# They stand a little inside the L, because the router takes a pin that
+# touches the notch's edge for a short to the area outside the die.
+set inset $::floorplan(notch_pin_inset)
+set ::pin_edge(vertical) [list $x_mid 1 $inset]
 for {set lane 0} {$lane < 4} {incr lane} {
   lassign [lindex [dict get $slices $lane] 0] direction x0 y0 x1 y1
   set y1 [expr {min($y1, $y_mid - $corner_zone)}]
@@ -152,7 +158,7 @@ for {set lane 0} {$lane < 4} {incr lane} {
 set corner_pins [concat clk rst_n adc_valid [port_names adc_ph0*]]
 place_pin_row $corner_pins vertical [expr {$y_mid - $corner_zone}] $y_mid
 
-set ::pin_edge(horizontal) [list $y_mid 1]
+set ::pin_edge(horizontal) [list $y_mid 1 $inset]
 for {set lane 4} {$lane < 8} {incr lane} {
   lassign [lindex [dict get $slices $lane] 0] direction x0 y0 x1 y1
   set x1 [expr {min($x1, $x_mid - 0.3)}]
@@ -160,7 +166,7 @@ for {set lane 4} {$lane < 8} {incr lane} {
 }
 
 # Place the down-converter's pins on the east edge
-set ::pin_edge(vertical) [list $width -1]
+set ::pin_edge(vertical) [list $width -1 0]
 for {set lane 0} {$lane < 8} {incr lane} {
   lassign [lindex [dict get $slices $lane] end] direction x0 y0 x1 y1
   place_pin_row [bus_bits ddc_data [expr {16 * $lane}] [expr {16 * $lane + 15}]] vertical $y0 $y1
@@ -169,7 +175,7 @@ lassign [dict get $geometry estimator] x0 y0 x1 y1
 place_pin_row ddc_valid vertical $y0 [expr {$y0 + 1.0}]
 
 # Place scan and AXI pins on the north edge over the AXI strip
-set ::pin_edge(horizontal) [list $height -1]
+set ::pin_edge(horizontal) [list $height -1 0]
 set scan_pins [concat scan_en [port_names scan_in*] [port_names scan_out*]]
 set axi_pins [concat aclk [port_names s_axi_*]]
 set north_from [expr {$margin + 1.0}]

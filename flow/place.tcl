@@ -33,22 +33,17 @@ puts "place: $fenced lane registers fenced in [dict size $groups] slices"
 # Stitch the scan chains by location
 source [file join [file dirname [info script]] scan_stitch.tcl]
 
-# Buffer the inputs that meet logic
-# Sign-off wants a buffer between a switching input and logic. The ports
-# carry delays and drivers, so the repair steps leave them unbuffered.
+# Buffer every switching input
+# Sign-off wants a buffer between a switching input and the logic, a scan
+# flop's input mux included. The ports carry delays and drivers, so the
+# repair steps leave them unbuffered. The buffer also gives the hold repair
+# a place outside the packed input columns of the lanes.
 set port_buffers 0
 foreach bterm [$block getBTerms] {
   set name [$bterm getName]
   if {[$bterm getIoType] ne "INPUT" || $name in $::place(unbuffered_ports)} continue
   set net [$bterm getNet]
-  if {$net eq "NULL"} continue
-  set meets_logic 0
-  foreach iterm [$net getITerms] {
-    if {![[[$iterm getInst] getMaster] isSequential]} {
-      set meets_logic 1
-    }
-  }
-  if {!$meets_logic} continue
+  if {$net eq "NULL" || [llength [$net getITerms]] == 0} continue
   insert_buffer -net [$net getName] -buffer_cell $::place(port_buffer) \
     -buffer_name port_buffer_$port_buffers -net_name port_net_$port_buffers
   incr port_buffers

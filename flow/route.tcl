@@ -18,7 +18,7 @@ report_tns -digits 3
 
 # Repair on the global routes and update them
 global_route -start_incremental
-repair_design
+repair_design -slew_margin $::backend(slew_margin) -cap_margin $::backend(cap_margin)
 repair_timing -setup
 repair_timing -hold -hold_margin 10
 detailed_placement

@@ -24,7 +24,8 @@ set ::floorplan(sram_orient) {MY R0 MY R0}
 set ::floorplan(axi_strip) 8.64
 set ::floorplan(corner_width) 21.6
 set ::floorplan(estimator_band) 0.12
-set ::floorplan(notch_clearance) 0.5
+set ::floorplan(notch_clearance) 0.1
+set ::floorplan(notch_pin_inset) 0.2
 set ::floorplan(corner_pins) 2.4
 set ::floorplan(pin_length) 0.192
 set ::floorplan(pin_layer_h) M4
@@ -65,3 +66,9 @@ set ::place(clock_wire_layer) M5
 set ::place(layer_adjustment) 0.25
 set ::place(port_buffer) BUFx2_ASAP7_75t_R
 set ::place(unbuffered_ports) {clk aclk}
+
+# Clock tree, routing and ECO
+# Sign-off reads slews on extracted wires, about a tenth above the estimates
+# that the repairs see, so the repairs keep that much in hand.
+set ::backend(slew_margin) 15
+set ::backend(cap_margin) 10

@@ -11,6 +11,8 @@ import sys
 ORIENT_SWAPS = {"E", "W", "FE", "FW"}
 
 
+NOTCH_INSET = 0.2
+
 def unescape(name):
     return name.replace("\\", "")
 
@@ -300,9 +302,10 @@ class Layout:
             return "west"
         if abs(y0) < near:
             return "south"
-        if abs(x0 - self.x_mid) < near and y1 <= self.y_mid + near:
+        # Pins on the notch's edges stand up to NOTCH_INSET inside the L
+        if -near < x0 - self.x_mid < NOTCH_INSET + near and y1 <= self.y_mid + near:
             return "notch_east"
-        if abs(y0 - self.y_mid) < near and x1 <= self.x_mid + near:
+        if -near < y0 - self.y_mid < NOTCH_INSET + near and x1 <= self.x_mid + near:
             return "notch_north"
         return None
 
@@ -514,9 +517,9 @@ class Netlist:
                 master = self.layout.design.components[inst]["master"]
                 if pin == "SI" or master.startswith("AND"):
                     found.append((inst, pin, inversions))
-                elif re.match(r"^(BUF|HB)", master) and self.inputs(inst) == [pin]:
+                elif re.match(r"^(BUF|HB|CKBUF)", master) and self.inputs(inst) == [pin]:
                     frontier.append((self.pin_net.get((inst, "Y")), inversions))
-                elif master.startswith("INV") and self.inputs(inst) == [pin]:
+                elif re.match(r"^(INV|CKINV)", master) and self.inputs(inst) == [pin]:
                     frontier.append((self.pin_net.get((inst, "Y")), inversions + 1))
         return found
 

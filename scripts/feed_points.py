@@ -46,7 +46,7 @@ def points(segments, first):
 
 
 def power_section(sources):
-    lines = ["[power]"]
+    lines = ["[power]", "# Written by scripts/feed_points.py from the routed DEF"]
     for net, found in sources.items():
         pairs = ", ".join(f'["M7", {x}, {y}]' for x, y in found)
         lines.append(f"sources.{net} = [{pairs}]")
