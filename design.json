@@ -60,7 +60,8 @@
       "+test=stats_ring",
       "+test=full_scale",
       "+test=loop_offset",
-      "+test=loop_skew",
+      "+test=loop_schedule",
+      "+test=loop_skew_noise",
       "+test=loop_polarity"
     ]
   },

@@ -377,8 +377,10 @@ come from ``SCHEDULE`` and are 1 to 15.
 The freeze bits are read in the cycle of the epoch's close, so a change
 takes effect at the next epoch boundary. A frozen loop makes no update, but
 the phases still alternate, so unfreezing needs no restart. When both
-loops are frozen at the close, the controller reads nothing, stays idle
-and only advances its counts. Otherwise it is busy (``STATUS.BUSY``) from
+loops are frozen at the close, the controller reads nothing and stays
+idle, but its counts go on: an inner epoch counts, and an outer epoch
+counts as clean unless a swap happened during it, which the controller
+sees without reading the record. Otherwise it is busy (``STATUS.BUSY``) from
 the close until it has finished, swap included.
 
 The record's generation is taken when the epoch's first sample reaches the

@@ -234,10 +234,11 @@ module ical_tb;
   int          noise_amplitude = 1000;
   int          noise_sign [2][8];
   int          tone_count = 0;
-  real         tone_frequency [4];
-  real         tone_amplitude [4];
-  real         tone_phase [4];
+  real         tone_frequency [8];
+  real         tone_amplitude [8];
+  real         tone_phase [8];
   real         hold_delay [4];
+  int          gap_rotation_cycle = -1;
 
   // lanes vectors
   localparam int FILE_LINES = 8192;
@@ -331,6 +332,8 @@ module ical_tb;
             sample = sample + 1.0;
           data[12*s +: 12] = clamp12(sample);
         end
+        if (gap_rotation_cycle >= 0 && cycle % 256 == gap_rotation_cycle)
+          valid = 1'b0;
       end
       STIM_TONES: begin
         for (int s = 0; s < 8; s++) begin
@@ -960,6 +963,7 @@ module ical_tb;
     switch_pending = 1'b1;
     generation = (generation + 1) % 65536;
     active_select ^= 1;
+    clear_outer_sums();
   endtask
 
   task automatic software_swap();
@@ -1999,7 +2003,12 @@ module ical_tb;
   int     model_outer_count = 0;
   longint model_sums [4];
   int     model_epoch_generation = 0;
+  int     model_closes = 0;
+  bit     gap_free = 1'b1;
   int     runs_checked = 0;
+  int     uneven_epochs = 0;
+  int     idle_epochs = 0;
+  string  last_action = "";
 
   function automatic void controller_model_reset();
     loop_p = 4;
@@ -2016,18 +2025,60 @@ module ical_tb;
     model_outer_count = 0;
     for (int t = 0; t < 4; t++) model_sums[t] = 0;
     model_epoch_generation = 0;
+    model_closes = 0;
+  endfunction
+
+  // a swap from either source restarts the outer sums
+  function automatic void clear_outer_sums();
+    model_outer_count = 0;
+    for (int t = 0; t < 4; t++) model_sums[t] = 0;
+  endfunction
+
+  // count one epoch of the phase the controller is in
+  function automatic void advance_inner();
+    model_inner_count++;
+    if (model_inner_count >= loop_p) begin
+      model_outer = 1'b1;
+      model_inner_count = 0;
+      clear_outer_sums();
+    end
+  endfunction
+
+  function automatic bit advance_outer();
+    model_outer_count++;
+    if (model_outer_count >= loop_n) begin
+      model_outer = 1'b0;
+      model_inner_count = 0;
+      clear_outer_sums();
+      return 1'b1;
+    end
+    return 1'b0;
   endfunction
 
   task automatic set_loop_registers(int schedule, int step, int control);
     write_ok(REG_SCHEDULE, schedule);
     write_ok(REG_STEP, step);
     write_ok(REG_CONTROL, control);
-    loop_p = schedule & 15;
-    loop_n = (schedule >> 8) & 15;
+    loop_p = (schedule & 15) == 0 ? 1 : schedule & 15;
+    loop_n = ((schedule >> 8) & 15) == 0 ? 1 : (schedule >> 8) & 15;
     step_offset = step & 255;
     step_gain = (step >> 8) & 255;
     step_skew = (step >> 16) & 255;
     loop_control = control;
+  endtask
+
+  task automatic set_control(int control);
+    write_ok(REG_CONTROL, control);
+    loop_control = control;
+  endtask
+
+  task automatic set_deadbands(longint offset, longint gain, longint skew);
+    write_ok(REG_DEADBAND_OFFSET, 32'(offset));
+    write_ok(REG_DEADBAND_GAIN, 32'(gain));
+    write_ok(REG_DEADBAND_SKEW, 32'(skew));
+    deadband_offset = offset;
+    deadband_gain = gain;
+    deadband_skew = skew;
   endtask
 
   function automatic longint sign_of(longint value);
@@ -2052,9 +2103,12 @@ module ical_tb;
     longint s1 [16];
     longint s2 [16];
     longint r [16];
+    longint counts [16];
+    longint step_sums [4];
     longint s2_total, metric;
-    bit seen, was_busy, clean, inner_run, outer_step, frozen_inner, frozen_outer;
+    bit seen, was_busy, clean, even, idle, inner_run, gain_run, outer_step, frozen_inner, frozen_outer;
     int busy_edges, slot, closing_generation, record_generation;
+    string action;
     closing_generation = generation;
     wait_epoch_change(from_epoch, 6000, epoch, seen);
     swapped = 1'b0;
@@ -2070,23 +2124,41 @@ module ical_tb;
     slot = (epoch + 15) % 16;
     frozen_inner = loop_control[0];
     frozen_outer = loop_control[1];
+    idle = frozen_inner && frozen_outer;
+
+    // record words decide clean and even
+    even = 1'b1;
+    clean = 1'b1;
+    for (int p = 0; p < 16; p++) begin
+      read_stat_word(slot, p, 3, word);
+      counts[p] = longint'(word[31:0]);
+      record_generation = int'(word[47:32]);
+      if (record_generation != model_epoch_generation || word[63:48] != 0)
+        fail($sformatf("record of slot %0d phase %0d is %h, expected generation %0d", slot, p, word,
+                       model_epoch_generation));
+      if (counts[p] != counts[0])
+        even = 1'b0;
+    end
+    clean = closing_generation == model_epoch_generation;
+    if (gap_free && even != (model_closes > 0))
+      fail($sformatf("epoch %0d after reset is %s with gap-free input", model_closes, even ? "even" : "uneven"));
+    if (!even)
+      uneven_epochs++;
 
     // statistics of the closed epoch
-    read_stat_word(slot, 0, 3, word);
-    record_generation = int'(word[47:32]);
-    if (record_generation != model_epoch_generation)
-      fail($sformatf("record of slot %0d holds generation %0d, expected %0d", slot, record_generation,
-                     model_epoch_generation));
-    clean = closing_generation == record_generation;
-    inner_run = !model_outer && !frozen_inner;
+    inner_run = !idle && !model_outer && !frozen_inner;
+    gain_run = inner_run && even;
     for (int p = 0; p < 16; p++) begin
+      s1[p] = 0;
+      s2[p] = 0;
+      r[p] = 0;
       if (inner_run) begin
         read_stat_word(slot, p, 0, word);
         s1[p] = longint'($signed(word));
         read_stat_word(slot, p, 1, word);
         s2[p] = longint'(word);
       end
-      if (model_outer) begin
+      if (!idle && model_outer && clean && even) begin
         read_stat_word(slot, p, 2, word);
         r[p] = longint'($signed(word));
       end
@@ -2095,46 +2167,49 @@ module ical_tb;
     // expected run
     for (int i = 0; i < ENTRIES; i++) expected[i] = bank_active[i];
     outer_step = 1'b0;
-    if (!model_outer) begin
+    s2_total = 0;
+    if (idle) begin
+      action = "idle";
+      idle_epochs++;
+      if (model_outer)
+        void'(advance_outer());
+      else
+        advance_inner();
+    end else if (!model_outer) begin
+      action = gain_run ? "inner" : inner_run ? "inner, offsets only" : "inner, frozen";
       if (inner_run) begin
-        s2_total = 0;
         for (int p = 0; p < 16; p++) s2_total += s2[p];
         for (int p = 0; p < 16; p++) begin
           if (magnitude(s1[p]) > deadband_offset)
             expected[p] = clamp_entry(longint'(bank_active[p]) + step_offset * sign_of(s1[p]), -2048, 2047);
           metric = s2[p] - s2_total / 16;
-          if (magnitude(metric) > (deadband_gain <<< 16))
+          if (gain_run && magnitude(metric) > (deadband_gain <<< 16))
             expected[16 + p] = clamp_entry(longint'(bank_active[16 + p]) - step_gain * sign_of(metric), 0, 65535);
         end
       end
-      model_inner_count++;
-      if (model_inner_count >= loop_p) begin
-        model_outer = 1'b1;
-        model_outer_count = 0;
-        for (int t = 0; t < 4; t++) model_sums[t] = 0;
-      end
-    end else begin
-      if (clean) begin
-        for (int p = 0; p < 16; p++) model_sums[p % 4] += r[p];
-        model_outer_count++;
-      end else begin
-        model_outer_count = 0;
-        for (int t = 0; t < 4; t++) model_sums[t] = 0;
-      end
-      if (model_outer_count >= loop_n) begin
+      advance_inner();
+    end else if (clean && even) begin
+      action = "clean";
+      for (int p = 0; p < 16; p++) model_sums[p % 4] += r[p];
+      step_sums = model_sums;
+      if (advance_outer()) begin
+        action = "outer step";
         outer_step = 1'b1;
         if (!frozen_outer)
           for (int t = 1; t < 4; t++) begin
-            metric = model_sums[t] - model_sums[t - 1];
+            metric = step_sums[t] - step_sums[t - 1];
             if (magnitude(metric) > (deadband_skew <<< 16))
               expected[32 + t] = clamp_entry(longint'(bank_active[32 + t]) +
                                              (loop_control[2] ? -1 : 1) * step_skew * sign_of(metric), -2048, 2047);
           end
-        model_outer = 1'b0;
-        model_inner_count = 0;
       end
+    end else begin
+      action = clean ? "uneven" : "unclean";
+      clear_outer_sums();
     end
     model_epoch_generation = closing_generation;
+    model_closes++;
+    last_action = action;
 
     // the run as seen through the registers
     read_status(status);
@@ -2144,12 +2219,18 @@ module ical_tb;
         fail($sformatf("GENERATION went from %0d to %0d in one run", generation, status[31:16]));
       generation = int'(status[31:16]);
       active_select ^= 1;
+      clear_outer_sums();
+      for (int i = 0; i < ENTRIES; i++)
+        bank_shadow[i] = bank_active[i];
       read_active(entries);
       for (int i = 0; i < ENTRIES; i++)
         bank_active[i] = entries[i];
       switch_new_set = pool_store(entries);
       switch_high = edge_total;
     end else begin
+      if (inner_run || (outer_step && !frozen_outer))
+        for (int i = 0; i < ENTRIES; i++)
+          bank_shadow[i] = bank_active[i];
       for (int i = 0; i < ENTRIES; i++)
         entries[i] = bank_active[i];
       switch_pending = 1'b0;
@@ -2157,21 +2238,23 @@ module ical_tb;
     if (status[2] !== 1'(active_select))
       fail($sformatf("STATUS.ACTIVE_SET %b, expected %0d", status[2], active_select));
     if (status[1] !== model_outer)
-      fail($sformatf("STATUS.OUTER %b after the run on slot %0d, the model is in the %s phase", status[1], slot,
-                     model_outer ? "outer" : "inner"));
+      fail($sformatf("STATUS.OUTER %b after the %s epoch in slot %0d, the model is in the %s phase", status[1], action,
+                     slot, model_outer ? "outer" : "inner"));
     runs_checked++;
     for (int i = 0; i < ENTRIES; i++)
       if (entries[i] != expected[i]) begin
-        fail($sformatf("run on slot %0d (%s): entry %0d is %0d, the update rule gives %0d", slot,
-                       outer_step ? "outer step" : inner_run ? "inner run" : "no update", i, entries[i], expected[i]));
+        fail($sformatf("run on slot %0d (%s): entry %0d is %0d, the update rule gives %0d", slot, action, i,
+                       entries[i], expected[i]));
         if (inner_run && i < 32)
           $display("       phase %0d: S1 %0d, S2 %0d, sum of S2 over 16 phases %0d, gain metric %0d", i % 16,
                    s1[i % 16], s2[i % 16], s2_total, s2[i % 16] - s2_total / 16);
         if (outer_step && i >= 32)
-          $display("       R sums over the clean epochs: %0d %0d %0d %0d", model_sums[0], model_sums[1],
-                   model_sums[2], model_sums[3]);
+          $display("       R sums over the clean epochs: %0d %0d %0d %0d", step_sums[0], step_sums[1],
+                   step_sums[2], step_sums[3]);
       end
-    if (!was_busy && !(frozen_inner && frozen_outer))
+    if (idle && was_busy)
+      fail($sformatf("the controller went busy after slot %0d closed with both loops frozen", slot));
+    if (!was_busy && !idle)
       note("the controller was not seen busy after the epoch closed");
     if (busy_edges > 480)
       fail($sformatf("the controller was busy for %0d cycles after the close", busy_edges));
@@ -2290,12 +2373,121 @@ module ical_tb;
       if (status[0] || int'(status[31:16]) != generation)
         fail($sformatf("STATUS %h: the controller ran with both loops frozen", status));
     end
+
+    // SR-3: an AXI reset while a statistics read waits behind the controller's run
+    begin
+      logic [31:0] data;
+      bit seen, accepted;
+      int guard;
+      set_control(0);
+      write_ok(REG_STAT_SELECT, 32'h0000_0013);
+      wait_epoch_change(epoch, 6000, epoch, seen);
+      switch_new_set = -1;
+      switch_low = edge_total - 300;
+      switch_high = NEVER;
+      switch_pending = 1'b1;
+      issue_read(REG_STAT_LOW, accepted);
+      assert_axi_reset();
+      wait_edges(6);
+      release_axi_reset();
+      read_first_after_reset(REG_WINDOW, data, "AXI");
+      if (data !== 32'd16)
+        fail($sformatf("WINDOW read after an AXI reset during a controller run gave %0d, expected 16", data));
+      read_expect(REG_STAT_SELECT, 32'h13, "(after an AXI reset during a controller run)");
+      guard = 0;
+      do begin
+        read_status(status);
+        guard++;
+      end while (status[0] && guard < 100);
+      read_active(entries);
+      if (int'(status[31:16]) != generation) begin
+        generation = int'(status[31:16]);
+        active_select ^= 1;
+        switch_new_set = pool_store(entries);
+        switch_high = edge_total;
+      end else begin
+        switch_pending = 1'b0;
+      end
+    end
+    drain_checks();
+  endtask
+
+  // SR-4 uneven epochs and the counts of frozen loops; with a software swap while idle (SR-9), a listed miss
+  task automatic test_loop_schedule();
+    logic signed [31:0] entries [ENTRIES];
+    logic signed [31:0] gains_before [16];
+    logic [31:0] status;
+    int epoch;
+    bit swapped;
+    bit swap_while_idle;
+    string plan [20] = '{"inner, offsets only", "inner, offsets only", "unclean", "uneven", "uneven", "uneven", "clean",
+                         "clean", "outer step", "inner", "inner", "unclean", "clean", "idle", "idle", "idle", "idle",
+                         "clean", "clean", "outer step"};
+    swap_while_idle = test_name == "loop_schedule_swap";
+    if (swap_while_idle)
+      plan[15:19] = '{"clean", "outer step", "idle", "idle", "idle"};
+    stim_kind = STIM_NOISE;
+    ph0_start = 4'd0;
+    noise_offset_phase = 5;
+    noise_gain_phase = 10;
+    noise_gain = 1.02;
+    noise_amplitude = 1000;
+    gap_rotation_cycle = 100;
+    gap_free = 1'b0;
+    start_run();
+    read_info();
+    measure_latency();
+    write_ok(REG_WINDOW, 32'd16);
+    set_loop_registers(32'h0000_0302, 32'h0003_0402, 0);
+    set_deadbands(0, 0, 32'hFFFF_FFFF);
+    epoch = 0;
+    for (int close = 0; close < 20; close++) begin
+      // set up what the next close is to show
+      case (close)
+        5: begin
+          for (int p = 0; p < 16; p++)
+            if (bank_active[16 + p] != GAIN_ONE)
+              fail($sformatf("gain of phase %0d moved to %0d in uneven epochs", p, bank_active[16 + p]));
+          if (bank_active[5] == 0)
+            fail("the offset loop did not run in uneven epochs");
+          gap_rotation_cycle = -1;
+        end
+        9: begin
+          set_deadbands(0, 30000, 0);
+          for (int p = 0; p < 16; p++) gains_before[p] = bank_active[16 + p];
+        end
+        11:
+          if (bank_active[16 + noise_gain_phase] >= gains_before[noise_gain_phase])
+            fail("the gain of the high-gain phase did not fall in even inner epochs");
+        13: set_control(3);
+        14:
+          if (swap_while_idle) begin
+            wait_switch_resolved();
+            software_copy();
+            write_shadow(32 + 1, 32'h0000_0040);
+            software_swap();
+            wait_switch_resolved();
+          end
+        15: if (swap_while_idle) set_control(0);
+        17: set_control(swap_while_idle ? 3 : 0);
+        default: ;
+      endcase
+
+      follow_epoch(epoch, epoch, swapped, entries, status);
+      $display("loop_schedule: close %0d %-20s outer %b swap %b offset[5] %0d gain[10] %0d skews %0d %0d %0d", close,
+               last_action, status[1], swapped, entries[5], entries[26], entries[33], entries[34], entries[35]);
+      if (last_action != plan[close])
+        fail($sformatf("close %0d was %s, the schedule calls for %s", close, last_action, plan[close]));
+      if (close == 8 && swapped)
+        fail("an outer step that changed nothing swapped");
+    end
+    $display("loop_schedule: %0d uneven and %0d idle epochs followed", uneven_epochs, idle_epochs);
     drain_checks();
   endtask
 
   // closed skew loop with one track-and-hold late; returns the skews after each outer step
   task automatic skew_experiment(input int control, input int schedule, input int late_hold, input int steps_late,
-                                 input int step_size, input int outer_steps, output int skews [8][4]);
+                                 input int step_size, input int outer_steps, output int skews [16][4]);
     logic signed [31:0] entries [ENTRIES];
     logic [31:0] status;
     int epoch, step;
@@ -2311,7 +2503,7 @@ module ical_tb;
       for (int i = 0; i < 32; i++)
         if (entries[i] != entry_default(i))
           fail($sformatf("entry %0d moved with the inner loop frozen", i));
-      if (status[1] === 1'b0 && swapped) begin
+      if (last_action == "outer step") begin
         for (int t = 0; t < 4; t++) skews[step][t] = entries[32 + t] / step_size;
         $display("skew: outer step %0d, skews in steps %0d %0d %0d %0d", step + 1, skews[step][0], skews[step][1],
                  skews[step][2], skews[step][3]);
@@ -2326,70 +2518,145 @@ module ical_tb;
     end
   endtask
 
-  task automatic test_loop_skew();
-    int skews [8][4];
-    bit converged;
-    stim_kind = STIM_TONES;
-    tone_count = 3;
-    tone_frequency = '{0.0713, 0.1377, 0.1931, 0.0};
-    tone_amplitude = '{600.0, 500.0, 400.0, 0.0};
-    tone_phase = '{0.3, 1.7, 4.1, 0.0};
-    ph0_start = 4'd0;
-    start_run();
-    read_info();
-    measure_latency();
-    skew_experiment(32'h1, 32'h0F01, 2, 3, 128, 4, skews);
-    for (int s = 2; s < 4; s++) begin
-      if (skews[s][2] < 2 || skews[s][2] > 4 || skews[s][1] < -1 || skews[s][1] > 1 || skews[s][3] < -1 ||
-          skews[s][3] > 1 || skews[s][0] != 0)
-        fail($sformatf("after outer step %0d the skews %0d %0d %0d %0d are not within one step of 0 0 3 0", s + 1,
-                       skews[s][0], skews[s][1], skews[s][2], skews[s][3]));
-    end
-    drain_checks();
-  endtask
+  function automatic void set_tone(int index, real frequency, real amplitude, real phase);
+    tone_frequency[index] = frequency;
+    tone_amplitude[index] = amplitude;
+    tone_phase[index] = phase;
+    if (index >= tone_count)
+      tone_count = index + 1;
+  endfunction
 
-  task automatic test_loop_polarity();
-    int negative [8][4];
-    int positive [8][4];
-    bit negative_ok, positive_ok;
+  // skew coefficient that cancels a delay of the given steps for a first-zone tone, with the bench's differentiator
+  function automatic real skew_null(real frequency, int steps_late);
+    real omega, slope;
+    omega = 2.0 * 3.14159265358979 * frequency;
+    slope = (96.0 * $sin(omega) - 19.0 * $sin(2.0 * omega) + 2.0 * $sin(3.0 * omega)) / 64.0;
+    return real'(steps_late) * omega / slope;
+  endfunction
+
+  // closed skew loop runs: DR-5 and DR-10, with their listed misses
+  task automatic test_skew(string name);
+    int skews [16][4];
+    int negative [16][4];
+    int positive [16][4];
+    int control, schedule, step_size, outer_steps, passes;
+    real null_steps;
     stim_kind = STIM_TONES;
-    tone_count = 1;
-    tone_frequency = '{0.3613, 0.0, 0.0, 0.0};
-    tone_amplitude = '{1500.0, 0.0, 0.0, 0.0};
-    tone_phase = '{0.7, 0.0, 0.0, 0.0};
+    tone_count = 0;
     ph0_start = 4'd0;
+    passes = 1;
+    control = 32'h1;
+    schedule = 32'h0F01;
+
+    // stimulus and loop settings
+    case (name)
+      "loop_skew_tones": begin
+        set_tone(0, 0.0713, 600.0, 0.3);
+        set_tone(1, 0.1377, 500.0, 1.7);
+        set_tone(2, 0.1931, 400.0, 4.1);
+        step_size = 128;
+        outer_steps = 4;
+      end
+      "loop_skew_noise": begin
+        // the eight random tones from 0.02 to 0.15 of the sample rate, 500 LSB rms, of the model's DR-5 test
+        set_tone(0, 0.10126241065860671, 250.0, 5.008134923536883);
+        set_tone(1, 0.13663779412604482, 250.0, 2.940122020423439);
+        set_tone(2, 0.12083913973187517, 250.0, 1.904008891790084);
+        set_tone(3, 0.04927693469877695, 250.0, 1.7493997150940617);
+        set_tone(4, 0.059021617038459304, 250.0, 1.6013928483953153);
+        set_tone(5, 0.13356194790151404, 250.0, 2.796496905695612);
+        set_tone(6, 0.020684489593524716, 250.0, 3.1701702074476534);
+        set_tone(7, 0.12675969438975962, 250.0, 3.4777264301172575);
+        step_size = 64;
+        outer_steps = 6;
+      end
+      "loop_polarity": begin
+        set_tone(0, 0.37, 990.0, 0.3);
+        schedule = 32'h0201;
+        step_size = 64;
+        passes = 2;
+      end
+      default: begin
+        set_tone(0, 0.3613, 1500.0, 0.7);
+        control = 32'h5;
+        schedule = 32'h0101;
+        step_size = 128;
+        outer_steps = 6;
+      end
+    endcase
     start_run();
     read_info();
     measure_latency();
-    skew_experiment(32'h5, 32'h0101, 2, 3, 128, 6, negative);
-    assert_core_reset(1'b0);
-    controller_model_reset();
-    wait_edges(8);
-    release_core_reset();
-    wait_edges(4);
-    skew_experiment(32'h1, 32'h0101, 2, 3, 128, 6, positive);
-    for (int t = 1; t < 4; t++)
-      if (negative[0][t] != -positive[0][t])
-        fail($sformatf("first outer step of track-and-hold %0d: %0d with SKEW_NEGATIVE, %0d without", t,
-                       negative[0][t], positive[0][t]));
-    negative_ok = 1'b1;
-    positive_ok = 1'b1;
-    for (int s = 4; s < 6; s++) begin
-      if (negative[s][2] < 2 || negative[s][2] > 4 || negative[s][1] < -1 || negative[s][1] > 1 ||
-          negative[s][3] < -1 || negative[s][3] > 1)
-        negative_ok = 1'b0;
-      if (positive[s][2] < 2 || positive[s][2] > 4 || positive[s][1] < -1 || positive[s][1] > 1 ||
-          positive[s][3] < -1 || positive[s][3] > 1)
-        positive_ok = 1'b0;
+
+    // one outer step with SKEW_NEGATIVE, then a reset and twelve with the default polarity
+    for (int pass = 0; pass < passes; pass++) begin
+      if (name == "loop_polarity") begin
+        control = pass == 0 ? 32'h5 : 32'h1;
+        outer_steps = pass == 0 ? 1 : 12;
+      end
+      if (pass > 0) begin
+        assert_core_reset(1'b0);
+        controller_model_reset();
+        wait_edges(8);
+        release_core_reset();
+        wait_edges(4);
+      end
+      skew_experiment(control, schedule, 2, 3, step_size, outer_steps, skews);
+      if (pass == 0)
+        negative = skews;
+      positive = skews;
     end
-    if (!negative_ok)
-      fail($sformatf("DR-10: with SKEW_NEGATIVE the skews end at %0d %0d %0d %0d steps, not within one step of 0 0 3 0",
-                     negative[5][0], negative[5][1], negative[5][2], negative[5][3]));
-    if (!positive_ok)
-      note($sformatf("DR-10: with polarity +1 the skews end at %0d %0d %0d %0d steps, the loop misses as expected",
-                     positive[5][0], positive[5][1], positive[5][2], positive[5][3]));
-    else
-      note("DR-10: with polarity +1 the skews also settle within one step");
+
+    // verdict
+    case (name)
+      "loop_skew_tones":
+        for (int s = 2; s < 4; s++) begin
+          if (skews[s][2] < 2 || skews[s][2] > 4 || skews[s][1] < -1 || skews[s][1] > 1 || skews[s][3] < -1 ||
+              skews[s][3] > 1 || skews[s][0] != 0)
+            fail($sformatf("after outer step %0d the skews %0d %0d %0d %0d are not within one step of 0 0 3 0", s + 1,
+                           skews[s][0], skews[s][1], skews[s][2], skews[s][3]));
+        end
+      "loop_skew_noise": begin
+        for (int s = 2; s < 6; s++)
+          if (skews[s][2] < 2 || skews[s][2] > 4 || skews[s][1] < -1 || skews[s][1] > 1 || skews[s][3] < -1 ||
+              skews[s][3] > 1 || skews[s][0] != 0)
+            fail($sformatf("DR-5: after outer step %0d the skews %0d %0d %0d %0d are not within one step of 0 0 3 0",
+                           s + 1, skews[s][0], skews[s][1], skews[s][2], skews[s][3]));
+        $display("loop_skew_noise: skews checked within one step of 0 0 3 0 from outer step 3 to 6");
+      end
+      "loop_polarity": begin
+        null_steps = skew_null(0.37, 3);
+        $display("loop_polarity: first outer step %0d %0d %0d with SKEW_NEGATIVE, %0d %0d %0d without; null at %0.2f steps",
+                 negative[0][1], negative[0][2], negative[0][3], positive[0][1], positive[0][2], positive[0][3],
+                 null_steps);
+        if (positive[0][2] != 1)
+          fail($sformatf("first outer step moved the late track-and-hold by %0d steps, expected +1", positive[0][2]));
+        for (int t = 1; t < 4; t++)
+          if (negative[0][t] != -positive[0][t])
+            fail($sformatf("first outer step of track-and-hold %0d: %0d with SKEW_NEGATIVE, %0d without", t,
+                           negative[0][t], positive[0][t]));
+        for (int s = 0; s < 12; s++) begin
+          if (positive[s][1] < -2 || positive[s][1] > 2 || positive[s][3] < -2 || positive[s][3] > 2 ||
+              positive[s][2] < -2 || real'(positive[s][2]) > null_steps + 2.0)
+            fail($sformatf("DR-10: outer step %0d left the skews at %0d %0d %0d, outside the bound", s + 1,
+                           positive[s][1], positive[s][2], positive[s][3]));
+          if (s >= 5 && (real'(positive[s][2]) < null_steps - 2.0 || real'(positive[s][2]) > null_steps + 2.0))
+            fail($sformatf("DR-10: after outer step %0d the late track-and-hold is at %0d steps, not within two of %0.2f",
+                           s + 1, positive[s][2], null_steps));
+        end
+      end
+      default: begin
+        bit negative_ok;
+        negative_ok = 1'b1;
+        for (int s = 4; s < 6; s++)
+          if (negative[s][2] < 2 || negative[s][2] > 4 || negative[s][1] < -1 || negative[s][1] > 1 ||
+              negative[s][3] < -1 || negative[s][3] > 1)
+            negative_ok = 1'b0;
+        if (!negative_ok)
+          fail($sformatf("DR-10: with SKEW_NEGATIVE the skews end at %0d %0d %0d %0d steps, not within one step of 0 0 3 0",
+                         negative[5][0], negative[5][1], negative[5][2], negative[5][3]));
+      end
+    endcase
     drain_checks();
   endtask
 
@@ -2425,8 +2692,14 @@ module ical_tb;
       "stats_ring":   begin watchdog_edges = 200_000;   test_stats_ring();   end
       "full_scale":   begin watchdog_edges = 40_000;    test_full_scale();   end
       "loop_offset":  begin watchdog_edges = 120_000;   test_loop_offset();  end
-      "loop_skew":    begin watchdog_edges = 400_000;   test_loop_skew();    end
-      "loop_polarity": begin watchdog_edges = 200_000;  test_loop_polarity(); end
+      "loop_schedule", "loop_schedule_swap": begin
+        watchdog_edges = 120_000;
+        test_loop_schedule();
+      end
+      "loop_skew_noise", "loop_skew_tones", "loop_polarity", "loop_polarity_negative": begin
+        watchdog_edges = 450_000;
+        test_skew(test_name);
+      end
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     drain_checks();

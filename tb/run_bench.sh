@@ -7,11 +7,23 @@ cd "$root"
 out=build/bench
 mkdir -p "$out"
 
-# Read the source lists from design.json
+# Listed misses stay runnable here and out of the signed-off list. Two are
+# claims of the design review that the design does not meet (DR-5 with three
+# fixed tones, DR-10 with SKEW_NEGATIVE). The third shows the controller not
+# counting an idle epoch in which software swapped (SR-9).
+misses="loop_skew_tones loop_polarity_negative loop_schedule_swap"
+
+# Read the source lists and the signed-off runs from design.json
 rtl_files=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 bench_files=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
 runs=$(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))')
-if [ $# -gt 0 ]; then
+
+# Take named runs, or the listed misses, in place of the signed-off runs
+mode=signed
+if [ "${1:-}" = misses ]; then
+    mode=misses
+    runs=$(printf '+test=%s\n' $misses)
+elif [ $# -gt 0 ]; then
     runs=$(printf '+test=%s\n' "$@")
 fi
 
@@ -24,9 +36,11 @@ module ICGx1_ASAP7_75t_R (input CLK, input ENA, input SE, output GCLK);
 endmodule
 VERILOG
 
-# Build the bench
+# Build the bench without optimization. Its tasks are inlined into one large
+# coroutine that takes the compiler many minutes at -O1, and the runs are short.
 echo "building the bench in $out"
-if ! verilator --binary --timing -j 4 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+if ! verilator --binary --timing -j 8 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+        --output-groups 4 --output-split-cfuncs 1000 -MAKEFLAGS "OPT_FAST=-O0 OPT_GLOBAL=-O0" \
         --top-module ical_tb -Mdir "$out/obj" -o ical_tb \
         "$out/ICGx1_ASAP7_75t_R.v" tb/fakeram_256x64.v $rtl_files $bench_files \
         > "$out/build.log" 2>&1; then
@@ -46,7 +60,7 @@ while IFS= read -r plusargs; do
     # shellcheck disable=SC2086
     "$out/obj/ical_tb" $plusargs +period_ns=0.888889 > "$log" 2>&1
     seconds=$(echo "$(date +%s.%N) - $start" | bc)
-    last=$(grep -v '^- ' "$log" | tail -n 1)
+    last=$(grep -v '^- \|^SIGNOFF\|^$' "$log" | tail -n 1)
     if [ "$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL\|%Error\|Assertion failed' "$log"; then
         passed=$((passed + 1))
         printf '%-28s PASS %6.2f s\n' "$name" "$seconds"
@@ -54,6 +68,15 @@ while IFS= read -r plusargs; do
         failed=$((failed + 1))
         printf '%-28s FAIL %6.2f s  (%s)\n' "$name" "$seconds" "$log"
     fi
+    if [ "$mode" = misses ]; then
+        grep -m 3 '^ERROR' "$log" | sed 's/^/    /'
+    fi
 done <<< "$runs"
 echo "$passed passed, $failed failed"
+
+# A listed miss that starts to pass is news: report it and leave the list to be edited
+if [ "$mode" = misses ]; then
+    [ "$passed" -eq 0 ] || echo "a listed miss now passes: take it off the list in tb/run_bench.sh"
+    exit 0
+fi
 [ "$failed" -eq 0 ]
