@@ -82,11 +82,11 @@ check:
 	$(MAKE) checks
 
 # The whole sign-off, then the checks that it does not make
-ROUTED_DEF := build/$(TOP)/final.def
+ROUTED_DEF := build/$(TOP)/eco.def
 
-signoff: final views
+signoff: eco views
 	status=0; \
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) || status=$$?; \
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || status=$$?; \
 	$(MAKE) signoff-checks || status=1; \
 	exit $$status
 
@@ -102,7 +102,7 @@ signoff-checks:
 
 # Checks beyond sign-off
 .PHONY: checks vt-check
-VT_FILES ?= $(SYNTH_NETLIST) $(PLACED_DEF) $(wildcard build/$(TOP)/final.def)
+VT_FILES ?= $(SYNTH_NETLIST) $(PLACED_DEF) $(wildcard build/$(TOP)/eco.def)
 
 vt-check:
 	python3 scripts/check_vt.py $(VT_FILES)

@@ -42,12 +42,15 @@ $(BACKEND_DIR)/final.odb: $(BACKEND_DIR)/final.stamp $(BACKEND_DIR)/route.odb
 	  $(OPENROAD) -no_init -exit scripts/layout_picture.tcl 2>&1 | tee $(BACKEND_DIR)/picture.log
 	test -s doc/layout.png
 
-# The ECO takes the routed design as it is and writes final.def and final.gds anew
+# The ECO takes the routed design as it is and writes eco.def and eco.gds
 $(BACKEND_DIR)/eco.odb: $(BACKEND_DIR)/eco.stamp $(BACKEND_DIR)/final.odb
 	$(call run_backend,eco)
-	$(call stream_gds,$(BACKEND_DIR)/final.def,$(BACKEND_DIR)/final.gds)
+	$(call stream_gds,$(BACKEND_DIR)/eco.def,$(BACKEND_DIR)/eco.gds)
+	QT_QPA_PLATFORM=offscreen ICAL_DEF=$(BACKEND_DIR)/eco.def ICAL_PICTURE=doc/layout.png \
+	  $(OPENROAD) -no_init -exit scripts/layout_picture.tcl 2>&1 | tee $(BACKEND_DIR)/picture.log
+	test -s doc/layout.png
 
-$(BACKEND_DIR)/views/ical.lef: $(BACKEND_DIR)/views.stamp $(BACKEND_DIR)/final.odb
+$(BACKEND_DIR)/views/ical.lef: $(BACKEND_DIR)/views.stamp $(BACKEND_DIR)/eco.odb
 	@rm -rf $(BACKEND_DIR)/views
 	@mkdir -p $(BACKEND_DIR)/views
 	for corner in slow fast; do \

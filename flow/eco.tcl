@@ -9,23 +9,10 @@ set block [ord::get_db_block]
 set top $::floorplan(top_signal_layer)
 set_routing_layers -signal M2-$top -clock M4-$top
 
-# Read sign-off's parasitics where a run left them, else extract
-# ICAL_SIGNOFF names the sign-off run's output folder.
-set signoff_dir [expr {[info exists ::env(ICAL_SIGNOFF)] ? $::env(ICAL_SIGNOFF) : "$::build/signoff"}]
-set spef_read 0
-foreach spef [glob -nocomplain $signoff_dir/parasitics/*.spef] {
-  set name [string tolower [file rootname [file tail $spef]]]
-  foreach {corner pattern} {slow {ss|slow|wc} fast {ff|fast|bc}} {
-    if {[regexp "(^|_)($pattern)" $name]} {
-      read_spef -corner $corner $spef
-      incr spef_read
-    }
-  }
-}
-if {$spef_read < 2} {
-  extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
-}
-puts "eco: parasitics from [expr {$spef_read == 2 ? $signoff_dir : {extraction}}]"
+# Extract the routed wires
+# The ECO extracts for itself, so a rebuild from a clean checkout makes the
+# same edits whether or not a sign-off run has left its parasitics.
+extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
 report_worst_slack -max -digits 3
 report_tns -digits 3
 report_check_types -max_slew -max_capacitance -violators
@@ -59,6 +46,26 @@ repair_design -slew_margin $::backend(slew_margin) -cap_margin $::backend(cap_ma
 repair_timing -setup
 repair_timing -hold -hold_margin 5
 
+# Give every switching port a buffer of its own
+# The repairs split port nets and drive outputs from gates, and sign-off
+# wants a buffer between each port and the logic. This runs after them so
+# that nothing splits the nets again.
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {$name in $::place(unbuffered_ports)} continue
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+  set cells [$net getITerms]
+  if {[llength $cells] == 0} continue
+  set first [[[lindex $cells 0] getInst] getMaster]
+  if {[llength $cells] == 1 && [string match BUF* [$first getName]]} continue
+  insert_buffer -net [$net getName] -buffer_cell $::place(port_buffer) \
+    -buffer_name eco_port_buffer_$port_buffers -net_name eco_port_net_$port_buffers
+  incr port_buffers
+}
+puts "eco: $port_buffers ports buffered"
+
 # Legalize new and resized cells alone
 set locked {}
 foreach inst [$block getInsts] {
@@ -77,8 +84,8 @@ check_placement
 # Remove the wires of every net whose pins changed or moved
 set places_after [cell_places $block]
 set moved {}
-dict for {name place} $places_after {
-  if {![dict exists $places_before $name] || [dict get $places_before $name] ne $place} {
+dict for {name spot} $places_after {
+  if {![dict exists $places_before $name] || [dict get $places_before $name] ne $spot} {
     dict set moved $name 1
   }
 }
@@ -118,9 +125,7 @@ check_placement
 
 # Save before extraction, which drops the router's patches
 save_stage eco
-write_def $::build/final.def
-write_db $::build/final.odb
-write_verilog $::build/final.v
+write_verilog $::build/eco.v
 
 extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
 report_worst_slack -max -digits 3
