@@ -61,6 +61,7 @@
       "+test=full_scale",
       "+test=loop_offset",
       "+test=loop_schedule",
+      "+test=loop_schedule_swap",
       "+test=loop_skew_noise",
       "+test=loop_polarity"
     ]

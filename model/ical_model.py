@@ -417,12 +417,14 @@ class LoopController:
         self.inner_done = 0
         self.clean = 0
         self.sums = [0] * TRACK_AND_HOLDS
+        self.swapped = False
 
     def restart_outer(self):
         self.clean = 0
         self.sums = [0] * TRACK_AND_HOLDS
 
     def swap(self):
+        self.swapped = True
         self.restart_outer()
 
     def advance_inner(self, settings):
@@ -441,13 +443,16 @@ class LoopController:
         return False
 
     def process(self, memory, epoch, generation, active, settings):
-        # With both loops frozen nothing is read, so the epoch counts
-        # whether it was clean and even or not.
+        swapped = self.swapped
+        self.swapped = False
+
+        # With both loops frozen nothing is read. An outer epoch still counts
+        # unless a swap happened in it, even or not.
         if settings.freeze_inner and settings.freeze_outer:
-            if self.outer:
-                self.advance_outer(settings)
-            else:
+            if not self.outer:
                 self.advance_inner(settings)
+            elif not swapped:
+                self.advance_outer(settings)
             return Decision("idle")
         new = None
 

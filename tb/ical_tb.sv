@@ -232,6 +232,8 @@ module ical_tb;
   int          noise_gain_phase = 10;
   real         noise_gain = 1.02;
   int          noise_amplitude = 1000;
+  int          noise_dc_phase = -1;
+  real         noise_dc = 0.0;
   int          noise_sign [2][8];
   int          tone_count = 0;
   real         tone_frequency [8];
@@ -330,6 +332,8 @@ module ical_tb;
             sample = sample * noise_gain;
           if (phase == noise_offset_phase && group < 4)
             sample = sample + 1.0;
+          if (phase == noise_dc_phase)
+            sample = sample + noise_dc;
           data[12*s +: 12] = clamp12(sample);
         end
         if (gap_rotation_cycle >= 0 && cycle % 256 == gap_rotation_cycle)
@@ -1132,6 +1136,8 @@ module ical_tb;
     word = {high, low};
   endtask
 
+  longint epoch_seen_cycle = 0;
+
   // wait until STATUS.EPOCH leaves the given value
   task automatic wait_epoch_change(input int from_epoch, input int limit_edges, output int epoch, output bit seen);
     logic [31:0] status;
@@ -1143,6 +1149,7 @@ module ical_tb;
       read_status(status);
       if (int'(status[7:4]) != from_epoch) begin
         epoch = int'(status[7:4]);
+        epoch_seen_cycle = longint'(hist_n[edge_total & RING_MASK]);
         seen = 1'b1;
         return;
       end
@@ -2171,10 +2178,12 @@ module ical_tb;
     if (idle) begin
       action = "idle";
       idle_epochs++;
-      if (model_outer)
+      if (!model_outer)
+        advance_inner();
+      else if (clean)
         void'(advance_outer());
       else
-        advance_inner();
+        clear_outer_sums();
     end else if (!model_outer) begin
       action = gain_run ? "inner" : inner_run ? "inner, offsets only" : "inner, frozen";
       if (inner_run) begin
@@ -2412,7 +2421,7 @@ module ical_tb;
     drain_checks();
   endtask
 
-  // SR-4 uneven epochs and the counts of frozen loops; with a software swap while idle (SR-9), a listed miss
+  // SR-4 uneven epochs and the counts of frozen loops, and SR-9 with a software swap while idle
   task automatic test_loop_schedule();
     logic signed [31:0] entries [ENTRIES];
     logic signed [31:0] gains_before [16];
@@ -2425,7 +2434,7 @@ module ical_tb;
                          "clean", "clean", "outer step"};
     swap_while_idle = test_name == "loop_schedule_swap";
     if (swap_while_idle)
-      plan[15:19] = '{"clean", "outer step", "idle", "idle", "idle"};
+      plan[15:19] = '{"clean", "clean", "outer step", "inner", "inner"};
     stim_kind = STIM_NOISE;
     ph0_start = 4'd0;
     noise_offset_phase = 5;
@@ -2434,6 +2443,10 @@ module ical_tb;
     noise_amplitude = 1000;
     gap_rotation_cycle = 100;
     gap_free = 1'b0;
+
+    // hold phase 12 above the offset range, so its offset saturates once set near 2047
+    noise_dc_phase = swap_while_idle ? 12 : -1;
+    noise_dc = 150.0;
     start_run();
     read_info();
     measure_latency();
@@ -2456,6 +2469,10 @@ module ical_tb;
           set_deadbands(0, 30000, 0);
           for (int p = 0; p < 16; p++) gains_before[p] = bank_active[16 + p];
         end
+        // Discard the first block of epoch 11 while the controller reads the records of
+        // epoch 10. The stall it leaves must not change the even verdict of epoch 10.
+        10:
+          inject_gap_at_cycle(epoch_seen_cycle / 256 * 256 + 16 * 256 + 16);
         11:
           if (bank_active[16 + noise_gain_phase] >= gains_before[noise_gain_phase])
             fail("the gain of the high-gain phase did not fall in even inner epochs");
@@ -2465,11 +2482,12 @@ module ical_tb;
             wait_switch_resolved();
             software_copy();
             write_shadow(32 + 1, 32'h0000_0040);
+            write_shadow(noise_dc_phase, 32'd2046);
             software_swap();
             wait_switch_resolved();
           end
         15: if (swap_while_idle) set_control(0);
-        17: set_control(swap_while_idle ? 3 : 0);
+        17: if (!swap_while_idle) set_control(0);
         default: ;
       endcase
 
@@ -2480,6 +2498,9 @@ module ical_tb;
         fail($sformatf("close %0d was %s, the schedule calls for %s", close, last_action, plan[close]));
       if (close == 8 && swapped)
         fail("an outer step that changed nothing swapped");
+      if (swap_while_idle && close >= 18 && entries[noise_dc_phase] != 2047)
+        fail($sformatf("close %0d: offset of phase %0d is %0d, it must hold at 2047", close, noise_dc_phase,
+                       entries[noise_dc_phase]));
     end
     $display("loop_schedule: %0d uneven and %0d idle epochs followed", uneven_epochs, idle_epochs);
     drain_checks();

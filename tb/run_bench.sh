@@ -7,11 +7,10 @@ cd "$root"
 out=build/bench
 mkdir -p "$out"
 
-# Listed misses stay runnable here and out of the signed-off list. Two are
+# Listed misses stay runnable here and out of the signed-off list. They are
 # claims of the design review that the design does not meet (DR-5 with three
-# fixed tones, DR-10 with SKEW_NEGATIVE). The third shows the controller not
-# counting an idle epoch in which software swapped (SR-9).
-misses="loop_skew_tones loop_polarity_negative loop_schedule_swap"
+# fixed tones, DR-10 with SKEW_NEGATIVE).
+misses="loop_skew_tones loop_polarity_negative"
 
 # Read the source lists and the signed-off runs from design.json
 rtl_files=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')

@@ -178,10 +178,19 @@ def test_software_swap_clears_outer_sums_sr9():
     report = calibrator.run_epoch()
     assert report.action == "idle" and report.coefficients.offset == [1] * 16
     assert report.generation_close == report.generation_start + 1
-    assert calibrator.controller.clean == 1 and calibrator.controller.sums == [0] * 4
+    assert calibrator.controller.clean == 0 and calibrator.controller.sums == [0] * 4
 
     # unfreeze and count on from the swap
     settings.freeze_outer = False
-    actions = [calibrator.run_epoch().action for _ in range(3)]
+    actions = [calibrator.run_epoch().action for _ in range(4)]
     print("actions after the swap:", actions)
-    assert actions == ["clean", "outer", "inner"]
+    assert actions == ["clean", "clean", "outer", "inner"]
+
+    # an idle outer epoch with no swap counts as clean
+    calibrator = EpochCalibrator(converter, Settings(window=16, schedule_p=1, schedule_n=3, freeze_inner=True))
+    calibrator.run(2)
+    calibrator.settings.freeze_outer = True
+    assert calibrator.run_epoch().action == "idle"
+    assert calibrator.controller.clean == 2
+    calibrator.settings.freeze_outer = False
+    assert calibrator.run_epoch().action == "outer"

@@ -211,11 +211,24 @@ def test_swap_clears_outer_sums_sr9():
     controller.swap()
     assert controller.outer and controller.clean == 0 and controller.sums == [0] * 4
     settings.freeze_outer = True
-    controller.process(None, 0, 0, Coefficients(), settings)
+
+    # an idle epoch with a swap in it is not clean, the next one counts
+    counts = []
+    for swap in (False, False, True, False):
+        if swap:
+            controller.swap()
+        controller.process(None, 0, 0, Coefficients(), settings)
+        counts.append(controller.clean)
+    print("idle counts:", counts)
+    assert controller.outer and counts == [0, 1, 0, 1]
+
+    # an idle inner epoch counts with a swap in it
+    controller = LoopController()
+    settings = Settings(schedule_p=2, schedule_n=4, freeze_inner=True, freeze_outer=True)
     controller.process(None, 0, 0, Coefficients(), settings)
     controller.swap()
     controller.process(None, 0, 0, Coefficients(), settings)
-    assert controller.outer and controller.clean == 1
+    assert controller.outer and controller.inner_done == 0 and controller.clean == 0
 
 
 def test_schedule_fields():

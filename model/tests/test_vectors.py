@@ -23,11 +23,17 @@ def read_hex(path):
     return lines[1:]
 
 
+def committed_slots():
+    with open(os.path.join(CASES, "stats_ring.expect.hex")) as handle:
+        return int(handle.readline().split("--slots")[1].split()[0])
+
+
 @pytest.fixture(scope="module")
 def generated(tmp_path_factory):
+    # regenerate with the slot count that the committed vectors name
     out = tmp_path_factory.mktemp("cases")
     result = subprocess.run([sys.executable, os.path.join(MODEL, "make_vectors.py"),
-                             "--slots", "4", "--out", str(out)],
+                             "--slots", str(committed_slots()), "--out", str(out)],
                             capture_output=True, text=True, check=True)
     print(result.stdout)
     return out, result.stdout
@@ -89,6 +95,7 @@ def test_lanes_vectors_match_literal_lane(generated):
 
 def test_statistics_vectors(generated):
     out, _ = generated
+    samples = 16 * committed_slots() * 16
     ring = read_hex(os.path.join(out, "stats_ring.expect.hex"))
     assert len(ring) == 1024 and all(len(line) == 20 for line in ring)
     keys = []
@@ -97,7 +104,7 @@ def test_statistics_vectors(generated):
         keys.append((word >> 76, word >> 72 & 0xF, word >> 64 & 0xFF))
         value = word & ((1 << 64) - 1)
         if keys[-1][2] == 3:
-            assert value == 16 * 4 * 16
+            assert value == samples
     assert keys == [(e, p, s) for e in range(16) for p in range(16) for s in range(4)]
 
     # every full-scale sample is -32768 after correction
@@ -110,7 +117,7 @@ def test_statistics_vectors(generated):
         values[(word >> 72 & 0xF, word >> 64 & 0x3)] = word & ((1 << 64) - 1)
     for phase in range(16):
         count = values[(phase, 3)]
-        assert count in (16 * 4 * 16, 16 * 4 * 16 - 16)
+        assert count in (samples, samples - 16)
         assert values[(phase, 0)] == (-count << 15) & ((1 << 64) - 1)
         assert values[(phase, 1)] == count << 30
         assert values[(phase, 2)] == count << 30
