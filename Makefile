@@ -73,7 +73,7 @@ lock:
 FLOW_CHECK_TARGET ?= place
 
 check:
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/ci
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci
 	$(MAKE) model
 	$(MAKE) $(FLOW_CHECK_TARGET)
 	$(MAKE) layout_checks
