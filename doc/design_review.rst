@@ -52,8 +52,9 @@ runs are named by their ``+test=`` value, model tests by their file under
      - Medium
      - A swap during an epoch makes it unclean and restarts the count; the
        outer loop steps once per N clean epochs.
-     - ``loop_skew`` run with a noise-like input and the model's DR-5
-       test. With three tones below a quarter of the sample rate the
+     - ``loop_skew_noise`` run (eight tones from 0.02 to 0.15 of the
+       sample rate, as the model's DR-5 test uses) and the model's DR-5
+       test. With three fixed tones below a quarter of the sample rate the
        skews cycle up to two steps off (``loop_skew_tones``, a listed
        miss), because the three track-and-holds step together and each
        metric couples its neighbours.
@@ -61,7 +62,7 @@ runs are named by their ``+test=`` value, model tests by their file under
      - The outer loop starves while the inner loop keeps moving.
      - Medium
      - The loops take turns: P inner epochs, then N clean outer epochs.
-     - ``loop_offset`` run, model schedule test
+     - ``loop_offset`` and ``loop_schedule`` runs, model schedule test
    * - DR-7
      - Lane flops were undercounted, so the chains overflow at high slot
        counts.
@@ -92,9 +93,10 @@ runs are named by their ``+test=`` value, model tests by their file under
        second-zone tones from 0.56 to 0.9, and with ``SKEW_NEGATIVE`` it
        walked away in every case. The specification states this, and the
        register stays.
-     - ``loop_skew`` run and model DR-10 tests. The test as the finding
-       states it (a tone above a quarter of the sample rate converges with
-       polarity -1) fails and stays as a listed miss.
+     - ``loop_polarity`` run and model DR-10 tests. The test as the
+       finding states it (a tone above a quarter of the sample rate
+       converges with polarity -1) fails and stays as a listed miss
+       (``loop_polarity_negative``).
    * - DR-11
      - After a freeze the shadow set is a generation old, so a software swap
        rolls back 35 entries.
@@ -168,7 +170,7 @@ description. Its findings and their outcome follow.
        rule was not: the loop works on the sampled stream, which is always
        in the first zone, so the default polarity converges there too. The
        specification says so (see DR-10).
-     - ``loop_skew`` run, model DR-10 tests
+     - ``loop_polarity`` run, model DR-10 tests
    * - SR-2
      - The side in reset resets its own last-seen toggle, so after a core
        reset the last access is replayed, and after an AXI reset a stale
@@ -183,14 +185,14 @@ description. Its findings and their outcome follow.
        the reset.
      - High
      - The core drops unanswered requests while the AXI side is in reset.
-     - ``resets`` run
+     - ``resets`` run and the probe at the end of ``loop_offset``
    * - SR-4
      - One invalid cycle at the same place in every rotation leaves eight
        phases with 48 samples against 64, and the gain loop raises their
        gains by 15%.
      - High
      - Gain and skew updates skip epochs whose 16 sample counts differ.
-     - Model gain test with a periodic gap
+     - ``loop_schedule`` run and model gain test, both with a periodic gap
    * - SR-5
      - Read literally, the mask was cleared before the last block of the
        window was stored, which would overwrite the window's totals.
@@ -220,8 +222,9 @@ description. Its findings and their outcome follow.
      - A software swap while both loops are frozen left the outer sums of
        earlier epochs in place.
      - Low
-     - Every swap clears the outer sums and count.
-     - ``loop_skew`` run, model outer-loop test
+     - Every swap clears the outer sums and count, and an epoch with a
+       swap in it is never clean, frozen or not.
+     - ``loop_schedule_swap`` run, model outer-loop tests
    * - SR-10
      - At 8 slots a 65535-rotation window saturates S1 and S2.
      - Low
