@@ -47,6 +47,28 @@ endef
 $(SYNTH_NETLIST): $(SYNTH_STAMP)
 	$(call run_synth,$(SYNTH_DIR),)
 
+# Equivalence of the placed netlist with the RTL
+# The scan swap and stitch add scan_out, which the RTL ties low, so the port
+# is taken off both sides and scan_en is held at 0 by the job.
+PLACE_EQUIV_DIR := build/$(TOP)/equiv_place
+PLACE_EQUIV_PASS := $(PLACE_EQUIV_DIR)/pass
+
+$(PLACE_EQUIV_PASS): build/$(TOP)/place.odb $(SYNTH_STAMP) tools/equiv.yaml scripts/drop_output.py tests/write_netlist.tcl
+	@echo "equiv-place: netlist of the placed layout"
+	@rm -rf $(PLACE_EQUIV_DIR)
+	@mkdir -p $(PLACE_EQUIV_DIR)/in
+	@CHECK_LAYOUT=build/$(TOP)/place.odb CHECK_NETLIST=$(PLACE_EQUIV_DIR)/place.v \
+	    $(PNR_EXE) -threads $(TOOL_THREADS) -exit tests/write_netlist.tcl > $(PLACE_EQUIV_DIR)/netlist.log 2>&1
+	@python3 scripts/drop_output.py $(PLACE_EQUIV_DIR)/place.v --top $(TOP) --port scan_out --out $(PLACE_EQUIV_DIR)/in/$(TOP).v
+	@cp -r $(SYNTH_DIR)/stages $(PLACE_EQUIV_DIR)/in/stages
+	@$(SYNTH) ref --top $(TOP) $(addprefix --lib ,$(SLOW_LIBS)) --remove-port scan_out \
+	    --findings $(PLACE_EQUIV_DIR)/in/ref.findings -o $(PLACE_EQUIV_DIR)/in/ref.v $(RTL_FILES)
+	@sed -e 's|@TOP@|$(TOP)|g' -e 's|@BUDGET@|$(EQUIV_BUDGET_S)|' -e 's|@THREADS@|$(TOOL_THREADS)|' \
+	    -e "s|@LIBS@|$(foreach lib,$(SLOW_LIBS),'$(lib)',)|" -e 's|,\]|]|' tools/equiv.yaml > $(PLACE_EQUIV_DIR)/job.yaml
+	@echo "equiv-place: placed netlist against the RTL in $$(readlink -f $(PLACE_EQUIV_DIR))"
+	@cd "$$(readlink -f $(PLACE_EQUIV_DIR))" && $(EQUIV) --config job.yaml 2>&1 | tee equiv.log
+	@touch $@
+
 # Size studies with another number of estimator slots, counts only
 build/syn/slots%/$(TOP).counts: $(SYNTH_STAMP)
 	$(call run_synth,build/syn/slots$*,EST_SLOTS=$*)
