@@ -3,7 +3,7 @@
 SHELL := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
 .DELETE_ON_ERROR:
-.PHONY: all synth equiv early bench model vectors lock check signoff signoff-checks slots FORCE
+.PHONY: all synth equiv equiv-place early bench model vectors lock check signoff signoff-checks slots FORCE
 
 all: synth
 
@@ -40,6 +40,8 @@ include tools/tools.mk
 synth: $(SYNTH_NETLIST)
 
 equiv: $(EQUIV_PASS)
+
+equiv-place: $(PLACE_EQUIV_PASS)
 
 SLOTS ?= 4 8
 slots: $(foreach count,$(SLOTS),build/syn/slots$(count)/$(TOP).counts)
@@ -78,6 +80,7 @@ check:
 	$(MAKE) $(FLOW_CHECK_TARGET)
 	$(MAKE) layout_checks
 	$(MAKE) equiv
+	$(MAKE) equiv-place
 	$(MAKE) early
 	$(MAKE) checks
 
