@@ -40,8 +40,21 @@ remove_fillers
 set places_before [cell_places $block]
 set pins_before [net_pins $block]
 
-# Repair slews, setup and hold
+# Upsize the port buffers that drive long nets
+# The scan_en buffer feeds the chains' output gates along the north edge,
+# and sign-off read 0.43 ns of slew behind it where the repairs saw less.
 global_route -start_incremental
+set port_fanout 4
+set strong_port_buffer BUFx6f_ASAP7_75t_R
+foreach inst [$block getInsts] {
+  if {![string match port_buffer_* [$inst getName]]} continue
+  set out [$inst findITerm Y]
+  if {[$out getNet] eq "NULL" || [llength [[$out getNet] getITerms]] <= $port_fanout} continue
+  replace_cell [$inst getName] $strong_port_buffer
+  puts "eco: [$inst getName] upsized to $strong_port_buffer"
+}
+
+# Repair slews, setup and hold
 repair_design -slew_margin $::backend(slew_margin) -cap_margin $::backend(cap_margin)
 repair_timing -setup
 repair_timing -hold -hold_margin 5
@@ -65,6 +78,21 @@ foreach bterm [$block getBTerms] {
   incr port_buffers
 }
 puts "eco: $port_buffers ports buffered"
+
+# Pad the scan inputs for hold in shift mode
+# The repairs time the functional mode alone, where the scan inputs are not
+# timed, so each scan input gets a fixed delay of two buffers ahead of its
+# first flop. Sign-off read up to 9 ps of hold short there.
+set scan_delay_stages 2
+foreach bterm [$block getBTerms] {
+  if {![string match {scan_in\[*} [$bterm getName]]} continue
+  set net [$bterm getNet]
+  if {$net eq "NULL"} continue
+  for {set stage 0} {$stage < $scan_delay_stages} {incr stage} {
+    insert_buffer -net [$net getName] -buffer_cell $::place(port_buffer) \
+      -buffer_name eco_scan_delay -net_name eco_scan_delay_net
+  }
+}
 
 # Legalize new and resized cells alone
 set locked {}

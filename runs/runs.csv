@@ -12,3 +12,5 @@ backend-trial,cts,-2.0,-0.0085,-49.9,,,,,clock trees on the 4-slot trial placeme
 backend-trial,route,-7.7,,-10.1,251,0,11385,79725,router's reading after two rounds of routed repair; sign-off read setup +81.7 ps SS and hold +1.9 ps FF; electrical failed on 80 unbuffered inputs
 signoff-first,signoff,101.5,0,-52.6,0,1,10023,67805,whole sign-off of the first routed 2-slot layout; FAIL on input hold, scan_en slew, port buffers, one V0 marker, IR feed points and the renamed bench run
 signoff-second,signoff,92.8,0,-40.7,0,0,10100,68855,whole sign-off; func hold met (+24.8 SS +5.3 FF); 2 shift hold ends; 11 scan_en slews; 24 unbuffered ports; mutants 25 of 30
+signoff-eco-first,signoff,82.2,0,-9.1,0,1,10147,69910,first ECO; ports buffered; 1 shift hold end; 14 scan_en slews; mutants 25 of 30 on the older bench
+signoff-eco,signoff,88.0,0,8.8,0,2,10161,69929,ECO with strong port buffers and scan input padding; 26 checks pass; 3 slews at the scan_out buffers and 2 V0.M1.AUX.3 markers open
