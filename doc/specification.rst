@@ -589,3 +589,11 @@ not (11,855). The record of that synthesis is in ``runs/``.
 
 With 2 slots a 2^20-sample window per phase takes 7.46 ms, twice the time
 at 4 slots.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ``bffc143``, which set the estimator to two
+slots. Every later change was to the testbench, the model, the constraints
+or the layout. A further RTL change needs a reason from a report, a review
+or a failing test, and the run record that follows it names that reason.
