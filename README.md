@@ -30,6 +30,7 @@ early, and are estimates.
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Core clock | 1.125 GHz at SS, 0.63 V, 100 C, 5% OCV, 27 ps setup uncertainty | setup slack +88.0 ps (SS), +313 ps (FF) | `signoff-eco` |
+| Placed timing | within 5% of the period at SS after placement (WNS no worse than -44 ps) | WNS +22.6 ps, TNS 0, with scan flops, clock gates and OCV | place stage of `signoff-eco`'s flow (`runs/place-synth-aim.rst` for the change that met it) |
 | AXI clock | 562.5 MHz, synchronous with the core clock, 53 ps uncertainty | timed with `clk` in the same runs, no failing path | `signoff-eco` |
 | Hold | met at FF (and SS), 8 ps uncertainty | +8.8 ps (FF), +26.3 ps (SS), in `func` and `shift` | `signoff-eco` |
 | Scan shift | 200 MHz, 16 chains of at most 750 flops | 14 chains of 691, one of 689, the `aclk` chain of 89; setup +739 ps; all 16 flushed in gate-level simulation | `signoff-eco` |
