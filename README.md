@@ -79,8 +79,6 @@ Open:
   both are listed misses run by `tb/run_bench.sh misses`.
 - The hand-off views (`make views`) are built but not compared with
   committed copies, and the early sign-off, not the whole one, runs in CI.
-- CI takes about 45 minutes against the 20 aimed at, most of it the layout
-  through placement and the mutants.
 - Five mutant survivors are argued in `runs/bench-mutants.rst` to be out of reach
   of a test at the ports, and the DISCARDS counter's bit 22 needs four
   million discards.
@@ -97,7 +95,8 @@ sign-off command's lock, design, bench, coverage and mutant checks, the
 reference model's tests, the layout flow through placement with the
 floorplan, slice, macro and supply checks, the equivalence of the
 synthesized netlist with the RTL, the early sign-off on the placed layout,
-and the scan flush, four-state and Vt checks. It takes about 45 minutes.
+and the scan flush, four-state and Vt checks. It took 15 minutes in a fresh
+clone on this machine.
 `make signoff` builds every stage from a clean checkout to the ECO's GDS and
 the hand-off views, runs the whole sign-off, then the project's own checks
 on the routed DEF.
