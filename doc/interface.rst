@@ -112,8 +112,10 @@ high. When a write and a read are both offered in the same cycle, the write
 goes first. A write address without its data, or data without its address,
 waits. The response holds until ``s_axi_bready`` or ``s_axi_rready``.
 ``s_axi_bresp`` and ``s_axi_rresp`` are 0 (OKAY) or 2 (SLVERR). The low
-two address bits are ignored. All three ready outputs are low while either
-domain is in reset.
+two address bits are ignored. All three ready outputs are low while the
+slave sees either domain in reset (see the reset table in the
+specification). They follow the synchronous resets only, so a reset never
+drops a ready output between two ``aclk`` edges.
 
 The ready outputs are registered, so they rise in the cycle after the
 slave sees the valid inputs. An accepted access is passed to the register
@@ -286,9 +288,10 @@ Where requests meet
    * - AXI reset while the core waits to answer a request
      - the core drops the request and answers nothing, so a new access
        after the reset gets its own answer
-   * - access in the first cycle after a reset ends
-     - accepted and served normally; the core reset ends for the slave on
-       the second ``aclk`` edge after ``rst_n`` rises
+   * - access offered while a reset ends
+     - accepted and served normally; a ready output can first rise at the
+       fourth ``aclk`` edge after ``rst_n`` rises, or the fifth after
+       ``s_axi_aresetn`` rises
    * - ``WINDOW`` write in the cycle of a rotation boundary
      - the boundary reads the register as it was before the write
    * - ``ACTIVE[i]`` or ``STATUS`` read in the cycle of a swap

@@ -247,7 +247,14 @@ A block counts only when its 32 cycles are all valid, the cycle before it
 and the cycle after it are valid too, and ``ph0`` advances by exactly 8
 (mod 16) at each of the 33 steps between these 34 cycles. A block that breaks
 this rule is discarded and increments the ``DISCARDS`` count. Its sums
-change nothing else.
+change nothing else. The block counter runs on regardless, so a discarded
+block is not taken again with the same lanes, and the next block takes the
+next lanes. Phases whose lanes lose blocks end the epoch with fewer samples,
+or none, and the loop controller then treats the epoch as uneven (see Loop
+controller). An input that loses a cycle at the same place in every
+rotation therefore stops the gain and skew loops until the gap moves or
+ends, while the offsets of the phases that still get samples go on
+moving.
 
 For each taken lane and each of its two phases, the block gives:
 
@@ -263,7 +270,7 @@ sums are handed to the statistics memory and the accumulators start again
 from zero in the same cycle.
 
 Input cycle 0 is the sample captured at the first clock edge at which the
-core logic is out of reset, that is, the third rising edge of ``clk`` after
+core logic is out of reset, that is, the fifth rising edge of ``clk`` after
 ``rst_n`` rises. Block ``k`` holds the outputs of input cycles ``32k`` to
 ``32k + 31``, and its position in the rotation is ``k mod 8``. Cycles
 before input cycle 0 count as invalid, so the first block after a reset is
@@ -375,7 +382,12 @@ swapped, since that swap happened while it was gathered. ``P`` and ``N``
 come from ``SCHEDULE`` and are 1 to 15.
 
 The freeze bits are read in the cycle of the epoch's close, so a change
-takes effect at the next epoch boundary. A frozen loop makes no update, but
+takes effect on the loops at the next epoch boundary. Software ownership of
+the shadow set does not wait for that boundary: it follows the register
+bits and ``STATUS.BUSY`` directly (see Coefficient bank), so software that
+sets both freeze bits while the controller is idle can write the shadow set
+at once, even while ``adc_valid`` is low and no epoch closes. Both freeze
+bits are 0 after reset. A frozen loop makes no update, but
 the phases still alternate, so unfreezing needs no restart. When both
 loops are frozen at the close, the controller reads nothing and stays
 idle, but its counts go on: an inner epoch counts, and an outer epoch
@@ -404,8 +416,8 @@ The updates are as follows. ``sign(0)`` is 0.
      - ``S1_p``
      - ``offset_p += STEP.OFFSET sign(metric)``
    * - Gain
-     - sub-ADC ``p``
-     - ``S2_p - floor(sum of S2 over the 16 phases / 16)``
+     - sub-ADC ``p`` = 1 to 15
+     - ``S2_p - S2_0``
      - ``gain_p -= STEP.GAIN sign(metric)``
    * - Skew
      - track-and-hold ``t`` = 1, 2, 3
@@ -417,7 +429,13 @@ The thresholds are ``DEADBAND_OFFSET`` for the offset loop and
 ``R(a, a+1)`` is the sum of ``R`` over the four phases of track-and-hold
 ``a`` and the ``N`` clean epochs; ``R(3, 4)`` is that of track-and-hold 3.
 Polarity is +1, or -1 when ``CONTROL.SKEW_NEGATIVE`` is set. Track-and-hold 0
-is the reference and its skew never moves. Offsets and skews saturate at
+is the skew reference and its skew never moves. Sub-ADC 0 is the gain
+reference in the same way, and the loop never moves its gain. The gain
+loop only matches the other 15 sub-ADCs to it, so it leaves the level of
+the channel alone. A metric against the mean of all 16 would not: the 16
+signs seldom cancel, so each step would also move the common gain, which
+would then follow the noise of ``S2`` in a random walk and could carry the
+output into clipping over hours of operation. Offsets and skews saturate at
 -2048 and 2047, gains at 0 and 65535.
 
 A late track-and-hold lengthens the gap before its samples and shortens the
@@ -437,9 +455,10 @@ tone tried in both zones. The metric fades near DC and near half the
 sample rate, where the skew cannot be estimated.
 
 Every run first reads the record words of the 16 phases to decide
-whether the epoch is clean and even. An inner run then reads ``S2`` of all
-16 phases and forms their sum, then for each phase reads ``S1`` and ``S2``
-again and computes the new offset and gain. The gain update is skipped in
+whether the epoch is clean and even. An inner run then reads ``S2`` of
+phase 0, then for each phase reads ``S1`` and ``S2`` and computes the new
+offset and gain. The gain metric of phase 0 is zero, so it never passes
+the dead band. The gain update is skipped in
 an epoch that is not even, because phases with fewer samples have a
 smaller ``S2`` and would have their gains raised (a periodic gap of one
 invalid cycle per rotation would otherwise leave a 15% gain error at
@@ -483,16 +502,32 @@ of an acknowledge bit, with the read data and response held beside it.
 
 Each domain has its own asynchronous active-low reset, ``rst_n`` for
 ``clk`` and ``s_axi_aresetn`` for ``aclk``. Each enters a reset
-synchronizer in its own domain that asserts at once and releases on the
-second rising clock edge after the reset input rises. ``rst_n`` also enters
-a third synchronizer on ``aclk``, which gives the AXI slave its own view of
-the core reset. That view lasts at least two ``aclk`` edges, however short
-the ``rst_n`` pulse, so the slave never misses a core reset, and it ends
-no earlier than the core's own. Its two flops have an
-asynchronous reset and are left out of the scan chains. All other logic
-uses synchronous resets from the synchronizer outputs. ``ddc_valid``,
-``s_axi_bvalid`` and ``s_axi_rvalid`` are forced low combinationally from
-the moment their domain's synchronizer asserts.
+synchronizer in its own domain, two flops with an asynchronous reset that
+assert at once and release on the second rising clock edge after the reset
+input rises. Two plain flops on the same clock follow each synchronizer,
+so the domain's reset both asserts and releases on clock edges. Only this
+synchronous reset drives the synchronous resets of the logic and reaches
+the other domain. The output of a synchronizer itself, which asserts at an
+arbitrary time, drives nothing but its plain flops and the gates that force
+``ddc_valid``, ``s_axi_bvalid`` and ``s_axi_rvalid`` low from the moment
+the reset input falls. The synchronizer flops are left out of the scan
+chains, and the plain flops are scanned like any other.
+
+A reset that reached live logic of the other domain at an arbitrary time
+would break an access in progress. The AXI slave could drop ``s_axi_arready``
+after the master has sampled it high but before its own state flop, on a
+shorter path, records the access, so the read would never be answered, and
+its flops could go metastable. Static timing shows none of this, because
+the path from a synchronizer's asynchronous reset pin has no relation to
+either clock.
+
+The core reset lasts at least two ``clk`` cycles. The AXI slave takes it
+directly, since the clocks are one family, and also holds it for one more
+``aclk`` cycle in a flop of its own, so that it sees every core reset on at
+least two ``aclk`` edges, the second after the core's toggles have taken
+their reset values, and the view ends no earlier than the core's own
+reset. The AXI reset lasts at least two ``aclk`` cycles, so the core sees
+it on at least four ``clk`` edges.
 
 Each side sees the other side's synchronized reset. While either side is in
 reset, both sides load their last-seen copies from the live toggles every
@@ -511,7 +546,7 @@ write that the core has already carried out stays done.
      - ``s_axi_aresetn`` low, ``rst_n`` high
    * - ``ddc_valid``
      - low at once; after ``rst_n`` rises it follows ``adc_valid`` of input
-       cycle 0 from the 14th rising edge of ``clk`` on
+       cycle 0 from the 16th rising edge of ``clk`` on
      - unaffected
    * - ``ddc_data``
      - keeps running through the lane pipeline, not reset
@@ -524,15 +559,20 @@ write that the core has already carried out stays done.
        write
      - unaffected
    * - ``s_axi_awready``, ``s_axi_wready``, ``s_axi_arready``
-     - low while the core is in reset
-     - low while in reset
+     - low while the slave sees the core in reset, which ends at the
+       third ``aclk`` edge after ``rst_n`` rises
+     - low from the second ``aclk`` edge after ``s_axi_aresetn`` falls,
+       when the synchronous AXI reset asserts, until it releases at the
+       fourth ``aclk`` edge after ``s_axi_aresetn`` rises
    * - ``s_axi_bvalid``, ``s_axi_rvalid``
      - an access accepted before the core reset, and not yet answered,
        completes with SLVERR
      - low at once
-   * - access in the first cycle after the reset ends
-     - accepted, and served with the reset values
-     - accepted
+   * - access offered while the reset ends
+     - a ready output can first rise at the fourth ``aclk`` edge after
+       ``rst_n`` rises, and the access is served with the reset values
+     - a ready output can first rise at the fifth ``aclk`` edge after
+       ``s_axi_aresetn`` rises
 
 Scan
 ----

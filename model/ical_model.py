@@ -378,15 +378,17 @@ def inner_run(memory, epoch, active, settings, even_rule=True):
     # raised, so the gain update waits for an even epoch. even_rule=False
     # drops that guard and is there only to show what it prevents.
     gain_loop = is_even(memory, epoch) or not even_rule
+
+    # Sub-ADC 0 is the gain reference, so its own metric is zero.
+    reference = memory.total(epoch, 0, STAT_S2)
     s2 = [memory.total(epoch, phase, STAT_S2) for phase in range(PHASES)]
-    mean = sum(s2) // PHASES
     new = active.copy()
     for phase in range(PHASES):
         s1 = memory.total(epoch, phase, STAT_S1)
         if abs(s1) > settings.deadband_offset & 0xFFFFFFFF:
             step = (settings.step_offset & 0xFF) * sign(s1)
             new.offset[phase] = clamp(active.offset[phase] + step, OFFSET_RANGE)
-        metric = s2[phase] - mean
+        metric = s2[phase] - reference
         if gain_loop and abs(metric) > (settings.deadband_gain & 0xFFFFFFFF) << 16:
             step = (settings.step_gain & 0xFF) * sign(metric)
             new.gain[phase] = clamp(active.gain[phase] - step, GAIN_RANGE)

@@ -38,29 +38,24 @@ module ical #(
     output [15:0]  scan_out
 );
 
+    wire core_reset_immediate;
     wire core_reset;
-    wire core_reset_axi;
+    wire axi_reset_immediate;
     wire axi_reset;
 
     // Reset synchronizers
     ical_reset_sync u_core_reset (
-        .clock      (clk),
-        .reset_n_in (rst_n),
-        .reset_out  (core_reset)
-    );
-
-    // The slave's own view of the core reset
-    // It lasts at least two aclk edges and ends no earlier than core_reset.
-    ical_reset_sync u_core_reset_axi (
-        .clock      (aclk),
-        .reset_n_in (rst_n),
-        .reset_out  (core_reset_axi)
+        .clock           (clk),
+        .reset_n_in      (rst_n),
+        .reset_immediate (core_reset_immediate),
+        .reset_out       (core_reset)
     );
 
     ical_reset_sync u_axi_reset (
-        .clock      (aclk),
-        .reset_n_in (s_axi_aresetn),
-        .reset_out  (axi_reset)
+        .clock           (aclk),
+        .reset_n_in      (s_axi_aresetn),
+        .reset_immediate (axi_reset_immediate),
+        .reset_out       (axi_reset)
     );
 
     // Valid and phase beside the lanes
@@ -79,7 +74,7 @@ module ical #(
         ph0_pipe <= {ph0_pipe[43:0], adc_ph0};
     end
 
-    assign ddc_valid = valid_pipe[11] & ~core_reset;
+    assign ddc_valid = valid_pipe[11] & ~core_reset_immediate;
 
     // Coefficient bank
     wire [191:0] offset_a;
@@ -380,8 +375,9 @@ module ical #(
 
     ical_axi_slave u_axi (
         .aclk               (aclk),
+        .reset_immediate    (axi_reset_immediate),
         .reset              (axi_reset),
-        .core_in_reset      (core_reset_axi),
+        .core_reset         (core_reset),
         .s_axi_awvalid      (s_axi_awvalid),
         .s_axi_awready      (s_axi_awready),
         .s_axi_awaddr       (s_axi_awaddr),

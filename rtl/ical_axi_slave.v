@@ -2,8 +2,9 @@
 
 module ical_axi_slave (
     input         aclk,
+    input         reset_immediate,
     input         reset,
-    input         core_in_reset,
+    input         core_reset,
 
     input         s_axi_awvalid,
     output        s_axi_awready,
@@ -60,6 +61,18 @@ module ical_axi_slave (
     reg        acknowledge_seen;
 
     wire answer = acknowledge_toggle ^ acknowledge_seen;
+
+    // Stretch the core reset over a second aclk edge
+    // The core reset is synchronous to clk and may last two clk cycles, so
+    // the slave could see it on one aclk edge alone, before the core's
+    // toggle has taken its reset value.
+    reg core_reset_seen;
+
+    always @(posedge aclk) begin
+        core_reset_seen <= core_reset;
+    end
+
+    wire core_in_reset = core_reset | core_reset_seen;
 
     // Track the answer toggle
     // The copy is taken every cycle, also in either reset, and an answer is
@@ -163,15 +176,17 @@ module ical_axi_slave (
     end
 
     // Drive the AXI outputs
-    // The ready and valid outputs drop at once when a synchronizer asserts,
-    // ahead of the synchronous reset of their registers.
+    // The valid outputs drop as soon as s_axi_aresetn falls, ahead of the
+    // synchronous reset of their registers. The ready outputs follow the
+    // synchronous resets alone, so the master never sees a handshake that
+    // the state register missed.
     wire accept_allowed = ~reset & ~core_in_reset;
 
     assign s_axi_awready = write_ready & accept_allowed;
     assign s_axi_wready = write_ready & accept_allowed;
     assign s_axi_arready = read_ready & accept_allowed;
-    assign s_axi_bvalid = write_response_valid & ~reset;
-    assign s_axi_rvalid = read_response_valid & ~reset;
+    assign s_axi_bvalid = write_response_valid & ~reset_immediate;
+    assign s_axi_rvalid = read_response_valid & ~reset_immediate;
     assign s_axi_bresp = {response_slverr, 1'b0};
     assign s_axi_rresp = {response_slverr, 1'b0};
     assign s_axi_rdata = read_data;

@@ -37,21 +37,21 @@ module ical_loop (
     output        outer_phase
 );
 
-    localparam [4:0] IDLE        = 5'd0;
-    localparam [4:0] SUM_TAKE    = 5'd1;
-    localparam [4:0] S1_TAKE     = 5'd2;
-    localparam [4:0] S2_TAKE     = 5'd3;
-    localparam [4:0] RECORD_TAKE = 5'd4;
-    localparam [4:0] R_TAKE      = 5'd5;
-    localparam [4:0] SKEW_METRIC = 5'd6;
-    localparam [4:0] ABOVE       = 5'd7;
-    localparam [4:0] BELOW       = 5'd8;
-    localparam [4:0] UPDATE      = 5'd9;
-    localparam [4:0] COPY_LOAD   = 5'd10;
-    localparam [4:0] COPY_WRITE  = 5'd11;
-    localparam [4:0] DRAIN       = 5'd12;
-    localparam [4:0] SWAP        = 5'd13;
-    localparam [4:0] FINISH      = 5'd14;
+    localparam [4:0] IDLE           = 5'd0;
+    localparam [4:0] REFERENCE_TAKE = 5'd1;
+    localparam [4:0] S1_TAKE        = 5'd2;
+    localparam [4:0] S2_TAKE        = 5'd3;
+    localparam [4:0] RECORD_TAKE    = 5'd4;
+    localparam [4:0] R_TAKE         = 5'd5;
+    localparam [4:0] SKEW_METRIC    = 5'd6;
+    localparam [4:0] ABOVE          = 5'd7;
+    localparam [4:0] BELOW          = 5'd8;
+    localparam [4:0] UPDATE         = 5'd9;
+    localparam [4:0] COPY_LOAD      = 5'd10;
+    localparam [4:0] COPY_WRITE     = 5'd11;
+    localparam [4:0] DRAIN          = 5'd12;
+    localparam [4:0] SWAP           = 5'd13;
+    localparam [4:0] FINISH         = 5'd14;
 
     localparam [1:0] KIND_OFFSET = 2'd0;
     localparam [1:0] KIND_GAIN   = 2'd1;
@@ -112,13 +112,13 @@ module ical_loop (
     wire rest = (state == IDLE) && epoch_closed && both_frozen;
     wire generation_moved = generation != generation_seen;
 
-    wire taking = (state == SUM_TAKE) || (state == S1_TAKE) || (state == S2_TAKE) ||
+    wire taking = (state == REFERENCE_TAKE) || (state == S1_TAKE) || (state == S2_TAKE) ||
                   (state == RECORD_TAKE) || (state == R_TAKE);
     wire consume = taking && buffer_valid;
 
     // Walk the words of a run in the order they are used
     // Both: the records of phases 0 to 15.
-    // Inner: then S2 of phases 0 to 15, then S1 and S2 of each phase.
+    // Inner: then S2 of phase 0, then S1 and S2 of each phase.
     // Outer: then R of phases 0 to 15.
     reg  [3:0] fetch_phase;
     reg  [1:0] fetch_stat;
@@ -159,7 +159,7 @@ module ical_loop (
         end else if (fetch_active && stat_ready) begin
             buffer <= stat_data;
             buffer_valid <= 1'b1;
-            fetch_count <= fetch_count + 6'd1;
+            fetch_count <= (!fetch_outer && fetch_count == 6'd16) ? 6'd32 : fetch_count + 6'd1;
             if (fetch_done) begin
                 fetch_active <= 1'b0;
             end
@@ -218,7 +218,6 @@ module ical_loop (
     wire increase = (kind == KIND_GAIN || (kind == KIND_SKEW && run_negative)) ? move_down : move_up;
     wire moves = move_up | move_down;
     wire [63:0] active_extended = {{48{kind != KIND_GAIN && active_latched[15]}}, active_latched};
-    wire [63:0] mean = {4'd0, sum0[63:4]};
 
     // Shared adder
     reg [63:0] operand_a;
@@ -232,17 +231,13 @@ module ical_loop (
         invert_b = 1'b0;
         carry_in = 1'b0;
         case (state)
-            SUM_TAKE: begin
-                operand_a = sum0;
-                operand_b = buffer;
-            end
             R_TAKE: begin
                 operand_a = sum_here;
                 operand_b = buffer;
             end
             S2_TAKE: begin
                 operand_a = buffer;
-                operand_b = mean;
+                operand_b = sum0;
                 invert_b = 1'b1;
                 carry_in = 1'b1;
             end
@@ -409,22 +404,18 @@ module ical_loop (
                             end else if (run_freeze_inner) begin
                                 state <= FINISH;
                             end else begin
-                                sum0 <= 64'd0;
-                                state <= SUM_TAKE;
+                                state <= REFERENCE_TAKE;
                             end
                         end
                     end
                 end
 
-                // Sum S2 over the 16 phases
-                SUM_TAKE: begin
+                // Take S2 of phase 0 as the gain reference
+                REFERENCE_TAKE: begin
                     if (buffer_valid) begin
-                        sum0 <= adder_result;
-                        position <= position + 4'd1;
-                        if (position == 4'd15) begin
-                            entry <= 6'd0;
-                            state <= S1_TAKE;
-                        end
+                        sum0 <= buffer;
+                        entry <= 6'd0;
+                        state <= S1_TAKE;
                     end
                 end
 

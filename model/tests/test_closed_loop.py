@@ -113,6 +113,12 @@ def test_first_zone_tone_with_negative_polarity_dr10():
     assert walks_away(*tone_run(0.37, True))
 
 
+def test_tone_at_third_of_sample_rate_keeps_default_polarity():
+    # 3 GHz at 9 GSPS: the autocorrelation slope is still negative there
+    assert converges(*tone_run(1 / 3, False))
+    assert walks_away(*tone_run(1 / 3, True))
+
+
 @pytest.mark.xfail(strict=True, reason="the model needs polarity +1 in the second zone too, "
                    "because the correction acts on the alias and flips with the metric")
 def test_second_zone_tone_as_specified_dr10():
@@ -152,15 +158,16 @@ def test_periodic_gap_leaves_gains_sr4():
     assert all(gain == [16384] * 16 for gain in gains)
     assert any(report.coefficients.offset != [0] * 16 for report in history)
 
-    # without the rule the short phases drift up and the others down
+    # without the rule the short phases drift up, away from phase 0
     _, _, unguarded = gap_run(False)
     for phase in range(16):
         trace = np.array([gain[phase] for gain in unguarded])
         moves = np.diff(trace)
         if phase in short:
             assert np.all(moves == 64), phase
-        else:
-            assert np.all(moves == -64), phase
+    full = [phase for phase in range(16) if phase not in short]
+    assert all(gain[0] == 16384 for gain in unguarded)
+    assert min(unguarded[-1][phase] for phase in short) - max(unguarded[-1][phase] for phase in full) >= 4 * 64
 
 
 def test_software_swap_clears_outer_sums_sr9():
@@ -194,3 +201,33 @@ def test_software_swap_clears_outer_sums_sr9():
     assert calibrator.controller.clean == 2
     calibrator.settings.freeze_outer = False
     assert calibrator.run_epoch().action == "outer"
+
+
+def gain_run(gain_error, epochs, seed):
+    gain = np.ones(16)
+    gain[0] = 1 + gain_error
+    converter = Converter(GaussianNoise(300.0, seed=seed), gain=gain)
+    settings = Settings(window=256, schedule_p=15, step_gain=64, freeze_outer=True)
+    history = EpochCalibrator(converter, settings).run(epochs)
+    return [report.coefficients.gain for report in history]
+
+
+def test_gain_reference_holds_the_level():
+    # sub-ADC 0 reads 8% high: the other 15 are matched to it
+    gains = gain_run(0.08, 50, seed=21)
+    target = 16384 * 1.08
+    print("gains 0, 1 and 15 by epoch:", [(gain[0], gain[1], gain[15]) for gain in gains])
+    assert all(gain[0] == 16384 for gain in gains)
+    # At 4096 samples a phase, the noise of S2_0 moves the other 15 together
+    # by up to about three steps.
+    for gain in gains[40:]:
+        assert all(abs(value - target) <= 4 * 64 for value in gain[1:]), gain
+
+    # matched sub-ADCs: the level stays where it is, with no random walk
+    gains = gain_run(0.0, 60, seed=22)
+    means = [sum(gain) / 16 for gain in gains]
+    print("mean gain by epoch:", [round(mean) for mean in means])
+    assert all(gain[0] == 16384 for gain in gains)
+    print("largest step count from 1.0 by epoch:", [max(abs(value - 16384) for value in gain) // 64 for gain in gains])
+    assert all(abs(mean - 16384) <= 2 * 64 for mean in means)
+    assert all(max(abs(value - 16384) for value in gain) <= 5 * 64 for gain in gains)

@@ -47,23 +47,25 @@ def test_gain_updates():
 
     # rails
     s2 = [0] * 16
-    s2[0], s2[1] = 1 << 40, 1 << 39
+    s2[0], s2[1] = 1 << 39, 1 << 40
     memory = closed_epoch([0] * 16, s2, [0] * 16)
     active = Coefficients(gain=[0, 3] + [65535] * 14)
     new = inner_run(memory, 0, active, Settings(step_gain=255))
     assert new.gain == [0, 0] + [65535] * 14
 
 
-def test_gain_metric_uses_floor_of_mean():
+def test_gain_reference_is_phase_0():
+    # phase 0 alone is high: only the other 15 move, all up
     s2 = [0] * 16
     s2[0] = 17
     memory = closed_epoch([0] * 16, s2, [0] * 16)
     new = inner_run(memory, 0, Coefficients(), Settings())
-    assert new.gain[0] == 16383 and new.gain[1:] == [16385] * 15
+    assert new.gain[0] == 16384 and new.gain[1:] == [16385] * 15
 
-    # a mean of 2.5 is taken as 2
-    memory = closed_epoch([0] * 16, [2] * 8 + [3] * 8, [0] * 16)
-    assert inner_run(memory, 0, Coefficients(), Settings()).gain == [16384] * 8 + [16383] * 8
+    # phase 0 never moves, whatever the others hold
+    memory = closed_epoch([0] * 16, [5] + [0] * 7 + [9] * 8, [0] * 16)
+    new = inner_run(memory, 0, Coefficients(), Settings(step_gain=3))
+    assert new.gain == [16384] + [16387] * 7 + [16381] * 8
 
 
 @pytest.mark.parametrize("negative", [False, True])
@@ -177,10 +179,10 @@ def test_uneven_epoch_skips_gain_sr4():
     for memory in (even, uneven):
         new = inner_run(memory, 0, Coefficients(), Settings())
         assert new.offset == [1] * 8 + [-1] * 8
-    assert inner_run(even, 0, Coefficients(), Settings()).gain == [16383] * 8 + [16385] * 8
+    assert inner_run(even, 0, Coefficients(), Settings()).gain == [16384] * 8 + [16385] * 8
     assert inner_run(uneven, 0, Coefficients(), Settings()).gain == [16384] * 16
     assert inner_run(uneven, 0, Coefficients(), Settings(), even_rule=False).gain == \
-        [16383] * 8 + [16385] * 8
+        [16384] * 8 + [16385] * 8
 
     # a clean but uneven epoch in the outer phase clears the sums and the count
     settings = Settings(schedule_p=1, schedule_n=2, freeze_inner=True)
