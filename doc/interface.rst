@@ -112,10 +112,12 @@ high. When a write and a read are both offered in the same cycle, the write
 goes first. A write address without its data, or data without its address,
 waits. The response holds until ``s_axi_bready`` or ``s_axi_rready``.
 ``s_axi_bresp`` and ``s_axi_rresp`` are 0 (OKAY) or 2 (SLVERR). The low
-two address bits are ignored. All three ready outputs are low while the
-slave sees either domain in reset (see the reset table in the
-specification). They follow the synchronous resets only, so a reset never
-drops a ready output between two ``aclk`` edges.
+two address bits are ignored. The slave raises no ready output while it
+sees either domain in reset (see the reset table in the specification).
+The ready outputs are driven from registers and the synchronous AXI reset
+only, so a reset never drops one between two ``aclk`` edges. A core reset
+that arrives while a ready output is high lets that handshake complete,
+and the access ends with SLVERR.
 
 The ready outputs are registered, so they rise in the cycle after the
 slave sees the valid inputs. An accepted access is passed to the register

@@ -522,12 +522,15 @@ the path from a synchronizer's asynchronous reset pin has no relation to
 either clock.
 
 The core reset lasts at least two ``clk`` cycles. The AXI slave takes it
-directly, since the clocks are one family, and also holds it for one more
+directly into its state register, since the clocks are one family, and also holds it for one more
 ``aclk`` cycle in a flop of its own, so that it sees every core reset on at
 least two ``aclk`` edges, the second after the core's toggles have taken
 their reset values, and the view ends no earlier than the core's own
-reset. The AXI reset lasts at least two ``aclk`` cycles, so the core sees
-it on at least four ``clk`` edges.
+reset. No output of the slave depends on the core reset without a
+register between, because a ``clk`` edge that is not an ``aclk`` edge
+would leave such a path half an ``aclk`` period against the output delay
+of the AXI ports. The AXI reset lasts at least two ``aclk`` cycles, so the
+core sees it on at least four ``clk`` edges.
 
 Each side sees the other side's synchronized reset. While either side is in
 reset, both sides load their last-seen copies from the live toggles every
@@ -559,8 +562,10 @@ write that the core has already carried out stays done.
        write
      - unaffected
    * - ``s_axi_awready``, ``s_axi_wready``, ``s_axi_arready``
-     - low while the slave sees the core in reset, which ends at the
-       third ``aclk`` edge after ``rst_n`` rises
+     - raised only while the slave sees the core out of reset, which
+       happens again from the third ``aclk`` edge after ``rst_n`` rises.
+       A ready output that is already high when the core reset arrives
+       completes its handshake, and the access ends with SLVERR
      - low from the second ``aclk`` edge after ``s_axi_aresetn`` falls,
        when the synchronous AXI reset asserts, until it releases at the
        fourth ``aclk`` edge after ``s_axi_aresetn`` rises
@@ -633,7 +638,9 @@ at 4 slots.
 RTL freeze
 ----------
 
-The RTL is frozen at commit ``bffc143``, which set the estimator to two
-slots. Every later change was to the testbench, the model, the constraints
-or the layout. A further RTL change needs a reason from a report, a review
-or a failing test, and the run record that follows it names that reason.
+The RTL was first frozen at commit ``bffc143``, which set the estimator
+to two slots. It was reopened once, at commit ``2281ca4``, for two faults
+that the second review of the plan found (R2-2, the reset assertion, and
+R2-3, the gain reference, in the design review), and is frozen again
+there. A further RTL change needs a reason from a report, a review or a
+failing test, and the run record that follows it names that reason.

@@ -110,12 +110,16 @@ module ical_axi_slave (
                 end
 
                 // A core reset that asserts while a ready register is high
-                // gates the ready output low, so no handshake took place and
-                // the master still offers the access.
+                // still lets the handshake complete, and the access then
+                // ends with SLVERR. Gating the ready outputs with the core
+                // reset would leave a clk to output path of half an aclk
+                // period.
                 WRITE_ACCEPT: begin
                     write_ready <= 1'b0;
                     if (core_in_reset) begin
-                        state <= IDLE;
+                        response_slverr <= 1'b1;
+                        write_response_valid <= 1'b1;
+                        state <= WRITE_RESPONSE;
                     end else begin
                         access_write <= 1'b1;
                         access_address <= s_axi_awaddr[11:2];
@@ -129,7 +133,10 @@ module ical_axi_slave (
                 READ_ACCEPT: begin
                     read_ready <= 1'b0;
                     if (core_in_reset) begin
-                        state <= IDLE;
+                        response_slverr <= 1'b1;
+                        read_data <= 32'd0;
+                        read_response_valid <= 1'b1;
+                        state <= READ_RESPONSE;
                     end else begin
                         access_write <= 1'b0;
                         access_address <= s_axi_araddr[11:2];
@@ -178,13 +185,11 @@ module ical_axi_slave (
     // Drive the AXI outputs
     // The valid outputs drop as soon as s_axi_aresetn falls, ahead of the
     // synchronous reset of their registers. The ready outputs follow the
-    // synchronous resets alone, so the master never sees a handshake that
-    // the state register missed.
-    wire accept_allowed = ~reset & ~core_in_reset;
-
-    assign s_axi_awready = write_ready & accept_allowed;
-    assign s_axi_wready = write_ready & accept_allowed;
-    assign s_axi_arready = read_ready & accept_allowed;
+    // synchronous AXI reset alone, so the master never sees a handshake
+    // that the state register missed.
+    assign s_axi_awready = write_ready & ~reset;
+    assign s_axi_wready = write_ready & ~reset;
+    assign s_axi_arready = read_ready & ~reset;
     assign s_axi_bvalid = write_response_valid & ~reset_immediate;
     assign s_axi_rvalid = read_response_valid & ~reset_immediate;
     assign s_axi_bresp = {response_slverr, 1'b0};
