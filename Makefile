@@ -101,13 +101,17 @@ signoff-checks:
 	$(MAKE) scan-check SCAN_LAYOUT=$(ROUTED_DEF) || status=1; \
 	$(MAKE) xprop-check || status=1; \
 	$(MAKE) vt-check || status=1; \
+	$(MAKE) reset-check || status=1; \
 	exit $$status
 
 # Checks beyond sign-off
-.PHONY: checks vt-check
+.PHONY: checks vt-check reset-check
 VT_FILES ?= $(SYNTH_NETLIST) $(PLACED_DEF) $(wildcard build/$(TOP)/eco.def)
 
 vt-check:
 	python3 scripts/check_vt.py $(VT_FILES)
 
-checks: vt-check scan-check xprop-check
+reset-check:
+	python3 scripts/check_resets.py
+
+checks: vt-check scan-check xprop-check reset-check
