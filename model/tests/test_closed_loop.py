@@ -6,7 +6,7 @@ import math
 import numpy as np
 import pytest
 
-from converter import Converter, GaussianNoise, Tones
+from converter import Converter, GaussianNoise, Sum, Tones
 from ical_model import Coefficients, EpochCalibrator, LoopController, Settings, record_counts
 
 SKEW_STEP = 64
@@ -74,10 +74,13 @@ def test_outer_step_period_dr6(p, n):
 
 
 @functools.lru_cache(maxsize=None)
-def tone_run(frequency, negative):
+def tone_run(frequency, negative, phase=0.3, noise=0.0):
     skew = np.zeros(4)
     skew[2] = SKEW_OFF / 32768
-    converter = Converter(Tones([frequency], [990], [0.3]), skew=skew)
+    signal = Tones([frequency], [990], [phase])
+    if noise:
+        signal = Sum(signal, GaussianNoise(noise, seed=4))
+    converter = Converter(signal, skew=skew)
     settings = Settings(window=16, schedule_p=1, schedule_n=2, step_skew=SKEW_STEP,
                         freeze_inner=True, skew_negative=negative)
     history = EpochCalibrator(converter, settings).run(60)
@@ -117,6 +120,18 @@ def test_tone_at_third_of_sample_rate_keeps_default_polarity():
     # 3 GHz at 9 GSPS: the autocorrelation slope is still negative there
     assert converges(*tone_run(1 / 3, False))
     assert walks_away(*tone_run(1 / 3, True))
+
+
+@pytest.mark.parametrize("phase", [0.6, 5.0])
+def test_tone_at_third_of_sample_rate_with_converter_noise(phase):
+    assert converges(*tone_run(1 / 3, False, phase, noise=1.0))
+
+
+@pytest.mark.xfail(strict=True, reason="a noiseless tone at exactly a third of the sample rate repeats its "
+                   "quantization error every three samples, which biases the skew metric by up to two steps")
+@pytest.mark.parametrize("phase", [0.6, 5.0])
+def test_tone_at_third_of_sample_rate_noiseless(phase):
+    assert converges(*tone_run(1 / 3, False, phase))
 
 
 @pytest.mark.xfail(strict=True, reason="the model needs polarity +1 in the second zone too, "
