@@ -8,6 +8,7 @@ module xprop_tb;
     localparam int AXI_RESET_EXTRA = 6;
     localparam int RUN_EDGES = 500;
     localparam int TIMEOUT_EDGES = 200;
+    localparam int ARM_EDGE = 8;
 
     // Ports of the design
     logic          clk = 0;
@@ -115,7 +116,7 @@ module xprop_tb;
     int reset_samples = 0;
 
     always @(clk) begin
-        if (armed) begin
+        if (edge_count >= 1) begin
             if (rst_n === 1'b0) begin
                 reset_samples++;
                 if (ddc_valid !== 1'b0) fail($sformatf("ddc_valid is %b with rst_n low", ddc_valid));
@@ -127,9 +128,14 @@ module xprop_tb;
         end
     end
 
-    // Arm on the first clk edge after the resets
+    // Arm once both synchronous resets have acted
+    // The retiming flops after each synchronizer assert the synchronous reset
+    // on the second edge of their clock, and the AXI registers take it one
+    // aclk edge later. Until then the ready and response outputs come from
+    // flops that were never reset, which AXI allows while ARESETn is low.
+    // The valid outputs are checked from the first edge above.
     initial begin
-        @(posedge clk);
+        wait (edge_count == ARM_EDGE);
         #1ps;
         armed = 1;
         $display("xprop: watching %0d output bits from edge %0d", $bits(watched), edge_count);
@@ -287,7 +293,7 @@ module xprop_tb;
         if (errors > 0) begin
             $fatal(1, "xprop: FAILED, %0d errors", errors);
         end
-        $display("xprop: PASSED, %0d output bits known from edge 1 to %0d", $bits(watched), edge_count);
+        $display("xprop: PASSED, %0d output bits known from edge %0d to %0d", $bits(watched), ARM_EDGE, edge_count);
         $finish;
     end
 
