@@ -210,7 +210,9 @@ description. Its findings and their outcome follow.
      - A short ``rst_n`` pulse can fall between two ``aclk`` edges, so the
        slave misses the core reset.
      - Medium
-     - A third synchronizer gives the slave its own view of ``rst_n``.
+     - A third synchronizer gave the slave its own view of ``rst_n``. Since
+       R2-2 the slave takes the retimed core reset and holds it for one
+       more ``aclk`` cycle instead.
      - ``resets`` run
    * - SR-8
      - At 8 slots the flop count passes the 11,250 that 15 chains hold.
@@ -231,3 +233,80 @@ description. Its findings and their outcome follow.
      - None. The widths hold the default window of 2^20 samples per phase,
        and a longer window saturates by design.
      - Model saturation test
+
+Second review of the plan
+-------------------------
+
+A later pass read the plan and the statement of work again and worked six
+more cases by hand. Each case was turned into a directed check and run on
+the design as it stood. Two held and were fixed at the cause, three were
+already handled by the specification, and one rests on a premise that the
+model does not bear out.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 32 8 30 24
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R2-1
+     - With a tone at a third of the sample rate and polarity set to -1,
+       as the plan's quarter-rate rule asks, the skew loop runs to
+       saturation.
+     - High
+     - Already handled. The specification sets no quarter-rate rule: the
+       default polarity converges for every input (see DR-10), and the
+       model and the bench converge at exactly a third of the sample rate
+       with it. ``SKEW_NEGATIVE`` stays as a register.
+     - ``loop_polarity`` run, model test at a third of the sample rate
+   * - R2-2
+     - The core reset synchronizer's output asserted at an arbitrary time
+       into live ``aclk`` logic, so the slave could drop ``s_axi_arready``
+       after the master had sampled it, lose the read and go metastable.
+       Static timing does not see that path.
+     - High
+     - Fixed. Two plain flops retime each synchronizer, and only their
+       output drives synchronous resets and the other domain. The
+       asynchronous edge only forces the valid outputs low. The third
+       synchronizer is gone.
+     - Reset fan-out check (``make reset-check``, 91 ``aclk`` endpoints
+       and three ready outputs on the old RTL, none now) and the
+       ``resets`` run
+   * - R2-3
+     - With the gain metric against the mean of all 16 phases, one sub-ADC
+       reading 8% high drags the 15 others up while its own gain falls,
+       and the common level then drifts with noise.
+     - High
+     - Fixed. Sub-ADC 0 is the gain reference and its gain never moves.
+       On the old rule the model ran gain_0 from 16384 to 15616 in 50
+       epochs. With the reference it stays at 16384 and the other 15
+       settle within four steps of 1.08.
+     - Model gain reference test, bench gain run
+   * - R2-4
+     - A freeze waits for an epoch boundary, so with ``adc_valid`` low
+       software can never write the shadow set.
+     - Medium
+     - Already handled. Ownership follows the freeze bits and ``BUSY``
+       directly, and the specification now says so.
+     - ``registers`` run
+   * - R2-5
+     - A discarded block that advances the lane rotation leaves some
+       phases with stale or unequal totals that the gain loop compares.
+     - Medium
+     - Already handled. Phases without samples get zero totals at the
+       close, and gain and skew updates skip uneven epochs (SR-4). The
+       rotation advances with every block, as now stated. A gap at the
+       same place in every rotation therefore stops the gain and skew
+       loops, which the specification states as a limitation.
+     - ``stats_ring`` run, model periodic-gap test
+   * - R2-6
+     - After a one-cycle AXI reset, the answer to a statistics read that
+       waited in the core completes the next read with the wrong data.
+     - Medium
+     - Already handled (SR-3). The core drops unanswered requests while
+       the AXI side is in reset, and both sides reload their toggle
+       copies during either reset.
+     - ``resets`` run

@@ -115,7 +115,9 @@ waits. The response holds until ``s_axi_bready`` or ``s_axi_rready``.
 two address bits are ignored. The slave raises no ready output while it
 sees either domain in reset (see the reset table in the specification).
 The ready outputs are driven from registers and the synchronous AXI reset
-only, so a reset never drops one between two ``aclk`` edges. A core reset
+only, so a reset never drops one between two ``aclk`` edges. At power-up
+they are undefined until the second ``aclk`` edge with ``s_axi_aresetn``
+low, which AXI allows during reset. A core reset
 that arrives while a ready output is high lets that handshake complete,
 and the access ends with SLVERR.
 
