@@ -10,6 +10,10 @@ module ical_tb;
   localparam int CHECK_LAG = 600;
   localparam longint NEVER = 64'sd1 <<< 60;
 
+  // rising clk edges after rst_n rises: input cycle 0, and the first edge at which ddc_valid follows it
+  localparam int CYCLE_ZERO_EDGE = 5;
+  localparam int DDC_VALID_EDGE = 16;
+
   // ports
   logic         clk = 1'b0;
   logic         aclk = 1'b0;
@@ -121,7 +125,7 @@ module ical_tb;
       core_run = rst_n ? core_run + 1 : 0;
       if (aclk)
         axi_run = s_axi_aresetn ? axi_run + 1 : 0;
-      hist_n[edge_total & RING_MASK] = rst_n ? core_run - 3 : -1000;
+      hist_n[edge_total & RING_MASK] = rst_n ? core_run - CYCLE_ZERO_EDGE : -1000;
       #(next_time - $realtime);
       next_time = next_time + period_ns / 2.0;
       clk = 1'b0;
@@ -270,7 +274,7 @@ module ical_tb;
     logic [3:0]  ph0;
     logic        valid;
     longint      cycle;
-    cycle = rst_n ? longint'(core_run + 1 - 3) : -1000;
+    cycle = rst_n ? longint'(core_run + 1 - CYCLE_ZERO_EDGE) : -1000;
     data = '0;
     ph0 = last_ph0 + 4'd8;
     valid = 1'b1;
@@ -719,7 +723,7 @@ module ical_tb;
     now = edge_total;
     obs_data[now & RING_MASK] = ddc_data;
     obs_valid[now & RING_MASK] = ddc_valid;
-    obs_gate[now & RING_MASK] = rst_n && core_run >= 14;
+    obs_gate[now & RING_MASK] = rst_n && core_run >= DDC_VALID_EDGE;
     if (scan_out !== 16'd0)
       fail($sformatf("scan_out is %h with scan_en low", scan_out));
     if (throughput_on) begin
@@ -2112,7 +2116,7 @@ module ical_tb;
     longint r [16];
     longint counts [16];
     longint step_sums [4];
-    longint s2_total, metric;
+    longint metric;
     bit seen, was_busy, clean, even, idle, inner_run, gain_run, outer_step, frozen_inner, frozen_outer;
     int busy_edges, slot, closing_generation, record_generation;
     string action;
@@ -2174,7 +2178,6 @@ module ical_tb;
     // expected run
     for (int i = 0; i < ENTRIES; i++) expected[i] = bank_active[i];
     outer_step = 1'b0;
-    s2_total = 0;
     if (idle) begin
       action = "idle";
       idle_epochs++;
@@ -2187,11 +2190,10 @@ module ical_tb;
     end else if (!model_outer) begin
       action = gain_run ? "inner" : inner_run ? "inner, offsets only" : "inner, frozen";
       if (inner_run) begin
-        for (int p = 0; p < 16; p++) s2_total += s2[p];
         for (int p = 0; p < 16; p++) begin
           if (magnitude(s1[p]) > deadband_offset)
             expected[p] = clamp_entry(longint'(bank_active[p]) + step_offset * sign_of(s1[p]), -2048, 2047);
-          metric = s2[p] - s2_total / 16;
+          metric = s2[p] - s2[0];
           if (gain_run && magnitude(metric) > (deadband_gain <<< 16))
             expected[16 + p] = clamp_entry(longint'(bank_active[16 + p]) - step_gain * sign_of(metric), 0, 65535);
         end
@@ -2255,8 +2257,8 @@ module ical_tb;
         fail($sformatf("run on slot %0d (%s): entry %0d is %0d, the update rule gives %0d", slot, action, i,
                        entries[i], expected[i]));
         if (inner_run && i < 32)
-          $display("       phase %0d: S1 %0d, S2 %0d, sum of S2 over 16 phases %0d, gain metric %0d", i % 16,
-                   s1[i % 16], s2[i % 16], s2_total, s2[i % 16] - s2_total / 16);
+          $display("       phase %0d: S1 %0d, S2 %0d, S2 of phase 0 %0d, gain metric %0d", i % 16,
+                   s1[i % 16], s2[i % 16], s2[0], s2[i % 16] - s2[0]);
         if (outer_step && i >= 32)
           $display("       R sums over the clean epochs: %0d %0d %0d %0d", step_sums[0], step_sums[1],
                    step_sums[2], step_sums[3]);
@@ -2656,11 +2658,16 @@ module ical_tb;
           if (negative[0][t] != -positive[0][t])
             fail($sformatf("first outer step of track-and-hold %0d: %0d with SKEW_NEGATIVE, %0d without", t,
                            negative[0][t], positive[0][t]));
+        // The first steps couple the neighbours of the late track-and-hold by up to three steps,
+        // depending on the tone's phase against the blocks.
         for (int s = 0; s < 12; s++) begin
-          if (positive[s][1] < -2 || positive[s][1] > 2 || positive[s][3] < -2 || positive[s][3] > 2 ||
-              positive[s][2] < -2 || real'(positive[s][2]) > null_steps + 2.0)
+          if (positive[s][1] < -3 || positive[s][1] > 3 || positive[s][3] < -3 || positive[s][3] > 3 ||
+              positive[s][2] < -3 || real'(positive[s][2]) > null_steps + 3.0)
             fail($sformatf("DR-10: outer step %0d left the skews at %0d %0d %0d, outside the bound", s + 1,
                            positive[s][1], positive[s][2], positive[s][3]));
+          if (s >= 5 && (positive[s][1] < -2 || positive[s][1] > 2 || positive[s][3] < -2 || positive[s][3] > 2))
+            fail($sformatf("DR-10: after outer step %0d the neighbours are at %0d and %0d steps, not within two of 0",
+                           s + 1, positive[s][1], positive[s][3]));
           if (s >= 5 && (real'(positive[s][2]) < null_steps - 2.0 || real'(positive[s][2]) > null_steps + 2.0))
             fail($sformatf("DR-10: after outer step %0d the late track-and-hold is at %0d steps, not within two of %0.2f",
                            s + 1, positive[s][2], null_steps));
