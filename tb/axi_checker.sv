@@ -1,6 +1,7 @@
 // AXI4-Lite protocol checker
 
 module axi_checker (
+    input  logic        clk,
     input  logic        aclk,
     input  logic        aresetn,
     input  logic        core_rst_n,
@@ -36,6 +37,48 @@ module axi_checker (
   int          edges_seen;
   int          aw_count, w_count, b_count, ar_count, r_count;
 
+  // synchronous resets of both domains, built as the specification describes them
+  logic core_sync1 = 1'b0, core_sync2 = 1'b0, core_hold1 = 1'b0, core_hold2 = 1'b0;
+  logic axi_sync1 = 1'b0, axi_sync2 = 1'b0, axi_hold1 = 1'b0, axi_hold2 = 1'b0;
+
+  always @(posedge clk or negedge core_rst_n)
+    if (!core_rst_n) begin
+      core_sync1 <= 1'b0;
+      core_sync2 <= 1'b0;
+    end else begin
+      core_sync1 <= 1'b1;
+      core_sync2 <= core_sync1;
+    end
+
+  always @(posedge clk) begin
+    core_hold1 <= core_sync2;
+    core_hold2 <= core_hold1;
+  end
+
+  always @(posedge aclk or negedge aresetn)
+    if (!aresetn) begin
+      axi_sync1 <= 1'b0;
+      axi_sync2 <= 1'b0;
+    end else begin
+      axi_sync1 <= 1'b1;
+      axi_sync2 <= axi_sync1;
+    end
+
+  always @(posedge aclk) begin
+    axi_hold1 <= axi_sync2;
+    axi_hold2 <= axi_hold1;
+  end
+
+  wire core_reset = !core_hold2;
+  wire axi_reset = !axi_hold2;
+
+  int      core_release_edges = 0;
+  bit      ready_low_required = 1'b0;
+  string   ready_low_reason = "";
+  realtime ready_changes [$];
+  realtime valid_changes [$];
+  int      stability_checks = 0;
+
   initial begin
     violations = 0;
     handshakes = 0;
@@ -60,15 +103,59 @@ module axi_checker (
       report("BVALID or RVALID still high just after ARESETn fell");
   end
 
+  // note every change of the ready and valid outputs; a valid output may fall at once in AXI reset
+  always @(awready or wready or arready)
+    if (edges_seen >= 4)
+      ready_changes.push_back($realtime);
+
+  always @(bvalid or rvalid)
+    if (edges_seen >= 4 && !(aresetn === 1'b0 && !bvalid && !rvalid))
+      valid_changes.push_back($realtime);
+
+  // just after each aclk edge, check that nothing changed since the last one and that a reset holds READY low
+  initial forever begin
+    realtime edge_time;
+    @(posedge aclk);
+    edge_time = $realtime;
+    #0.01;
+    foreach (ready_changes[i])
+      if (ready_changes[i] != edge_time)
+        report($sformatf("a READY output changed at %0.3f ns, between the aclk edges at %0.3f ns and before; now AWREADY %b WREADY %b ARREADY %b",
+                         ready_changes[i], edge_time, awready, wready, arready));
+    foreach (valid_changes[i])
+      if (valid_changes[i] != edge_time)
+        report($sformatf("BVALID or RVALID changed at %0.3f ns, between the aclk edges at %0.3f ns and before; now BVALID %b RVALID %b",
+                         valid_changes[i], edge_time, bvalid, rvalid));
+    ready_changes.delete();
+    valid_changes.delete();
+    if (axi_reset && edges_seen >= 4) begin
+      ready_low_required = 1'b1;
+      ready_low_reason = "the AXI reset";
+    end
+    if (ready_low_required && (awready || wready || arready))
+      report($sformatf("a READY output is high after the aclk edge at %0.3f ns, in %s", edge_time, ready_low_reason));
+    stability_checks++;
+  end
+
   // judge nothing until the reset synchronizers have seen a few edges
   always @(posedge aclk) begin
     edges_seen++;
+    core_release_edges = core_rst_n ? core_release_edges + 1 : 0;
+    ready_low_required = 1'b0;
+    if (axi_reset) begin
+      ready_low_required = 1'b1;
+      ready_low_reason = "the AXI reset";
+    end else if (core_reset) begin
+      ready_low_required = 1'b1;
+      ready_low_reason = "the core reset";
+    end else if (core_rst_n && core_release_edges <= 3) begin
+      ready_low_required = 1'b1;
+      ready_low_reason = $sformatf("aclk edge %0d after rst_n rose", core_release_edges);
+    end
     if (edges_seen < 4) begin
       was_in_reset = 1'b1;
-    end else if (!aresetn) begin
-      if (awready || wready || arready)
-        report("a READY output is high while ARESETn is low");
-      if (bvalid || rvalid)
+    end else if (!aresetn || axi_reset) begin
+      if (!aresetn && (bvalid || rvalid))
         report("BVALID or RVALID high while ARESETn is low");
       aw_count = 0;
       w_count = 0;
@@ -77,9 +164,6 @@ module axi_checker (
       r_count = 0;
       was_in_reset = 1'b1;
     end else begin
-      if (!core_rst_n && (awready || wready || arready))
-        report("a READY output is high while the core is in reset");
-
       // held until ready, stable while waiting
       if (!was_in_reset) begin
         if (last_awvalid && !last_awready && (!awvalid || awaddr != last_awaddr))

@@ -81,6 +81,7 @@ module ical_tb;
   int axi_handshakes;
 
   axi_checker u_axi_checker (
+    .clk        (clk),
     .aclk       (aclk),
     .aresetn    (s_axi_aresetn),
     .core_rst_n (rst_n),
@@ -109,6 +110,7 @@ module ical_tb;
   longint edge_total = 0;
   int     core_run = 0;
   int     axi_run = 0;
+  int     core_aclk_run = 0;
   int     hist_n [RING];
 
   initial begin : clock_generator
@@ -123,8 +125,10 @@ module ical_tb;
       aclk = ~aclk;
       edge_total++;
       core_run = rst_n ? core_run + 1 : 0;
-      if (aclk)
+      if (aclk) begin
         axi_run = s_axi_aresetn ? axi_run + 1 : 0;
+        core_aclk_run = rst_n ? core_aclk_run + 1 : 0;
+      end
       hist_n[edge_total & RING_MASK] = rst_n ? core_run - CYCLE_ZERO_EDGE : -1000;
       #(next_time - $realtime);
       next_time = next_time + period_ns / 2.0;
@@ -758,6 +762,7 @@ module ical_tb;
 
   int axi_timeout = 400;
   int accesses_since_axi_reset = 0;
+  int answers_since_core_reset = 0;
   int bready_delay_max = 0;
 
   // just after and just before an aclk rising edge
@@ -817,6 +822,7 @@ module ical_tb;
       if (s_axi_bvalid && s_axi_bready) begin
         taken = 1'b1;
         response = s_axi_bresp;
+        answers_since_core_reset++;
       end
       to_drive();
       if (taken) s_axi_bready = 1'b0;
@@ -876,6 +882,7 @@ module ical_tb;
         taken = 1'b1;
         data = s_axi_rdata;
         response = s_axi_rresp;
+        answers_since_core_reset++;
       end
       to_drive();
       if (taken) s_axi_rready = 1'b0;
@@ -1054,14 +1061,20 @@ module ical_tb;
   // ------------------------------------------------------------------
 
   task automatic assert_core_reset(bit immediate);
-    longint edge_now;
     if (switch_pending)
       wait_switch_resolved();
     if (immediate)
       #(period_ns / 4.0);
     else
       quarter_after_fall();
+    drop_core_reset();
+  endtask
+
+  // take rst_n low now and forget what the reset makes unknown
+  task automatic drop_core_reset();
+    longint edge_now;
     rst_n = 1'b0;
+    answers_since_core_reset = 0;
     edge_now = edge_total;
     switch_pending = 1'b0;
     for (longint c = edge_now - 1; c <= edge_now + 1; c++)
@@ -1734,6 +1747,16 @@ module ical_tb;
     release_core_reset();
     wait_edges(30);
     read_expect(REG_DEADBAND_SKEW, 32'h0, "(after the core reset)");
+
+    // rst_n falls off the clock edges around the aclk cycle in which ARREADY is high
+    $display("resets: core reset during a read handshake");
+    begin
+      real offsets [10] = '{-0.9, -0.45, -0.1, 0.03, 0.45, 0.9, 1.1, 1.45, 1.9, 1.97};
+      foreach (offsets[k])
+        core_reset_in_handshake(offsets[k], 32'h0BAD_0000 + k);
+    end
+
+    abandoned_stat_reads();
     write_ok(REG_CONTROL, 32'h3);
     random_set(entries, 1);
     program_shadow(entries);
@@ -1743,11 +1766,175 @@ module ical_tb;
     drain_checks();
   endtask
 
+  // Offer a read of DEADBAND_GAIN and take rst_n low at an offset, in clk periods, from the aclk edge at
+  // which ARREADY rises. The AXI checker judges the ready outputs between the edges.
+  task automatic core_reset_in_handshake(input real offset, input logic [31:0] value);
+    logic [31:0] data;
+    logic [1:0] response;
+    bit answered, taken, released;
+    int edges, handshake_edge;
+    string outcome;
+    write_ok(REG_DEADBAND_GAIN, value);
+    to_drive();
+    s_axi_araddr = REG_DEADBAND_GAIN;
+    s_axi_arvalid = 1'b1;
+    released = 1'b0;
+
+    // the reset, eight clk periods long
+    fork
+      begin
+        #(1.5 * period_ns + offset * period_ns);
+        drop_core_reset();
+        #(8.0 * period_ns);
+        quarter_after_fall();
+        rst_n = 1'b1;
+        released = 1'b1;
+      end
+    join_none
+
+    // sample ARREADY just before each aclk edge, and hold ARVALID until the handshake
+    taken = 1'b0;
+    edges = 0;
+    while (!taken && edges < 40) begin
+      to_sample();
+      #(period_ns / 2.0 - 0.005);
+      taken = s_axi_arready;
+      to_drive();
+      edges++;
+    end
+    handshake_edge = released ? core_aclk_run : -1;
+    s_axi_arvalid = 1'b0;
+    if (!taken) begin
+      fail($sformatf("read offered with rst_n falling at %0.2f clk periods never accepted", offset));
+      wait (released);
+      return;
+    end
+    accesses_since_axi_reset++;
+    take_read_response(data, response, answered);
+    wait (released);
+
+    // accepted before the release: SLVERR, or the value before the reset; after it: the reset value
+    if (handshake_edge >= 0) begin
+      outcome = $sformatf("accepted at aclk edge %0d after the release", handshake_edge);
+      if (handshake_edge != 5)
+        fail($sformatf("rst_n fell at %0.2f: the read waiting through the reset was accepted at aclk edge %0d after the release, expected 5",
+                       offset, handshake_edge));
+      if (response !== RESP_OKAY || data !== 32'h0)
+        fail($sformatf("rst_n fell at %0.2f: the read accepted after the release answered %0d with %h, expected OKAY with 0",
+                       offset, response, data));
+    end else if (response === RESP_SLVERR) begin
+      outcome = "accepted before the reset, SLVERR";
+    end else begin
+      outcome = "accepted before the reset, answered before it";
+      if (response !== RESP_OKAY || data !== value)
+        fail($sformatf("rst_n fell at %0.2f: the read answered %0d with %h, expected SLVERR or OKAY with %h", offset,
+                       response, data, value));
+    end
+    $display("resets: rst_n fell %0.2f clk periods from the ARREADY edge: %s", offset, outcome);
+
+    // no second answer
+    repeat (20) begin
+      to_sample();
+      if (s_axi_rvalid || s_axi_bvalid)
+        fail($sformatf("rst_n fell at %0.2f: a second response followed the read", offset));
+    end
+  endtask
+
+  // Abandon a STAT_LOW read that waits behind the block updates with a one-cycle AXI reset, then read STEP.
+  // The read is started at every aclk offset in the 64 cycles between the updates of its SRAM, once with an
+  // even and once with an odd number of answered accesses before the AXI reset.
+  task automatic abandoned_stat_reads();
+    logic [31:0] data;
+    logic [3:0]  phase;
+    int latency [32];
+    int fastest, slowest, waiting, odd_answers, even_answers;
+    longint base;
+    bit accepted;
+    $display("resets: AXI reset with a statistics read waiting behind the block updates");
+    assert_core_reset(1'b0);
+    wait_edges(6);
+    release_core_reset();
+    wait_edges(100);
+    write_ok(REG_STEP, 32'h0011_2233);
+
+    // phase of lane 0 in even cycles: its SRAM takes the updates of every even block
+    base = edge_total - longint'(hist_n[edge_total & RING_MASK]);
+    phase = hist_ph0[base & RING_MASK];
+    write_ok(REG_STAT_SELECT, {22'd0, 2'd0, phase, 4'd0});
+
+    // latency of the read at each offset, with no reset
+    fastest = 1000;
+    slowest = 0;
+    for (int k = 0; k < 32; k++) begin
+      logic [1:0] response;
+      bit answered;
+      wait_stat_offset(k);
+      issue_read(REG_STAT_LOW, accepted);
+      latency[k] = 0;
+      while (!s_axi_rvalid && latency[k] < 400) begin
+        to_sample();
+        latency[k]++;
+      end
+      to_drive();
+      take_read_response(data, response, answered);
+      if (latency[k] < fastest)
+        fastest = latency[k];
+      if (latency[k] > slowest)
+        slowest = latency[k];
+    end
+    waiting = 0;
+    for (int k = 0; k < 32; k++)
+      if (latency[k] >= fastest + 2)
+        waiting++;
+    $display("resets: STAT_LOW answered after %0d to %0d aclk cycles; %0d of 32 offsets wait two or more cycles for the SRAM",
+             fastest, slowest, waiting);
+    if (waiting == 0)
+      fail("no STAT_LOW read waited for the SRAM, so the AXI reset never met a waiting read");
+
+    // the same reads, abandoned
+    odd_answers = 0;
+    even_answers = 0;
+    for (int k = 0; k < 32; k++) begin
+      for (int parity = 0; parity < 2; parity++) begin
+        if ((answers_since_core_reset + 1) % 2 != parity)
+          read_ok(REG_STATUS, data);
+        write_ok(REG_STAT_SELECT, {22'd0, 2'd0, phase, 4'd0});
+        if (answers_since_core_reset % 2) odd_answers++;
+        else even_answers++;
+        wait_stat_offset(k);
+        issue_read(REG_STAT_LOW, accepted);
+        #(period_ns / 4.0);
+        s_axi_aresetn = 1'b0;
+        accesses_since_axi_reset = 0;
+        #0.01;
+        if (s_axi_rvalid !== 1'b0)
+          fail("RVALID did not drop at once when s_axi_aresetn fell");
+        #(2.0 * period_ns - 0.01);
+        s_axi_aresetn = 1'b1;
+        read_across_release(REG_STEP, "AXI", data);
+        if (data !== 32'h0011_2233)
+          fail($sformatf("offset %0d (answered after %0d aclk cycles without a reset), %0s answers before the AXI reset: STEP read %h, expected 00112233",
+                         k, latency[k], parity ? "an odd number of" : "an even number of", data));
+      end
+    end
+    $display("resets: 64 abandoned STAT_LOW reads, %0d after an odd and %0d after an even number of answers; STEP read back each time",
+             odd_answers, even_answers);
+    if (odd_answers == 0 || even_answers == 0)
+      fail("the abandoned reads did not meet both toggle values");
+  endtask
+
+  // wait until the next read issued starts at the given aclk offset in the 64-cycle period of the updates
+  task automatic wait_stat_offset(int k);
+    int guard;
+    guard = 0;
+    do begin
+      to_drive();
+      guard++;
+    end while (((hist_n[edge_total & RING_MASK] % 64) + 64) % 64 / 2 != k && guard < 100);
+  endtask
+
   // offer a read while the core is in reset; it must wait, then be accepted right after
   task automatic offer_read_in_core_reset(input logic [11:0] address, output logic [31:0] data);
-    logic [1:0] response;
-    bit answered;
-    int edges_after_release;
     to_drive();
     s_axi_araddr = address;
     s_axi_arvalid = 1'b1;
@@ -1757,51 +1944,50 @@ module ical_tb;
         fail("a READY output is high while the core is in reset");
     end
     release_core_reset();
-    edges_after_release = 0;
-    forever begin
-      to_sample();
-      edges_after_release++;
-      if (s_axi_arready) break;
-      if (edges_after_release > 8) begin
-        fail("read offered across the core reset not accepted within 8 aclk cycles of the release");
-        break;
-      end
-    end
-    to_drive();
-    s_axi_arvalid = 1'b0;
-    accesses_since_axi_reset++;
-    $display("resets: read offered in core reset accepted %0d aclk edges after rst_n rose", edges_after_release);
-    take_read_response(data, response, answered);
-    if (response !== RESP_OKAY)
-      fail("first access after the core reset answered SLVERR");
+    read_across_release(address, "core", data);
   endtask
 
-  // a read offered at the release of a reset is accepted within a few aclk cycles
+  // a read offered at the release of a reset is accepted as early as the reset allows
   task automatic read_first_after_reset(input logic [11:0] address, output logic [31:0] data, input string which);
+    read_across_release(address, which, data);
+  endtask
+
+  // hold ARVALID across a reset release; ARREADY first rises at aclk edge 4 after rst_n rises, 5 after s_axi_aresetn
+  task automatic read_across_release(input logic [11:0] address, input string which, output logic [31:0] data);
     logic [1:0] response;
     bit answered;
-    int edges_after_release;
-    to_drive();
-    s_axi_araddr = address;
-    s_axi_arvalid = 1'b1;
-    edges_after_release = 0;
-    forever begin
-      to_sample();
-      edges_after_release++;
-      if (s_axi_arready) break;
-      if (edges_after_release > 8) begin
-        fail($sformatf("read offered at the %s reset release not accepted within 8 aclk cycles", which));
-        break;
-      end
+    int rise_edge, first_edge, guard;
+    first_edge = which == "core" ? 4 : 5;
+    if (!s_axi_arvalid) begin
+      to_drive();
+      s_axi_araddr = address;
+      s_axi_arvalid = 1'b1;
     end
+    rise_edge = -1;
+    guard = 0;
+    while (rise_edge < 0 && guard < 24) begin
+      @(posedge aclk);
+      #(period_ns / 4.0);
+      if (s_axi_arready)
+        rise_edge = which == "core" ? core_aclk_run : axi_run;
+      guard++;
+    end
+    if (rise_edge < 0) begin
+      fail($sformatf("read offered across the %s reset release not accepted within 24 aclk cycles", which));
+      s_axi_arvalid = 1'b0;
+      return;
+    end
+    if (rise_edge != first_edge)
+      fail($sformatf("ARREADY first rose at aclk edge %0d after the %s reset released, expected %0d", rise_edge,
+                     which, first_edge));
+    @(posedge aclk);
     to_drive();
     s_axi_arvalid = 1'b0;
     accesses_since_axi_reset++;
-    $display("resets: first read after the %s reset accepted at aclk edge %0d after the release", which,
-             edges_after_release);
+    $display("resets: ARREADY rose at aclk edge %0d after the %s reset released", rise_edge, which);
     take_read_response(data, response, answered);
     if (response !== RESP_OKAY)
-      fail($sformatf("first access after the %s reset answered SLVERR", which));
+      fail($sformatf("first access after the %s reset answered %0d, expected OKAY", which, response));
   endtask
 
   // statistics words: the DUT against the model and an expect file
