@@ -249,6 +249,8 @@ module ical_tb;
   real         tone_phase [8];
   real         hold_delay [4];
   int          gap_rotation_cycle = -1;
+  int          gap_rotation_cycle_second = -1;
+  bit          valid_held_low = 1'b0;
 
   // lanes vectors
   localparam int FILE_LINES = 8192;
@@ -344,8 +346,6 @@ module ical_tb;
             sample = sample + noise_dc;
           data[12*s +: 12] = clamp12(sample);
         end
-        if (gap_rotation_cycle >= 0 && cycle % 256 == gap_rotation_cycle)
-          valid = 1'b0;
       end
       STIM_TONES: begin
         for (int s = 0; s < 8; s++) begin
@@ -360,6 +360,10 @@ module ical_tb;
       end
       default: ;
     endcase
+    if (cycle >= 0 && (cycle % 256 == gap_rotation_cycle || cycle % 256 == gap_rotation_cycle_second))
+      valid = 1'b0;
+    if (valid_held_low)
+      valid = 1'b0;
 
     adc_data = data;
     adc_ph0 = ph0;
@@ -1293,10 +1297,13 @@ module ical_tb;
     logic [31:0] status;
     logic [31:0] data;
     stim_kind = STIM_RANDOM;
+    valid_held_low = 1'b1;
     start_run();
     read_info();
     measure_latency();
-    write_ok(REG_CONTROL, 32'h3);
+    wait_edges(200);
+    freeze_without_samples("from reset with adc_valid low");
+    valid_held_low = 1'b0;
 
     // DR-3 with two very different sets
     for (int i = 0; i < 16; i++) entries[i] = (i % 2) ? 32'sd1500 : -32'sd1500;
@@ -1336,8 +1343,34 @@ module ical_tb;
     end
     write_ok(REG_CONTROL, 32'h3);
     check_bank_readback("after refused writes");
+
+    // loops running on valid samples, then no samples at all
+    wait_switch_resolved();
+    write_ok(REG_CONTROL, 32'h0);
+    wait_edges(600);
+    valid_held_low = 1'b1;
+    wait_edges(300);
+    freeze_without_samples("after the loops ran, with adc_valid low");
+    valid_held_low = 1'b0;
     wait_edges(300);
     drain_checks();
+  endtask
+
+  // With no epoch closing, setting both freeze bits hands the shadow set to software at once
+  task automatic freeze_without_samples(string label);
+    logic [31:0] status;
+    read_status(status);
+    if (status[0] !== 1'b0)
+      fail($sformatf("%s: STATUS.BUSY is set with no epoch closing", label));
+    write_ok(REG_CONTROL, 32'h3);
+    write_shadow(6, 32'h0000_0A5A);
+    software_copy();
+    write_shadow(6, 32'h0000_05A5);
+    write_shadow(22, 32'h0000_4567);
+    software_swap();
+    wait_switch_resolved();
+    check_bank_readback(label);
+    $display("swap: %s, both freeze bits set, then a shadow write, COPY and SWAP answered OKAY", label);
   endtask
 
   task automatic test_registers();
@@ -2127,6 +2160,139 @@ module ical_tb;
         end
       end
       $display("stats_ring: record sample counts of epochs 0 and 1 checked against the discarded blocks");
+    end
+
+    periodic_gap_run();
+  endtask
+
+  // One invalid cycle inside block 5 of every rotation. The block counter runs on, so block 5 never counts and
+  // its lanes 2 and 3 keep only what block 1 takes of them. A second gap in block 1 then leaves their four
+  // phases with no samples at all. Both make the epochs uneven while the loops run.
+  task automatic periodic_gap_run();
+    logic signed [31:0] entries [ENTRIES];
+    logic signed [31:0] lost_offsets [16];
+    logic [31:0] status;
+    logic [63:0] word;
+    logic [3:0] ph0_even;
+    bit lost [16];
+    longint base;
+    int epoch, full, lost_words;
+    bit swapped, offsets_moved;
+    $display("stats_ring: one invalid cycle in block 5 of every rotation, loops running");
+    assert_core_reset(1'b0);
+    controller_model_reset();
+    est_blocks_per_epoch = 128;
+    gap_free = 1'b0;
+    wait_edges(8);
+    release_core_reset();
+    wait_edges(2);
+    gap_rotation_cycle = 5 * 32 + 13;
+    write_ok(REG_WINDOW, 32'd16);
+    if (est_slots != 2)
+      fail($sformatf("the periodic gap run expects EST_SLOTS 2, INFO reads %0d", est_slots));
+    full = 16 * 16 * est_slots;
+
+    // blocks 1 and 5 take lanes 2 and 3, which carry these four phases
+    base = edge_total - longint'(hist_n[edge_total & RING_MASK]);
+    ph0_even = hist_ph0[base & RING_MASK];
+    foreach (lost[p]) lost[p] = 1'b0;
+    for (int lane = 2; lane < 4; lane++) begin
+      lost[(int'(ph0_even) + lane) % 16] = 1'b1;
+      lost[(int'(ph0_even) + lane + 8) % 16] = 1'b1;
+    end
+
+    // one gap a rotation, epochs 0 and 1
+    epoch = 0;
+    count_discards(1, 2, epoch);
+
+    // two gaps a rotation, epochs 2 and 3
+    $display("stats_ring: a second invalid cycle, in block 1 of every rotation");
+    gap_rotation_cycle_second = 1 * 32 + 13;
+    count_discards(2, 1, epoch);
+    for (int p = 0; p < 16; p++) lost_offsets[p] = bank_active[p];
+    count_discards(2, 1, epoch);
+
+    // freeze the loops so that nothing swaps while the records are read
+    set_control(3);
+    offsets_moved = 1'b0;
+    for (int p = 0; p < 16; p++) begin
+      if (bank_active[16 + p] != GAIN_ONE)
+        fail($sformatf("gain of phase %0d moved to %0d in uneven epochs", p, bank_active[16 + p]));
+      if (lost[p] && bank_active[p] != lost_offsets[p])
+        fail($sformatf("offset of phase %0d moved from %0d to %0d on an epoch with no samples of it", p,
+                       lost_offsets[p], bank_active[p]));
+      if (!lost[p] && bank_active[p] != 0)
+        offsets_moved = 1'b1;
+    end
+    if (!offsets_moved)
+      fail("no offset moved in four inner epochs with samples on twelve phases");
+
+    // records: half the samples on the four phases in epoch 1, none in epoch 3 and their totals written as 0
+    lost_words = 0;
+    for (int slot = 1; slot < 4; slot += 2)
+      for (int p = 0; p < 16; p++) begin
+        int expected;
+        expected = !lost[p] ? full : slot == 1 ? full / 2 : 0;
+        read_stat_word(slot, p, 3, word);
+        if (word[31:0] != expected)
+          fail($sformatf("slot %0d phase %0d holds %0d samples, expected %0d", slot, p, word[31:0], expected));
+        if (expected != 0)
+          continue;
+        for (int stat = 0; stat < 3; stat++) begin
+          read_stat_word(slot, p, stat, word);
+          lost_words++;
+          if (word !== 64'd0)
+            fail($sformatf("slot %0d phase %0d stat %0d of a phase with no samples reads %h, expected 0", slot, p,
+                           stat, word));
+        end
+      end
+    $display("stats_ring: record counts of epochs 1 and 3 checked, %0d totals of phases without samples read 0",
+             lost_words);
+    gap_rotation_cycle = -1;
+    gap_rotation_cycle_second = -1;
+    wait_edges(300);
+    drain_checks();
+    read_ok(REG_DISCARDS, status);
+    if (status !== est_discards)
+      fail($sformatf("DISCARDS is %0d, the bench model counts %0d", status, est_discards));
+  endtask
+
+  // follow epoch closes with the loops running, and check that DISCARDS rises by the gaps in each rotation
+  task automatic count_discards(int per_rotation, int closes, inout int epoch);
+    logic signed [31:0] entries [ENTRIES];
+    logic [31:0] status;
+    logic [31:0] first, last;
+    longint first_cycle, last_cycle;
+    bit swapped;
+    wait_rotation_position(40);
+    first_cycle = longint'(hist_n[edge_total & RING_MASK]);
+    read_ok(REG_DISCARDS, first);
+    for (int close = 0; close < closes; close++) begin
+      follow_epoch(epoch, epoch, swapped, entries, status);
+      $display("stats_ring: close %0d %s, offsets %0d %0d %0d %0d, gains %0d %0d", model_closes - 1, last_action,
+               entries[0], entries[1], entries[2], entries[3], entries[16], entries[17]);
+      if (last_action != "inner, offsets only")
+        fail($sformatf("close %0d with gaps in every rotation was %s, expected inner, offsets only", model_closes - 1,
+                       last_action));
+    end
+    wait_rotation_position(40);
+    last_cycle = longint'(hist_n[edge_total & RING_MASK]);
+    read_ok(REG_DISCARDS, last);
+    if (last - first != per_rotation * (last_cycle - first_cycle) / 256)
+      fail($sformatf("DISCARDS rose by %0d over %0d rotations, expected %0d a rotation", last - first,
+                     (last_cycle - first_cycle) / 256, per_rotation));
+    $display("stats_ring: DISCARDS went from %0d to %0d over %0d rotations", first, last,
+             (last_cycle - first_cycle) / 256);
+  endtask
+
+  // wait until the input cycle is at the given position in a rotation after the first
+  task automatic wait_rotation_position(int position);
+    int guard;
+    guard = 0;
+    while ((hist_n[edge_total & RING_MASK] < 256 || hist_n[edge_total & RING_MASK] % 256 != position) && guard < 600)
+    begin
+      @(negedge clk);
+      guard++;
     end
   endtask
 
