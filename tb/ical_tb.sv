@@ -2772,7 +2772,57 @@ module ical_tb;
         switch_pending = 1'b0;
       end
     end
+    gain_reference_run();
     drain_checks();
+  endtask
+
+  // Sub-ADC 0 reads 8% high and the other 15 are matched: gain 0 holds and the others climb to it
+  task automatic gain_reference_run();
+    logic signed [31:0] entries [ENTRIES];
+    logic [31:0] status;
+    int epoch, step;
+    real target;
+    longint previous;
+    bit swapped;
+    $display("loop_offset: sub-ADC 0 8%% high, gain loop running with STEP.GAIN 255");
+    assert_core_reset(1'b0);
+    controller_model_reset();
+    noise_offset_phase = -1;
+    noise_gain_phase = 0;
+    noise_gain = 1.08;
+    wait_edges(8);
+    release_core_reset();
+    wait_edges(4);
+    write_ok(REG_WINDOW, 32'd16);
+    step = 255;
+    set_loop_registers(32'h0000_010F, 32'h0001_0001 | (step << 8), 32'h2);
+    target = 1.08 * 16384.0;
+    previous = 16384;
+    epoch = 0;
+    for (int e = 0; e < 8; e++) begin
+      follow_epoch(epoch, epoch, swapped, entries, status);
+      $display("loop_offset: gain epoch %0d %-20s gain[0] %0d gain[1] %0d gain[15] %0d", e, last_action, entries[16],
+               entries[17], entries[31]);
+      if (entries[16] != GAIN_ONE)
+        fail($sformatf("gain epoch %0d: gain of the reference sub-ADC 0 moved to %0d", e, entries[16]));
+      for (int p = 2; p < 16; p++)
+        if (entries[16 + p] != entries[17])
+          fail($sformatf("gain epoch %0d: gain of phase %0d is %0d, phase 1 has %0d", e, p, entries[16 + p],
+                         entries[17]));
+
+      // the first epoch holds the discarded first block, so it is uneven and leaves the gains alone
+      if (e == 0 && longint'(entries[17]) != previous)
+        fail($sformatf("gain epoch 0 is uneven, yet the gains moved to %0d", entries[17]));
+      if (e > 0 && real'(previous) < target - 40.0 && longint'(entries[17]) != previous + step)
+        fail($sformatf("gain epoch %0d: gain of phase 1 went from %0d to %0d, expected one step up towards %0.1f", e,
+                       previous, entries[17], target));
+      if (e > 0 && real'(previous) > target + 40.0 && longint'(entries[17]) != previous - step)
+        fail($sformatf("gain epoch %0d: gain of phase 1 went from %0d to %0d, expected one step down towards %0.1f", e,
+                       previous, entries[17], target));
+      previous = longint'(entries[17]);
+    end
+    if (real'(previous) < target - step || real'(previous) > target + step)
+      fail($sformatf("gains 1 to 15 ended at %0d, not within one step of %0.1f", previous, target));
   endtask
 
   // SR-4 uneven epochs and the counts of frozen loops, and SR-9 with a software swap while idle
