@@ -2959,6 +2959,22 @@ module ical_tb;
     return real'(steps_late) * omega / slope;
   endfunction
 
+  // twelve outer steps with the default polarity settle on the null of the tone
+  function automatic void check_polarity_convergence(string tone, real null_steps, int skews [16][4]);
+    // The first steps couple the neighbours of the late track-and-hold by up to three steps,
+    // depending on the tone's phase against the blocks.
+    for (int s = 0; s < 12; s++) begin
+      if (skews[s][1] < -3 || skews[s][1] > 3 || skews[s][3] < -3 || skews[s][3] > 3 || skews[s][2] < -3 ||
+          real'(skews[s][2]) > null_steps + 3.0)
+        fail($sformatf("DR-10 at %s: outer step %0d left the skews at %0d %0d %0d, outside the bound", tone, s + 1,
+                       skews[s][1], skews[s][2], skews[s][3]));
+      if (s >= 5 && (real'(skews[s][2]) < null_steps - 2.0 || real'(skews[s][2]) > null_steps + 2.0 ||
+                     skews[s][1] < -2 || skews[s][1] > 2 || skews[s][3] < -2 || skews[s][3] > 2))
+        fail($sformatf("DR-10 at %s: after outer step %0d the skews are %0d %0d %0d, not within two steps of 0 %0.2f 0",
+                       tone, s + 1, skews[s][1], skews[s][2], skews[s][3], null_steps));
+    end
+  endfunction
+
   // closed skew loop runs: DR-5 and DR-10, with their listed misses
   task automatic test_skew(string name);
     int skews [16][4];
@@ -3000,6 +3016,12 @@ module ical_tb;
         schedule = 32'h0201;
         step_size = 64;
         passes = 2;
+      end
+      "loop_polarity_third": begin
+        set_tone(0, 1.0 / 3.0, 990.0, 0.3);
+        schedule = 32'h0201;
+        step_size = 64;
+        outer_steps = 12;
       end
       default: begin
         set_tone(0, 0.3613, 1500.0, 0.7);
@@ -3060,20 +3082,12 @@ module ical_tb;
           if (negative[0][t] != -positive[0][t])
             fail($sformatf("first outer step of track-and-hold %0d: %0d with SKEW_NEGATIVE, %0d without", t,
                            negative[0][t], positive[0][t]));
-        // The first steps couple the neighbours of the late track-and-hold by up to three steps,
-        // depending on the tone's phase against the blocks.
-        for (int s = 0; s < 12; s++) begin
-          if (positive[s][1] < -3 || positive[s][1] > 3 || positive[s][3] < -3 || positive[s][3] > 3 ||
-              positive[s][2] < -3 || real'(positive[s][2]) > null_steps + 3.0)
-            fail($sformatf("DR-10: outer step %0d left the skews at %0d %0d %0d, outside the bound", s + 1,
-                           positive[s][1], positive[s][2], positive[s][3]));
-          if (s >= 5 && (positive[s][1] < -2 || positive[s][1] > 2 || positive[s][3] < -2 || positive[s][3] > 2))
-            fail($sformatf("DR-10: after outer step %0d the neighbours are at %0d and %0d steps, not within two of 0",
-                           s + 1, positive[s][1], positive[s][3]));
-          if (s >= 5 && (real'(positive[s][2]) < null_steps - 2.0 || real'(positive[s][2]) > null_steps + 2.0))
-            fail($sformatf("DR-10: after outer step %0d the late track-and-hold is at %0d steps, not within two of %0.2f",
-                           s + 1, positive[s][2], null_steps));
-        end
+        check_polarity_convergence("0.37", null_steps, positive);
+      end
+      "loop_polarity_third": begin
+        null_steps = skew_null(1.0 / 3.0, 3);
+        $display("loop_polarity_third: one tone at 1/3 of the sample rate, null at %0.2f steps", null_steps);
+        check_polarity_convergence("1/3", null_steps, skews);
       end
       default: begin
         bit negative_ok;
@@ -3126,7 +3140,7 @@ module ical_tb;
         watchdog_edges = 120_000;
         test_loop_schedule();
       end
-      "loop_skew_noise", "loop_skew_tones", "loop_polarity", "loop_polarity_negative": begin
+      "loop_skew_noise", "loop_skew_tones", "loop_polarity", "loop_polarity_negative", "loop_polarity_third": begin
         watchdog_edges = 450_000;
         test_skew(test_name);
       end

@@ -8,9 +8,11 @@ out=build/bench
 mkdir -p "$out"
 
 # Listed misses stay runnable here and out of the signed-off list. They are
-# claims of the design review that the design does not meet (DR-5 with three
-# fixed tones, DR-10 with SKEW_NEGATIVE).
-misses="loop_skew_tones loop_polarity_negative"
+# claims that the design does not meet: DR-5 with three fixed tones, DR-10
+# with SKEW_NEGATIVE, and the default polarity with one tone at exactly a
+# third of the sample rate, which settles on the null for some tone phases
+# and cycles one to two steps from 0 for others.
+misses="loop_skew_tones loop_polarity_negative loop_polarity_third"
 
 # Read the source lists and the signed-off runs from design.json
 rtl_files=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
@@ -38,7 +40,7 @@ VERILOG
 # Build the bench without optimization. Its tasks are inlined into one large
 # coroutine that takes the compiler many minutes at -O1, and the runs are short.
 echo "building the bench in $out"
-if ! verilator --binary --timing -j 8 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+if ! verilator --binary --timing -j 4 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
         --output-groups 4 --output-split-cfuncs 1000 -MAKEFLAGS "OPT_FAST=-O0 OPT_GLOBAL=-O0" \
         --top-module ical_tb -Mdir "$out/obj" -o ical_tb \
         "$out/ICGx1_ASAP7_75t_R.v" tb/fakeram_256x64.v $rtl_files $bench_files \
