@@ -778,8 +778,8 @@ module ical_tb;
     do @(negedge clk); while (aclk !== 1'b0);
   endtask
 
-  task automatic issue_write(input logic [11:0] address, input logic [31:0] data, input logic [3:0] strobe,
-                             output bit accepted);
+  task automatic run_issue_write(input logic [11:0] address, input logic [31:0] data, input logic [3:0] strobe,
+                                 output bit accepted);
     bit address_done, data_done;
     int guard;
     to_drive();
@@ -811,7 +811,7 @@ module ical_tb;
     accesses_since_axi_reset++;
   endtask
 
-  task automatic take_write_response(output logic [1:0] response, output bit answered);
+  task automatic run_take_write_response(output logic [1:0] response, output bit answered);
     int guard;
     int delay;
     bit taken;
@@ -844,7 +844,7 @@ module ical_tb;
     answered = 1'b1;
   endtask
 
-  task automatic issue_read(input logic [11:0] address, output bit accepted);
+  task automatic run_issue_read(input logic [11:0] address, output bit accepted);
     int guard;
     bit done;
     to_drive();
@@ -869,7 +869,7 @@ module ical_tb;
     accesses_since_axi_reset++;
   endtask
 
-  task automatic take_read_response(output logic [31:0] data, output logic [1:0] response, output bit answered);
+  task automatic run_take_read_response(output logic [31:0] data, output logic [1:0] response, output bit answered);
     int guard;
     int delay;
     bit taken;
@@ -902,6 +902,64 @@ module ical_tb;
       end
     end
     answered = 1'b1;
+  endtask
+
+  // One process drives the master's handshakes, so the simulator builds them once and not at every call site.
+  // A call hands its arguments over and waits for that process to finish, with no change of timing.
+  typedef enum int {MASTER_WRITE, MASTER_WRITE_RESPONSE, MASTER_READ, MASTER_READ_RESPONSE} master_step_t;
+
+  master_step_t master_step;
+  logic [11:0]  master_address;
+  logic [31:0]  master_data;
+  logic [3:0]   master_strobe;
+  logic [1:0]   master_response;
+  bit           master_flag;
+  int           master_requests = 0;
+  int           master_served = 0;
+
+  initial forever begin : axi_master
+    wait (master_requests != master_served);
+    case (master_step)
+      MASTER_WRITE:          run_issue_write(master_address, master_data, master_strobe, master_flag);
+      MASTER_WRITE_RESPONSE: run_take_write_response(master_response, master_flag);
+      MASTER_READ:           run_issue_read(master_address, master_flag);
+      default:               run_take_read_response(master_data, master_response, master_flag);
+    endcase
+    master_served++;
+  end
+
+  task automatic master_run(master_step_t step);
+    master_step = step;
+    master_requests++;
+    wait (master_served == master_requests);
+  endtask
+
+  task automatic issue_write(input logic [11:0] address, input logic [31:0] data, input logic [3:0] strobe,
+                             output bit accepted);
+    master_address = address;
+    master_data = data;
+    master_strobe = strobe;
+    master_run(MASTER_WRITE);
+    accepted = master_flag;
+  endtask
+
+  task automatic take_write_response(output logic [1:0] response, output bit answered);
+    master_run(MASTER_WRITE_RESPONSE);
+    response = master_response;
+    answered = master_flag;
+  endtask
+
+  task automatic issue_read(input logic [11:0] address, output bit accepted);
+    master_address = address;
+    master_run(MASTER_READ);
+    accepted = master_flag;
+  endtask
+
+  task automatic take_read_response(output logic [31:0] data, output logic [1:0] response, output bit answered);
+    master_run(MASTER_READ_RESPONSE);
+    data = master_data;
+    response = master_response;
+    answered = master_flag;
   endtask
 
   task automatic axi_write(input logic [11:0] address, input logic [31:0] data, output logic [1:0] response,
@@ -3128,21 +3186,21 @@ module ical_tb;
     void'($value$plusargs("test=%s", test_name));
     $display("RUN %s", test_name);
     case (test_name)
-      "workload":     begin watchdog_edges = 40_000;    test_workload();     end
-      "lanes":        begin watchdog_edges = 40_000;    test_lanes();        end
-      "swap":         begin watchdog_edges = 40_000;    test_swap();         end
-      "registers":    begin watchdog_edges = 40_000;    test_registers();    end
-      "resets":       begin watchdog_edges = 40_000;    test_resets();       end
-      "stats_ring":   begin watchdog_edges = 200_000;   test_stats_ring();   end
-      "full_scale":   begin watchdog_edges = 40_000;    test_full_scale();   end
-      "loop_offset":  begin watchdog_edges = 120_000;   test_loop_offset();  end
+      "workload":     begin watchdog_edges = 40_000;    fork test_workload(); join     end
+      "lanes":        begin watchdog_edges = 40_000;    fork test_lanes(); join        end
+      "swap":         begin watchdog_edges = 40_000;    fork test_swap(); join         end
+      "registers":    begin watchdog_edges = 40_000;    fork test_registers(); join    end
+      "resets":       begin watchdog_edges = 40_000;    fork test_resets(); join       end
+      "stats_ring":   begin watchdog_edges = 200_000;   fork test_stats_ring(); join   end
+      "full_scale":   begin watchdog_edges = 40_000;    fork test_full_scale(); join   end
+      "loop_offset":  begin watchdog_edges = 120_000;   fork test_loop_offset(); join  end
       "loop_schedule", "loop_schedule_swap": begin
         watchdog_edges = 120_000;
-        test_loop_schedule();
+        fork test_loop_schedule(); join
       end
       "loop_skew_noise", "loop_skew_tones", "loop_polarity", "loop_polarity_negative", "loop_polarity_third": begin
         watchdog_edges = 450_000;
-        test_skew(test_name);
+        fork test_skew(test_name); join
       end
       default: fail($sformatf("unknown test %s", test_name));
     endcase

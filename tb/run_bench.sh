@@ -37,11 +37,10 @@ module ICGx1_ASAP7_75t_R (input CLK, input ENA, input SE, output GCLK);
 endmodule
 VERILOG
 
-# Build the bench without optimization. Its tasks are inlined into one large
-# coroutine that takes the compiler many minutes at -O1, and the runs are short.
+# Build the bench at -O1, as the sign-off does
 echo "building the bench in $out"
 if ! verilator --binary --timing -j 4 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
-        --output-groups 4 --output-split-cfuncs 1000 -MAKEFLAGS "OPT_FAST=-O0 OPT_GLOBAL=-O0" \
+        --output-groups 4 --output-split-cfuncs 1000 -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" \
         --top-module ical_tb -Mdir "$out/obj" -o ical_tb \
         "$out/ICGx1_ASAP7_75t_R.v" tb/fakeram_256x64.v $rtl_files $bench_files \
         > "$out/build.log" 2>&1; then
