@@ -120,11 +120,11 @@ module axi_checker (
     #0.01;
     foreach (ready_changes[i])
       if (ready_changes[i] != edge_time)
-        report($sformatf("a READY output changed at %0.3f ns, between the aclk edges at %0.3f ns and before; now AWREADY %b WREADY %b ARREADY %b",
+        report($sformatf("a READY output changed at %0.3f ns, off the aclk edges (next edge %0.3f ns); after that edge AWREADY %b WREADY %b ARREADY %b",
                          ready_changes[i], edge_time, awready, wready, arready));
     foreach (valid_changes[i])
       if (valid_changes[i] != edge_time)
-        report($sformatf("BVALID or RVALID changed at %0.3f ns, between the aclk edges at %0.3f ns and before; now BVALID %b RVALID %b",
+        report($sformatf("BVALID or RVALID changed at %0.3f ns, off the aclk edges (next edge %0.3f ns); after that edge BVALID %b RVALID %b",
                          valid_changes[i], edge_time, bvalid, rvalid));
     ready_changes.delete();
     valid_changes.delete();
