@@ -10,6 +10,10 @@ module ical_tb;
   localparam int CHECK_LAG = 600;
   localparam longint NEVER = 64'sd1 <<< 60;
 
+  // rising clk edges after rst_n rises: input cycle 0, and the first edge at which ddc_valid follows it
+  localparam int CYCLE_ZERO_EDGE = 5;
+  localparam int DDC_VALID_EDGE = 16;
+
   // ports
   logic         clk = 1'b0;
   logic         aclk = 1'b0;
@@ -77,6 +81,7 @@ module ical_tb;
   int axi_handshakes;
 
   axi_checker u_axi_checker (
+    .clk        (clk),
     .aclk       (aclk),
     .aresetn    (s_axi_aresetn),
     .core_rst_n (rst_n),
@@ -105,6 +110,7 @@ module ical_tb;
   longint edge_total = 0;
   int     core_run = 0;
   int     axi_run = 0;
+  int     core_aclk_run = 0;
   int     hist_n [RING];
 
   initial begin : clock_generator
@@ -119,9 +125,11 @@ module ical_tb;
       aclk = ~aclk;
       edge_total++;
       core_run = rst_n ? core_run + 1 : 0;
-      if (aclk)
+      if (aclk) begin
         axi_run = s_axi_aresetn ? axi_run + 1 : 0;
-      hist_n[edge_total & RING_MASK] = rst_n ? core_run - 3 : -1000;
+        core_aclk_run = rst_n ? core_aclk_run + 1 : 0;
+      end
+      hist_n[edge_total & RING_MASK] = rst_n ? core_run - CYCLE_ZERO_EDGE : -1000;
       #(next_time - $realtime);
       next_time = next_time + period_ns / 2.0;
       clk = 1'b0;
@@ -241,6 +249,8 @@ module ical_tb;
   real         tone_phase [8];
   real         hold_delay [4];
   int          gap_rotation_cycle = -1;
+  int          gap_rotation_cycle_second = -1;
+  bit          valid_held_low = 1'b0;
 
   // lanes vectors
   localparam int FILE_LINES = 8192;
@@ -270,7 +280,7 @@ module ical_tb;
     logic [3:0]  ph0;
     logic        valid;
     longint      cycle;
-    cycle = rst_n ? longint'(core_run + 1 - 3) : -1000;
+    cycle = rst_n ? longint'(core_run + 1 - CYCLE_ZERO_EDGE) : -1000;
     data = '0;
     ph0 = last_ph0 + 4'd8;
     valid = 1'b1;
@@ -336,8 +346,6 @@ module ical_tb;
             sample = sample + noise_dc;
           data[12*s +: 12] = clamp12(sample);
         end
-        if (gap_rotation_cycle >= 0 && cycle % 256 == gap_rotation_cycle)
-          valid = 1'b0;
       end
       STIM_TONES: begin
         for (int s = 0; s < 8; s++) begin
@@ -352,6 +360,10 @@ module ical_tb;
       end
       default: ;
     endcase
+    if (cycle >= 0 && (cycle % 256 == gap_rotation_cycle || cycle % 256 == gap_rotation_cycle_second))
+      valid = 1'b0;
+    if (valid_held_low)
+      valid = 1'b0;
 
     adc_data = data;
     adc_ph0 = ph0;
@@ -719,7 +731,7 @@ module ical_tb;
     now = edge_total;
     obs_data[now & RING_MASK] = ddc_data;
     obs_valid[now & RING_MASK] = ddc_valid;
-    obs_gate[now & RING_MASK] = rst_n && core_run >= 14;
+    obs_gate[now & RING_MASK] = rst_n && core_run >= DDC_VALID_EDGE;
     if (scan_out !== 16'd0)
       fail($sformatf("scan_out is %h with scan_en low", scan_out));
     if (throughput_on) begin
@@ -754,6 +766,7 @@ module ical_tb;
 
   int axi_timeout = 400;
   int accesses_since_axi_reset = 0;
+  int answers_since_core_reset = 0;
   int bready_delay_max = 0;
 
   // just after and just before an aclk rising edge
@@ -765,8 +778,8 @@ module ical_tb;
     do @(negedge clk); while (aclk !== 1'b0);
   endtask
 
-  task automatic issue_write(input logic [11:0] address, input logic [31:0] data, input logic [3:0] strobe,
-                             output bit accepted);
+  task automatic run_issue_write(input logic [11:0] address, input logic [31:0] data, input logic [3:0] strobe,
+                                 output bit accepted);
     bit address_done, data_done;
     int guard;
     to_drive();
@@ -798,7 +811,7 @@ module ical_tb;
     accesses_since_axi_reset++;
   endtask
 
-  task automatic take_write_response(output logic [1:0] response, output bit answered);
+  task automatic run_take_write_response(output logic [1:0] response, output bit answered);
     int guard;
     int delay;
     bit taken;
@@ -813,6 +826,7 @@ module ical_tb;
       if (s_axi_bvalid && s_axi_bready) begin
         taken = 1'b1;
         response = s_axi_bresp;
+        answers_since_core_reset++;
       end
       to_drive();
       if (taken) s_axi_bready = 1'b0;
@@ -830,7 +844,7 @@ module ical_tb;
     answered = 1'b1;
   endtask
 
-  task automatic issue_read(input logic [11:0] address, output bit accepted);
+  task automatic run_issue_read(input logic [11:0] address, output bit accepted);
     int guard;
     bit done;
     to_drive();
@@ -855,7 +869,7 @@ module ical_tb;
     accesses_since_axi_reset++;
   endtask
 
-  task automatic take_read_response(output logic [31:0] data, output logic [1:0] response, output bit answered);
+  task automatic run_take_read_response(output logic [31:0] data, output logic [1:0] response, output bit answered);
     int guard;
     int delay;
     bit taken;
@@ -872,6 +886,7 @@ module ical_tb;
         taken = 1'b1;
         data = s_axi_rdata;
         response = s_axi_rresp;
+        answers_since_core_reset++;
       end
       to_drive();
       if (taken) s_axi_rready = 1'b0;
@@ -887,6 +902,64 @@ module ical_tb;
       end
     end
     answered = 1'b1;
+  endtask
+
+  // One process drives the master's handshakes, so the simulator builds them once and not at every call site.
+  // A call hands its arguments over and waits for that process to finish, with no change of timing.
+  typedef enum int {MASTER_WRITE, MASTER_WRITE_RESPONSE, MASTER_READ, MASTER_READ_RESPONSE} master_step_t;
+
+  master_step_t master_step;
+  logic [11:0]  master_address;
+  logic [31:0]  master_data;
+  logic [3:0]   master_strobe;
+  logic [1:0]   master_response;
+  bit           master_flag;
+  int           master_requests = 0;
+  int           master_served = 0;
+
+  initial forever begin : axi_master
+    wait (master_requests != master_served);
+    case (master_step)
+      MASTER_WRITE:          run_issue_write(master_address, master_data, master_strobe, master_flag);
+      MASTER_WRITE_RESPONSE: run_take_write_response(master_response, master_flag);
+      MASTER_READ:           run_issue_read(master_address, master_flag);
+      default:               run_take_read_response(master_data, master_response, master_flag);
+    endcase
+    master_served++;
+  end
+
+  task automatic master_run(master_step_t step);
+    master_step = step;
+    master_requests++;
+    wait (master_served == master_requests);
+  endtask
+
+  task automatic issue_write(input logic [11:0] address, input logic [31:0] data, input logic [3:0] strobe,
+                             output bit accepted);
+    master_address = address;
+    master_data = data;
+    master_strobe = strobe;
+    master_run(MASTER_WRITE);
+    accepted = master_flag;
+  endtask
+
+  task automatic take_write_response(output logic [1:0] response, output bit answered);
+    master_run(MASTER_WRITE_RESPONSE);
+    response = master_response;
+    answered = master_flag;
+  endtask
+
+  task automatic issue_read(input logic [11:0] address, output bit accepted);
+    master_address = address;
+    master_run(MASTER_READ);
+    accepted = master_flag;
+  endtask
+
+  task automatic take_read_response(output logic [31:0] data, output logic [1:0] response, output bit answered);
+    master_run(MASTER_READ_RESPONSE);
+    data = master_data;
+    response = master_response;
+    answered = master_flag;
   endtask
 
   task automatic axi_write(input logic [11:0] address, input logic [31:0] data, output logic [1:0] response,
@@ -1050,14 +1123,20 @@ module ical_tb;
   // ------------------------------------------------------------------
 
   task automatic assert_core_reset(bit immediate);
-    longint edge_now;
     if (switch_pending)
       wait_switch_resolved();
     if (immediate)
       #(period_ns / 4.0);
     else
       quarter_after_fall();
+    drop_core_reset();
+  endtask
+
+  // take rst_n low now and forget what the reset makes unknown
+  task automatic drop_core_reset();
+    longint edge_now;
     rst_n = 1'b0;
+    answers_since_core_reset = 0;
     edge_now = edge_total;
     switch_pending = 1'b0;
     for (longint c = edge_now - 1; c <= edge_now + 1; c++)
@@ -1276,10 +1355,13 @@ module ical_tb;
     logic [31:0] status;
     logic [31:0] data;
     stim_kind = STIM_RANDOM;
+    valid_held_low = 1'b1;
     start_run();
     read_info();
     measure_latency();
-    write_ok(REG_CONTROL, 32'h3);
+    wait_edges(200);
+    freeze_without_samples("from reset with adc_valid low");
+    valid_held_low = 1'b0;
 
     // DR-3 with two very different sets
     for (int i = 0; i < 16; i++) entries[i] = (i % 2) ? 32'sd1500 : -32'sd1500;
@@ -1319,8 +1401,34 @@ module ical_tb;
     end
     write_ok(REG_CONTROL, 32'h3);
     check_bank_readback("after refused writes");
+
+    // loops running on valid samples, then no samples at all
+    wait_switch_resolved();
+    write_ok(REG_CONTROL, 32'h0);
+    wait_edges(600);
+    valid_held_low = 1'b1;
+    wait_edges(300);
+    freeze_without_samples("after the loops ran, with adc_valid low");
+    valid_held_low = 1'b0;
     wait_edges(300);
     drain_checks();
+  endtask
+
+  // With no epoch closing, setting both freeze bits hands the shadow set to software at once
+  task automatic freeze_without_samples(string label);
+    logic [31:0] status;
+    read_status(status);
+    if (status[0] !== 1'b0)
+      fail($sformatf("%s: STATUS.BUSY is set with no epoch closing", label));
+    write_ok(REG_CONTROL, 32'h3);
+    write_shadow(6, 32'h0000_0A5A);
+    software_copy();
+    write_shadow(6, 32'h0000_05A5);
+    write_shadow(22, 32'h0000_4567);
+    software_swap();
+    wait_switch_resolved();
+    check_bank_readback(label);
+    $display("swap: %s, both freeze bits set, then a shadow write, COPY and SWAP answered OKAY", label);
   endtask
 
   task automatic test_registers();
@@ -1730,6 +1838,16 @@ module ical_tb;
     release_core_reset();
     wait_edges(30);
     read_expect(REG_DEADBAND_SKEW, 32'h0, "(after the core reset)");
+
+    // rst_n falls off the clock edges around the aclk cycle in which ARREADY is high
+    $display("resets: core reset during a read handshake");
+    begin
+      real offsets [10] = '{-0.9, -0.45, -0.1, 0.03, 0.45, 0.9, 1.1, 1.45, 1.9, 1.97};
+      foreach (offsets[k])
+        core_reset_in_handshake(offsets[k], 32'h0BAD_0000 + k);
+    end
+
+    abandoned_stat_reads();
     write_ok(REG_CONTROL, 32'h3);
     random_set(entries, 1);
     program_shadow(entries);
@@ -1739,11 +1857,175 @@ module ical_tb;
     drain_checks();
   endtask
 
+  // Offer a read of DEADBAND_GAIN and take rst_n low at an offset, in clk periods, from the aclk edge at
+  // which ARREADY rises. The AXI checker judges the ready outputs between the edges.
+  task automatic core_reset_in_handshake(input real offset, input logic [31:0] value);
+    logic [31:0] data;
+    logic [1:0] response;
+    bit answered, taken, released;
+    int edges, handshake_edge;
+    string outcome;
+    write_ok(REG_DEADBAND_GAIN, value);
+    to_drive();
+    s_axi_araddr = REG_DEADBAND_GAIN;
+    s_axi_arvalid = 1'b1;
+    released = 1'b0;
+
+    // the reset, eight clk periods long
+    fork
+      begin
+        #(1.5 * period_ns + offset * period_ns);
+        drop_core_reset();
+        #(8.0 * period_ns);
+        quarter_after_fall();
+        rst_n = 1'b1;
+        released = 1'b1;
+      end
+    join_none
+
+    // sample ARREADY just before each aclk edge, and hold ARVALID until the handshake
+    taken = 1'b0;
+    edges = 0;
+    while (!taken && edges < 40) begin
+      to_sample();
+      #(period_ns / 2.0 - 0.005);
+      taken = s_axi_arready;
+      to_drive();
+      edges++;
+    end
+    handshake_edge = released ? core_aclk_run : -1;
+    s_axi_arvalid = 1'b0;
+    if (!taken) begin
+      fail($sformatf("read offered with rst_n falling at %0.2f clk periods never accepted", offset));
+      wait (released);
+      return;
+    end
+    accesses_since_axi_reset++;
+    take_read_response(data, response, answered);
+    wait (released);
+
+    // accepted before the release: SLVERR, or the value before the reset; after it: the reset value
+    if (handshake_edge >= 0) begin
+      outcome = $sformatf("accepted at aclk edge %0d after the release", handshake_edge);
+      if (handshake_edge != 5)
+        fail($sformatf("rst_n fell at %0.2f: the read waiting through the reset was accepted at aclk edge %0d after the release, expected 5",
+                       offset, handshake_edge));
+      if (response !== RESP_OKAY || data !== 32'h0)
+        fail($sformatf("rst_n fell at %0.2f: the read accepted after the release answered %0d with %h, expected OKAY with 0",
+                       offset, response, data));
+    end else if (response === RESP_SLVERR) begin
+      outcome = "accepted before the reset, SLVERR";
+    end else begin
+      outcome = "accepted before the reset, answered before it";
+      if (response !== RESP_OKAY || data !== value)
+        fail($sformatf("rst_n fell at %0.2f: the read answered %0d with %h, expected SLVERR or OKAY with %h", offset,
+                       response, data, value));
+    end
+    $display("resets: rst_n fell %0.2f clk periods from the ARREADY edge: %s", offset, outcome);
+
+    // no second answer
+    repeat (20) begin
+      to_sample();
+      if (s_axi_rvalid || s_axi_bvalid)
+        fail($sformatf("rst_n fell at %0.2f: a second response followed the read", offset));
+    end
+  endtask
+
+  // Abandon a STAT_LOW read that waits behind the block updates with a one-cycle AXI reset, then read STEP.
+  // The read is started at every aclk offset in the 64 cycles between the updates of its SRAM, once with an
+  // even and once with an odd number of answered accesses before the AXI reset.
+  task automatic abandoned_stat_reads();
+    logic [31:0] data;
+    logic [3:0]  phase;
+    int latency [32];
+    int fastest, slowest, waiting, odd_answers, even_answers;
+    longint base;
+    bit accepted;
+    $display("resets: AXI reset with a statistics read waiting behind the block updates");
+    assert_core_reset(1'b0);
+    wait_edges(6);
+    release_core_reset();
+    wait_edges(100);
+    write_ok(REG_STEP, 32'h0011_2233);
+
+    // phase of lane 0 in even cycles: its SRAM takes the updates of every even block
+    base = edge_total - longint'(hist_n[edge_total & RING_MASK]);
+    phase = hist_ph0[base & RING_MASK];
+    write_ok(REG_STAT_SELECT, {22'd0, 2'd0, phase, 4'd0});
+
+    // latency of the read at each offset, with no reset
+    fastest = 1000;
+    slowest = 0;
+    for (int k = 0; k < 32; k++) begin
+      logic [1:0] response;
+      bit answered;
+      wait_stat_offset(k);
+      issue_read(REG_STAT_LOW, accepted);
+      latency[k] = 0;
+      while (!s_axi_rvalid && latency[k] < 400) begin
+        to_sample();
+        latency[k]++;
+      end
+      to_drive();
+      take_read_response(data, response, answered);
+      if (latency[k] < fastest)
+        fastest = latency[k];
+      if (latency[k] > slowest)
+        slowest = latency[k];
+    end
+    waiting = 0;
+    for (int k = 0; k < 32; k++)
+      if (latency[k] >= fastest + 2)
+        waiting++;
+    $display("resets: STAT_LOW answered after %0d to %0d aclk cycles; %0d of 32 offsets wait two or more cycles for the SRAM",
+             fastest, slowest, waiting);
+    if (waiting == 0)
+      fail("no STAT_LOW read waited for the SRAM, so the AXI reset never met a waiting read");
+
+    // the same reads, abandoned
+    odd_answers = 0;
+    even_answers = 0;
+    for (int k = 0; k < 32; k++) begin
+      for (int parity = 0; parity < 2; parity++) begin
+        if ((answers_since_core_reset + 1) % 2 != parity)
+          read_ok(REG_STATUS, data);
+        write_ok(REG_STAT_SELECT, {22'd0, 2'd0, phase, 4'd0});
+        if (answers_since_core_reset % 2) odd_answers++;
+        else even_answers++;
+        wait_stat_offset(k);
+        issue_read(REG_STAT_LOW, accepted);
+        #(period_ns / 4.0);
+        s_axi_aresetn = 1'b0;
+        accesses_since_axi_reset = 0;
+        #0.01;
+        if (s_axi_rvalid !== 1'b0)
+          fail("RVALID did not drop at once when s_axi_aresetn fell");
+        #(2.0 * period_ns - 0.01);
+        s_axi_aresetn = 1'b1;
+        read_across_release(REG_STEP, "AXI", data);
+        if (data !== 32'h0011_2233)
+          fail($sformatf("offset %0d (answered after %0d aclk cycles without a reset), %0s answers before the AXI reset: STEP read %h, expected 00112233",
+                         k, latency[k], parity ? "an odd number of" : "an even number of", data));
+      end
+    end
+    $display("resets: 64 abandoned STAT_LOW reads, %0d after an odd and %0d after an even number of answers; STEP read back each time",
+             odd_answers, even_answers);
+    if (odd_answers == 0 || even_answers == 0)
+      fail("the abandoned reads did not meet both toggle values");
+  endtask
+
+  // wait until the next read issued starts at the given aclk offset in the 64-cycle period of the updates
+  task automatic wait_stat_offset(int k);
+    int guard;
+    guard = 0;
+    do begin
+      to_drive();
+      guard++;
+    end while (((hist_n[edge_total & RING_MASK] % 64) + 64) % 64 / 2 != k && guard < 100);
+  endtask
+
   // offer a read while the core is in reset; it must wait, then be accepted right after
   task automatic offer_read_in_core_reset(input logic [11:0] address, output logic [31:0] data);
-    logic [1:0] response;
-    bit answered;
-    int edges_after_release;
     to_drive();
     s_axi_araddr = address;
     s_axi_arvalid = 1'b1;
@@ -1753,51 +2035,50 @@ module ical_tb;
         fail("a READY output is high while the core is in reset");
     end
     release_core_reset();
-    edges_after_release = 0;
-    forever begin
-      to_sample();
-      edges_after_release++;
-      if (s_axi_arready) break;
-      if (edges_after_release > 8) begin
-        fail("read offered across the core reset not accepted within 8 aclk cycles of the release");
-        break;
-      end
-    end
-    to_drive();
-    s_axi_arvalid = 1'b0;
-    accesses_since_axi_reset++;
-    $display("resets: read offered in core reset accepted %0d aclk edges after rst_n rose", edges_after_release);
-    take_read_response(data, response, answered);
-    if (response !== RESP_OKAY)
-      fail("first access after the core reset answered SLVERR");
+    read_across_release(address, "core", data);
   endtask
 
-  // a read offered at the release of a reset is accepted within a few aclk cycles
+  // a read offered at the release of a reset is accepted as early as the reset allows
   task automatic read_first_after_reset(input logic [11:0] address, output logic [31:0] data, input string which);
+    read_across_release(address, which, data);
+  endtask
+
+  // hold ARVALID across a reset release; ARREADY first rises at aclk edge 4 after rst_n rises, 5 after s_axi_aresetn
+  task automatic read_across_release(input logic [11:0] address, input string which, output logic [31:0] data);
     logic [1:0] response;
     bit answered;
-    int edges_after_release;
-    to_drive();
-    s_axi_araddr = address;
-    s_axi_arvalid = 1'b1;
-    edges_after_release = 0;
-    forever begin
-      to_sample();
-      edges_after_release++;
-      if (s_axi_arready) break;
-      if (edges_after_release > 8) begin
-        fail($sformatf("read offered at the %s reset release not accepted within 8 aclk cycles", which));
-        break;
-      end
+    int rise_edge, first_edge, guard;
+    first_edge = which == "core" ? 4 : 5;
+    if (!s_axi_arvalid) begin
+      to_drive();
+      s_axi_araddr = address;
+      s_axi_arvalid = 1'b1;
     end
+    rise_edge = -1;
+    guard = 0;
+    while (rise_edge < 0 && guard < 24) begin
+      @(posedge aclk);
+      #(period_ns / 4.0);
+      if (s_axi_arready)
+        rise_edge = which == "core" ? core_aclk_run : axi_run;
+      guard++;
+    end
+    if (rise_edge < 0) begin
+      fail($sformatf("read offered across the %s reset release not accepted within 24 aclk cycles", which));
+      s_axi_arvalid = 1'b0;
+      return;
+    end
+    if (rise_edge != first_edge)
+      fail($sformatf("ARREADY first rose at aclk edge %0d after the %s reset released, expected %0d", rise_edge,
+                     which, first_edge));
+    @(posedge aclk);
     to_drive();
     s_axi_arvalid = 1'b0;
     accesses_since_axi_reset++;
-    $display("resets: first read after the %s reset accepted at aclk edge %0d after the release", which,
-             edges_after_release);
+    $display("resets: ARREADY rose at aclk edge %0d after the %s reset released", rise_edge, which);
     take_read_response(data, response, answered);
     if (response !== RESP_OKAY)
-      fail($sformatf("first access after the %s reset answered SLVERR", which));
+      fail($sformatf("first access after the %s reset answered %0d, expected OKAY", which, response));
   endtask
 
   // statistics words: the DUT against the model and an expect file
@@ -1937,6 +2218,139 @@ module ical_tb;
         end
       end
       $display("stats_ring: record sample counts of epochs 0 and 1 checked against the discarded blocks");
+    end
+
+    periodic_gap_run();
+  endtask
+
+  // One invalid cycle inside block 5 of every rotation. The block counter runs on, so block 5 never counts and
+  // its lanes 2 and 3 keep only what block 1 takes of them. A second gap in block 1 then leaves their four
+  // phases with no samples at all. Both make the epochs uneven while the loops run.
+  task automatic periodic_gap_run();
+    logic signed [31:0] entries [ENTRIES];
+    logic signed [31:0] lost_offsets [16];
+    logic [31:0] status;
+    logic [63:0] word;
+    logic [3:0] ph0_even;
+    bit lost [16];
+    longint base;
+    int epoch, full, lost_words;
+    bit swapped, offsets_moved;
+    $display("stats_ring: one invalid cycle in block 5 of every rotation, loops running");
+    assert_core_reset(1'b0);
+    controller_model_reset();
+    est_blocks_per_epoch = 128;
+    gap_free = 1'b0;
+    wait_edges(8);
+    release_core_reset();
+    wait_edges(2);
+    gap_rotation_cycle = 5 * 32 + 13;
+    write_ok(REG_WINDOW, 32'd16);
+    if (est_slots != 2)
+      fail($sformatf("the periodic gap run expects EST_SLOTS 2, INFO reads %0d", est_slots));
+    full = 16 * 16 * est_slots;
+
+    // blocks 1 and 5 take lanes 2 and 3, which carry these four phases
+    base = edge_total - longint'(hist_n[edge_total & RING_MASK]);
+    ph0_even = hist_ph0[base & RING_MASK];
+    foreach (lost[p]) lost[p] = 1'b0;
+    for (int lane = 2; lane < 4; lane++) begin
+      lost[(int'(ph0_even) + lane) % 16] = 1'b1;
+      lost[(int'(ph0_even) + lane + 8) % 16] = 1'b1;
+    end
+
+    // one gap a rotation, epochs 0 and 1
+    epoch = 0;
+    count_discards(1, 2, epoch);
+
+    // two gaps a rotation, epochs 2 and 3
+    $display("stats_ring: a second invalid cycle, in block 1 of every rotation");
+    gap_rotation_cycle_second = 1 * 32 + 13;
+    count_discards(2, 1, epoch);
+    for (int p = 0; p < 16; p++) lost_offsets[p] = bank_active[p];
+    count_discards(2, 1, epoch);
+
+    // freeze the loops so that nothing swaps while the records are read
+    set_control(3);
+    offsets_moved = 1'b0;
+    for (int p = 0; p < 16; p++) begin
+      if (bank_active[16 + p] != GAIN_ONE)
+        fail($sformatf("gain of phase %0d moved to %0d in uneven epochs", p, bank_active[16 + p]));
+      if (lost[p] && bank_active[p] != lost_offsets[p])
+        fail($sformatf("offset of phase %0d moved from %0d to %0d on an epoch with no samples of it", p,
+                       lost_offsets[p], bank_active[p]));
+      if (!lost[p] && bank_active[p] != 0)
+        offsets_moved = 1'b1;
+    end
+    if (!offsets_moved)
+      fail("no offset moved in four inner epochs with samples on twelve phases");
+
+    // records: half the samples on the four phases in epoch 1, none in epoch 3 and their totals written as 0
+    lost_words = 0;
+    for (int slot = 1; slot < 4; slot += 2)
+      for (int p = 0; p < 16; p++) begin
+        int expected;
+        expected = !lost[p] ? full : slot == 1 ? full / 2 : 0;
+        read_stat_word(slot, p, 3, word);
+        if (word[31:0] != expected)
+          fail($sformatf("slot %0d phase %0d holds %0d samples, expected %0d", slot, p, word[31:0], expected));
+        if (expected != 0)
+          continue;
+        for (int stat = 0; stat < 3; stat++) begin
+          read_stat_word(slot, p, stat, word);
+          lost_words++;
+          if (word !== 64'd0)
+            fail($sformatf("slot %0d phase %0d stat %0d of a phase with no samples reads %h, expected 0", slot, p,
+                           stat, word));
+        end
+      end
+    $display("stats_ring: record counts of epochs 1 and 3 checked, %0d totals of phases without samples read 0",
+             lost_words);
+    gap_rotation_cycle = -1;
+    gap_rotation_cycle_second = -1;
+    wait_edges(300);
+    drain_checks();
+    read_ok(REG_DISCARDS, status);
+    if (status !== est_discards)
+      fail($sformatf("DISCARDS is %0d, the bench model counts %0d", status, est_discards));
+  endtask
+
+  // follow epoch closes with the loops running, and check that DISCARDS rises by the gaps in each rotation
+  task automatic count_discards(int per_rotation, int closes, inout int epoch);
+    logic signed [31:0] entries [ENTRIES];
+    logic [31:0] status;
+    logic [31:0] first, last;
+    longint first_cycle, last_cycle;
+    bit swapped;
+    wait_rotation_position(40);
+    first_cycle = longint'(hist_n[edge_total & RING_MASK]);
+    read_ok(REG_DISCARDS, first);
+    for (int close = 0; close < closes; close++) begin
+      follow_epoch(epoch, epoch, swapped, entries, status);
+      $display("stats_ring: close %0d %s, offsets %0d %0d %0d %0d, gains %0d %0d", model_closes - 1, last_action,
+               entries[0], entries[1], entries[2], entries[3], entries[16], entries[17]);
+      if (last_action != "inner, offsets only")
+        fail($sformatf("close %0d with gaps in every rotation was %s, expected inner, offsets only", model_closes - 1,
+                       last_action));
+    end
+    wait_rotation_position(40);
+    last_cycle = longint'(hist_n[edge_total & RING_MASK]);
+    read_ok(REG_DISCARDS, last);
+    if (last - first != per_rotation * (last_cycle - first_cycle) / 256)
+      fail($sformatf("DISCARDS rose by %0d over %0d rotations, expected %0d a rotation", last - first,
+                     (last_cycle - first_cycle) / 256, per_rotation));
+    $display("stats_ring: DISCARDS went from %0d to %0d over %0d rotations", first, last,
+             (last_cycle - first_cycle) / 256);
+  endtask
+
+  // wait until the input cycle is at the given position in a rotation after the first
+  task automatic wait_rotation_position(int position);
+    int guard;
+    guard = 0;
+    while ((hist_n[edge_total & RING_MASK] < 256 || hist_n[edge_total & RING_MASK] % 256 != position) && guard < 600)
+    begin
+      @(negedge clk);
+      guard++;
     end
   endtask
 
@@ -2112,7 +2526,7 @@ module ical_tb;
     longint r [16];
     longint counts [16];
     longint step_sums [4];
-    longint s2_total, metric;
+    longint metric;
     bit seen, was_busy, clean, even, idle, inner_run, gain_run, outer_step, frozen_inner, frozen_outer;
     int busy_edges, slot, closing_generation, record_generation;
     string action;
@@ -2174,7 +2588,6 @@ module ical_tb;
     // expected run
     for (int i = 0; i < ENTRIES; i++) expected[i] = bank_active[i];
     outer_step = 1'b0;
-    s2_total = 0;
     if (idle) begin
       action = "idle";
       idle_epochs++;
@@ -2187,11 +2600,10 @@ module ical_tb;
     end else if (!model_outer) begin
       action = gain_run ? "inner" : inner_run ? "inner, offsets only" : "inner, frozen";
       if (inner_run) begin
-        for (int p = 0; p < 16; p++) s2_total += s2[p];
         for (int p = 0; p < 16; p++) begin
           if (magnitude(s1[p]) > deadband_offset)
             expected[p] = clamp_entry(longint'(bank_active[p]) + step_offset * sign_of(s1[p]), -2048, 2047);
-          metric = s2[p] - s2_total / 16;
+          metric = s2[p] - s2[0];
           if (gain_run && magnitude(metric) > (deadband_gain <<< 16))
             expected[16 + p] = clamp_entry(longint'(bank_active[16 + p]) - step_gain * sign_of(metric), 0, 65535);
         end
@@ -2255,8 +2667,8 @@ module ical_tb;
         fail($sformatf("run on slot %0d (%s): entry %0d is %0d, the update rule gives %0d", slot, action, i,
                        entries[i], expected[i]));
         if (inner_run && i < 32)
-          $display("       phase %0d: S1 %0d, S2 %0d, sum of S2 over 16 phases %0d, gain metric %0d", i % 16,
-                   s1[i % 16], s2[i % 16], s2_total, s2[i % 16] - s2_total / 16);
+          $display("       phase %0d: S1 %0d, S2 %0d, S2 of phase 0 %0d, gain metric %0d", i % 16,
+                   s1[i % 16], s2[i % 16], s2[0], s2[i % 16] - s2[0]);
         if (outer_step && i >= 32)
           $display("       R sums over the clean epochs: %0d %0d %0d %0d", step_sums[0], step_sums[1],
                    step_sums[2], step_sums[3]);
@@ -2418,7 +2830,57 @@ module ical_tb;
         switch_pending = 1'b0;
       end
     end
+    gain_reference_run();
     drain_checks();
+  endtask
+
+  // Sub-ADC 0 reads 8% high and the other 15 are matched: gain 0 holds and the others climb to it
+  task automatic gain_reference_run();
+    logic signed [31:0] entries [ENTRIES];
+    logic [31:0] status;
+    int epoch, step;
+    real target;
+    longint previous;
+    bit swapped;
+    $display("loop_offset: sub-ADC 0 8%% high, gain loop running with STEP.GAIN 255");
+    assert_core_reset(1'b0);
+    controller_model_reset();
+    noise_offset_phase = -1;
+    noise_gain_phase = 0;
+    noise_gain = 1.08;
+    wait_edges(8);
+    release_core_reset();
+    wait_edges(4);
+    write_ok(REG_WINDOW, 32'd16);
+    step = 255;
+    set_loop_registers(32'h0000_010F, 32'h0001_0001 | (step << 8), 32'h2);
+    target = 1.08 * 16384.0;
+    previous = 16384;
+    epoch = 0;
+    for (int e = 0; e < 8; e++) begin
+      follow_epoch(epoch, epoch, swapped, entries, status);
+      $display("loop_offset: gain epoch %0d %-20s gain[0] %0d gain[1] %0d gain[15] %0d", e, last_action, entries[16],
+               entries[17], entries[31]);
+      if (entries[16] != GAIN_ONE)
+        fail($sformatf("gain epoch %0d: gain of the reference sub-ADC 0 moved to %0d", e, entries[16]));
+      for (int p = 2; p < 16; p++)
+        if (entries[16 + p] != entries[17])
+          fail($sformatf("gain epoch %0d: gain of phase %0d is %0d, phase 1 has %0d", e, p, entries[16 + p],
+                         entries[17]));
+
+      // the first epoch holds the discarded first block, so it is uneven and leaves the gains alone
+      if (e == 0 && longint'(entries[17]) != previous)
+        fail($sformatf("gain epoch 0 is uneven, yet the gains moved to %0d", entries[17]));
+      if (e > 0 && real'(previous) < target - 40.0 && longint'(entries[17]) != previous + step)
+        fail($sformatf("gain epoch %0d: gain of phase 1 went from %0d to %0d, expected one step up towards %0.1f", e,
+                       previous, entries[17], target));
+      if (e > 0 && real'(previous) > target + 40.0 && longint'(entries[17]) != previous - step)
+        fail($sformatf("gain epoch %0d: gain of phase 1 went from %0d to %0d, expected one step down towards %0.1f", e,
+                       previous, entries[17], target));
+      previous = longint'(entries[17]);
+    end
+    if (real'(previous) < target - step || real'(previous) > target + step)
+      fail($sformatf("gains 1 to 15 ended at %0d, not within one step of %0.1f", previous, target));
   endtask
 
   // SR-4 uneven epochs and the counts of frozen loops, and SR-9 with a software swap while idle
@@ -2555,6 +3017,22 @@ module ical_tb;
     return real'(steps_late) * omega / slope;
   endfunction
 
+  // twelve outer steps with the default polarity settle on the null of the tone
+  function automatic void check_polarity_convergence(string tone, real null_steps, int skews [16][4]);
+    // The first steps couple the neighbours of the late track-and-hold by up to three steps,
+    // depending on the tone's phase against the blocks.
+    for (int s = 0; s < 12; s++) begin
+      if (skews[s][1] < -3 || skews[s][1] > 3 || skews[s][3] < -3 || skews[s][3] > 3 || skews[s][2] < -3 ||
+          real'(skews[s][2]) > null_steps + 3.0)
+        fail($sformatf("DR-10 at %s: outer step %0d left the skews at %0d %0d %0d, outside the bound", tone, s + 1,
+                       skews[s][1], skews[s][2], skews[s][3]));
+      if (s >= 5 && (real'(skews[s][2]) < null_steps - 2.0 || real'(skews[s][2]) > null_steps + 2.0 ||
+                     skews[s][1] < -2 || skews[s][1] > 2 || skews[s][3] < -2 || skews[s][3] > 2))
+        fail($sformatf("DR-10 at %s: after outer step %0d the skews are %0d %0d %0d, not within two steps of 0 %0.2f 0",
+                       tone, s + 1, skews[s][1], skews[s][2], skews[s][3], null_steps));
+    end
+  endfunction
+
   // closed skew loop runs: DR-5 and DR-10, with their listed misses
   task automatic test_skew(string name);
     int skews [16][4];
@@ -2596,6 +3074,12 @@ module ical_tb;
         schedule = 32'h0201;
         step_size = 64;
         passes = 2;
+      end
+      "loop_polarity_third": begin
+        set_tone(0, 1.0 / 3.0, 990.0, 0.3);
+        schedule = 32'h0201;
+        step_size = 64;
+        outer_steps = 12;
       end
       default: begin
         set_tone(0, 0.3613, 1500.0, 0.7);
@@ -2656,15 +3140,12 @@ module ical_tb;
           if (negative[0][t] != -positive[0][t])
             fail($sformatf("first outer step of track-and-hold %0d: %0d with SKEW_NEGATIVE, %0d without", t,
                            negative[0][t], positive[0][t]));
-        for (int s = 0; s < 12; s++) begin
-          if (positive[s][1] < -2 || positive[s][1] > 2 || positive[s][3] < -2 || positive[s][3] > 2 ||
-              positive[s][2] < -2 || real'(positive[s][2]) > null_steps + 2.0)
-            fail($sformatf("DR-10: outer step %0d left the skews at %0d %0d %0d, outside the bound", s + 1,
-                           positive[s][1], positive[s][2], positive[s][3]));
-          if (s >= 5 && (real'(positive[s][2]) < null_steps - 2.0 || real'(positive[s][2]) > null_steps + 2.0))
-            fail($sformatf("DR-10: after outer step %0d the late track-and-hold is at %0d steps, not within two of %0.2f",
-                           s + 1, positive[s][2], null_steps));
-        end
+        check_polarity_convergence("0.37", null_steps, positive);
+      end
+      "loop_polarity_third": begin
+        null_steps = skew_null(1.0 / 3.0, 3);
+        $display("loop_polarity_third: one tone at 1/3 of the sample rate, null at %0.2f steps", null_steps);
+        check_polarity_convergence("1/3", null_steps, skews);
       end
       default: begin
         bit negative_ok;
@@ -2705,21 +3186,21 @@ module ical_tb;
     void'($value$plusargs("test=%s", test_name));
     $display("RUN %s", test_name);
     case (test_name)
-      "workload":     begin watchdog_edges = 40_000;    test_workload();     end
-      "lanes":        begin watchdog_edges = 40_000;    test_lanes();        end
-      "swap":         begin watchdog_edges = 40_000;    test_swap();         end
-      "registers":    begin watchdog_edges = 40_000;    test_registers();    end
-      "resets":       begin watchdog_edges = 40_000;    test_resets();       end
-      "stats_ring":   begin watchdog_edges = 200_000;   test_stats_ring();   end
-      "full_scale":   begin watchdog_edges = 40_000;    test_full_scale();   end
-      "loop_offset":  begin watchdog_edges = 120_000;   test_loop_offset();  end
+      "workload":     begin watchdog_edges = 40_000;    fork test_workload(); join     end
+      "lanes":        begin watchdog_edges = 40_000;    fork test_lanes(); join        end
+      "swap":         begin watchdog_edges = 40_000;    fork test_swap(); join         end
+      "registers":    begin watchdog_edges = 40_000;    fork test_registers(); join    end
+      "resets":       begin watchdog_edges = 40_000;    fork test_resets(); join       end
+      "stats_ring":   begin watchdog_edges = 200_000;   fork test_stats_ring(); join   end
+      "full_scale":   begin watchdog_edges = 40_000;    fork test_full_scale(); join   end
+      "loop_offset":  begin watchdog_edges = 120_000;   fork test_loop_offset(); join  end
       "loop_schedule", "loop_schedule_swap": begin
         watchdog_edges = 120_000;
-        test_loop_schedule();
+        fork test_loop_schedule(); join
       end
-      "loop_skew_noise", "loop_skew_tones", "loop_polarity", "loop_polarity_negative": begin
+      "loop_skew_noise", "loop_skew_tones", "loop_polarity", "loop_polarity_negative", "loop_polarity_third": begin
         watchdog_edges = 450_000;
-        test_skew(test_name);
+        fork test_skew(test_name); join
       end
       default: fail($sformatf("unknown test %s", test_name));
     endcase
