@@ -239,9 +239,9 @@ Second review of the plan
 
 A later pass read the plan and the statement of work again and worked six
 more cases by hand. Each case was turned into a directed check and run on
-the design as it stood. Two held and were fixed at the cause, three were
-already handled by the specification, and one rests on a premise that the
-model does not bear out.
+the design as it stood. Two held and were fixed at the cause (R2-2 and
+R2-3). The other four were already handled by the specification, and one
+of them (R2-1) rests on a premise that the model does not bear out.
 
 .. list-table::
    :header-rows: 1
@@ -257,11 +257,17 @@ model does not bear out.
        as the plan's quarter-rate rule asks, the skew loop runs to
        saturation.
      - High
-     - Already handled. The specification sets no quarter-rate rule: the
-       default polarity converges for every input (see DR-10), and the
-       model and the bench converge at exactly a third of the sample rate
-       with it. ``SKEW_NEGATIVE`` stays as a register.
-     - ``loop_polarity`` run, model test at a third of the sample rate
+     - Already handled. The specification sets no quarter-rate rule, and
+       the default polarity is right for every input (see DR-10): at
+       exactly a third of the sample rate it never walks away, and with
+       ``SKEW_NEGATIVE`` the skew does. A noiseless tone at exactly that
+       rate settles on the null for some tone phases and cycles one to two
+       steps from zero for others, because its quantization error repeats
+       every three samples. One LSB rms of noise removes that bias in the
+       model. ``SKEW_NEGATIVE`` stays as a register.
+     - ``loop_polarity`` run, model tests at a third of the sample rate
+       with and without noise. The noiseless bench case is a listed miss
+       (``loop_polarity_third``).
    * - R2-2
      - The core reset synchronizer's output asserted at an arbitrary time
        into live ``aclk`` logic, so the slave could drop ``s_axi_arready``
@@ -274,7 +280,9 @@ model does not bear out.
        synchronizer is gone.
      - Reset fan-out check (``make reset-check``, 91 ``aclk`` endpoints
        and three ready outputs on the old RTL, none now) and the
-       ``resets`` run
+       ``resets`` run, whose AXI checker fails any ready or valid change
+       off an ``aclk`` edge over ten offsets of the ``rst_n`` fall (seven
+       failed on the old RTL)
    * - R2-3
      - With the gain metric against the mean of all 16 phases, one sub-ADC
        reading 8% high drags the 15 others up while its own gain falls,
@@ -284,14 +292,16 @@ model does not bear out.
        On the old rule the model ran gain_0 from 16384 to 15616 in 50
        epochs. With the reference it stays at 16384 and the other 15
        settle within four steps of 1.08.
-     - Model gain reference test, bench gain run
+     - Model gain reference test, ``loop_offset`` run (gain_0 fell to
+       15619 there on the old RTL)
    * - R2-4
      - A freeze waits for an epoch boundary, so with ``adc_valid`` low
        software can never write the shadow set.
      - Medium
      - Already handled. Ownership follows the freeze bits and ``BUSY``
        directly, and the specification now says so.
-     - ``registers`` run
+     - ``swap`` run, with ``adc_valid`` low from reset and again after the
+       loops have run
    * - R2-5
      - A discarded block that advances the lane rotation leaves some
        phases with stale or unequal totals that the gain loop compares.
@@ -301,7 +311,9 @@ model does not bear out.
        rotation advances with every block, as now stated. A gap at the
        same place in every rotation therefore stops the gain and skew
        loops, which the specification states as a limitation.
-     - ``stats_ring`` run, model periodic-gap test
+     - ``stats_ring`` run: one gap a rotation leaves four phases with 256
+       of 512 samples, two gaps leave them none and their totals zero, and
+       no gain moves. Model periodic-gap test.
    * - R2-6
      - After a one-cycle AXI reset, the answer to a statistics read that
        waited in the core completes the next read with the wrong data.
@@ -309,4 +321,8 @@ model does not bear out.
      - Already handled (SR-3). The core drops unanswered requests while
        the AXI side is in reset, and both sides reload their toggle
        copies during either reset.
-     - ``resets`` run
+     - ``resets`` run: a ``STAT_LOW`` read abandoned at each of 32
+       offsets against the SRAM's updates, after an even and an odd
+       number of answers, then a step-size read that must return its own
+       value. With the drop removed from a copy of the RTL, the step-size
+       read returned statistics words.
