@@ -247,6 +247,7 @@ module ical_tb;
   real         tone_frequency [8];
   real         tone_amplitude [8];
   real         tone_phase [8];
+  longint      tone_origin = 0;
   real         hold_delay [4];
   int          gap_rotation_cycle = -1;
   int          gap_rotation_cycle_second = -1;
@@ -351,7 +352,7 @@ module ical_tb;
         for (int s = 0; s < 8; s++) begin
           real t;
           real sample;
-          t = real'(8 * edge_number + s) + hold_delay[(int'(ph0) + s) % 4];
+          t = real'(8 * (edge_number - tone_origin) + s) + hold_delay[(int'(ph0) + s) % 4];
           sample = 0.0;
           for (int k = 0; k < tone_count; k++)
             sample = sample + tone_amplitude[k] * $cos(2.0 * 3.14159265358979 * tone_frequency[k] * t + tone_phase[k]);
@@ -3033,28 +3034,47 @@ module ical_tb;
     end
   endfunction
 
+  // phase of a tone that starts the given number of input cycles later
+  function automatic real delayed_phase(real frequency, real phase, int cycles);
+    return phase - 2.0 * 3.14159265358979 * frequency * real'(8 * cycles);
+  endfunction
+
+  // DR-5: the skews stay within one step of 0 0 3 0 over the given outer steps
+  function automatic void check_skews_near_null(string label, int first, int last, int skews [16][4]);
+    for (int s = first; s <= last; s++)
+      if (skews[s][2] < 2 || skews[s][2] > 4 || skews[s][1] < -1 || skews[s][1] > 1 || skews[s][3] < -1 ||
+          skews[s][3] > 1 || skews[s][0] != 0)
+        fail($sformatf("DR-5%s: after outer step %0d the skews %0d %0d %0d %0d are not within one step of 0 0 3 0",
+                       label, s + 1, skews[s][0], skews[s][1], skews[s][2], skews[s][3]));
+  endfunction
+
   // closed skew loop runs: DR-5 and DR-10, with their listed misses
   task automatic test_skew(string name);
     int skews [16][4];
     int negative [16][4];
     int positive [16][4];
-    int control, schedule, step_size, outer_steps, passes;
+    int control, schedule, step_size, outer_steps, passes, errors_before;
+    int tone_delays [4] = '{0, 2, -2, 1};
+    string delay_labels [4] = '{"tones on time", "tones two cycles late", "tones two cycles early", "tones one cycle late"};
+    real third_phases [4] = '{0.3, 1.0, 2.0, 5.0};
     real null_steps;
+    longint anchor;
+    string label, failed_sets, outcome;
     stim_kind = STIM_TONES;
     tone_count = 0;
     ph0_start = 4'd0;
     passes = 1;
     control = 32'h1;
     schedule = 32'h0F01;
+    label = "";
+    failed_sets = "";
 
-    // stimulus and loop settings
+    // loop settings
     case (name)
       "loop_skew_tones": begin
-        set_tone(0, 0.0713, 600.0, 0.3);
-        set_tone(1, 0.1377, 500.0, 1.7);
-        set_tone(2, 0.1931, 400.0, 4.1);
         step_size = 128;
         outer_steps = 4;
+        passes = 4;
       end
       "loop_skew_noise": begin
         // the eight random tones from 0.02 to 0.15 of the sample rate, 500 LSB rms, of the model's DR-5 test
@@ -3076,10 +3096,10 @@ module ical_tb;
         passes = 2;
       end
       "loop_polarity_third": begin
-        set_tone(0, 1.0 / 3.0, 990.0, 0.3);
         schedule = 32'h0201;
         step_size = 64;
         outer_steps = 12;
+        passes = 4;
       end
       default: begin
         set_tone(0, 0.3613, 1500.0, 0.7);
@@ -3092,41 +3112,70 @@ module ical_tb;
     start_run();
     read_info();
     measure_latency();
+    anchor = edge_total - core_run;
 
-    // one outer step with SKEW_NEGATIVE, then a reset and twelve with the default polarity
+    // passes: phase sets of the listed misses, or SKEW_NEGATIVE and then the default polarity
     for (int pass = 0; pass < passes; pass++) begin
-      if (name == "loop_polarity") begin
-        control = pass == 0 ? 32'h5 : 32'h1;
-        outer_steps = pass == 0 ? 1 : 12;
-      end
+      case (name)
+        "loop_skew_tones": begin
+          set_tone(0, 0.0713, 600.0, delayed_phase(0.0713, 0.3, tone_delays[pass]));
+          set_tone(1, 0.1377, 500.0, delayed_phase(0.1377, 1.7, tone_delays[pass]));
+          set_tone(2, 0.1931, 400.0, delayed_phase(0.1931, 4.1, tone_delays[pass]));
+          label = delay_labels[pass];
+        end
+        "loop_polarity": begin
+          control = pass == 0 ? 32'h5 : 32'h1;
+          outer_steps = pass == 0 ? 1 : 12;
+        end
+        "loop_polarity_third": begin
+          set_tone(0, 1.0 / 3.0, 990.0, third_phases[pass]);
+          label = $sformatf("1/3, phase %0.1f", third_phases[pass]);
+        end
+        default: ;
+      endcase
+
+      // restart the core and time the tones from its new cycle 0 as in the first pass
       if (pass > 0) begin
         assert_core_reset(1'b0);
         controller_model_reset();
         wait_edges(8);
         release_core_reset();
+        tone_origin = edge_total - core_run - anchor;
         wait_edges(4);
       end
+
+      errors_before = errors;
       skew_experiment(control, schedule, 2, 3, step_size, outer_steps, skews);
       if (pass == 0)
         negative = skews;
       positive = skews;
+
+      // verdict of each phase set
+      if (name == "loop_skew_tones")
+        check_skews_near_null($sformatf(" with %s", label), 2, 3, skews);
+      if (name == "loop_polarity_third")
+        check_polarity_convergence(label, skew_null(1.0 / 3.0, 3), skews);
+      if (name == "loop_skew_tones" || name == "loop_polarity_third") begin
+        outcome = "met";
+        if (errors != errors_before) begin
+          outcome = "missed";
+          failed_sets = {failed_sets, $sformatf(" %0d", pass + 1)};
+        end
+        $display("%s: phase set %0d, %s: final skews %0d %0d %0d %0d, %s", name, pass + 1, label,
+                 skews[outer_steps - 1][0], skews[outer_steps - 1][1], skews[outer_steps - 1][2],
+                 skews[outer_steps - 1][3], outcome);
+      end
     end
 
     // verdict
     case (name)
-      "loop_skew_tones":
-        for (int s = 2; s < 4; s++) begin
-          if (skews[s][2] < 2 || skews[s][2] > 4 || skews[s][1] < -1 || skews[s][1] > 1 || skews[s][3] < -1 ||
-              skews[s][3] > 1 || skews[s][0] != 0)
-            fail($sformatf("after outer step %0d the skews %0d %0d %0d %0d are not within one step of 0 0 3 0", s + 1,
-                           skews[s][0], skews[s][1], skews[s][2], skews[s][3]));
-        end
+      "loop_skew_tones", "loop_polarity_third":
+        if (failed_sets == "")
+          $display("%s: the claim holds for all %0d phase sets", name, passes);
+        else
+          $display("%s: the claim fails for phase sets%s of %0d", name, failed_sets, passes);
       "loop_skew_noise": begin
-        for (int s = 2; s < 6; s++)
-          if (skews[s][2] < 2 || skews[s][2] > 4 || skews[s][1] < -1 || skews[s][1] > 1 || skews[s][3] < -1 ||
-              skews[s][3] > 1 || skews[s][0] != 0)
-            fail($sformatf("DR-5: after outer step %0d the skews %0d %0d %0d %0d are not within one step of 0 0 3 0",
-                           s + 1, skews[s][0], skews[s][1], skews[s][2], skews[s][3]));
+        check_skews_near_null("", 2, 5, skews);
         $display("loop_skew_noise: skews checked within one step of 0 0 3 0 from outer step 3 to 6");
       end
       "loop_polarity": begin
@@ -3141,11 +3190,6 @@ module ical_tb;
             fail($sformatf("first outer step of track-and-hold %0d: %0d with SKEW_NEGATIVE, %0d without", t,
                            negative[0][t], positive[0][t]));
         check_polarity_convergence("0.37", null_steps, positive);
-      end
-      "loop_polarity_third": begin
-        null_steps = skew_null(1.0 / 3.0, 3);
-        $display("loop_polarity_third: one tone at 1/3 of the sample rate, null at %0.2f steps", null_steps);
-        check_polarity_convergence("1/3", null_steps, skews);
       end
       default: begin
         bit negative_ok;
@@ -3198,8 +3242,12 @@ module ical_tb;
         watchdog_edges = 120_000;
         fork test_loop_schedule(); join
       end
-      "loop_skew_noise", "loop_skew_tones", "loop_polarity", "loop_polarity_negative", "loop_polarity_third": begin
+      "loop_skew_noise", "loop_polarity", "loop_polarity_negative": begin
         watchdog_edges = 450_000;
+        fork test_skew(test_name); join
+      end
+      "loop_skew_tones", "loop_polarity_third": begin
+        watchdog_edges = 1_300_000;
         fork test_skew(test_name); join
       end
       default: fail($sformatf("unknown test %s", test_name));

@@ -9,9 +9,10 @@ mkdir -p "$out"
 
 # Listed misses stay runnable here and out of the signed-off list. They are
 # claims that the design does not meet: DR-5 with three fixed tones, DR-10
-# with SKEW_NEGATIVE, and the default polarity with one tone at exactly a
-# third of the sample rate, which settles on the null for some tone phases
-# and cycles one to two steps from 0 for others.
+# with SKEW_NEGATIVE, and the default polarity with one noiseless tone at
+# exactly a third of the sample rate. The first and the last repeat the loop
+# for four phase sets of their tones and fail if any set fails, because the
+# outcome depends on where the tones fall against the estimator blocks.
 misses="loop_skew_tones loop_polarity_negative loop_polarity_third"
 
 # Read the source lists and the signed-off runs from design.json
@@ -69,7 +70,11 @@ while IFS= read -r plusargs; do
         printf '%-28s FAIL %6.2f s  (%s)\n' "$name" "$seconds" "$log"
     fi
     if [ "$mode" = misses ]; then
-        grep -m 3 '^ERROR' "$log" | sed 's/^/    /'
+        if grep -q ': phase set ' "$log"; then
+            grep ': phase set ' "$log" | sed 's/^/    /'
+        else
+            grep -m 3 '^ERROR' "$log" | sed 's/^/    /'
+        fi
     fi
 done <<< "$runs"
 echo "$passed passed, $failed failed"
