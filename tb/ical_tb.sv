@@ -165,6 +165,14 @@ module ical_tb;
     return int'(random32() % limit);
   endfunction
 
+  // draw unit normal noise by the Box-Muller transform
+  function automatic real random_normal();
+    real radius, angle;
+    radius = $sqrt(-2.0 * $ln((real'(random32() >> 8) + 1.0) / 16777216.0));
+    angle = 2.0 * 3.14159265358979 * real'(random32() >> 8) / 16777216.0;
+    return radius * $cos(angle);
+  endfunction
+
   function automatic void fail(string what);
     errors++;
     if (errors <= 40)
@@ -248,6 +256,7 @@ module ical_tb;
   real         tone_amplitude [8];
   real         tone_phase [8];
   longint      tone_origin = 0;
+  real         tone_noise = 0.0;
   real         hold_delay [4];
   int          gap_rotation_cycle = -1;
   int          gap_rotation_cycle_second = -1;
@@ -356,6 +365,8 @@ module ical_tb;
           sample = 0.0;
           for (int k = 0; k < tone_count; k++)
             sample = sample + tone_amplitude[k] * $cos(2.0 * 3.14159265358979 * tone_frequency[k] * t + tone_phase[k]);
+          if (tone_noise > 0.0)
+            sample = sample + tone_noise * random_normal();
           data[12*s +: 12] = clamp12(sample);
         end
       end
@@ -3057,9 +3068,11 @@ module ical_tb;
     int tone_delays [4] = '{0, 2, -2, 1};
     string delay_labels [4] = '{"tones on time", "tones two cycles late", "tones two cycles early", "tones one cycle late"};
     real third_phases [4] = '{0.3, 1.0, 2.0, 5.0};
+    real noisy_phases [2] = '{0.3, 5.0};
     real null_steps;
     longint anchor;
     string label, failed_sets, outcome;
+    bit phase_sets;
     stim_kind = STIM_TONES;
     tone_count = 0;
     ph0_start = 4'd0;
@@ -3068,6 +3081,7 @@ module ical_tb;
     schedule = 32'h0F01;
     label = "";
     failed_sets = "";
+    phase_sets = name inside {"loop_skew_tones", "loop_polarity_third", "loop_polarity_third_noise"};
 
     // loop settings
     case (name)
@@ -3095,11 +3109,12 @@ module ical_tb;
         step_size = 64;
         passes = 2;
       end
-      "loop_polarity_third": begin
+      "loop_polarity_third", "loop_polarity_third_noise": begin
         schedule = 32'h0201;
         step_size = 64;
         outer_steps = 12;
-        passes = 4;
+        passes = name == "loop_polarity_third" ? 4 : 2;
+        tone_noise = name == "loop_polarity_third" ? 0.0 : 1.0;
       end
       default: begin
         set_tone(0, 0.3613, 1500.0, 0.7);
@@ -3131,6 +3146,10 @@ module ical_tb;
           set_tone(0, 1.0 / 3.0, 990.0, third_phases[pass]);
           label = $sformatf("1/3, phase %0.1f", third_phases[pass]);
         end
+        "loop_polarity_third_noise": begin
+          set_tone(0, 1.0 / 3.0, 990.0, noisy_phases[pass]);
+          label = $sformatf("1/3 with 1 LSB rms noise, phase %0.1f", noisy_phases[pass]);
+        end
         default: ;
       endcase
 
@@ -3153,9 +3172,9 @@ module ical_tb;
       // verdict of each phase set
       if (name == "loop_skew_tones")
         check_skews_near_null($sformatf(" with %s", label), 2, 3, skews);
-      if (name == "loop_polarity_third")
+      if (name == "loop_polarity_third" || name == "loop_polarity_third_noise")
         check_polarity_convergence(label, skew_null(1.0 / 3.0, 3), skews);
-      if (name == "loop_skew_tones" || name == "loop_polarity_third") begin
+      if (phase_sets) begin
         outcome = "met";
         if (errors != errors_before) begin
           outcome = "missed";
@@ -3169,7 +3188,7 @@ module ical_tb;
 
     // verdict
     case (name)
-      "loop_skew_tones", "loop_polarity_third":
+      "loop_skew_tones", "loop_polarity_third", "loop_polarity_third_noise":
         if (failed_sets == "")
           $display("%s: the claim holds for all %0d phase sets", name, passes);
         else
@@ -3246,7 +3265,7 @@ module ical_tb;
         watchdog_edges = 450_000;
         fork test_skew(test_name); join
       end
-      "loop_skew_tones", "loop_polarity_third": begin
+      "loop_skew_tones", "loop_polarity_third", "loop_polarity_third_noise": begin
         watchdog_edges = 1_300_000;
         fork test_skew(test_name); join
       end

@@ -9,11 +9,12 @@ mkdir -p "$out"
 
 # Listed misses stay runnable here and out of the signed-off list. They are
 # claims that the design does not meet: DR-5 with three fixed tones, DR-10
-# with SKEW_NEGATIVE, and the default polarity with one noiseless tone at
-# exactly a third of the sample rate. The first and the last repeat the loop
-# for four phase sets of their tones and fail if any set fails, because the
-# outcome depends on where the tones fall against the estimator blocks.
-misses="loop_skew_tones loop_polarity_negative loop_polarity_third"
+# with SKEW_NEGATIVE, and the default polarity with one tone at exactly a
+# third of the sample rate, noiseless and with 1 LSB rms of noise. All but
+# the SKEW_NEGATIVE run repeat the loop for several phase sets of their tones
+# and fail if any set fails, because the outcome depends on where the tones
+# fall against the estimator blocks.
+misses="loop_skew_tones loop_polarity_negative loop_polarity_third loop_polarity_third_noise"
 
 # Read the source lists and the signed-off runs from design.json
 rtl_files=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
