@@ -10,9 +10,11 @@ mkdir -p "$out"
 # Listed misses stay runnable here and out of the signed-off list. They are
 # claims that the design does not meet: DR-5 with three fixed tones, DR-10
 # with SKEW_NEGATIVE, and the default polarity with one tone at exactly a
-# third of the sample rate, which settles on the null for some tone phases
-# and cycles one to two steps from 0 for others.
-misses="loop_skew_tones loop_polarity_negative loop_polarity_third"
+# third of the sample rate, noiseless and with 1 LSB rms of noise. All but
+# the SKEW_NEGATIVE run repeat the loop for several phase sets of their tones
+# and fail if any set fails, because the outcome depends on where the tones
+# fall against the estimator blocks.
+misses="loop_skew_tones loop_polarity_negative loop_polarity_third loop_polarity_third_noise"
 
 # Read the source lists and the signed-off runs from design.json
 rtl_files=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
@@ -69,7 +71,11 @@ while IFS= read -r plusargs; do
         printf '%-28s FAIL %6.2f s  (%s)\n' "$name" "$seconds" "$log"
     fi
     if [ "$mode" = misses ]; then
-        grep -m 3 '^ERROR' "$log" | sed 's/^/    /'
+        if grep -q ': phase set ' "$log"; then
+            grep ': phase set ' "$log" | sed 's/^/    /'
+        else
+            grep -m 3 '^ERROR' "$log" | sed 's/^/    /'
+        fi
     fi
 done <<< "$runs"
 echo "$passed passed, $failed failed"
