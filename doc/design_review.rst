@@ -260,14 +260,15 @@ of them (R2-1) rests on a premise that the model does not bear out.
      - Already handled. The specification sets no quarter-rate rule, and
        the default polarity is right for every input (see DR-10): at
        exactly a third of the sample rate it never walks away, and with
-       ``SKEW_NEGATIVE`` the skew does. A noiseless tone at exactly that
-       rate settles on the null for some tone phases and cycles one to two
-       steps from zero for others, because its quantization error repeats
-       every three samples. One LSB rms of noise removes that bias in the
-       model. ``SKEW_NEGATIVE`` stays as a register.
+       ``SKEW_NEGATIVE`` the skew does. A tone at exactly that rate
+       settles on the null for some tone phases and cycles one to two
+       steps from zero for others, with or without 1 LSB rms of noise,
+       because the metric carries a bias that depends on the tone's phase
+       against the blocks. ``SKEW_NEGATIVE`` stays as a register.
      - ``loop_polarity`` run, model tests at a third of the sample rate
-       with and without noise. The noiseless bench case is a listed miss
-       (``loop_polarity_third``).
+       by phase. The failing phases are listed misses in the bench
+       (``loop_polarity_third``, ``loop_polarity_third_noise``) and the
+       model.
    * - R2-2
      - The core reset synchronizer's output asserted at an arbitrary time
        into live ``aclk`` logic, so the slave could drop ``s_axi_arready``

@@ -452,11 +452,13 @@ physical skew and removes the tone's interleaving spurs. ``SKEW_NEGATIVE``
 inverts the loop and is kept for inputs that break this rule. The
 reference model found none: with it set, the skew walked away for every
 tone tried in both zones. The metric fades near DC and near half the
-sample rate, where the skew cannot be estimated. A noiseless tone at an
-exact simple fraction of the sample rate, such as one third, repeats its
-quantization error with the tone. That error biases the metric by up to
-two steps, depending on the tone's phase, and can hold the skew that far
-from its null. One LSB rms of converter noise removes the bias.
+sample rate, where the skew cannot be estimated. A tone at an exact simple
+fraction of the sample rate, such as one third, repeats its pattern of
+samples against the estimator's blocks, so the metric carries a bias that
+depends on the tone's phase. For some phases the skew loop then cycles one
+to two steps from zero instead of settling on the null. One or two LSB rms
+of noise on the tone changes which phases do so but does not remove the
+effect.
 
 Every run first reads the record words of the 16 phases to decide
 whether the epoch is clean and even. An inner run then reads ``S2`` of

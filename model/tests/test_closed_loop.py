@@ -122,16 +122,20 @@ def test_tone_at_third_of_sample_rate_keeps_default_polarity():
     assert walks_away(*tone_run(1 / 3, True))
 
 
-@pytest.mark.parametrize("phase", [0.6, 5.0])
-def test_tone_at_third_of_sample_rate_with_converter_noise(phase):
-    assert converges(*tone_run(1 / 3, False, phase, noise=1.0))
+THIRD_RATE_MISSES = [(0.6, 0.0), (5.0, 0.0), (0.0, 1.0), (0.3, 1.0)]
 
 
-@pytest.mark.xfail(strict=True, reason="a noiseless tone at exactly a third of the sample rate repeats its "
-                   "quantization error every three samples, which biases the skew metric by up to two steps")
-@pytest.mark.parametrize("phase", [0.6, 5.0])
-def test_tone_at_third_of_sample_rate_noiseless(phase):
-    assert converges(*tone_run(1 / 3, False, phase))
+@pytest.mark.parametrize("phase, noise", [(0.3, 0.0), (0.6, 1.0), (5.0, 1.0)])
+def test_tone_at_third_of_sample_rate_by_phase(phase, noise):
+    assert converges(*tone_run(1 / 3, False, phase, noise))
+
+
+@pytest.mark.xfail(strict=True, reason="at exactly a third of the sample rate the skew metric carries a bias "
+                   "that depends on the tone's phase, with or without noise, and the skews cycle one to two "
+                   "steps from zero")
+@pytest.mark.parametrize("phase, noise", THIRD_RATE_MISSES)
+def test_tone_at_third_of_sample_rate_by_phase_misses(phase, noise):
+    assert converges(*tone_run(1 / 3, False, phase, noise))
 
 
 @pytest.mark.xfail(strict=True, reason="the model needs polarity +1 in the second zone too, "
