@@ -298,10 +298,12 @@ horizontal bands 5.4 um high and cut into chains.
 bit that entered when ``n`` is odd. ``build/ical/scan_chains.txt`` lists each
 chain's flops from ``scan_in`` to ``scan_out`` with that parity, for the shift
 simulation. Each ``scan_out`` bit is the AND of its chain's last QN with
-``scan_en``, so it stays at 0 in functional mode. No chain ends on a flop fed
-straight from a flop of the other clock. The chains hold at most 11,250
-``clk`` flops. Flops beyond that are left out of scan with SI tied to D, and
-the floorplan check fails on them.
+``scan_en``, so it stays at 0 in functional mode. The AND gate is placed at
+its ``scan_out`` pin, and the placement's repairs buffer the wire from the
+chain's last flop to it. No chain ends on a flop fed straight from a flop of
+the other clock. The chains hold at most 11,250 ``clk`` flops. Flops beyond
+that are left out of scan with SI tied to D, and the floorplan check fails on
+them.
 
 Checks
 ~~~~~~

@@ -148,6 +148,7 @@ proc free_output {bterm} {
 
 # Stitch each chain and gate its output with scan_en
 set gate_master [$db findMaster $::scan(and_master)_ASAP7_75t_[lindex $::vts 0]]
+set core [$block getCoreArea]
 set record [open $::build/scan_chains.txt w]
 puts $record "# chain clock length parity scan_in scan_out, then the flops from scan_in to scan_out"
 puts $record "# Every SDFH inverts SI to QN, so a chain inverts as often as it has flops; parity 1 means scan_out is the complement."
@@ -164,12 +165,20 @@ foreach entry $chains {
       [$inst findITerm QN] connect $previous
     }
   }
-  set out [free_output [$block findBTerm "scan_out\[$chain\]"]]
+  set port [$block findBTerm "scan_out\[$chain\]"]
+  set out [free_output $port]
   set gate [odb::dbInst_create $block $gate_master "scan_out_gate_$chain"]
   [$gate findITerm A] connect $previous
   [$gate findITerm B] connect $scan_enable
   [$gate findITerm Y] connect $out
-  lassign [[lindex $members end] getLocation] x y
+
+  # Place the gate at its pin
+  # The chains end all over the block and their pins sit together on the north
+  # edge, up to 300 um away. Placed here, the long wire is the last flop's, which
+  # the placement repairs buffer, and the ECO's port buffer lands by the pin.
+  set pin [$port getBBox]
+  set x [expr {min(max(([$pin xMin] + [$pin xMax]) / 2, [$core xMin]), [$core xMax] - [$gate_master getWidth])}]
+  set y [expr {min(max(([$pin yMin] + [$pin yMax]) / 2, [$core yMin]), [$core yMax] - [$gate_master getHeight])}]
   $gate setLocation $x $y
   $gate setPlacementStatus PLACED
 
