@@ -139,7 +139,8 @@ puts "eco: [dict size $moved] cells new or moved, $touched nets to route again"
 
 # Route the touched nets
 global_route -end_incremental
-detailed_route -output_drc $::build/eco_drc.rpt -bottom_routing_layer M1 -top_routing_layer $top
+# Route above M1, since router wires across a V0 on a pin's M1 stub break V0.M1.AUX.3, which the router cannot see
+detailed_route -output_drc $::build/eco_drc.rpt -bottom_routing_layer M2 -top_routing_layer $top
 check_antennas
 
 # Fill and connect supplies

@@ -37,7 +37,8 @@ if {[string is integer -strict $antennas] && $antennas > 0} {
 }
 
 # Route in detail
-detailed_route -output_drc $::build/route_drc.rpt -bottom_routing_layer M1 -top_routing_layer $top
+# Route above M1, since router wires across a V0 on a pin's M1 stub break V0.M1.AUX.3, which the router cannot see
+detailed_route -output_drc $::build/route_drc.rpt -bottom_routing_layer M2 -top_routing_layer $top
 check_antennas
 save_stage route
 
