@@ -62,22 +62,32 @@ repair_timing -hold -hold_margin 5
 # Give every switching port a buffer of its own
 # The repairs split port nets and drive outputs from gates, and sign-off
 # wants a buffer between each port and the logic. This runs after them so
-# that nothing splits the nets again.
-set port_buffers 0
-foreach bterm [$block getBTerms] {
-  set name [$bterm getName]
-  if {$name in $::place(unbuffered_ports)} continue
-  set net [$bterm getNet]
-  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-  set cells [$net getITerms]
-  if {[llength $cells] == 0} continue
-  set first [[[lindex $cells 0] getInst] getMaster]
-  if {[llength $cells] == 1 && [string match BUF* [$first getName]]} continue
-  insert_buffer -net [$net getName] -buffer_cell $::place(port_buffer) \
-    -buffer_name eco_port_buffer_$port_buffers -net_name eco_port_net_$port_buffers
-  incr port_buffers
+# that nothing splits the nets again. An output counts as buffered when a
+# buffer drives its net, even if the net has other loads.
+proc buffer_ports {block prefix} {
+  set count 0
+  foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {$name in $::place(unbuffered_ports)} continue
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+    set cells [$net getITerms]
+    if {[llength $cells] == 0} continue
+    if {[$bterm getIoType] eq "OUTPUT"} {
+      set driver [$net getFirstOutput]
+      set first [expr {$driver eq "NULL" ? "" : [[[$driver getInst] getMaster] getName]}]
+      if {[string match BUF* $first]} continue
+    } else {
+      set first [[[[lindex $cells 0] getInst] getMaster] getName]
+      if {[llength $cells] == 1 && [string match BUF* $first]} continue
+    }
+    insert_buffer -net [$net getName] -buffer_cell $::place(port_buffer) \
+      -buffer_name ${prefix}_buffer_$count -net_name ${prefix}_net_$count
+    incr count
+  }
+  return $count
 }
-puts "eco: $port_buffers ports buffered"
+puts "eco: [buffer_ports $block eco_port] ports buffered"
 
 # Pad the scan inputs for hold in shift mode
 # The repairs time the functional mode alone, where the scan inputs are not
@@ -93,6 +103,13 @@ foreach bterm [$block getBTerms] {
       -buffer_name eco_scan_delay -net_name eco_scan_delay_net
   }
 }
+
+# Repair the slews of the new buffers
+# The port buffers are BUFx2 and come after the repairs, so any of them that
+# drives a long wire is left over the slew limit. Repair once more, and buffer
+# again any port whose net it has split.
+repair_design -slew_margin $::backend(slew_margin) -cap_margin $::backend(cap_margin)
+puts "eco: [buffer_ports $block eco_port_again] ports buffered after the last repair"
 
 # Legalize new and resized cells alone
 set locked {}
