@@ -38,8 +38,15 @@ module axi_checker (
   int          aw_count, w_count, b_count, ar_count, r_count;
 
   // synchronous resets of both domains, built as the specification describes them
+  // The design's retiming flops power up in any state, so each modelled reset
+  // counts only from the second edge of its clock.
   logic core_sync1 = 1'b0, core_sync2 = 1'b0, core_hold1 = 1'b0, core_hold2 = 1'b0;
   logic axi_sync1 = 1'b0, axi_sync2 = 1'b0, axi_hold1 = 1'b0, axi_hold2 = 1'b0;
+  int   clk_edges_total = 0;
+  int   aclk_edges_total = 0;
+
+  always @(posedge clk) clk_edges_total <= clk_edges_total + 1;
+  always @(posedge aclk) aclk_edges_total <= aclk_edges_total + 1;
 
   always @(posedge clk or negedge core_rst_n)
     if (!core_rst_n) begin
@@ -69,8 +76,8 @@ module axi_checker (
     axi_hold2 <= axi_hold1;
   end
 
-  wire core_reset = !core_hold2;
-  wire axi_reset = !axi_hold2;
+  wire core_reset = clk_edges_total >= 2 && !core_hold2;
+  wire axi_reset = aclk_edges_total >= 2 && !axi_hold2;
 
   int      core_release_edges = 0;
   bit      ready_low_required = 1'b0;
