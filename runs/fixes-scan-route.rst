@@ -111,10 +111,11 @@ slews and of V0.M1.AUX.3 now have nothing under them and must be removed::
 Not checked
 -----------
 
-No whole sign-off was run, so LVS, the GDS comparison beyond drc's own,
-routing, antennas, IR drop, the gate-level simulations and the project's
-checks on the routed DEF (slices, floorplan and chains, scan flush) were not
-repeated on this layout. The DRC deck ran on sign-off's sample of windows,
+The project's slice check, floorplan check with the chains and scan flush
+passed on the ECO's DEF, each chain ending in its AND with ``scan_en``. No
+whole sign-off was run, so LVS, routing, antennas, IR drop, the gate-level
+simulations, the four-state simulation and the Vt share were not repeated
+on this layout. The DRC deck ran on sign-off's sample of windows,
 and over the whole die only for V0.M1.AUX.3. The cell count rose by 1,610,
 most of it in the route stage's repairs (cell area 12,895 against
 13,086 um2 there), and its cause was not examined. The stage stamps hold
