@@ -645,8 +645,10 @@ RTL freeze
 ----------
 
 The RTL was first frozen at commit ``bffc143``, which set the estimator
-to two slots. It was reopened once, at commit ``2281ca4``, for two faults
-that the second review of the plan found (R2-2, the reset assertion, and
-R2-3, the gain reference, in the design review), and is frozen again
-there. A further RTL change needs a reason from a report, a review or a
-failing test, and the run record that follows it names that reason.
+to two slots. It was reopened for two faults that the second review of the
+plan found (R2-2, the reset assertion, and R2-3, the gain reference, in the
+design review) at commit ``2281ca4``, and at commit ``41ee32c``, which
+drives the ready outputs from registers so that the core reset has no
+half-period path to them. It is frozen again at ``41ee32c``. A further RTL
+change needs a reason from a report, a review or a failing test, and the
+run record that follows it names that reason.

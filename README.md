@@ -13,80 +13,99 @@ block is hardened in ASAP7 as one flat L-shaped macro.
 ![Routed layout](doc/layout.png)
 
 The picture is the routed layout after the ECO stage, from run
-`signoff-eco` (see `runs/`).
+`signoff-review2` (see `runs/`).
 
-**The block is not signed off.** The last whole sign-off run, `signoff-eco` on
-the layout of commit `4e8eeea`, ended SIGNOFF FAIL with 26 checks passed and two failed, both now listed in `signoff/pending`. What is still open is listed
-below and in `signoff/pending`.
+**Signed off.** The last whole sign-off run, `signoff-review2` on the
+layout of commit `48ebf43`, ended SIGNOFF PASS with 28 checks passed and
+six not applicable (`runs/signoff-review2.rst`). The project's own checks
+on the routed DEF passed in the same run. What is still open is listed
+below and, for the project's own misses, in `signoff/pending`.
 
 ## Targets and results
 
-Figures are from run `signoff-eco` (layout of commit `4e8eeea`) unless the
-row names another run. Timing is the sign-off command's, on extracted
+Figures are from run `signoff-review2` (layout of commit `48ebf43`) unless
+the row names another run. Timing is the sign-off command's, on extracted
 parasitics with 5% OCV and the specification's uncertainties. Figures that
 involve the SRAMs rest on their typical-only view, derated 50% late and 30%
 early, and are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 1.125 GHz at SS, 0.63 V, 100 C, 5% OCV, 27 ps setup uncertainty | setup slack +88.0 ps (SS), +313 ps (FF) | `signoff-eco` |
-| Placed timing | within 5% of the period at SS after placement (WNS no worse than -44 ps) | WNS +22.6 ps, TNS 0, with scan flops, clock gates and OCV | place stage of `signoff-eco`'s flow (`runs/place-synth-aim.rst` for the change that met it) |
-| AXI clock | 562.5 MHz, synchronous with the core clock, 53 ps uncertainty | timed with `clk` in the same runs, no failing path | `signoff-eco` |
-| Hold | met at FF (and SS), 8 ps uncertainty | +8.8 ps (FF), +26.3 ps (SS), in `func` and `shift` | `signoff-eco` |
-| Scan shift | 200 MHz, 16 chains of at most 750 flops | 14 chains of 691, one of 689, the `aclk` chain of 89; setup +739 ps; all 16 flushed in gate-level simulation | `signoff-eco` |
-| Port budgets | inputs 310 ps, outputs 400 ps, AXI 890 ps | sdc and slack checks pass; port skew 11.9 ps | `signoff-eco` |
-| Throughput | 8 samples per cycle, 9 GSPS | 8.0 samples per cycle, 9.0 GSPS | `signoff-eco` (bench workload) |
-| Latency | at most 11 cycles, fixed | 11 in every run, spread 0 | `signoff-eco` (bench) |
-| Outline | L, box about 1.3:1, south-west quarter notched | 196.56 x 151.2 um (1.30:1), notch 98.28 x 75.6 um | `signoff-eco` |
-| Starting utilization | 54% of the L | 54.13% at the floorplan | `signoff-eco` (floorplan stage) |
-| Pins | samples and clock on the notch, output east, AXI north | floorplan check passes on the ECO's DEF | `signoff-eco` |
-| Layers | signals on M1 to M7 | routing check with M7 as top layer passes | `signoff-eco` |
-| Vt mix | SLVT at most 35% of cells | 20.9% | `signoff-eco` |
-| Static IR drop | at most 3% per rail, 2.5 mW per SRAM | VDD 0.95%, VSS 0.74% (estimate: typical-only SRAM view) | `signoff-eco` |
-| Bit slices | lane registers in their slices, in flow order, in the routed database | slice check passes on the ECO's DEF | `signoff-eco` |
-| Size | about 50,000 cells | 58,260 synthesized, 69,929 placed with buffers and repairs | `signoff-eco` |
-| Power | none set | 50.6 mW on the workload at TT, 12.8 mW of it in the SRAMs (estimate) | `signoff-eco` |
-| DRC | no error beyond a stock block's | 2 V0.M1.AUX.3 markers (open) | `signoff-eco` |
-| LVS | every pin on its net | passes | `signoff-eco` |
-| Slew, capacitance | Liberty limits | 3 pins over 0.32 ns at SS, worst 0.359 ns (open) | `signoff-eco` |
-| Coverage | 90% of lines and branches | 98.0% of lines, 96.6% of branches | `signoff-eco` |
-| Mutants | 26 of 30, 14 of 20 in control logic | 27 of 30, 17 of 20 | `signoff-eco` |
+| Core clock | 1.125 GHz at SS, 0.63 V, 100 C, 5% OCV, 27 ps setup uncertainty | setup slack +77.2 ps (SS), +346 ps (FF) | `signoff-review2` |
+| Placed timing | within 5% of the period at SS after placement (WNS no worse than -44 ps) | WNS +25.7 ps, TNS 0, with scan flops, clock gates and OCV | place stage of `signoff-review2`'s flow (`runs/place-synth-aim.rst` for the change that met it) |
+| AXI clock | 562.5 MHz, synchronous with the core clock, 53 ps uncertainty | timed with `clk` in the same runs, no failing path | `signoff-review2` |
+| Hold | met at FF (and SS), 8 ps uncertainty | +8.0 ps (FF), +24.9 ps (SS), in `func` and `shift` | `signoff-review2` |
+| Scan shift | 200 MHz, 16 chains of at most 750 flops | 15 chains of 691 and the `aclk` chain of 92; setup +851 ps; all 16 flushed in gate-level simulation | `signoff-review2` |
+| Port budgets | inputs 310 ps, outputs 400 ps, AXI 890 ps | sdc and slack checks pass; port skew 9.3 ps (`clk`), 1.2 ps (`aclk`) | `signoff-review2` |
+| Throughput | 8 samples per cycle, 9 GSPS | 8.0 samples per cycle, 9.0 GSPS | `signoff-review2` (bench workload) |
+| Latency | at most 11 cycles, fixed | 11 in every run, spread 0 | `signoff-review2` (bench) |
+| Outline | L, box about 1.3:1, south-west quarter notched | 196.56 x 151.2 um (1.30:1), notch 98.28 x 75.6 um | `signoff-review2` |
+| Starting utilization | 54% of the L | 53.95% at the floorplan | `signoff-review2` (floorplan stage) |
+| Pins | samples and clock on the notch, output east, AXI north | floorplan check passes on the ECO's DEF | `signoff-review2` |
+| Layers | signals on M1 to M7 | routing check with M7 as top layer passes; the router draws no M1 wire | `signoff-review2` |
+| Vt mix | SLVT at most 35% of cells | 19.2% | `signoff-review2` |
+| Static IR drop | at most 3% per rail, 2.5 mW per SRAM | VDD 0.81%, VSS 0.68% (estimate: typical-only SRAM view) | `signoff-review2` |
+| Bit slices | lane registers in their slices, in flow order, in the routed database | slice check passes on the ECO's DEF | `signoff-review2` |
+| Size | about 50,000 cells | 57,799 synthesized, 70,335 placed with buffers and repairs | `signoff-review2` |
+| Power | none set | 50.3 mW on the workload at TT, 12.8 mW of it in the SRAMs (estimate) | `signoff-review2` |
+| DRC | no error beyond a stock block's | none, on the deck's 64 sampled windows | `signoff-review2` |
+| LVS | every pin on its net | passes | `signoff-review2` |
+| Slew, capacitance | Liberty limits | worst slew 0.287 ns at SS against 0.32 ns | `signoff-review2` |
+| Coverage | 90% of lines and branches | 98.6% of lines, 97.9% of branches | `signoff-review2` |
+| Mutants | 26 of 30, 14 of 20 in control logic | 27 of 30, 17 of 20 | `signoff-review2` |
 
 ## Status
 
 Closed:
 
-- Bench, gate-level simulations of the synthesized and final netlists,
-  coverage and mutants.
-- Equivalence of the final netlist with the synthesized one and with the
-  RTL, and of the synthesized and placed netlists with the RTL by the
-  project's own proofs.
-- Structure, crossings, constraints, exceptions, both modes at SS, TT and
-  FF on extracted parasitics, clocks, power, IR drop, placement, grid,
-  macros, routing and LVS.
+- Every check of the sign-off command: bench, gate-level simulations of
+  the synthesized and final netlists, coverage, mutants, equivalence,
+  structure, crossings, constraints, exceptions, both modes at SS, TT and
+  FF on extracted parasitics, clocks, slew and capacitance, power, IR drop,
+  placement, grid, macros, routing, DRC and LVS.
 - The project's checks on the routed DEF: slices, floorplan and chains, the
-  scan flush, the four-state simulation and the Vt share.
+  scan flush, the four-state simulation, the Vt share and the reset
+  fan-out check.
+- The second review of the plan (R2-1 to R2-6 in `doc/design_review.rst`):
+  the reset assertion and the gain reference were fixed in the RTL, and
+  the other four cases were already handled.
 
 Open:
 
-- Three slews at the slow corner, at the ECO's buffers of `scan_out[0]`
-  and `scan_out[2]`, whose output gates sit about 230 um from their pins
-  (worst 0.359 ns against 0.32 ns).
-- Two V0.M1.AUX.3 DRC markers whose place moves from route to route; their
-  cause is not yet found.
-- The review's DR-5 claim fails for a three-tone input (the skews cycle two
-  steps off) and DR-10's stated test fails because its premise is wrong;
-  both are listed misses run by `tb/run_bench.sh misses`.
+- Listed misses, run by `tb/run_bench.sh misses` and named in
+  `signoff/pending`: the review's DR-5 claim fails for three fixed tones in
+  two of four alignments, DR-10's stated test fails because its premise is
+  wrong, and at exactly a third of the sample rate the skew loop cycles one
+  to two steps from zero for some tone phases, with or without 1 LSB rms
+  of noise, because the metric carries a phase-dependent bias.
+- The slave's answer with SLVERR to a write whose handshake meets the core
+  reset is never reached by the bench, and the read case is weakly checked
+  (see `runs/signoff-review2.rst`).
+- A gap in `adc_valid` at the same place in every rotation stops the gain
+  and skew loops, since the epochs are then uneven. The specification
+  states it as a limitation.
+- The equivalence of the final netlist with the RTL leaves 1,524 registers
+  of the statistics engines to 20,000 random cycles; the equivalence with
+  the synthesized netlist, and the project's own proofs of the synthesized
+  and placed netlists, are full.
+- The layout stages' own timing reports read estimated parasitics: the
+  extraction does not reach the timer without writing and reading a SPEF,
+  so the ECO's last report (-19 ps) differs from sign-off's (+77.2 ps).
+  The thread count is part of each stage's stamp, so changing it reruns
+  every stage.
+- The worst slew is in the `scan_en` tree, 33 ps under the limit.
 - The hand-off views (`make views`) are built but not compared with
   committed copies, and the early sign-off, not the whole one, runs in CI.
 - Five mutant survivors are argued in `runs/bench-mutants.rst` to be out of reach
   of a test at the ports, and the DISCARDS counter's bit 22 needs four
   million discards.
 
-RTL freeze: the RTL is frozen at commit `bffc143` (the estimator set to two
-slots). No RTL file has changed since, and every later change was to the
-bench, the model, the constraints or the layout. A further RTL change needs
-a reason from a report, a review or a failing test, named in its run record.
+RTL freeze: the RTL was first frozen at commit `bffc143` (the estimator set
+to two slots) and reopened once for the second review's two faults. It is
+frozen again at commit `41ee32c` (retimed resets, ready outputs from
+registers, sub-ADC 0 as the gain reference; `runs/rtl-reset-gain.rst`). A
+further RTL change needs a reason from a report, a review or a failing
+test, named in its run record.
 
 ## Using the repository
 
@@ -111,7 +130,7 @@ on the routed DEF.
 | `make bench` | the testbench runs in Verilator; `tb/run_bench.sh misses` runs the listed misses |
 | `make model` | the reference model's tests |
 | `make vectors` | regenerates `tests/cases/` from the model |
-| `make checks` | scan flush, four-state simulation and Vt share |
+| `make checks` | scan flush, four-state simulation, Vt share and reset fan-out |
 | `make signoff` | the whole sign-off and the project's own checks |
 
 Each stage is redone when the content of its inputs changes. `build/` may
@@ -124,8 +143,8 @@ SIGNOFF PASS is signed off. Synthesis, place and route, simulation and
 equivalence use the tools listed with their versions in
 [tools/README.rst](tools/README.rst), the only place that names them. The
 open tools used are OpenROAD (pictures), KLayout (the GDS merge), Verilator
-(the testbench, as sign-off runs it) and Python 3 with NumPy and pytest (the
-reference model). The ASAP7 kit and its flow platform are read from
+(the testbench, as sign-off runs it), Yosys (the reset fan-out check) and
+Python 3 with NumPy and pytest (the reference model). The ASAP7 kit and its flow platform are read from
 `$FLOW_HOME` and never copied.
 
 ## Documents
