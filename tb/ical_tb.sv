@@ -1718,6 +1718,10 @@ module ical_tb;
       fail("write offered one channel at a time answered SLVERR");
   endtask
 
+  typedef enum int {REFUSED, READY_AT_RESET, IN_FLIGHT, ANSWERED} reset_outcome_t;
+
+  int reset_outcomes [2][4];
+
   task automatic test_resets();
     logic signed [31:0] entries [ENTRIES];
     logic [31:0] data, status;
@@ -1851,12 +1855,20 @@ module ical_tb;
     wait_edges(30);
     read_expect(REG_DEADBAND_SKEW, 32'h0, "(after the core reset)");
 
-    // rst_n falls off the clock edges around the aclk cycle in which ARREADY is high
-    $display("resets: core reset during a read handshake");
+    // rst_n falls off the clock edges around the aclk edge at which the ready outputs rise
+    $display("resets: core reset around a write and a read handshake");
     begin
-      real offsets [10] = '{-0.9, -0.45, -0.1, 0.03, 0.45, 0.9, 1.1, 1.45, 1.9, 1.97};
-      foreach (offsets[k])
-        core_reset_in_handshake(offsets[k], 32'h0BAD_0000 + k);
+      real offsets [16] = '{-4.3, -2.9, -2.45, -2.02, -1.98, -1.55, -1.1, -0.9, -0.45, -0.1, 0.03, 0.45, 1.45,
+                            1.97, 4.9, 9.1};
+      for (int kind = 0; kind < 2; kind++) begin
+        foreach (offsets[k])
+          core_reset_at_ready(kind == 0, offsets[k], 32'h0040_5060 + 32'(k));
+        $display("resets: %0s: %0d refused and taken after the release, %0d SLVERR at the handshake, %0d SLVERR in flight, %0d answered before the reset",
+                 kind == 0 ? "write" : "read", reset_outcomes[kind][REFUSED], reset_outcomes[kind][READY_AT_RESET],
+                 reset_outcomes[kind][IN_FLIGHT], reset_outcomes[kind][ANSWERED]);
+        if (reset_outcomes[kind][READY_AT_RESET] == 0)
+          fail($sformatf("no %0s met the core reset with its ready output high", kind == 0 ? "write" : "read"));
+      end
     end
 
     abandoned_stat_reads();
@@ -1869,24 +1881,30 @@ module ical_tb;
     drain_checks();
   endtask
 
-  // Offer a read of DEADBAND_GAIN and take rst_n low at an offset, in clk periods, from the aclk edge at
-  // which ARREADY rises. The AXI checker judges the ready outputs between the edges.
-  task automatic core_reset_in_handshake(input real offset, input logic [31:0] value);
-    logic [31:0] data;
+  // Offer a write or a read of STEP and take rst_n low at an offset, in clk periods, from the aclk edge at which
+  // the ready outputs rise. The slave sees the core reset from the first aclk edge after the second clk edge
+  // that follows the fall, and that edge against the handshake decides what the access must get.
+  task automatic core_reset_at_ready(input bit write, input real offset, input logic [31:0] value);
+    localparam logic [31:0] STEP_RESET = 32'h0001_0101;
+    logic [31:0] data, expected;
     logic [1:0] response;
-    bit answered, taken, released;
-    int edges, handshake_edge;
-    string outcome;
-    write_ok(REG_DEADBAND_GAIN, value);
-    to_drive();
-    s_axi_araddr = REG_DEADBAND_GAIN;
-    s_axi_arvalid = 1'b1;
-    released = 1'b0;
+    longint fall_edge, seen_edge, handshake_edge, response_edge;
+    int handed, answers, handshake_run, quiet, guard;
+    bit released;
+    reset_outcome_t outcome;
+    string kind, label;
+    kind = write ? "write" : "read";
+    if (!write)
+      write_ok(REG_STEP, value);
 
-    // the reset, eight clk periods long
+    // the reset, eight clk periods long; ready would rise 5.5 clk periods after this point
+    to_drive();
+    released = 1'b0;
+    fall_edge = -1;
     fork
       begin
-        #(1.5 * period_ns + offset * period_ns);
+        #((5.5 + offset) * period_ns);
+        fall_edge = edge_total;
         drop_core_reset();
         #(8.0 * period_ns);
         quarter_after_fall();
@@ -1895,51 +1913,128 @@ module ical_tb;
       end
     join_none
 
-    // sample ARREADY just before each aclk edge, and hold ARVALID until the handshake
-    taken = 1'b0;
-    edges = 0;
-    while (!taken && edges < 40) begin
+    // offer the access two aclk cycles later, with the response channel ready
+    to_drive();
+    to_drive();
+    if (write) begin
+      s_axi_awaddr = REG_STEP;
+      s_axi_wdata = value;
+      s_axi_wstrb = 4'hF;
+      s_axi_awvalid = 1'b1;
+      s_axi_wvalid = 1'b1;
+      s_axi_bready = 1'b1;
+    end else begin
+      s_axi_araddr = REG_STEP;
+      s_axi_arvalid = 1'b1;
+      s_axi_rready = 1'b1;
+    end
+
+    // sample just before each aclk edge until the release, the answer and 16 quiet cycles have passed
+    handed = 0;
+    answers = 0;
+    handshake_edge = -1;
+    handshake_run = -1;
+    response_edge = -1;
+    response = 2'bxx;
+    data = 'x;
+    quiet = 0;
+    guard = 0;
+    while (!(released && answers > 0 && quiet >= 16) && guard < 200) begin
+      bit address_taken, data_taken, read_taken, write_answered, read_answered;
       to_sample();
       #(period_ns / 2.0 - 0.005);
-      taken = s_axi_arready;
+      address_taken = s_axi_awvalid && s_axi_awready;
+      data_taken = s_axi_wvalid && s_axi_wready;
+      read_taken = s_axi_arvalid && s_axi_arready;
+      write_answered = s_axi_bvalid && s_axi_bready;
+      read_answered = s_axi_rvalid && s_axi_rready;
+      if (address_taken != data_taken)
+        fail($sformatf("rst_n fell at %0.2f: write address and data were taken at different edges", offset));
+      if (address_taken || read_taken) begin
+        handed++;
+        handshake_edge = edge_total + 1;
+        handshake_run = released ? core_aclk_run + 1 : -1;
+        accesses_since_axi_reset++;
+      end
+      if (s_axi_bvalid !== 1'b0 && !write || s_axi_rvalid !== 1'b0 && write)
+        fail($sformatf("rst_n fell at %0.2f: a %0s response came for a %0s", offset, write ? "read" : "write", kind));
+      if (write_answered || read_answered) begin
+        answers++;
+        if (answers > handed)
+          fail($sformatf("rst_n fell at %0.2f: response %0d to the %0s, which the master handed over %0d times",
+                         offset, answers, kind, handed));
+        response_edge = edge_total + 1;
+        response = write ? s_axi_bresp : s_axi_rresp;
+        data = s_axi_rdata;
+        answers_since_core_reset++;
+      end
+      if (answers > 0)
+        quiet++;
+      guard++;
+
+      // drop the request once taken
       to_drive();
-      edges++;
+      if (handed > 0) begin
+        s_axi_awvalid = 1'b0;
+        s_axi_wvalid = 1'b0;
+        s_axi_arvalid = 1'b0;
+      end
     end
-    handshake_edge = released ? core_aclk_run : -1;
+    s_axi_awvalid = 1'b0;
+    s_axi_wvalid = 1'b0;
     s_axi_arvalid = 1'b0;
-    if (!taken) begin
-      fail($sformatf("read offered with rst_n falling at %0.2f clk periods never accepted", offset));
-      wait (released);
+    s_axi_bready = 1'b0;
+    s_axi_rready = 1'b0;
+    wait (released);
+    if (handed != 1 || answers != 1) begin
+      fail($sformatf("rst_n fell at %0.2f: the %0s was handed over %0d times and answered %0d times, expected once each",
+                     offset, kind, handed, answers));
       return;
     end
-    accesses_since_axi_reset++;
-    take_read_response(data, response, answered);
-    wait (released);
 
-    // accepted before the release: SLVERR, or the value before the reset; after it: the reset value
-    if (handshake_edge >= 0) begin
-      outcome = $sformatf("accepted at aclk edge %0d after the release", handshake_edge);
-      if (handshake_edge != 5)
-        fail($sformatf("rst_n fell at %0.2f: the read waiting through the reset was accepted at aclk edge %0d after the release, expected 5",
-                       offset, handshake_edge));
-      if (response !== RESP_OKAY || data !== 32'h0)
-        fail($sformatf("rst_n fell at %0.2f: the read accepted after the release answered %0d with %h, expected OKAY with 0",
-                       offset, response, data));
-    end else if (response === RESP_SLVERR) begin
-      outcome = "accepted before the reset, SLVERR";
-    end else begin
-      outcome = "accepted before the reset, answered before it";
-      if (response !== RESP_OKAY || data !== value)
-        fail($sformatf("rst_n fell at %0.2f: the read answered %0d with %h, expected SLVERR or OKAY with %h", offset,
-                       response, data, value));
-    end
-    $display("resets: rst_n fell %0.2f clk periods from the ARREADY edge: %s", offset, outcome);
+    // classify by the aclk edge at which the slave first sees the core reset (odd edge numbers are aclk edges)
+    seen_edge = (fall_edge % 2 == 0) ? fall_edge + 3 : fall_edge + 4;
+    if (handshake_edge > seen_edge)
+      outcome = REFUSED;
+    else if (handshake_edge == seen_edge)
+      outcome = READY_AT_RESET;
+    else if (response_edge - 2 >= seen_edge)
+      outcome = IN_FLIGHT;
+    else
+      outcome = ANSWERED;
+    reset_outcomes[write ? 0 : 1][outcome]++;
 
-    // no second answer
-    repeat (20) begin
-      to_sample();
-      if (s_axi_rvalid || s_axi_bvalid)
-        fail($sformatf("rst_n fell at %0.2f: a second response followed the read", offset));
+    // the answer each outcome must get
+    case (outcome)
+      REFUSED: begin
+        label = "refused, taken after the release";
+        expected = STEP_RESET;
+        if (handshake_run != 5)
+          fail($sformatf("rst_n fell at %0.2f: the %0s waiting through the reset was taken at aclk edge %0d after the release, expected 5",
+                         offset, kind, handshake_run));
+        if (response !== RESP_OKAY || !write && data !== expected)
+          fail($sformatf("rst_n fell at %0.2f: the %0s taken after the release answered %0d with %h, expected OKAY with %h",
+                         offset, kind, response, data, expected));
+      end
+      READY_AT_RESET, IN_FLIGHT: begin
+        label = outcome == READY_AT_RESET ? "ready high when the core reset arrived, SLVERR" : "SLVERR in flight";
+        if (response !== RESP_SLVERR || !write && data !== 32'h0)
+          fail($sformatf("rst_n fell at %0.2f: the %0s taken at edge %0d, with the core reset seen from edge %0d, answered %0d with %h, expected SLVERR with 0",
+                         offset, kind, handshake_edge, seen_edge, response, data));
+      end
+      default: begin
+        label = "answered before the reset";
+        if (response !== RESP_OKAY || !write && data !== value)
+          fail($sformatf("rst_n fell at %0.2f: the %0s answered before the reset gave %0d with %h, expected OKAY with %h",
+                         offset, kind, response, data, value));
+      end
+    endcase
+    $display("resets: %0s, rst_n fell %0.2f clk periods from the ready edge: %0s", kind, offset, label);
+
+    // only a write taken after the release may leave its value
+    if (write) begin
+      expected = outcome == REFUSED ? value : STEP_RESET;
+      read_expect(REG_STEP, expected, $sformatf("after a write that met the core reset at %0.2f", offset));
     end
   endtask
 
