@@ -16,3 +16,4 @@ signoff-eco-first,signoff,82.2,0,-9.1,0,1,10147,69910,first ECO; ports buffered;
 signoff-eco,signoff,88.0,0,8.8,0,2,10161,69929,ECO with strong port buffers and scan input padding; 26 checks pass; 3 slews at the scan_out buffers and 2 V0.M1.AUX.3 markers open
 fixes-scan-route,signoff,92.6,0,13.3,,0,,71543,scan_out gates at their pins and routing above M1; --only slack and electrical and --only drc; 0 slews over at SS (worst 0.304 ns in the scan_en tree); no V0.M1.AUX.3 marker
 signoff-review2,signoff,77.2,0,8.0,0,0,10171,70335,whole sign-off after the second review: retimed resets and gain reference in the RTL, scan output gates at their pins and routing above M1; SIGNOFF PASS with 28 checks
+signoff-review2b,signoff,77.2,0,8.0,0,0,10171,70335,the same layout with the resets run sweeping the core reset across a write and a read handshake; SIGNOFF PASS with 28 checks; coverage 99.0/98.2%; mutants 27 of 30 and 18 of 20

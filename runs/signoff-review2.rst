@@ -89,3 +89,30 @@ SLVERR when its handshake meets the core reset (``rtl/ical_axi_slave.v``
 lines 119 to 122) as never reached, and a mutant that disables the same
 branch for a read survived an earlier run of the mutants. The bars pass,
 but the outcome is not checked there.
+
+Rerun with the handshake sweep
+------------------------------
+
+The ``resets`` run now sweeps the fall of ``rst_n`` over 16 offsets around
+a write and a read handshake and requires each outcome to be seen,
+including a ready output that is high when the core reset arrives (six
+offsets each, answered with SLVERR). On a copy of the RTL in which those
+branches return to idle without an answer, the run failed with 15 errors.
+Run ``signoff-review2b`` is the whole ``make signoff SIGNOFF_FLAGS=--record``
+again at commit ``737a107``, on the same layout, since no input of the
+layout changed. It ended SIGNOFF PASS with 28 checks, the project's checks
+passed again, and the recorded figures are unchanged. Only the testbench
+figures moved:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``signoff-review2``
+     - ``signoff-review2b``
+   * - Coverage, lines / branches
+     - 98.6 / 97.9%
+     - 99.0 / 98.2%
+   * - Mutants caught, all / control
+     - 27 of 30 / 17 of 20
+     - 27 of 30 / 18 of 20

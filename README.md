@@ -13,46 +13,49 @@ block is hardened in ASAP7 as one flat L-shaped macro.
 ![Routed layout](doc/layout.png)
 
 The picture is the routed layout after the ECO stage, from run
-`signoff-review2` (see `runs/`).
+`signoff-review2` (see `runs/`), whose layout `signoff-review2b` judged
+again.
 
-**Signed off.** The last whole sign-off run, `signoff-review2` on the
-layout of commit `48ebf43`, ended SIGNOFF PASS with 28 checks passed and
-six not applicable (`runs/signoff-review2.rst`). The project's own checks
+**Signed off.** The last whole sign-off run, `signoff-review2b` at commit
+`737a107`, ended SIGNOFF PASS with 28 checks passed and six not applicable
+(`runs/signoff-review2.rst`). Its layout is that of commit `48ebf43`, as
+no input of the layout changed since, and only the testbench differs from
+run `signoff-review2`, which also passed. The project's own checks
 on the routed DEF passed in the same run. What is still open is listed
 below and, for the project's own misses, in `signoff/pending`.
 
 ## Targets and results
 
-Figures are from run `signoff-review2` (layout of commit `48ebf43`) unless
-the row names another run. Timing is the sign-off command's, on extracted
+Figures are from run `signoff-review2b` (commit `737a107`, layout of commit
+`48ebf43`) unless the row names another run. Timing is the sign-off command's, on extracted
 parasitics with 5% OCV and the specification's uncertainties. Figures that
 involve the SRAMs rest on their typical-only view, derated 50% late and 30%
 early, and are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 1.125 GHz at SS, 0.63 V, 100 C, 5% OCV, 27 ps setup uncertainty | setup slack +77.2 ps (SS), +346 ps (FF) | `signoff-review2` |
+| Core clock | 1.125 GHz at SS, 0.63 V, 100 C, 5% OCV, 27 ps setup uncertainty | setup slack +77.2 ps (SS), +346 ps (FF) | `signoff-review2b` |
 | Placed timing | within 5% of the period at SS after placement (WNS no worse than -44 ps) | WNS +25.7 ps, TNS 0, with scan flops, clock gates and OCV | place stage of `signoff-review2`'s flow (`runs/place-synth-aim.rst` for the change that met it) |
-| AXI clock | 562.5 MHz, synchronous with the core clock, 53 ps uncertainty | timed with `clk` in the same runs, no failing path | `signoff-review2` |
-| Hold | met at FF (and SS), 8 ps uncertainty | +8.0 ps (FF), +24.9 ps (SS), in `func` and `shift` | `signoff-review2` |
-| Scan shift | 200 MHz, 16 chains of at most 750 flops | 15 chains of 691 and the `aclk` chain of 92; setup +851 ps; all 16 flushed in gate-level simulation | `signoff-review2` |
-| Port budgets | inputs 310 ps, outputs 400 ps, AXI 890 ps | sdc and slack checks pass; port skew 9.3 ps (`clk`), 1.2 ps (`aclk`) | `signoff-review2` |
-| Throughput | 8 samples per cycle, 9 GSPS | 8.0 samples per cycle, 9.0 GSPS | `signoff-review2` (bench workload) |
-| Latency | at most 11 cycles, fixed | 11 in every run, spread 0 | `signoff-review2` (bench) |
-| Outline | L, box about 1.3:1, south-west quarter notched | 196.56 x 151.2 um (1.30:1), notch 98.28 x 75.6 um | `signoff-review2` |
-| Starting utilization | 54% of the L | 53.95% at the floorplan | `signoff-review2` (floorplan stage) |
-| Pins | samples and clock on the notch, output east, AXI north | floorplan check passes on the ECO's DEF | `signoff-review2` |
-| Layers | signals on M1 to M7 | routing check with M7 as top layer passes; the router draws no M1 wire | `signoff-review2` |
-| Vt mix | SLVT at most 35% of cells | 19.2% | `signoff-review2` |
-| Static IR drop | at most 3% per rail, 2.5 mW per SRAM | VDD 0.81%, VSS 0.68% (estimate: typical-only SRAM view) | `signoff-review2` |
-| Bit slices | lane registers in their slices, in flow order, in the routed database | slice check passes on the ECO's DEF | `signoff-review2` |
-| Size | about 50,000 cells | 57,799 synthesized, 70,335 placed with buffers and repairs | `signoff-review2` |
-| Power | none set | 50.3 mW on the workload at TT, 12.8 mW of it in the SRAMs (estimate) | `signoff-review2` |
-| DRC | no error beyond a stock block's | none, on the deck's 64 sampled windows | `signoff-review2` |
-| LVS | every pin on its net | passes | `signoff-review2` |
-| Slew, capacitance | Liberty limits | worst slew 0.287 ns at SS against 0.32 ns | `signoff-review2` |
-| Coverage | 90% of lines and branches | 98.6% of lines, 97.9% of branches | `signoff-review2` |
-| Mutants | 26 of 30, 14 of 20 in control logic | 27 of 30, 17 of 20 | `signoff-review2` |
+| AXI clock | 562.5 MHz, synchronous with the core clock, 53 ps uncertainty | timed with `clk` in the same runs, no failing path | `signoff-review2b` |
+| Hold | met at FF (and SS), 8 ps uncertainty | +8.0 ps (FF), +24.9 ps (SS), in `func` and `shift` | `signoff-review2b` |
+| Scan shift | 200 MHz, 16 chains of at most 750 flops | 15 chains of 691 and the `aclk` chain of 92; setup +851 ps; all 16 flushed in gate-level simulation | `signoff-review2b` |
+| Port budgets | inputs 310 ps, outputs 400 ps, AXI 890 ps | sdc and slack checks pass; port skew 9.3 ps (`clk`), 1.2 ps (`aclk`) | `signoff-review2b` |
+| Throughput | 8 samples per cycle, 9 GSPS | 8.0 samples per cycle, 9.0 GSPS | `signoff-review2b` (bench workload) |
+| Latency | at most 11 cycles, fixed | 11 in every run, spread 0 | `signoff-review2b` (bench) |
+| Outline | L, box about 1.3:1, south-west quarter notched | 196.56 x 151.2 um (1.30:1), notch 98.28 x 75.6 um | `signoff-review2b` |
+| Starting utilization | 54% of the L | 53.95% at the floorplan | `signoff-review2b` (floorplan stage) |
+| Pins | samples and clock on the notch, output east, AXI north | floorplan check passes on the ECO's DEF | `signoff-review2b` |
+| Layers | signals on M1 to M7 | routing check with M7 as top layer passes; the router draws no M1 wire | `signoff-review2b` |
+| Vt mix | SLVT at most 35% of cells | 19.2% | `signoff-review2b` |
+| Static IR drop | at most 3% per rail, 2.5 mW per SRAM | VDD 0.81%, VSS 0.68% (estimate: typical-only SRAM view) | `signoff-review2b` |
+| Bit slices | lane registers in their slices, in flow order, in the routed database | slice check passes on the ECO's DEF | `signoff-review2b` |
+| Size | about 50,000 cells | 57,799 synthesized, 70,335 placed with buffers and repairs | `signoff-review2b` |
+| Power | none set | 50.3 mW on the workload at TT, 12.8 mW of it in the SRAMs (estimate) | `signoff-review2b` |
+| DRC | no error beyond a stock block's | none, on the deck's 64 sampled windows | `signoff-review2b` |
+| LVS | every pin on its net | passes | `signoff-review2b` |
+| Slew, capacitance | Liberty limits | worst slew 0.287 ns at SS against 0.32 ns | `signoff-review2b` |
+| Coverage | 90% of lines and branches | 99.0% of lines, 98.2% of branches | `signoff-review2b` |
+| Mutants | 26 of 30, 14 of 20 in control logic | 27 of 30, 18 of 20 | `signoff-review2b` |
 
 ## Status
 
@@ -78,9 +81,6 @@ Open:
   wrong, and at exactly a third of the sample rate the skew loop cycles one
   to two steps from zero for some tone phases, with or without 1 LSB rms
   of noise, because the metric carries a phase-dependent bias.
-- The slave's answer with SLVERR to a write whose handshake meets the core
-  reset is never reached by the bench, and the read case is weakly checked
-  (see `runs/signoff-review2.rst`).
 - A gap in `adc_valid` at the same place in every rotation stops the gain
   and skew loops, since the epochs are then uneven. The specification
   states it as a limitation.
@@ -114,8 +114,8 @@ sign-off command's lock, design, bench, coverage and mutant checks, the
 reference model's tests, the layout flow through placement with the
 floorplan, slice, macro and supply checks, the equivalence of the
 synthesized netlist with the RTL, the early sign-off on the placed layout,
-and the scan flush, four-state and Vt checks. It took 15 minutes in a fresh
-clone on this machine.
+and the scan flush, four-state, Vt and reset fan-out checks. It took 19
+minutes in a fresh clone of commit `6e0c711` on this machine.
 `make signoff` builds every stage from a clean checkout to the ECO's GDS and
 the hand-off views, runs the whole sign-off, then the project's own checks
 on the routed DEF.
