@@ -282,8 +282,9 @@ of them (R2-1) rests on a premise that the model does not bear out.
      - Reset fan-out check (``make reset-check``, 91 ``aclk`` endpoints
        and three ready outputs on the old RTL, none now) and the
        ``resets`` run, whose AXI checker fails any ready or valid change
-       off an ``aclk`` edge over ten offsets of the ``rst_n`` fall (seven
-       failed on the old RTL)
+       off an ``aclk`` edge, with the ``rst_n`` fall swept over 16 offsets
+       around a write and a read handshake (an earlier sweep of ten
+       offsets around a read failed at seven on the old RTL)
    * - R2-3
      - With the gain metric against the mean of all 16 phases, one sub-ADC
        reading 8% high drags the 15 others up while its own gain falls,
