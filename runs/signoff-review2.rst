@@ -2,7 +2,7 @@ Sign-off after the second review
 ================================
 
 Run ``signoff-review2`` is a whole ``make signoff SIGNOFF_FLAGS=--record``
-on the layout of commit ``48ebf43``. It carries the RTL of the second
+on the layout of commit ``3c873db``. It carries the RTL of the second
 review (retimed resets, ready outputs from registers, sub-ADC 0 as the gain
 reference, see ``runs/rtl-reset-gain.rst``) and the flow of
 ``runs/fixes-scan-route.rst`` (scan output gates at their pins, routing
@@ -99,7 +99,7 @@ including a ready output that is high when the core reset arrives (six
 offsets each, answered with SLVERR). On a copy of the RTL in which those
 branches return to idle without an answer, the run failed with 15 errors.
 Run ``signoff-review2b`` is the whole ``make signoff SIGNOFF_FLAGS=--record``
-again at commit ``737a107``, on the same layout, since no input of the
+again at commit ``f8cbefb``, on the same layout, since no input of the
 layout changed. It ended SIGNOFF PASS with 28 checks, the project's checks
 passed again, and the recorded figures are unchanged. Only the testbench
 figures moved:

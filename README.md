@@ -17,8 +17,8 @@ The picture is the routed layout after the ECO stage, from run
 again.
 
 **Signed off.** The last whole sign-off run, `signoff-review2b` at commit
-`737a107`, ended SIGNOFF PASS with 28 checks passed and six not applicable
-(`runs/signoff-review2.rst`). Its layout is that of commit `48ebf43`, as
+`f8cbefb`, ended SIGNOFF PASS with 28 checks passed and six not applicable
+(`runs/signoff-review2.rst`). Its layout is that of commit `3c873db`, as
 no input of the layout changed since, and only the testbench differs from
 run `signoff-review2`, which also passed. The project's own checks
 on the routed DEF passed in the same run. What is still open is listed
@@ -26,8 +26,8 @@ below and, for the project's own misses, in `signoff/pending`.
 
 ## Targets and results
 
-Figures are from run `signoff-review2b` (commit `737a107`, layout of commit
-`48ebf43`) unless the row names another run. Timing is the sign-off command's, on extracted
+Figures are from run `signoff-review2b` (commit `f8cbefb`, layout of commit
+`3c873db`) unless the row names another run. Timing is the sign-off command's, on extracted
 parasitics with 5% OCV and the specification's uncertainties. Figures that
 involve the SRAMs rest on their typical-only view, derated 50% late and 30%
 early, and are estimates.
@@ -114,8 +114,8 @@ sign-off command's lock, design, bench, coverage and mutant checks, the
 reference model's tests, the layout flow through placement with the
 floorplan, slice, macro and supply checks, the equivalence of the
 synthesized netlist with the RTL, the early sign-off on the placed layout,
-and the scan flush, four-state, Vt and reset fan-out checks. It took 19
-minutes in a fresh clone of commit `6e0c711` on this machine.
+and the scan flush, four-state, Vt and reset fan-out checks. It took 17
+minutes in a fresh clone of commit `dcd6699` on this machine.
 `make signoff` builds every stage from a clean checkout to the ECO's GDS and
 the hand-off views, runs the whole sign-off, then the project's own checks
 on the routed DEF.
