@@ -421,13 +421,15 @@ The updates are as follows. ``sign(0)`` is 0.
      - ``gain_p -= STEP.GAIN sign(metric)``
    * - Skew
      - track-and-hold ``t`` = 1, 2, 3
-     - ``R(t, t+1) - R(t-1, t)``
+     - ``t G - 4 (G_0 + ... + G_(t-1))``
      - ``c_t += polarity STEP.SKEW sign(metric)``
 
 The thresholds are ``DEADBAND_OFFSET`` for the offset loop and
 ``DEADBAND_GAIN x 2^16`` and ``DEADBAND_SKEW x 2^16`` for the others.
-``R(a, a+1)`` is the sum of ``R`` over the four phases of track-and-hold
-``a`` and the ``N`` clean epochs; ``R(3, 4)`` is that of track-and-hold 3.
+``G_a`` is the sum of ``R`` over the four
+phases of track-and-hold ``a`` and the ``N`` clean epochs, so it measures
+the gap from track-and-hold ``a`` to the next sample (``G_3`` ends at
+track-and-hold 0 of the next rotation). ``G`` is ``G_0 + G_1 + G_2 + G_3``.
 Polarity is +1, or -1 when ``CONTROL.SKEW_NEGATIVE`` is set. Track-and-hold 0
 is the skew reference and its skew never moves. Sub-ADC 0 is the gain
 reference in the same way, and the loop never moves its gain. The gain
@@ -439,8 +441,16 @@ output into clipping over hours of operation. Offsets and skews saturate at
 -2048 and 2047, gains at 0 and 65535.
 
 A late track-and-hold lengthens the gap before its samples and shortens the
-gap after them, so ``R(t, t+1)`` exceeds ``R(t-1, t)`` for inputs whose
-autocorrelation falls with the lag near one sample. The statistics are
+gap after them, so ``G_(t-1)`` falls and ``G_t`` rises for inputs whose
+autocorrelation falls with the lag near one sample. The four gaps always
+add up to four sample periods, so ``G / 4`` is what every gap would give
+with no skew, and ``t G / 4 - (G_0 + ... + G_(t-1))`` compares the time
+from track-and-hold 0 to track-and-hold ``t`` with ``t`` such gaps. It
+depends on the skew of ``t`` alone. The metric is four times that, to stay
+in integers, and for a skew on one track-and-hold it equals
+``2 (G_t - G_(t-1))``.
+
+The statistics are
 those of the sampled, corrected stream, whose autocorrelation slope at one
 sample is negative for every input, because the sampled stream always lies
 in the first Nyquist zone (for a tone at a fraction ``f`` of the sample
@@ -452,13 +462,17 @@ physical skew and removes the tone's interleaving spurs. ``SKEW_NEGATIVE``
 inverts the loop and is kept for inputs that break this rule. The
 reference model found none: with it set, the skew walked away for every
 tone tried in both zones. The metric fades near DC and near half the
-sample rate, where the skew cannot be estimated. A tone at an exact simple
-fraction of the sample rate, such as one third, repeats its pattern of
-samples against the estimator's blocks, so the metric carries a bias that
-depends on the tone's phase. For some phases the skew loop then cycles one
-to two steps from zero instead of settling on the null. One or two LSB rms
-of noise on the tone changes which phases do so but does not remove the
-effect.
+sample rate, where the skew cannot be estimated.
+
+The difference of the two gaps beside ``t``, ``G_t - G_(t-1)``, is not
+used, because it moves as much with the skews of both neighbours as with
+the skew of ``t``. With all three skews stepped at once, that metric can
+hold the loop in a cycle two steps from the null. With track-and-hold 2
+four steps late, the skews alternate between -2 2 -2 and -1 1 -1
+(against 0 4 0), since at -2 2 -2 the metric of track-and-hold 2 is zero
+and its sign is left to the noise. A tone at a third of the sample rate
+and three low tones both reached that cycle in the reference model for
+some tone phases.
 
 Every run first reads the record words of the 16 phases to decide
 whether the epoch is clean and even. An inner run then reads ``S2`` of
@@ -468,7 +482,10 @@ the dead band. The gain update is skipped in
 an epoch that is not even, because phases with fewer samples have a
 smaller ``S2`` and would have their gains raised (a periodic gap of one
 invalid cycle per rotation would otherwise leave a 15% gain error at
-4 slots). The offset update depends only on the sign of ``S1`` and runs. An outer step uses the sums kept in the controller. A run writes all
+4 slots). The offset update depends only on the sign of ``S1`` and runs. An outer step uses the sums kept in the controller. It first adds
+them into ``G``, then forms the three metrics in turn, each from the one
+before, since the metric of ``t`` is that of ``t - 1`` plus
+``G - 4 G_(t-1)``. A run writes all
 36 entries of the shadow set, each the active value plus its update (skews
 or offsets and gains unchanged where the loop did not run), and requests a
 swap if any entry differs from the active set. A run that changes nothing

@@ -398,8 +398,13 @@ def inner_run(memory, epoch, active, settings, even_rule=True):
 def outer_step(sums, active, settings):
     polarity = -1 if settings.skew_negative else 1
     new = active.copy()
+
+    # The four gaps span four sample periods, so measuring each skew against
+    # a quarter of their total makes it independent of its neighbours.
+    total = sum(sums)
+    metric = 0
     for hold in range(1, TRACK_AND_HOLDS):
-        metric = sums[hold] - sums[hold - 1]
+        metric += total - 4 * sums[hold - 1]
         if abs(metric) > (settings.deadband_skew & 0xFFFFFFFF) << 16:
             step = polarity * (settings.step_skew & 0xFF) * sign(metric)
             new.skew[hold] = clamp(active.skew[hold] + step, SKEW_RANGE)

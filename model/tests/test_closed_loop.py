@@ -57,6 +57,26 @@ def test_skew_held_with_long_outer_sum_dr5():
         assert skews[0] == 0
 
 
+@pytest.mark.parametrize("delay", [0, 2, -2, 1])
+def test_skew_three_low_tones_dr5(delay):
+    # three fixed tones, started on time, two cycles late, two early and one late
+    tones = [(0.0713, 600, 0.3), (0.1377, 500, 1.7), (0.1931, 400, 4.1)]
+    step = 128
+    skew = np.zeros(4)
+    skew[2] = 3 * step / 32768
+    signal = Tones([f for f, _, _ in tones], [a for _, a, _ in tones],
+                   [phase - 2 * math.pi * f * 8 * delay for f, _, phase in tones])
+    settings = Settings(window=16, schedule_p=1, schedule_n=15, step_skew=step, freeze_inner=True)
+    history = EpochCalibrator(Converter(signal, skew=skew), settings).run(17 * 6)
+    steps = [report.coefficients.skew for report in history if report.action == "outer"]
+    print("skews at each outer step:", steps)
+
+    # from the third outer step on, every skew stays within one step of 0 0 3 0
+    for skews in steps[2:]:
+        assert abs(skews[1]) <= step and abs(skews[3]) <= step
+        assert abs(skews[2] - 3 * step) <= step
+
+
 @pytest.mark.parametrize("p, n", [(3, 2), (2, 4)])
 def test_outer_step_period_dr6(p, n):
     converter = Converter(GaussianNoise(30.0, seed=5))
@@ -122,19 +142,9 @@ def test_tone_at_third_of_sample_rate_keeps_default_polarity():
     assert walks_away(*tone_run(1 / 3, True))
 
 
-THIRD_RATE_MISSES = [(0.6, 0.0), (5.0, 0.0), (0.0, 1.0), (0.3, 1.0)]
-
-
-@pytest.mark.parametrize("phase, noise", [(0.3, 0.0), (0.6, 1.0), (5.0, 1.0)])
+@pytest.mark.parametrize("phase, noise", [(0.3, 0.0), (0.6, 1.0), (5.0, 1.0), (0.6, 0.0), (5.0, 0.0),
+                                          (0.0, 1.0), (0.3, 1.0)])
 def test_tone_at_third_of_sample_rate_by_phase(phase, noise):
-    assert converges(*tone_run(1 / 3, False, phase, noise))
-
-
-@pytest.mark.xfail(strict=True, reason="at exactly a third of the sample rate the skew metric carries a bias "
-                   "that depends on the tone's phase, with or without noise, and the skews cycle one to two "
-                   "steps from zero")
-@pytest.mark.parametrize("phase, noise", THIRD_RATE_MISSES)
-def test_tone_at_third_of_sample_rate_by_phase_misses(phase, noise):
     assert converges(*tone_run(1 / 3, False, phase, noise))
 
 

@@ -71,7 +71,9 @@ def test_gain_reference_is_phase_0():
 @pytest.mark.parametrize("negative", [False, True])
 def test_skew_updates(negative):
     polarity = -1 if negative else 1
-    sums = [100, 300, 300, 300 - (3 << 16)]
+
+    # metrics 800, 0 and -400 for track-and-holds 1 to 3
+    sums = [0, 400, 300, 100]
     active = Coefficients(skew=[5, 2047, 10, 20])
     new = outer_step(sums, active, Settings(step_skew=4, skew_negative=negative))
     assert new.skew[0] == 5
@@ -82,8 +84,24 @@ def test_skew_updates(negative):
     # dead band is exclusive
     new = outer_step(sums, active, Settings(step_skew=4, deadband_skew=3))
     assert new.skew == [5, 2047, 10, 20]
-    new = outer_step([0, 0, 0, -(3 << 16) - 1], active, Settings(step_skew=4, deadband_skew=3))
+    edge = 3 << 14
+    new = outer_step([0, 0, edge, -edge], active, Settings(step_skew=4, deadband_skew=3))
+    assert new.skew == [5, 2047, 10, 20]
+    new = outer_step([0, 0, edge + 1, -edge - 1], active, Settings(step_skew=4, deadband_skew=3))
     assert new.skew == [5, 2047, 10, 16]
+
+
+def test_skew_metric_follows_one_track_and_hold():
+    # a gap sum moved on either side of track-and-hold 2 alone moves c_2 alone
+    base = 1 << 30
+    sums = [base, base - 1000, base + 1000, base]
+    new = outer_step(sums, Coefficients(), Settings(step_skew=1))
+    assert new.skew == [0, 0, 1, 0]
+
+    # skews of track-and-holds 1 and 3 alone leave c_2 where it is
+    sums = [base - 1000, base + 1000, base + 1000, base - 1000]
+    new = outer_step(sums, Coefficients(), Settings(step_skew=1))
+    assert new.skew == [0, 1, 0, -1]
 
 
 def test_swap_only_on_change():
@@ -119,7 +137,7 @@ def test_schedule_and_clean_epochs():
         decision = controller.process(memory, epoch, generation, Coefficients(), settings)
         actions.append(decision.action)
         if decision.action == "outer":
-            assert decision.coefficients.skew == [0, 1, -1, 0]
+            assert decision.coefficients.skew == [0, 1, -1, -1]
     assert actions == ["inner", "inner", "clean", "clean", "outer",
                        "inner", "inner", "clean", "clean", "outer",
                        "inner", "inner", "clean", "clean"]
