@@ -52,6 +52,8 @@ module ical_loop (
     localparam [4:0] DRAIN          = 5'd12;
     localparam [4:0] SWAP           = 5'd13;
     localparam [4:0] FINISH         = 5'd14;
+    localparam [4:0] SKEW_TOTAL     = 5'd15;
+    localparam [4:0] SKEW_SPAN      = 5'd16;
 
     localparam [1:0] KIND_OFFSET = 2'd0;
     localparam [1:0] KIND_GAIN   = 2'd1;
@@ -90,6 +92,7 @@ module ical_loop (
     reg [63:0] sum1;
     reg [63:0] sum2;
     reg [63:0] sum3;
+    reg [63:0] total;
     reg        move_up;
     reg        move_down;
     reg [15:0] active_latched;
@@ -241,9 +244,15 @@ module ical_loop (
                 invert_b = 1'b1;
                 carry_in = 1'b1;
             end
+            SKEW_TOTAL: begin
+                operand_a = total;
+                operand_b = sum_here;
+            end
+            SKEW_SPAN: begin
+                operand_b = total;
+            end
             SKEW_METRIC: begin
-                operand_a = sum_here;
-                operand_b = sum_before;
+                operand_b = {sum_before[61:0], 2'b00};
                 invert_b = 1'b1;
                 carry_in = 1'b1;
             end
@@ -323,6 +332,7 @@ module ical_loop (
             sum1 <= 64'd0;
             sum2 <= 64'd0;
             sum3 <= 64'd0;
+            total <= 64'd0;
             move_up <= 1'b0;
             move_down <= 1'b0;
             changed <= 1'b0;
@@ -456,16 +466,35 @@ module ical_loop (
                             if (run_freeze_outer) begin
                                 state <= FINISH;
                             end else begin
-                                position <= 4'd1;
-                                entry <= 6'd33;
-                                kind <= KIND_SKEW;
-                                state <= SKEW_METRIC;
+                                position <= 4'd0;
+                                total <= 64'd0;
+                                state <= SKEW_TOTAL;
                             end
                         end
                     end
                 end
 
+                // Add the four track-and-hold sums
+                SKEW_TOTAL: begin
+                    total <= adder_result;
+                    position <= position + 4'd1;
+                    if (position == 4'd3) begin
+                        position <= 4'd1;
+                        metric <= 64'd0;
+                        entry <= 6'd33;
+                        kind <= KIND_SKEW;
+                        state <= SKEW_SPAN;
+                    end
+                end
+
                 // Skew metric of one track-and-hold
+                // The metric of t is that of t - 1 plus the total less four
+                // times the gap sum before t, so it depends on t's skew alone.
+                SKEW_SPAN: begin
+                    metric <= adder_result;
+                    state <= SKEW_METRIC;
+                end
+
                 SKEW_METRIC: begin
                     metric <= adder_result;
                     state <= ABOVE;
@@ -508,7 +537,7 @@ module ical_loop (
                                 state <= COPY_LOAD;
                             end else begin
                                 entry <= entry + 6'd1;
-                                state <= SKEW_METRIC;
+                                state <= SKEW_SPAN;
                             end
                         end
                     endcase
