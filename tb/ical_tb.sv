@@ -2633,6 +2633,8 @@ module ical_tb;
     longint r [16];
     longint counts [16];
     longint step_sums [4];
+    longint gap_total, gaps_before;
+    longint skew_metrics [4];
     longint metric;
     bit seen, was_busy, clean, even, idle, inner_run, gain_run, outer_step, frozen_inner, frozen_outer;
     int busy_edges, slot, closing_generation, record_generation;
@@ -2689,6 +2691,9 @@ module ical_tb;
       if (!idle && model_outer && clean && even) begin
         read_stat_word(slot, p, 2, word);
         r[p] = longint'($signed(word));
+        // the R total is 52 bits signed, sign-extended; the skew metric's range below relies on it
+        if (word[63:51] != '0 && word[63:51] != '1)
+          fail($sformatf("R total of slot %0d phase %0d is %h, not a sign-extended 52-bit value", slot, p, word));
       end
     end
 
@@ -2723,9 +2728,24 @@ module ical_tb;
       if (advance_outer()) begin
         action = "outer step";
         outer_step = 1'b1;
+        // Skew metric of track-and-hold t (specification, Loop controller): G_a is step_sums[a],
+        // the R total of track-and-hold a over the N clean epochs, G is G_0 + G_1 + G_2 + G_3,
+        // and the metric is t G - 4 (G_0 + ... + G_(t-1)), formed here from G and the partial sum
+        // directly. Range: an R total is 52 bits signed, so |R| <= 2^51, and G_a adds four phases
+        // over at most 15 epochs, |G_a| <= 60 * 2^51 < 2^57. Then |G| <= 240 * 2^51 < 2^59, both
+        // |t G| and |4 (G_0 + ... + G_(t-1))| are at most 720 * 2^51 < 2^61, and |metric| is at
+        // most 1440 * 2^51 < 2^62, so no longint term overflows. The threshold DEADBAND_SKEW x 2^16
+        // is below 2^48.
+        gap_total = step_sums[0] + step_sums[1] + step_sums[2] + step_sums[3];
+        skew_metrics[0] = 0;
+        for (int t = 1; t < 4; t++) begin
+          gaps_before = 0;
+          for (int a = 0; a < t; a++) gaps_before += step_sums[a];
+          skew_metrics[t] = longint'(t) * gap_total - 4 * gaps_before;
+        end
         if (!frozen_outer)
           for (int t = 1; t < 4; t++) begin
-            metric = step_sums[t] - step_sums[t - 1];
+            metric = skew_metrics[t];
             if (magnitude(metric) > (deadband_skew <<< 16))
               expected[32 + t] = clamp_entry(longint'(bank_active[32 + t]) +
                                              (loop_control[2] ? -1 : 1) * step_skew * sign_of(metric), -2048, 2047);
@@ -2777,8 +2797,8 @@ module ical_tb;
           $display("       phase %0d: S1 %0d, S2 %0d, S2 of phase 0 %0d, gain metric %0d", i % 16,
                    s1[i % 16], s2[i % 16], s2[0], s2[i % 16] - s2[0]);
         if (outer_step && i >= 32)
-          $display("       R sums over the clean epochs: %0d %0d %0d %0d", step_sums[0], step_sums[1],
-                   step_sums[2], step_sums[3]);
+          $display("       R sums over the clean epochs: %0d %0d %0d %0d, skew metrics %0d %0d %0d", step_sums[0],
+                   step_sums[1], step_sums[2], step_sums[3], skew_metrics[1], skew_metrics[2], skew_metrics[3]);
       end
     if (idle && was_busy)
       fail($sformatf("the controller went busy after slot %0d closed with both loops frozen", slot));
