@@ -63,7 +63,10 @@
       "+test=loop_schedule",
       "+test=loop_schedule_swap",
       "+test=loop_skew_noise",
-      "+test=loop_polarity"
+      "+test=loop_polarity",
+      "+test=loop_skew_tones",
+      "+test=loop_polarity_third",
+      "+test=loop_polarity_third_noise"
     ]
   },
   "spec": "doc/specification.rst",

@@ -3146,8 +3146,10 @@ module ical_tb;
 
   // twelve outer steps with the default polarity settle on the null of the tone
   function automatic void check_polarity_convergence(string tone, real null_steps, int skews [16][4]);
-    // The first steps couple the neighbours of the late track-and-hold by up to three steps,
-    // depending on the tone's phase against the blocks.
+    // The neighbours of the late track-and-hold may stray three steps in the first five outer
+    // steps and two after. The bound dates from the neighbour-difference metric, with which
+    // they moved by up to three steps depending on the tone's phase against the blocks; with
+    // the gap-total metric they moved by one step at most in these runs.
     for (int s = 0; s < 12; s++) begin
       if (skews[s][1] < -3 || skews[s][1] > 3 || skews[s][3] < -3 || skews[s][3] > 3 || skews[s][2] < -3 ||
           real'(skews[s][2]) > null_steps + 3.0)
@@ -3174,7 +3176,8 @@ module ical_tb;
                        label, s + 1, skews[s][0], skews[s][1], skews[s][2], skews[s][3]));
   endfunction
 
-  // closed skew loop runs: DR-5 and DR-10, with their listed misses
+  // closed skew loop runs: DR-5 with eight random tones and with three fixed tones, DR-10 at 0.37
+  // and at exactly a third of the sample rate, and DR-10's listed miss with SKEW_NEGATIVE
   task automatic test_skew(string name);
     int skews [16][4];
     int negative [16][4];
@@ -3244,7 +3247,8 @@ module ical_tb;
     measure_latency();
     anchor = edge_total - core_run;
 
-    // passes: phase sets of the listed misses, or SKEW_NEGATIVE and then the default polarity
+    // passes: phase sets of the fixed-tone and third-rate runs, whose outcome depends on where
+    // the tones fall against the estimator blocks, or SKEW_NEGATIVE and then the default polarity
     for (int pass = 0; pass < passes; pass++) begin
       case (name)
         "loop_skew_tones": begin
@@ -3305,9 +3309,9 @@ module ical_tb;
     case (name)
       "loop_skew_tones", "loop_polarity_third", "loop_polarity_third_noise":
         if (failed_sets == "")
-          $display("%s: the claim holds for all %0d phase sets", name, passes);
+          $display("%s: all %0d phase sets within the bounds", name, passes);
         else
-          $display("%s: the claim fails for phase sets%s of %0d", name, failed_sets, passes);
+          $display("%s: phase sets%s of %0d outside the bounds", name, failed_sets, passes);
       "loop_skew_noise": begin
         check_skews_near_null("", 2, 5, skews);
         $display("loop_skew_noise: skews checked within one step of 0 0 3 0 from outer step 3 to 6");

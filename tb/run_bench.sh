@@ -8,13 +8,10 @@ out=build/bench
 mkdir -p "$out"
 
 # Listed misses stay runnable here and out of the signed-off list. They are
-# claims that the design does not meet: DR-5 with three fixed tones, DR-10
-# with SKEW_NEGATIVE, and the default polarity with one tone at exactly a
-# third of the sample rate, noiseless and with 1 LSB rms of noise. All but
-# the SKEW_NEGATIVE run repeat the loop for several phase sets of their tones
-# and fail if any set fails, because the outcome depends on where the tones
-# fall against the estimator blocks.
-misses="loop_skew_tones loop_polarity_negative loop_polarity_third loop_polarity_third_noise"
+# claims that the design does not meet. One is left: DR-10's test with
+# SKEW_NEGATIVE, whose premise is wrong, since the default polarity is the
+# right one for inputs above a quarter of the sample rate.
+misses="loop_polarity_negative"
 
 # Read the source lists and the signed-off runs from design.json
 rtl_files=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
