@@ -52,12 +52,11 @@ runs are named by their ``+test=`` value, model tests by their file under
      - Medium
      - A swap during an epoch makes it unclean and restarts the count; the
        outer loop steps once per N clean epochs.
-     - ``loop_skew_noise`` run (eight tones from 0.02 to 0.15 of the
-       sample rate, as the model's DR-5 test uses) and the model's DR-5
-       test. With three fixed tones below a quarter of the sample rate the
-       skews cycle up to two steps off (``loop_skew_tones``, a listed
-       miss), because the three track-and-holds step together and each
-       metric couples its neighbours.
+     - ``loop_skew_window`` and ``loop_skew_tones`` runs, model DR-5
+       tests at two and four slots. With the shortest window at two slots
+       the residual reaches two steps (``loop_skew_noise``, a listed miss,
+       see R3-2). Three fixed tones once held the loop two steps off,
+       which the gap-total metric fixed (R3-1).
    * - DR-6
      - The outer loop starves while the inner loop keeps moving.
      - Medium
@@ -257,18 +256,16 @@ of them (R2-1) rests on a premise that the model does not bear out.
        as the plan's quarter-rate rule asks, the skew loop runs to
        saturation.
      - High
-     - Already handled. The specification sets no quarter-rate rule, and
-       the default polarity is right for every input (see DR-10): at
-       exactly a third of the sample rate it never walks away, and with
-       ``SKEW_NEGATIVE`` the skew does. A tone at exactly that rate
-       settles on the null for some tone phases and cycles one to two
-       steps from zero for others, with or without 1 LSB rms of noise,
-       because the metric carries a bias that depends on the tone's phase
-       against the blocks. ``SKEW_NEGATIVE`` stays as a register.
-     - ``loop_polarity`` run, model tests at a third of the sample rate
-       by phase. The failing phases are listed misses in the bench
-       (``loop_polarity_third``, ``loop_polarity_third_noise``) and the
-       model.
+     - Already handled for the polarity. The specification sets no
+       quarter-rate rule, and the default polarity is right for every
+       input (see DR-10): at exactly a third of the sample rate it never
+       walks away, and with ``SKEW_NEGATIVE`` the skew does. The
+       closed-loop test that the case asks for then showed the loop
+       cycling two steps from the null for some tone phases, which was
+       fixed in the metric (R3-1). ``SKEW_NEGATIVE`` stays as a register.
+     - ``loop_polarity``, ``loop_polarity_third`` and
+       ``loop_polarity_third_noise`` runs (four and two tone phases),
+       model tests at a third of the sample rate by phase
    * - R2-2
      - The core reset synchronizer's output asserted at an arbitrary time
        into live ``aclk`` logic, so the slave could drop ``s_axi_arready``
@@ -328,3 +325,77 @@ of them (R2-1) rests on a premise that the model does not bear out.
        number of answers, then a step-size read that must return its own
        value. With the drop removed from a copy of the RTL, the step-size
        read returned statistics words.
+
+Skew metric
+-----------
+
+The closed-loop tests of R2-1 and DR-5 showed the skew loop held two steps
+from its null, and the cause was the metric that the plan gave (R3-1). The
+specification and the RTL were changed, and the change was then reviewed
+on its own. The review saw the requirements, the plan, the specification,
+the model and the RTL, and worked its cases in the model and in a separate
+simulation of the controller against the model.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 32 8 30 24
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R3-1
+     - Track-and-hold 2 is four steps late and the metric of ``t`` is
+       ``G_t - G_(t-1)``. At skews -2 2 -2 the metric of track-and-hold 2
+       is zero, those of 1 and 3 raise them, and the next step's metrics
+       lower them again, so the skews alternate between -2 2 -2 and
+       -1 1 -1. In the bench a tone at a third of the sample rate stayed
+       in this cycle for two of four phases, and three low tones for two
+       of four delays.
+     - High
+     - Fixed. The metric is ``t G - 4 (G_0 + ... + G_(t-1))``, which
+       depends on the skew of ``t`` alone. The outer step adds the four
+       sums first and forms the three metrics in turn on the shared
+       adder.
+     - ``loop_polarity_third``, ``loop_polarity_third_noise`` and
+       ``loop_skew_tones`` runs, model tests of the three tones and of
+       the third-rate tone by phase. Each failed on the old metric.
+   * - R3-2
+     - Eight low tones at two estimator slots and the shortest window:
+       the new metric sums four noisy gap sums, its noise is 3.4 to 6
+       times that of the old one while its signal only doubles, and the
+       late track-and-hold ends two steps past its null.
+     - Medium
+     - None in the design. The specification states the limit, and the
+       residual stays within one step from 64 blocks on.
+     - ``loop_skew_noise`` (a listed miss) and ``loop_skew_window``
+       runs, model DR-5 tests at two slots with 16 blocks (expected to
+       fail) and 64 blocks
+   * - R3-3
+     - A tone at a multiple of an eighth of the sample rate, one track-
+       and-hold three steps late: with either metric the skews run to
+       -2048 or 2047, and at a quarter of the sample rate the outcome
+       depends on the tone's phase.
+     - Medium
+     - None in the design, since each track-and-hold sees such a tone at
+       fixed points. The specification says to freeze the outer loop for
+       such inputs.
+     - Model tests at 1/8, 1/4 and 3/8 of the sample rate, expected to
+       fail and listed
+   * - R3-4
+     - The specification said that ``G_3`` ends at track-and-hold 0 of
+       the next rotation, which is eight blocks away.
+     - Low
+     - Fixed. It ends at the next sample, which track-and-hold 0 takes.
+     - Reading
+   * - R3-5
+     - Step sizes and dead bands are read while a run uses them, but the
+       freeze bits and ``SKEW_NEGATIVE`` when it starts. A dead band
+       written during an outer step applies to some track-and-holds only,
+       where the model applies the value at the close.
+     - Low
+     - Settled in the specification: a write to a step size or a dead
+       band while ``STATUS.BUSY`` is set can apply to part of a run.
+     - Reading. No test writes these registers while the controller is
+       busy.

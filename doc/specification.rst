@@ -382,7 +382,10 @@ swapped, since that swap happened while it was gathered. ``P`` and ``N``
 come from ``SCHEDULE`` and are 1 to 15.
 
 The freeze bits are read in the cycle of the epoch's close, so a change
-takes effect on the loops at the next epoch boundary. Software ownership of
+takes effect on the loops at the next epoch boundary. ``SKEW_NEGATIVE`` is
+taken at the same time. Step sizes and dead bands are read when the run
+uses them, so a write to one of them while ``STATUS.BUSY`` is set can apply
+to part of a run. Software ownership of
 the shadow set does not wait for that boundary: it follows the register
 bits and ``STATUS.BUSY`` directly (see Coefficient bank), so software that
 sets both freeze bits while the controller is idle can write the shadow set
@@ -428,8 +431,8 @@ The thresholds are ``DEADBAND_OFFSET`` for the offset loop and
 ``DEADBAND_GAIN x 2^16`` and ``DEADBAND_SKEW x 2^16`` for the others.
 ``G_a`` is the sum of ``R`` over the four
 phases of track-and-hold ``a`` and the ``N`` clean epochs, so it measures
-the gap from track-and-hold ``a`` to the next sample (``G_3`` ends at
-track-and-hold 0 of the next rotation). ``G`` is ``G_0 + G_1 + G_2 + G_3``.
+the gap from track-and-hold ``a`` to the next sample (for ``G_3`` that
+sample is taken by track-and-hold 0). ``G`` is ``G_0 + G_1 + G_2 + G_3``.
 Polarity is +1, or -1 when ``CONTROL.SKEW_NEGATIVE`` is set. Track-and-hold 0
 is the skew reference and its skew never moves. Sub-ADC 0 is the gain
 reference in the same way, and the loop never moves its gain. The gain
@@ -462,7 +465,18 @@ physical skew and removes the tone's interleaving spurs. ``SKEW_NEGATIVE``
 inverts the loop and is kept for inputs that break this rule. The
 reference model found none: with it set, the skew walked away for every
 tone tried in both zones. The metric fades near DC and near half the
-sample rate, where the skew cannot be estimated.
+sample rate, where the skew cannot be estimated. A tone at a multiple of an
+eighth of the sample rate repeats every eight samples, so each
+track-and-hold sees it at the same points, and the metric follows the
+tone's phase more than the skew. The skews can then run to their limits,
+so the outer loop must be frozen for such inputs.
+
+The metric of ``t`` adds all four gap sums, so it carries more of their
+noise than a difference of two does, while its signal is only twice as
+large. At two estimator slots and the shortest window (16 blocks) the noise
+of eight low tones exceeds one step's signal, and the late track-and-hold
+can end two steps past its null. From 64 blocks on it stays within one
+step.
 
 The difference of the two gaps beside ``t``, ``G_t - G_(t-1)``, is not
 used, because it moves as much with the skews of both neighbours as with

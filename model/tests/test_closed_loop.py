@@ -38,11 +38,11 @@ def test_offset_loop_settles_dr1():
         assert max(abs(value) for value in others) <= settings.step_offset, report.epoch
 
 
-def test_skew_held_with_long_outer_sum_dr5():
+def dr5_run(slots, window):
     skew = np.zeros(4)
     skew[2] = SKEW_OFF / 32768
     converter = Converter(Tones.random(8, 0.02, 0.15, 500, seed=7), skew=skew)
-    settings = Settings(window=16, schedule_p=1, schedule_n=15, step_skew=SKEW_STEP,
+    settings = Settings(slots=slots, window=window, schedule_p=1, schedule_n=15, step_skew=SKEW_STEP,
                         freeze_inner=True)
     history = EpochCalibrator(converter, settings).run(128)
     steps = [(report.epoch, report.coefficients.skew) for report in history if report.action == "outer"]
@@ -55,6 +55,20 @@ def test_skew_held_with_long_outer_sum_dr5():
         assert abs(skews[2] - SKEW_OFF) <= SKEW_STEP
         assert abs(skews[3]) <= SKEW_STEP
         assert skews[0] == 0
+
+
+def test_skew_held_with_long_outer_sum_dr5():
+    dr5_run(4, 16)
+
+
+def test_skew_held_with_long_outer_sum_dr5_two_slots():
+    dr5_run(2, 64)
+
+
+@pytest.mark.xfail(strict=True, reason="at two estimator slots and the shortest window the skew metric's noise "
+                   "exceeds one step's signal, and track-and-hold 2 reaches two steps past its target")
+def test_skew_held_with_long_outer_sum_dr5_two_slots_shortest_window():
+    dr5_run(2, 16)
 
 
 @pytest.mark.parametrize("delay", [0, 2, -2, 1])
@@ -146,6 +160,13 @@ def test_tone_at_third_of_sample_rate_keeps_default_polarity():
                                           (0.0, 1.0), (0.3, 1.0)])
 def test_tone_at_third_of_sample_rate_by_phase(phase, noise):
     assert converges(*tone_run(1 / 3, False, phase, noise))
+
+
+@pytest.mark.xfail(strict=True, reason="a tone at a multiple of an eighth of the sample rate repeats every "
+                   "eight samples, so the metric follows the tone's phase and the skews run to their limits")
+@pytest.mark.parametrize("frequency", [1 / 8, 1 / 4, 3 / 8])
+def test_tone_at_eighth_multiples(frequency):
+    assert converges(*tone_run(frequency, False))
 
 
 @pytest.mark.xfail(strict=True, reason="the model needs polarity +1 in the second zone too, "
