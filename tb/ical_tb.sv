@@ -2728,14 +2728,8 @@ module ical_tb;
       if (advance_outer()) begin
         action = "outer step";
         outer_step = 1'b1;
-        // Skew metric of track-and-hold t (specification, Loop controller): G_a is step_sums[a],
-        // the R total of track-and-hold a over the N clean epochs, G is G_0 + G_1 + G_2 + G_3,
-        // and the metric is t G - 4 (G_0 + ... + G_(t-1)), formed here from G and the partial sum
-        // directly. Range: an R total is 52 bits signed, so |R| <= 2^51, and G_a adds four phases
-        // over at most 15 epochs, |G_a| <= 60 * 2^51 < 2^57. Then |G| <= 240 * 2^51 < 2^59, both
-        // |t G| and |4 (G_0 + ... + G_(t-1))| are at most 720 * 2^51 < 2^61, and |metric| is at
-        // most 1440 * 2^51 < 2^62, so no longint term overflows. The threshold DEADBAND_SKEW x 2^16
-        // is below 2^48.
+        // The metrics are formed as the specification gives them. With 52-bit R totals over at most
+        // 15 epochs every term stays below 2^62, so longint holds them.
         gap_total = step_sums[0] + step_sums[1] + step_sums[2] + step_sums[3];
         skew_metrics[0] = 0;
         for (int t = 1; t < 4; t++) begin
