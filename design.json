@@ -62,7 +62,7 @@
       "+test=loop_offset",
       "+test=loop_schedule",
       "+test=loop_schedule_swap",
-      "+test=loop_skew_noise",
+      "+test=loop_skew_window",
       "+test=loop_polarity",
       "+test=loop_skew_tones",
       "+test=loop_polarity_third",

@@ -2537,6 +2537,7 @@ module ical_tb;
   int     uneven_epochs = 0;
   int     idle_epochs = 0;
   string  last_action = "";
+  int     close_wait_edges = 6000;
 
   function automatic void controller_model_reset();
     loop_p = 4;
@@ -2640,7 +2641,7 @@ module ical_tb;
     int busy_edges, slot, closing_generation, record_generation;
     string action;
     closing_generation = generation;
-    wait_epoch_change(from_epoch, 6000, epoch, seen);
+    wait_epoch_change(from_epoch, close_wait_edges, epoch, seen);
     swapped = 1'b0;
     if (!seen) begin
       fail("epoch did not close");
@@ -3091,14 +3092,16 @@ module ical_tb;
 
   // closed skew loop with one track-and-hold late; returns the skews after each outer step
   task automatic skew_experiment(input int control, input int schedule, input int late_hold, input int steps_late,
-                                 input int step_size, input int outer_steps, output int skews [16][4]);
+                                 input int step_size, input int outer_steps, input int window,
+                                 output int skews [16][4]);
     logic signed [31:0] entries [ENTRIES];
     logic [31:0] status;
     int epoch, step;
     bit swapped;
     for (int t = 0; t < 4; t++) hold_delay[t] = 0.0;
     hold_delay[late_hold] = real'(steps_late * step_size) / 32768.0;
-    write_ok(REG_WINDOW, 32'd16);
+    write_ok(REG_WINDOW, 32'(window));
+    close_wait_edges = 6000 + 256 * (window - 16);
     set_loop_registers(schedule, {8'd0, 8'(step_size), 16'h0101}, control);
     epoch = 0;
     step = 0;
@@ -3170,13 +3173,13 @@ module ical_tb;
                        label, s + 1, skews[s][0], skews[s][1], skews[s][2], skews[s][3]));
   endfunction
 
-  // closed skew loop runs: DR-5 with eight random tones and with three fixed tones, DR-10 at 0.37
-  // and at exactly a third of the sample rate, and DR-10's listed miss with SKEW_NEGATIVE
+  // closed skew loop runs: DR-5 with eight random tones at two windows and with three fixed tones,
+  // DR-10 at 0.37 and at exactly a third of the sample rate, and DR-10's listed miss with SKEW_NEGATIVE
   task automatic test_skew(string name);
     int skews [16][4];
     int negative [16][4];
     int positive [16][4];
-    int control, schedule, step_size, outer_steps, passes, errors_before;
+    int control, schedule, step_size, outer_steps, passes, errors_before, window;
     int tone_delays [4] = '{0, 2, -2, 1};
     string delay_labels [4] = '{"tones on time", "tones two cycles late", "tones two cycles early", "tones one cycle late"};
     real third_phases [4] = '{0.3, 1.0, 2.0, 5.0};
@@ -3191,6 +3194,7 @@ module ical_tb;
     passes = 1;
     control = 32'h1;
     schedule = 32'h0F01;
+    window = 16;
     label = "";
     failed_sets = "";
     phase_sets = name inside {"loop_skew_tones", "loop_polarity_third", "loop_polarity_third_noise"};
@@ -3202,7 +3206,7 @@ module ical_tb;
         outer_steps = 4;
         passes = 4;
       end
-      "loop_skew_noise": begin
+      "loop_skew_noise", "loop_skew_window": begin
         // the eight random tones from 0.02 to 0.15 of the sample rate, 500 LSB rms, of the model's DR-5 test
         set_tone(0, 0.10126241065860671, 250.0, 5.008134923536883);
         set_tone(1, 0.13663779412604482, 250.0, 2.940122020423439);
@@ -3214,6 +3218,7 @@ module ical_tb;
         set_tone(7, 0.12675969438975962, 250.0, 3.4777264301172575);
         step_size = 64;
         outer_steps = 6;
+        window = name == "loop_skew_window" ? 64 : 16;
       end
       "loop_polarity": begin
         set_tone(0, 0.37, 990.0, 0.3);
@@ -3277,7 +3282,7 @@ module ical_tb;
       end
 
       errors_before = errors;
-      skew_experiment(control, schedule, 2, 3, step_size, outer_steps, skews);
+      skew_experiment(control, schedule, 2, 3, step_size, outer_steps, window, skews);
       if (pass == 0)
         negative = skews;
       positive = skews;
@@ -3306,9 +3311,10 @@ module ical_tb;
           $display("%s: all %0d phase sets within the bounds", name, passes);
         else
           $display("%s: phase sets%s of %0d outside the bounds", name, failed_sets, passes);
-      "loop_skew_noise": begin
-        check_skews_near_null("", 2, 5, skews);
-        $display("loop_skew_noise: skews checked within one step of 0 0 3 0 from outer step 3 to 6");
+      "loop_skew_noise", "loop_skew_window": begin
+        check_skews_near_null(window == 16 ? "" : $sformatf(" at a window of %0d rotations", window), 2, 5, skews);
+        $display("%s: window %0d rotations, skews checked within one step of 0 0 3 0 from outer step 3 to 6, final %0d %0d %0d %0d",
+                 name, window, skews[5][0], skews[5][1], skews[5][2], skews[5][3]);
       end
       "loop_polarity": begin
         null_steps = skew_null(0.37, 3);
@@ -3376,6 +3382,10 @@ module ical_tb;
       end
       "loop_skew_noise", "loop_polarity", "loop_polarity_negative": begin
         watchdog_edges = 450_000;
+        fork test_skew(test_name); join
+      end
+      "loop_skew_window": begin
+        watchdog_edges = 1_800_000;
         fork test_skew(test_name); join
       end
       "loop_skew_tones", "loop_polarity_third", "loop_polarity_third_noise": begin
