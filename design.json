@@ -63,6 +63,7 @@
       "+test=loop_schedule",
       "+test=loop_schedule_swap",
       "+test=loop_skew_window",
+      "+test=loop_skew_deadband",
       "+test=loop_polarity",
       "+test=loop_skew_tones",
       "+test=loop_polarity_third",

@@ -233,7 +233,7 @@ module ical_tb;
   logic         obs_gate [RING];
 
   // stimulus sources
-  typedef enum int {STIM_RANDOM, STIM_XORSHIFT, STIM_CONST, STIM_FILE, STIM_NOISE, STIM_TONES} stim_kind_t;
+  typedef enum int {STIM_RANDOM, STIM_XORSHIFT, STIM_CONST, STIM_FILE, STIM_NOISE, STIM_TONES, STIM_PATTERN} stim_kind_t;
 
   stim_kind_t  stim_kind = STIM_RANDOM;
   int          gap_per_mille = 0;
@@ -241,6 +241,7 @@ module ical_tb;
   logic [3:0]  ph0_start = 4'd0;
   logic [3:0]  last_ph0 = 4'd0;
   logic [11:0] const_sample = 12'h800;
+  int          hold_pattern [4] = '{0, 0, 0, 0};
   longint      valid_cycle_limit = NEVER;
   logic [31:0] xorshift_state;
   longint      xorshift_cycle = -1;
@@ -321,6 +322,11 @@ module ical_tb;
         ph0 = ph0_start + 4'(8 * cycle);
         for (int s = 0; s < 8; s++)
           data[12*s +: 12] = const_sample;
+      end
+      STIM_PATTERN: begin
+        ph0 = ph0_start + 4'(8 * cycle);
+        for (int s = 0; s < 8; s++)
+          data[12*s +: 12] = 12'(hold_pattern[(int'(ph0) + s) % 4]);
       end
       STIM_FILE: begin
         if (file_position < file_length) begin
@@ -2537,6 +2543,7 @@ module ical_tb;
   int     uneven_epochs = 0;
   int     idle_epochs = 0;
   string  last_action = "";
+  longint last_skew_metrics [4];
   int     close_wait_edges = 6000;
 
   function automatic void controller_model_reset();
@@ -2738,6 +2745,7 @@ module ical_tb;
           for (int a = 0; a < t; a++) gaps_before += step_sums[a];
           skew_metrics[t] = longint'(t) * gap_total - 4 * gaps_before;
         end
+        last_skew_metrics = skew_metrics;
         if (!frozen_outer)
           for (int t = 1; t < 4; t++) begin
             metric = skew_metrics[t];
@@ -3344,6 +3352,69 @@ module ical_tb;
     drain_checks();
   endtask
 
+  // skew dead band set at the magnitude of one metric, then one below it
+  task automatic test_skew_deadband();
+    int skews [16][4];
+    int moves [2][4] = '{'{0, 1, 0, 0}, '{0, 1, 1, 0}};
+    longint gaps [4];
+    longint predicted [4];
+    longint samples, total, gaps_before, threshold;
+    stim_kind = STIM_RANDOM;
+    ph0_start = 4'd0;
+    start_run();
+    read_info();
+
+    // measure the latency on random samples, since the pattern repeats every cycle
+    measure_latency();
+    wait_edges(40);
+    hold_pattern = '{100, 300, 200, 400};
+    stim_kind = STIM_PATTERN;
+
+    // predict the metrics of one clean 16-rotation epoch, every output being 16 times its input
+    samples = 4 * 16 * est_slots * 16;
+    total = 0;
+    for (int a = 0; a < 4; a++) begin
+      gaps[a] = samples * 256 * hold_pattern[a] * hold_pattern[(a + 1) % 4];
+      total += gaps[a];
+    end
+    gaps_before = 0;
+    predicted[0] = 0;
+    for (int t = 1; t < 4; t++) begin
+      gaps_before += gaps[t - 1];
+      predicted[t] = t * total - 4 * gaps_before;
+    end
+    threshold = predicted[2] / 65536;
+    if (predicted[2] % 65536 != 0)
+      fail($sformatf("metric %0d of track-and-hold 2 is not a multiple of 2^16", predicted[2]));
+    $display("loop_skew_deadband: predicted metrics %0d %0d %0d, DEADBAND_SKEW %0d and %0d", predicted[1],
+             predicted[2], predicted[3], threshold, threshold - 1);
+
+    // One outer step at each setting, from a core reset. The metric is a multiple of 2^16 only
+    // while every skew is zero, because the correction then leaves the pattern exact.
+    for (int pass = 0; pass < 2; pass++) begin
+      if (pass > 0) begin
+        assert_core_reset(1'b0);
+        controller_model_reset();
+        wait_edges(8);
+        release_core_reset();
+        wait_edges(4);
+      end
+      set_deadbands(0, 0, threshold - pass);
+      skew_experiment(32'h1, 32'h0101, 0, 0, 64, 1, 16, skews);
+      for (int t = 1; t < 4; t++)
+        if (last_skew_metrics[t] != predicted[t])
+          fail($sformatf("skew metric of track-and-hold %0d is %0d, the pattern gives %0d", t, last_skew_metrics[t],
+                         predicted[t]));
+      for (int t = 0; t < 4; t++)
+        if (skews[0][t] != moves[pass][t])
+          fail($sformatf("DEADBAND_SKEW %0d: track-and-hold %0d moved %0d steps, expected %0d", threshold - pass, t,
+                         skews[0][t], moves[pass][t]));
+      $display("loop_skew_deadband: DEADBAND_SKEW %0d, skews in steps %0d %0d %0d %0d", threshold - pass, skews[0][0],
+               skews[0][1], skews[0][2], skews[0][3]);
+    end
+    drain_checks();
+  endtask
+
   // ------------------------------------------------------------------
   // run selection, watchdog and verdict
   // ------------------------------------------------------------------
@@ -3387,6 +3458,10 @@ module ical_tb;
       "loop_skew_window": begin
         watchdog_edges = 1_800_000;
         fork test_skew(test_name); join
+      end
+      "loop_skew_deadband": begin
+        watchdog_edges = 60_000;
+        fork test_skew_deadband(); join
       end
       "loop_skew_tones", "loop_polarity_third", "loop_polarity_third_noise": begin
         watchdog_edges = 1_300_000;
