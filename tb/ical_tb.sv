@@ -233,7 +233,7 @@ module ical_tb;
   logic         obs_gate [RING];
 
   // stimulus sources
-  typedef enum int {STIM_RANDOM, STIM_XORSHIFT, STIM_CONST, STIM_FILE, STIM_NOISE, STIM_TONES} stim_kind_t;
+  typedef enum int {STIM_RANDOM, STIM_XORSHIFT, STIM_CONST, STIM_FILE, STIM_NOISE, STIM_TONES, STIM_PATTERN} stim_kind_t;
 
   stim_kind_t  stim_kind = STIM_RANDOM;
   int          gap_per_mille = 0;
@@ -241,6 +241,7 @@ module ical_tb;
   logic [3:0]  ph0_start = 4'd0;
   logic [3:0]  last_ph0 = 4'd0;
   logic [11:0] const_sample = 12'h800;
+  int          hold_pattern [4] = '{0, 0, 0, 0};
   longint      valid_cycle_limit = NEVER;
   logic [31:0] xorshift_state;
   longint      xorshift_cycle = -1;
@@ -321,6 +322,11 @@ module ical_tb;
         ph0 = ph0_start + 4'(8 * cycle);
         for (int s = 0; s < 8; s++)
           data[12*s +: 12] = const_sample;
+      end
+      STIM_PATTERN: begin
+        ph0 = ph0_start + 4'(8 * cycle);
+        for (int s = 0; s < 8; s++)
+          data[12*s +: 12] = 12'(hold_pattern[(int'(ph0) + s) % 4]);
       end
       STIM_FILE: begin
         if (file_position < file_length) begin
@@ -2537,6 +2543,8 @@ module ical_tb;
   int     uneven_epochs = 0;
   int     idle_epochs = 0;
   string  last_action = "";
+  longint last_skew_metrics [4];
+  int     close_wait_edges = 6000;
 
   function automatic void controller_model_reset();
     loop_p = 4;
@@ -2640,7 +2648,7 @@ module ical_tb;
     int busy_edges, slot, closing_generation, record_generation;
     string action;
     closing_generation = generation;
-    wait_epoch_change(from_epoch, 6000, epoch, seen);
+    wait_epoch_change(from_epoch, close_wait_edges, epoch, seen);
     swapped = 1'b0;
     if (!seen) begin
       fail("epoch did not close");
@@ -2728,14 +2736,8 @@ module ical_tb;
       if (advance_outer()) begin
         action = "outer step";
         outer_step = 1'b1;
-        // Skew metric of track-and-hold t (specification, Loop controller): G_a is step_sums[a],
-        // the R total of track-and-hold a over the N clean epochs, G is G_0 + G_1 + G_2 + G_3,
-        // and the metric is t G - 4 (G_0 + ... + G_(t-1)), formed here from G and the partial sum
-        // directly. Range: an R total is 52 bits signed, so |R| <= 2^51, and G_a adds four phases
-        // over at most 15 epochs, |G_a| <= 60 * 2^51 < 2^57. Then |G| <= 240 * 2^51 < 2^59, both
-        // |t G| and |4 (G_0 + ... + G_(t-1))| are at most 720 * 2^51 < 2^61, and |metric| is at
-        // most 1440 * 2^51 < 2^62, so no longint term overflows. The threshold DEADBAND_SKEW x 2^16
-        // is below 2^48.
+        // The metrics are formed as the specification gives them. With 52-bit R totals over at most
+        // 15 epochs every term stays below 2^62, so longint holds them.
         gap_total = step_sums[0] + step_sums[1] + step_sums[2] + step_sums[3];
         skew_metrics[0] = 0;
         for (int t = 1; t < 4; t++) begin
@@ -2743,6 +2745,7 @@ module ical_tb;
           for (int a = 0; a < t; a++) gaps_before += step_sums[a];
           skew_metrics[t] = longint'(t) * gap_total - 4 * gaps_before;
         end
+        last_skew_metrics = skew_metrics;
         if (!frozen_outer)
           for (int t = 1; t < 4; t++) begin
             metric = skew_metrics[t];
@@ -3097,14 +3100,16 @@ module ical_tb;
 
   // closed skew loop with one track-and-hold late; returns the skews after each outer step
   task automatic skew_experiment(input int control, input int schedule, input int late_hold, input int steps_late,
-                                 input int step_size, input int outer_steps, output int skews [16][4]);
+                                 input int step_size, input int outer_steps, input int window,
+                                 output int skews [16][4]);
     logic signed [31:0] entries [ENTRIES];
     logic [31:0] status;
     int epoch, step;
     bit swapped;
     for (int t = 0; t < 4; t++) hold_delay[t] = 0.0;
     hold_delay[late_hold] = real'(steps_late * step_size) / 32768.0;
-    write_ok(REG_WINDOW, 32'd16);
+    write_ok(REG_WINDOW, 32'(window));
+    close_wait_edges = 6000 + 256 * (window - 16);
     set_loop_registers(schedule, {8'd0, 8'(step_size), 16'h0101}, control);
     epoch = 0;
     step = 0;
@@ -3176,13 +3181,13 @@ module ical_tb;
                        label, s + 1, skews[s][0], skews[s][1], skews[s][2], skews[s][3]));
   endfunction
 
-  // closed skew loop runs: DR-5 with eight random tones and with three fixed tones, DR-10 at 0.37
-  // and at exactly a third of the sample rate, and DR-10's listed miss with SKEW_NEGATIVE
+  // closed skew loop runs: DR-5 with eight random tones at two windows and with three fixed tones,
+  // DR-10 at 0.37 and at exactly a third of the sample rate, and DR-10's listed miss with SKEW_NEGATIVE
   task automatic test_skew(string name);
     int skews [16][4];
     int negative [16][4];
     int positive [16][4];
-    int control, schedule, step_size, outer_steps, passes, errors_before;
+    int control, schedule, step_size, outer_steps, passes, errors_before, window;
     int tone_delays [4] = '{0, 2, -2, 1};
     string delay_labels [4] = '{"tones on time", "tones two cycles late", "tones two cycles early", "tones one cycle late"};
     real third_phases [4] = '{0.3, 1.0, 2.0, 5.0};
@@ -3197,6 +3202,7 @@ module ical_tb;
     passes = 1;
     control = 32'h1;
     schedule = 32'h0F01;
+    window = 16;
     label = "";
     failed_sets = "";
     phase_sets = name inside {"loop_skew_tones", "loop_polarity_third", "loop_polarity_third_noise"};
@@ -3208,7 +3214,7 @@ module ical_tb;
         outer_steps = 4;
         passes = 4;
       end
-      "loop_skew_noise": begin
+      "loop_skew_noise", "loop_skew_window": begin
         // the eight random tones from 0.02 to 0.15 of the sample rate, 500 LSB rms, of the model's DR-5 test
         set_tone(0, 0.10126241065860671, 250.0, 5.008134923536883);
         set_tone(1, 0.13663779412604482, 250.0, 2.940122020423439);
@@ -3220,6 +3226,7 @@ module ical_tb;
         set_tone(7, 0.12675969438975962, 250.0, 3.4777264301172575);
         step_size = 64;
         outer_steps = 6;
+        window = name == "loop_skew_window" ? 64 : 16;
       end
       "loop_polarity": begin
         set_tone(0, 0.37, 990.0, 0.3);
@@ -3283,7 +3290,7 @@ module ical_tb;
       end
 
       errors_before = errors;
-      skew_experiment(control, schedule, 2, 3, step_size, outer_steps, skews);
+      skew_experiment(control, schedule, 2, 3, step_size, outer_steps, window, skews);
       if (pass == 0)
         negative = skews;
       positive = skews;
@@ -3312,9 +3319,10 @@ module ical_tb;
           $display("%s: all %0d phase sets within the bounds", name, passes);
         else
           $display("%s: phase sets%s of %0d outside the bounds", name, failed_sets, passes);
-      "loop_skew_noise": begin
-        check_skews_near_null("", 2, 5, skews);
-        $display("loop_skew_noise: skews checked within one step of 0 0 3 0 from outer step 3 to 6");
+      "loop_skew_noise", "loop_skew_window": begin
+        check_skews_near_null(window == 16 ? "" : $sformatf(" at a window of %0d rotations", window), 2, 5, skews);
+        $display("%s: window %0d rotations, skews checked within one step of 0 0 3 0 from outer step 3 to 6, final %0d %0d %0d %0d",
+                 name, window, skews[5][0], skews[5][1], skews[5][2], skews[5][3]);
       end
       "loop_polarity": begin
         null_steps = skew_null(0.37, 3);
@@ -3341,6 +3349,69 @@ module ical_tb;
                          negative[5][0], negative[5][1], negative[5][2], negative[5][3]));
       end
     endcase
+    drain_checks();
+  endtask
+
+  // skew dead band set at the magnitude of one metric, then one below it
+  task automatic test_skew_deadband();
+    int skews [16][4];
+    int moves [2][4] = '{'{0, 1, 0, 0}, '{0, 1, 1, 0}};
+    longint gaps [4];
+    longint predicted [4];
+    longint samples, total, gaps_before, threshold;
+    stim_kind = STIM_RANDOM;
+    ph0_start = 4'd0;
+    start_run();
+    read_info();
+
+    // measure the latency on random samples, since the pattern repeats every cycle
+    measure_latency();
+    wait_edges(40);
+    hold_pattern = '{100, 300, 200, 400};
+    stim_kind = STIM_PATTERN;
+
+    // predict the metrics of one clean 16-rotation epoch, every output being 16 times its input
+    samples = 4 * 16 * est_slots * 16;
+    total = 0;
+    for (int a = 0; a < 4; a++) begin
+      gaps[a] = samples * 256 * hold_pattern[a] * hold_pattern[(a + 1) % 4];
+      total += gaps[a];
+    end
+    gaps_before = 0;
+    predicted[0] = 0;
+    for (int t = 1; t < 4; t++) begin
+      gaps_before += gaps[t - 1];
+      predicted[t] = t * total - 4 * gaps_before;
+    end
+    threshold = predicted[2] / 65536;
+    if (predicted[2] % 65536 != 0)
+      fail($sformatf("metric %0d of track-and-hold 2 is not a multiple of 2^16", predicted[2]));
+    $display("loop_skew_deadband: predicted metrics %0d %0d %0d, DEADBAND_SKEW %0d and %0d", predicted[1],
+             predicted[2], predicted[3], threshold, threshold - 1);
+
+    // One outer step at each setting, from a core reset. The metric is a multiple of 2^16 only
+    // while every skew is zero, because the correction then leaves the pattern exact.
+    for (int pass = 0; pass < 2; pass++) begin
+      if (pass > 0) begin
+        assert_core_reset(1'b0);
+        controller_model_reset();
+        wait_edges(8);
+        release_core_reset();
+        wait_edges(4);
+      end
+      set_deadbands(0, 0, threshold - pass);
+      skew_experiment(32'h1, 32'h0101, 0, 0, 64, 1, 16, skews);
+      for (int t = 1; t < 4; t++)
+        if (last_skew_metrics[t] != predicted[t])
+          fail($sformatf("skew metric of track-and-hold %0d is %0d, the pattern gives %0d", t, last_skew_metrics[t],
+                         predicted[t]));
+      for (int t = 0; t < 4; t++)
+        if (skews[0][t] != moves[pass][t])
+          fail($sformatf("DEADBAND_SKEW %0d: track-and-hold %0d moved %0d steps, expected %0d", threshold - pass, t,
+                         skews[0][t], moves[pass][t]));
+      $display("loop_skew_deadband: DEADBAND_SKEW %0d, skews in steps %0d %0d %0d %0d", threshold - pass, skews[0][0],
+               skews[0][1], skews[0][2], skews[0][3]);
+    end
     drain_checks();
   endtask
 
@@ -3383,6 +3454,14 @@ module ical_tb;
       "loop_skew_noise", "loop_polarity", "loop_polarity_negative": begin
         watchdog_edges = 450_000;
         fork test_skew(test_name); join
+      end
+      "loop_skew_window": begin
+        watchdog_edges = 1_800_000;
+        fork test_skew(test_name); join
+      end
+      "loop_skew_deadband": begin
+        watchdog_edges = 60_000;
+        fork test_skew_deadband(); join
       end
       "loop_skew_tones", "loop_polarity_third", "loop_polarity_third_noise": begin
         watchdog_edges = 1_300_000;
