@@ -680,6 +680,9 @@ to two slots. It was reopened for two faults that the second review of the
 plan found (R2-2, the reset assertion, and R2-3, the gain reference, in the
 design review) at commit ``2281ca4``, and at commit ``41ee32c``, which
 drives the ready outputs from registers so that the core reset has no
-half-period path to them. It is frozen again at ``41ee32c``. A further RTL
-change needs a reason from a report, a review or a failing test, and the
-run record that follows it names that reason.
+half-period path to them. It was reopened once more at commit ``daacea3``
+for the skew metric (R3-1), because the closed-loop runs of a tone at a
+third of the sample rate and of three low tones failed with the old one.
+It is frozen again at ``daacea3``. A further RTL change needs a reason from
+a report, a review or a failing test, and the run record that follows it
+names that reason.
