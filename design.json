@@ -61,13 +61,9 @@
       "+test=full_scale",
       "+test=loop_offset",
       "+test=loop_schedule",
-      "+test=loop_schedule_swap",
-      "+test=loop_skew_window",
-      "+test=loop_skew_deadband",
+      "+test=loop_skew",
       "+test=loop_polarity",
-      "+test=loop_skew_tones",
-      "+test=loop_polarity_third",
-      "+test=loop_polarity_third_noise"
+      "+test=loop_polarity_third"
     ]
   },
   "spec": "doc/specification.rst",

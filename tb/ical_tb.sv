@@ -148,13 +148,16 @@ module ical_tb;
 
   // run settings and results
   string  test_name = "workload";
+  string  part_name = "workload";
+  longint part_start_edge = 0;
   real    period_ns = 0.888889;
   int     est_slots = 4;
   int     errors = 0;
   int     notes = 0;
   longint checked_cycles = 0;
   longint checked_samples = 0;
-  logic [31:0] random_state = 32'h2545F491;
+  localparam logic [31:0] RANDOM_SEED = 32'h2545F491;
+  logic [31:0] random_state = RANDOM_SEED;
 
   function automatic logic [31:0] random32();
     random_state = xorshift(random_state);
@@ -3014,17 +3017,15 @@ module ical_tb;
   endtask
 
   // SR-4 uneven epochs and the counts of frozen loops, and SR-9 with a software swap while idle
-  task automatic test_loop_schedule();
+  task automatic test_loop_schedule(bit swap_while_idle);
     logic signed [31:0] entries [ENTRIES];
     logic signed [31:0] gains_before [16];
     logic [31:0] status;
     int epoch;
     bit swapped;
-    bit swap_while_idle;
     string plan [20] = '{"inner, offsets only", "inner, offsets only", "unclean", "uneven", "uneven", "uneven", "clean",
                          "clean", "outer step", "inner", "inner", "unclean", "clean", "idle", "idle", "idle", "idle",
                          "clean", "clean", "outer step"};
-    swap_while_idle = test_name == "loop_schedule_swap";
     if (swap_while_idle)
       plan[15:19] = '{"clean", "clean", "outer step", "inner", "inner"};
     stim_kind = STIM_NOISE;
@@ -3126,7 +3127,7 @@ module ical_tb;
       end else if (swapped) begin
         fail("a swap happened outside an outer step");
       end
-      if (edge_total > 3_000_000) begin
+      if (edge_total - part_start_edge > 3_000_000) begin
         fail("too few outer steps");
         return;
       end
@@ -3252,7 +3253,7 @@ module ical_tb;
     start_run();
     read_info();
     measure_latency();
-    anchor = edge_total - core_run;
+    anchor = edge_total - core_run - tone_origin;
 
     // passes: phase sets of the fixed-tone and third-rate runs, whose outcome depends on where
     // the tones fall against the estimator blocks, or SKEW_NEGATIVE and then the default polarity
@@ -3425,12 +3426,107 @@ module ical_tb;
     wait (edge_total > 10);
     while (edge_total < watchdog_edges)
       @(negedge clk);
-    $display("ERROR watchdog: run %s passed %0d cycles", test_name, watchdog_edges);
+    $display("ERROR watchdog: run %s, part %s, passed cycle %0d", test_name, part_name, watchdog_edges);
     $display("BENCH FAIL");
     $finish;
   end
 
+  // cycles allowed to each part
+  function automatic longint part_edges(string part);
+    case (part)
+      "stats_ring": return 200_000;
+      "loop_offset", "loop_schedule", "loop_schedule_swap": return 120_000;
+      "loop_skew_noise", "loop_polarity", "loop_polarity_negative": return 450_000;
+      "loop_skew_window": return 1_800_000;
+      "loop_skew_deadband": return 60_000;
+      "loop_skew_tones", "loop_polarity_third", "loop_polarity_third_noise": return 1_300_000;
+      default: return 40_000;
+    endcase
+  endfunction
+
+  task automatic run_part(string part);
+    case (part)
+      "workload":   fork test_workload(); join
+      "lanes":      fork test_lanes(); join
+      "swap":       fork test_swap(); join
+      "registers":  fork test_registers(); join
+      "resets":     fork test_resets(); join
+      "stats_ring": fork test_stats_ring(); join
+      "full_scale": fork test_full_scale(); join
+      "loop_offset": fork test_loop_offset(); join
+      "loop_schedule", "loop_schedule_swap": fork test_loop_schedule(part == "loop_schedule_swap"); join
+      "loop_skew_deadband": fork test_skew_deadband(); join
+      "loop_skew_noise", "loop_skew_window", "loop_skew_tones", "loop_polarity", "loop_polarity_negative",
+      "loop_polarity_third", "loop_polarity_third_noise":
+        fork test_skew(part); join
+      default: fail($sformatf("unknown test %s", part));
+    endcase
+  endtask
+
+  // Bring the bench back to its time-0 state and hold both resets, so the part that follows
+  // drives the same stimulus as a run of its own. The core reset falls after an even edge to
+  // keep aclk in its time-0 phase against the core's cycles.
+  task automatic restart_bench();
+    // Stop checking the outputs where a run of the last part alone would have ended. Its loops
+    // can still swap after the last epoch it followed, and the bench no longer tracks them.
+    for (longint c = check_next; c <= edge_total + 1; c++)
+      hist_set[c & RING_MASK] = -1;
+    unknown_until = NEVER;
+    switch_pending = 1'b0;
+
+    // hold both resets
+    assert_axi_reset();
+    if (edge_total % 2 == 0)
+      wait_edges(1);
+    assert_core_reset(1'b0);
+
+    // restore the stimulus
+    stim_kind = STIM_RANDOM;
+    gap_per_mille = 0;
+    ph0_start = 4'd0;
+    last_ph0 = 4'd0;
+    const_sample = 12'h800;
+    hold_pattern = '{0, 0, 0, 0};
+    valid_cycle_limit = NEVER;
+    xorshift_cycle = -1;
+    noise_offset_phase = 5;
+    noise_gain_phase = 10;
+    noise_gain = 1.02;
+    noise_amplitude = 1000;
+    noise_dc_phase = -1;
+    noise_dc = 0.0;
+    tone_count = 0;
+    tone_noise = 0.0;
+    for (int t = 0; t < 4; t++) hold_delay[t] = 0.0;
+    gap_rotation_cycle = -1;
+    gap_rotation_cycle_second = -1;
+    valid_held_low = 1'b0;
+    file_length = 0;
+    file_position = 0;
+    file_first_edge = NEVER;
+    throughput_on = 1'b0;
+    bready_delay_max = 0;
+
+    // restore the models and the loop bookkeeping
+    est_on = 1'b0;
+    est_blocks_per_epoch = 128;
+    est_restart();
+    est_slots = 4;
+    gap_free = 1'b1;
+    uneven_epochs = 0;
+    idle_epochs = 0;
+    last_action = "";
+    close_wait_edges = 6000;
+
+    // restart the random stream and the tone time base here, as at time 0
+    random_state = RANDOM_SEED;
+    tone_origin = edge_total;
+    part_start_edge = edge_total;
+  endtask
+
   initial begin : main
+    string parts [$];
+    int errors_before;
     bank_reset();
     for (int c = 0; c < RING; c++) begin
       hist_set[c] = -1;
@@ -3438,37 +3534,31 @@ module ical_tb;
     end
     void'($value$plusargs("test=%s", test_name));
     $display("RUN %s", test_name);
+
+    // signed-off runs made of several parts, each from a fresh start
     case (test_name)
-      "workload":     begin watchdog_edges = 40_000;    fork test_workload(); join     end
-      "lanes":        begin watchdog_edges = 40_000;    fork test_lanes(); join        end
-      "swap":         begin watchdog_edges = 40_000;    fork test_swap(); join         end
-      "registers":    begin watchdog_edges = 40_000;    fork test_registers(); join    end
-      "resets":       begin watchdog_edges = 40_000;    fork test_resets(); join       end
-      "stats_ring":   begin watchdog_edges = 200_000;   fork test_stats_ring(); join   end
-      "full_scale":   begin watchdog_edges = 40_000;    fork test_full_scale(); join   end
-      "loop_offset":  begin watchdog_edges = 120_000;   fork test_loop_offset(); join  end
-      "loop_schedule", "loop_schedule_swap": begin
-        watchdog_edges = 120_000;
-        fork test_loop_schedule(); join
-      end
-      "loop_skew_noise", "loop_polarity", "loop_polarity_negative": begin
-        watchdog_edges = 450_000;
-        fork test_skew(test_name); join
-      end
-      "loop_skew_window": begin
-        watchdog_edges = 1_800_000;
-        fork test_skew(test_name); join
-      end
-      "loop_skew_deadband": begin
-        watchdog_edges = 60_000;
-        fork test_skew_deadband(); join
-      end
-      "loop_skew_tones", "loop_polarity_third", "loop_polarity_third_noise": begin
-        watchdog_edges = 1_300_000;
-        fork test_skew(test_name); join
-      end
-      default: fail($sformatf("unknown test %s", test_name));
+      "loop_offset":         parts = '{"loop_offset", "loop_skew_deadband"};
+      "loop_schedule":       parts = '{"loop_schedule", "loop_schedule_swap"};
+      "loop_skew":           parts = '{"loop_skew_window", "loop_skew_tones"};
+      "loop_polarity_third": parts = '{"loop_polarity_third", "loop_polarity_third_noise"};
+      default:               parts = '{test_name};
     endcase
+
+    foreach (parts[i]) begin
+      part_name = parts[i];
+      watchdog_edges = edge_total + part_edges(part_name);
+      if (i > 0)
+        restart_bench();
+      if (parts.size() > 1)
+        $display("PART %s", part_name);
+      errors_before = errors;
+      run_part(part_name);
+      if (parts.size() > 1) begin
+        drain_checks();
+        $display("PART %s: %s, %0d errors", part_name, errors == errors_before ? "passed" : "failed",
+                 errors - errors_before);
+      end
+    end
     drain_checks();
     wait_edges(4);
     $display("FIGURE latency_cycles %0d", latency_seen);

@@ -69,6 +69,7 @@ while IFS= read -r plusargs; do
         failed=$((failed + 1))
         printf '%-28s FAIL %6.2f s  (%s)\n' "$name" "$seconds" "$log"
     fi
+    grep '^PART .*: ' "$log" | sed 's/^PART /    /'
     if [ "$mode" = misses ]; then
         if grep -q ': phase set ' "$log"; then
             grep ': phase set ' "$log" | sed 's/^/    /'
