@@ -8,7 +8,12 @@ that it could show with a failing case. The plan was fixed before the
 specification was written. The table keeps each finding, its fix as the
 specification now states it, and the test or run that covers it. Testbench
 runs are named by their ``+test=`` value, model tests by their file under
-``model/tests``, and flow runs by their record in ``runs/``.
+``model/tests``, and flow runs by their record in ``runs/``. Some signed-off
+runs hold several parts in turn, and each part also runs alone under its own
+name: ``loop_offset`` holds ``loop_skew_deadband``, ``loop_schedule`` holds
+``loop_schedule_swap``, ``loop_skew`` holds ``loop_skew_window`` and
+``loop_skew_tones``, and ``loop_polarity_third`` holds
+``loop_polarity_third_noise``.
 
 .. list-table::
    :header-rows: 1
