@@ -17,3 +17,5 @@ signoff-eco,signoff,88.0,0,8.8,0,2,10161,69929,ECO with strong port buffers and 
 fixes-scan-route,signoff,92.6,0,13.3,,0,,71543,scan_out gates at their pins and routing above M1; --only slack and electrical and --only drc; 0 slews over at SS (worst 0.304 ns in the scan_en tree); no V0.M1.AUX.3 marker
 signoff-review2,signoff,77.2,0,8.0,0,0,10171,70335,whole sign-off after the second review: retimed resets and gain reference in the RTL, scan output gates at their pins and routing above M1; SIGNOFF PASS with 28 checks
 signoff-review2b,signoff,77.2,0,8.0,0,0,10171,70335,the same layout with the resets run sweeping the core reset across a write and a read handshake; SIGNOFF PASS with 28 checks; coverage 99.0/98.2%; mutants 27 of 30 and 18 of 20
+signoff-metric,signoff,82.2,0,8.4,0,0,10209,70006,whole sign-off on the gap-total skew metric (RTL of daacea3); 27 checks pass; design fails with 16 bench runs against 12; figures written by --record
+signoff-metric2,signoff,82.2,0,8.4,0,0,10209,70006,the same layout with the bench grouped into 12 runs; SIGNOFF PASS with 29 checks; coverage 99.1/98.2%; mutants 27 of 30 and 18 of 20; place WNS +12.1 ps

@@ -12,50 +12,49 @@ block is hardened in ASAP7 as one flat L-shaped macro.
 
 ![Routed layout](doc/layout.png)
 
-The picture is the routed layout after the ECO stage, from run
-`signoff-review2` (see `runs/`), whose layout `signoff-review2b` judged
-again.
+The picture is the routed layout after the ECO stage, from the flow run
+of commit `daacea3` that run `signoff-metric2` judged (see `runs/`).
 
-**Signed off.** The last whole sign-off run, `signoff-review2b` at commit
-`f8cbefb`, ended SIGNOFF PASS with 28 checks passed and six not applicable
-(`runs/signoff-review2.rst`). Its layout is that of commit `3c873db`, as
-no input of the layout changed since, and only the testbench differs from
-run `signoff-review2`, which also passed. The project's own checks
-on the routed DEF passed in the same run. What is still open is listed
-below and, for the project's own misses, in `signoff/pending`.
+**Signed off.** The last whole sign-off run, `signoff-metric2` at commit
+`7ab6516`, ended SIGNOFF PASS with 29 checks passed and five not
+applicable (`runs/rtl-skew-metric.rst`). Its layout is that of commit
+`daacea3`, the last change to the RTL, as no input of the layout changed
+since. The project's own checks on the routed DEF passed in the same run.
+What is still open is listed below and, for the project's own misses, in
+`signoff/pending`.
 
 ## Targets and results
 
-Figures are from run `signoff-review2b` (commit `f8cbefb`, layout of commit
-`3c873db`) unless the row names another run. Timing is the sign-off command's, on extracted
+Figures are from run `signoff-metric2` (commit `7ab6516`, layout of commit
+`daacea3`) unless the row names another run. Timing is the sign-off command's, on extracted
 parasitics with 5% OCV and the specification's uncertainties. Figures that
 involve the SRAMs rest on their typical-only view, derated 50% late and 30%
 early, and are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 1.125 GHz at SS, 0.63 V, 100 C, 5% OCV, 27 ps setup uncertainty | setup slack +77.2 ps (SS), +346 ps (FF) | `signoff-review2b` |
-| Placed timing | within 5% of the period at SS after placement (WNS no worse than -44 ps) | WNS +25.7 ps, TNS 0, with scan flops, clock gates and OCV | place stage of `signoff-review2`'s flow (`runs/place-synth-aim.rst` for the change that met it) |
-| AXI clock | 562.5 MHz, synchronous with the core clock, 53 ps uncertainty | timed with `clk` in the same runs, no failing path | `signoff-review2b` |
-| Hold | met at FF (and SS), 8 ps uncertainty | +8.0 ps (FF), +24.9 ps (SS), in `func` and `shift` | `signoff-review2b` |
-| Scan shift | 200 MHz, 16 chains of at most 750 flops | 15 chains of 691 and the `aclk` chain of 92; setup +851 ps; all 16 flushed in gate-level simulation | `signoff-review2b` |
-| Port budgets | inputs 310 ps, outputs 400 ps, AXI 890 ps | sdc and slack checks pass; port skew 9.3 ps (`clk`), 1.2 ps (`aclk`) | `signoff-review2b` |
-| Throughput | 8 samples per cycle, 9 GSPS | 8.0 samples per cycle, 9.0 GSPS | `signoff-review2b` (bench workload) |
-| Latency | at most 11 cycles, fixed | 11 in every run, spread 0 | `signoff-review2b` (bench) |
-| Outline | L, box about 1.3:1, south-west quarter notched | 196.56 x 151.2 um (1.30:1), notch 98.28 x 75.6 um | `signoff-review2b` |
-| Starting utilization | 54% of the L | 53.95% at the floorplan | `signoff-review2b` (floorplan stage) |
-| Pins | samples and clock on the notch, output east, AXI north | floorplan check passes on the ECO's DEF | `signoff-review2b` |
-| Layers | signals on M1 to M7 | routing check with M7 as top layer passes; the router draws no M1 wire | `signoff-review2b` |
-| Vt mix | SLVT at most 35% of cells | 19.2% | `signoff-review2b` |
-| Static IR drop | at most 3% per rail, 2.5 mW per SRAM | VDD 0.81%, VSS 0.68% (estimate: typical-only SRAM view) | `signoff-review2b` |
-| Bit slices | lane registers in their slices, in flow order, in the routed database | slice check passes on the ECO's DEF | `signoff-review2b` |
-| Size | about 50,000 cells | 57,799 synthesized, 70,335 placed with buffers and repairs | `signoff-review2b` |
-| Power | none set | 50.3 mW on the workload at TT, 12.8 mW of it in the SRAMs (estimate) | `signoff-review2b` |
-| DRC | no error beyond a stock block's | none, on the deck's 64 sampled windows | `signoff-review2b` |
-| LVS | every pin on its net | passes | `signoff-review2b` |
-| Slew, capacitance | Liberty limits | worst slew 0.287 ns at SS against 0.32 ns | `signoff-review2b` |
-| Coverage | 90% of lines and branches | 99.0% of lines, 98.2% of branches | `signoff-review2b` |
-| Mutants | 26 of 30, 14 of 20 in control logic | 27 of 30, 18 of 20 | `signoff-review2b` |
+| Core clock | 1.125 GHz at SS, 0.63 V, 100 C, 5% OCV, 27 ps setup uncertainty | setup slack +82.2 ps (SS), +389 ps (FF) | `signoff-metric2` |
+| Placed timing | within 5% of the period at SS after placement (WNS no worse than -44 ps) | WNS +12.1 ps, TNS 0, with scan flops, clock gates and OCV | place stage of the flow that `signoff-metric2` judged (`runs/place-synth-aim.rst` for the change that met it) |
+| AXI clock | 562.5 MHz, synchronous with the core clock, 53 ps uncertainty | timed with `clk` in the same runs, no failing path | `signoff-metric2` |
+| Hold | met at FF (and SS), 8 ps uncertainty | +8.4 ps (FF), +29.8 ps (SS), in `func` and `shift` | `signoff-metric2` |
+| Scan shift | 200 MHz, 16 chains of at most 750 flops | 14 chains of 696, one of 685 and the `aclk` chain of 92; setup +2.58 ns; all 16 flushed in gate-level simulation | `signoff-metric2` |
+| Port budgets | inputs 310 ps, outputs 400 ps, AXI 890 ps | sdc and slack checks pass; port skew 7.1 ps (`clk`), 0.8 ps (`aclk`) | `signoff-metric2` |
+| Throughput | 8 samples per cycle, 9 GSPS | 8.0 samples per cycle, 9.0 GSPS | `signoff-metric2` (bench workload) |
+| Latency | at most 11 cycles, fixed | 11 in every run, spread 0 | `signoff-metric2` (bench) |
+| Outline | L, box about 1.3:1, south-west quarter notched | 196.56 x 151.2 um (1.30:1), notch 98.28 x 75.6 um | `signoff-metric2` |
+| Starting utilization | 54% of the L | 53.88% at the floorplan | `signoff-metric2` (floorplan stage) |
+| Pins | samples and clock on the notch, output east, AXI north | floorplan check passes on the ECO's DEF | `signoff-metric2` |
+| Layers | signals on M1 to M7 | routing check with M7 as top layer passes; the router draws no M1 wire | `signoff-metric2` |
+| Vt mix | SLVT at most 35% of cells | 22.2% | `signoff-metric2` |
+| Static IR drop | at most 3% per rail, 2.5 mW per SRAM | VDD 0.84%, VSS 0.71% (estimate: typical-only SRAM view) | `signoff-metric2` |
+| Bit slices | lane registers in their slices, in flow order, in the routed database | slice check passes on the ECO's DEF | `signoff-metric2` |
+| Size | about 50,000 cells | 57,413 synthesized, 70,006 after the ECO with buffers and repairs | `signoff-metric2` |
+| Power | none set | 50.8 mW on the workload at TT, 12.8 mW of it in the SRAMs (estimate) | `signoff-metric2` |
+| DRC | no error beyond a stock block's | none, on the deck's 64 sampled windows | `signoff-metric2` |
+| LVS | every pin on its net | passes | `signoff-metric2` |
+| Slew, capacitance | Liberty limits | worst slew 0.307 ns at SS against 0.32 ns | `signoff-metric2` |
+| Coverage | 90% of lines and branches | 99.1% of lines, 98.2% of branches | `signoff-metric2` |
+| Mutants | 26 of 30, 14 of 20 in control logic | 27 of 30, 18 of 20 | `signoff-metric2` |
 
 ## Status
 
@@ -72,40 +71,46 @@ Closed:
 - The second review of the plan (R2-1 to R2-6 in `doc/design_review.rst`):
   the reset assertion and the gain reference were fixed in the RTL, and
   the other four cases were already handled.
+- The skew loop's cycle two steps from its null (R3-1): the metric now
+  depends on each track-and-hold's own skew, and the third-rate and
+  three-tone runs that were listed misses pass.
 
 Open:
 
-- Listed misses, run by `tb/run_bench.sh misses` and named in
-  `signoff/pending`: the review's DR-5 claim fails for three fixed tones in
-  two of four alignments, DR-10's stated test fails because its premise is
-  wrong, and at exactly a third of the sample rate the skew loop cycles one
-  to two steps from zero for some tone phases, with or without 1 LSB rms
-  of noise, because the metric carries a phase-dependent bias.
+- Listed misses, run by `tb/run_bench.sh misses` or the model's tests and
+  named in `signoff/pending`: DR-10's stated test fails because its premise
+  is wrong; DR-5 fails at two estimator slots and the shortest window
+  (16 blocks), where the skew metric's noise exceeds one step's signal,
+  and holds at 64 blocks; tones at multiples of an eighth of the sample
+  rate run the skews to their limits, so the outer loop must be frozen for
+  them.
 - A gap in `adc_valid` at the same place in every rotation stops the gain
   and skew loops, since the epochs are then uneven. The specification
   states it as a limitation.
-- The equivalence of the final netlist with the RTL leaves 1,524 registers
-  of the statistics engines to 20,000 random cycles; the equivalence with
+- The equivalence of the final netlist with the RTL leaves 1,533 compare
+  points in the statistics engines' SRAM write data to 64 random runs of
+  20,000 cycles; the equivalence with
   the synthesized netlist, and the project's own proofs of the synthesized
   and placed netlists, are full.
 - The layout stages' own timing reports read estimated parasitics: the
   extraction does not reach the timer without writing and reading a SPEF,
-  so the ECO's last report (-19 ps) differs from sign-off's (+77.2 ps).
+  so the ECO's last report (-45.7 ps) differs from sign-off's (+82.2 ps).
   The thread count is part of each stage's stamp, so changing it reruns
   every stage.
-- The worst slew is in the `scan_en` tree, 33 ps under the limit.
+- The worst slew, at a repair buffer's input, is 13 ps under the limit.
 - The hand-off views (`make views`) are built but not compared with
   committed copies, and the early sign-off, not the whole one, runs in CI.
-- Five mutant survivors are argued in `runs/bench-mutants.rst` to be out of reach
-  of a test at the ports, and the DISCARDS counter's bit 22 needs four
-  million discards.
+- Four mutant survivors are argued in `runs/bench-mutants.rst` to be out
+  of reach of a test at the ports, and the DISCARDS counter's bit 22 needs
+  four million discards.
 
 RTL freeze: the RTL was first frozen at commit `bffc143` (the estimator set
-to two slots) and reopened once for the second review's two faults. It is
-frozen again at commit `41ee32c` (retimed resets, ready outputs from
-registers, sub-ADC 0 as the gain reference; `runs/rtl-reset-gain.rst`). A
-further RTL change needs a reason from a report, a review or a failing
-test, named in its run record.
+to two slots), reopened for the second review's two faults and frozen
+again at commit `41ee32c` (`runs/rtl-reset-gain.rst`). It was reopened once
+more for the skew metric, because the third-rate and three-tone runs
+failed, and is frozen again at commit `daacea3`
+(`runs/rtl-skew-metric.rst`). A further RTL change needs a reason from a
+report, a review or a failing test, named in its run record.
 
 ## Using the repository
 
