@@ -104,6 +104,16 @@ signoff-checks:
 	$(MAKE) reset-check || status=1; \
 	exit $$status
 
+# Hand-off views
+# The LEF and both timing models are committed for integration, and
+# sign-off's rebuilt check compares them with the ones just built.
+HANDOFF_VIEWS := ical.lef ical_slow.lib ical_fast.lib
+.PHONY: handoff
+
+handoff: views
+	mkdir -p views
+	for view in $(HANDOFF_VIEWS); do cp build/$(TOP)/views/$$view views/$$view; done
+
 # Checks beyond sign-off
 .PHONY: checks vt-check reset-check
 VT_FILES ?= $(SYNTH_NETLIST) $(PLACED_DEF) $(wildcard build/$(TOP)/eco.def)

@@ -47,13 +47,31 @@ extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 
+# Put the project's title line on a written view
+# The views are committed under views/ for integration, so the writer's
+# own first line, which names the tool's build, gives way to one that
+# names the generator in this repository.
+proc title_view {path comment} {
+  set in [open $path]
+  set lines [split [read $in] \n]
+  close $in
+  if {[string match "*generated-by:*" [lindex $lines 0]]} {
+    set lines [lrange $lines 1 end]
+  }
+  set out [open $path w]
+  puts -nonewline $out [join [linsert $lines 0 $comment] \n]
+  close $out
+}
+
 # Write the timing model and parasitics of this corner
 write_timing_model -library_name ical_$corner $views/ical_$corner.lib
+title_view $views/ical_$corner.lib "/* ical timing model, $tag corner, written by make views (flow/views.tcl) from the routed database */"
 write_spef $views/ical_$corner.spef
 
 # Write the abstract, netlist and constraints once
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $views/ical.lef
+  title_view $views/ical.lef "# ical abstract, written by make views (flow/views.tcl) from the routed database"
   write_verilog $views/ical.v
   foreach sdc {constraints/ical_func.sdc constraints/ical_shift.sdc} {
     file copy -force $sdc $views

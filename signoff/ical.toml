@@ -12,6 +12,18 @@ gds = "build/ical/eco.gds"
 name = "fakeram_256x64"
 model = ["tb/fakeram_256x64.v"]
 
+[[rebuilt]]
+committed = "views/ical.lef"
+built = "build/ical/views/ical.lef"
+
+[[rebuilt]]
+committed = "views/ical_slow.lib"
+built = "build/ical/views/ical_slow.lib"
+
+[[rebuilt]]
+committed = "views/ical_fast.lib"
+built = "build/ical/views/ical_fast.lib"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/ical_func.sdc"]
