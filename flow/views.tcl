@@ -72,6 +72,37 @@ write_spef $views/ical_$corner.spef
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $views/ical.lef
   title_view $views/ical.lef "# ical abstract, written by make views (flow/views.tcl) from the routed database"
+
+  # Free the chip's layers in the abstract
+  # The writer blocks every layer of the kit over the whole block, M8 and M9
+  # too, where the block draws nothing and the chip's grid must cross it.
+  set chip_layers {M8 M9 Pad}
+  set in [open $views/ical.lef]
+  set lines [split [read $in] \n]
+  close $in
+  set kept {}
+  set section ""
+  set skipping 0
+  foreach line $lines {
+    if {[regexp {^\s*(PIN|OBS)\M} $line -> word]} {
+      set section $word
+    }
+    if {[regexp {^\s*LAYER\s+(\S+)\s*;} $line -> layer]} {
+      set skipping [expr {$section eq "OBS" && $layer in $chip_layers}]
+      if {$section eq "PIN" && $layer in $chip_layers} {
+        error "views: a pin of the abstract lies on $layer"
+      }
+    } elseif {![regexp {^\s*(RECT|POLYGON)\M} $line]} {
+      set skipping 0
+    }
+    if {!$skipping} {
+      lappend kept $line
+    }
+  }
+  set out [open $views/ical.lef w]
+  puts -nonewline $out [join $kept \n]
+  close $out
+  puts "views: freed [join $chip_layers {, }] in the abstract, [expr {[llength $lines] - [llength $kept]}] lines removed"
   write_verilog $views/ical.v
   foreach sdc {constraints/ical_func.sdc constraints/ical_shift.sdc} {
     file copy -force $sdc $views

@@ -55,6 +55,7 @@ early, and are estimates.
 | Slew, capacitance | Liberty limits | worst slew 0.307 ns at SS against 0.32 ns | `signoff-metric2` |
 | Coverage | 90% of lines and branches | 99.1% of lines, 98.2% of branches | `signoff-metric2` |
 | Mutants | 26 of 30, 14 of 20 in control logic | 27 of 30, 18 of 20 | `signoff-metric2` |
+| Hand-off views | LEF, GDS, netlist, SS and FF timing models | LEF and both Liberty models committed in `views/` and equal to the rebuilt ones (rebuilt check); GDS, netlist, SPEF and SDC built by `make views` | `signoff-views` |
 
 ## Status
 
@@ -98,8 +99,7 @@ Open:
   The thread count is part of each stage's stamp, so changing it reruns
   every stage.
 - The worst slew, at a repair buffer's input, is 13 ps under the limit.
-- The hand-off views (`make views`) are built but not compared with
-  committed copies, and the early sign-off, not the whole one, runs in CI.
+- The early sign-off, not the whole one, runs in CI.
 - Four mutant survivors are argued in `runs/bench-mutants.rst` to be out
   of reach of a test at the ports, and the DISCARDS counter's bit 22 needs
   four million discards.
@@ -132,6 +132,7 @@ on the routed DEF.
 | `make cts route final` | clock trees, routing, fill, DEF and GDS |
 | `make eco` | the scripted ECO on the routed database, writing `eco.def` and `eco.gds` |
 | `make views` | LEF, Liberty at SS and FF, netlist, SPEF and SDC in `build/ical/views/` |
+| `make handoff` | copies the LEF and both Liberty models into `views/`, where they are committed |
 | `make bench` | the testbench runs in Verilator; `tb/run_bench.sh misses` runs the listed misses |
 | `make model` | the reference model's tests |
 | `make vectors` | regenerates `tests/cases/` from the model |
@@ -158,5 +159,7 @@ Python 3 with NumPy and pytest (the reference model). The ASAP7 kit and its flow
   `doc/floorplan.rst`
 - `doc/interface.rst`: ports and registers
 - `doc/design_review.rst`: the review findings and where each is tested
+- `doc/integration.rst`: views, placement, power, clocks, port budgets and
+  software notes for the chip
 - `runs/`: the table of runs (`runs.csv`), a record of each run that
   decided something, and the sign-off figures (`signoff.csv`)
