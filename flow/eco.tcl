@@ -173,7 +173,12 @@ check_placement
 save_stage eco
 write_verilog $::build/eco.v
 
+# Time the extracted wires
+# After global routing the timer keeps the router's estimates, and the
+# extraction reaches it only through a SPEF written and read back.
 extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
+write_spef $::build/eco.spef
+read_spef $::build/eco.spef
 report_worst_slack -max -digits 3
 report_tns -digits 3
 report_worst_slack -min -digits 3
