@@ -40,3 +40,14 @@ Reading the RTL lines that they change suggests why, but no proof was made:
 
 A sixth, bit 22 of ``DISCARDS``, needs about four million discarded
 blocks, which no short run reaches.
+
+After the skew metric change
+----------------------------
+
+Run ``signoff-metric2`` caught 27 of 30 mutants and 18 of 20 in control
+logic on the changed RTL. The survivors were those above, less
+``ical_loop.v:424``, which was not among them: ``ical_registers.v:169``,
+bit 22 of ``DISCARDS`` (``ical_registers.v:302``), ``ical_stats.v:55`` in
+both draws and ``ical_stats.v:134``. One control mutant was set aside by the
+command's rule, without proof, because it changes only a RAM's idle pins,
+unused reads or the order of words.
