@@ -45,11 +45,14 @@ rebuilt check compares them with the ones just built.
 
 Each timing model is written with only its own corner loaded. With both
 loaded, the fast model would take the slow clock-to-output delays and hide
-hold misses at the chip. At the smallest load, ``clk`` to ``ddc_data[0]``
-rises in 198 ps in the slow model and 112 ps in the fast one. The models
-are written from the block's constraints without the input driving cells,
-so the chip's own drivers are not counted twice. Paths through the SRAMs
-rest on their typical-only view and are estimates.
+hold misses at the chip. The models and the SPEF files come from the same
+extraction and timer as the sign-off, and the session that writes them
+reads the sign-off's slacks (setup +82.2 ps at SS, hold +8.4 ps at FF). At
+the smallest load, ``clk`` to ``ddc_data[0]`` rises in 317 ps in the slow
+model and 179 ps in the fast one, the clock tree included. The models are
+written from the block's constraints without the input driving cells, so
+the chip's own drivers are not counted twice. Paths through the SRAMs rest
+on their typical-only view and are estimates.
 
 Placement and routing
 ---------------------

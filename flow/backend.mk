@@ -14,7 +14,7 @@ $(eval $(call content_stamp,$(BACKEND_DIR)/cts.stamp,flow/cts.tcl $(BACKEND_COMM
 $(eval $(call content_stamp,$(BACKEND_DIR)/route.stamp,flow/route.tcl $(BACKEND_COMMON),$(FLOW_SETTINGS) $(BACKEND_DIR)))
 $(eval $(call content_stamp,$(BACKEND_DIR)/final.stamp,flow/final.tcl scripts/def2gds.py scripts/layout_picture.tcl $(BACKEND_COMMON),$(FLOW_SETTINGS) $(BACKEND_DIR)))
 $(eval $(call content_stamp,$(BACKEND_DIR)/eco.stamp,flow/eco.tcl scripts/def2gds.py $(BACKEND_COMMON),$(FLOW_SETTINGS) $(BACKEND_DIR)))
-$(eval $(call content_stamp,$(BACKEND_DIR)/views.stamp,flow/views.tcl $(BACKEND_COMMON),$(FLOW_SETTINGS) $(BACKEND_DIR)))
+$(eval $(call content_stamp,$(BACKEND_DIR)/views.stamp,flow/views.tcl flow/abstract.tcl $(BACKEND_COMMON),$(FLOW_SETTINGS) $(BACKEND_DIR)))
 
 # run_backend STAGE
 define run_backend
@@ -50,12 +50,18 @@ $(BACKEND_DIR)/eco.odb: $(BACKEND_DIR)/eco.stamp $(BACKEND_DIR)/final.odb
 	  $(OPENROAD) -no_init -exit scripts/layout_picture.tcl 2>&1 | tee $(BACKEND_DIR)/picture.log
 	test -s doc/layout.png
 
+# The timing views come from the open timer and extractor, the ones that
+# sign-off runs, because the router's own extraction reads about 15% more
+# capacitance and would put its port arcs apart from sign-off's timing.
 $(BACKEND_DIR)/views/ical.lef: $(BACKEND_DIR)/views.stamp $(BACKEND_DIR)/eco.odb
 	@rm -rf $(BACKEND_DIR)/views
 	@mkdir -p $(BACKEND_DIR)/views
+	$(PNR) -exit flow/abstract.tcl 2>&1 | tee $(BACKEND_DIR)/abstract.log
 	for corner in slow fast; do \
-	  ICAL_CORNER=$$corner $(PNR) -exit flow/views.tcl 2>&1 | tee $(BACKEND_DIR)/views_$$corner.log; \
+	  ICAL_CORNER=$$corner $(OPENROAD) -no_splash -threads $(PNR_THREADS) -exit flow/views.tcl 2>&1 | tee $(BACKEND_DIR)/views_$$corner.log; \
 	done
+	test -s $(BACKEND_DIR)/views/ical_slow.lib
+	test -s $(BACKEND_DIR)/views/ical_fast.lib
 	test -s $@
 
 cts: $(BACKEND_DIR)/cts.odb

@@ -1,0 +1,53 @@
+# Abstract and netlist
+
+source [file join [file dirname [info script]] settings.tcl]
+set views $::build/views
+file mkdir $views
+read_db $::build/eco.odb
+puts "abstract: reading $::build/eco.odb"
+
+# Write the abstract
+write_abstract_lef -bloat_occupied_layers $views/ical.lef
+
+# Free the chip's layers and title the abstract
+# The writer blocks every layer of the kit over the whole block, M8 and M9
+# too, where the block draws nothing and the chip's grid must cross it. Its
+# own first line, which names the tool's build, gives way to one that names
+# the generator in this repository, since the file is committed.
+set chip_layers {M8 M9 Pad}
+set in [open $views/ical.lef]
+set lines [split [read $in] \n]
+close $in
+if {[string match "*generated-by:*" [lindex $lines 0]]} {
+  set lines [lrange $lines 1 end]
+}
+set kept [list "# ical abstract, written by make views (flow/abstract.tcl) from the routed database"]
+set section ""
+set skipping 0
+foreach line $lines {
+  if {[regexp {^\s*(PIN|OBS)\M} $line -> word]} {
+    set section $word
+  }
+  if {[regexp {^\s*LAYER\s+(\S+)\s*;} $line -> layer]} {
+    set skipping [expr {$section eq "OBS" && $layer in $chip_layers}]
+    if {$section eq "PIN" && $layer in $chip_layers} {
+      error "abstract: a pin lies on $layer"
+    }
+  } elseif {![regexp {^\s*(RECT|POLYGON)\M} $line]} {
+    set skipping 0
+  }
+  if {!$skipping} {
+    lappend kept $line
+  }
+}
+set out [open $views/ical.lef w]
+puts -nonewline $out [join $kept \n]
+close $out
+puts "abstract: freed [join $chip_layers {, }], [expr {[llength $lines] + 1 - [llength $kept]}] lines removed"
+
+# Write the netlist and constraints
+write_verilog $views/ical.v
+foreach sdc {constraints/ical_func.sdc constraints/ical_shift.sdc} {
+  file copy -force $sdc $views
+}
+puts "abstract: wrote the abstract, netlist and constraints into $views"

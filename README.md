@@ -93,11 +93,13 @@ Open:
   20,000 cycles; the equivalence with
   the synthesized netlist, and the project's own proofs of the synthesized
   and placed netlists, are full.
-- The layout stages' own timing reports read estimated parasitics: the
-  extraction does not reach the timer without writing and reading a SPEF,
-  so the ECO's last report (-45.7 ps) differs from sign-off's (+82.2 ps).
-  The thread count is part of each stage's stamp, so changing it reruns
-  every stage.
+- The layout stages' own timing reports read the router's estimates or
+  its own extraction, whose capacitance is about 15% above that of the
+  extractor that sign-off runs, so the ECO's last report (-53.3 ps) is
+  more pessimistic than sign-off's (+82.2 ps). The timing views are
+  written with sign-off's extractor and read its slacks (see
+  `tools/README.rst`). The thread count is part of each stage's stamp, so
+  changing it reruns every stage.
 - The worst slew, at a repair buffer's input, is 13 ps under the limit.
 - The early sign-off, not the whole one, runs in CI.
 - Four mutant survivors are argued in `runs/bench-mutants.rst` to be out
