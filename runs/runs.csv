@@ -19,3 +19,5 @@ signoff-review2,signoff,77.2,0,8.0,0,0,10171,70335,whole sign-off after the seco
 signoff-review2b,signoff,77.2,0,8.0,0,0,10171,70335,the same layout with the resets run sweeping the core reset across a write and a read handshake; SIGNOFF PASS with 28 checks; coverage 99.0/98.2%; mutants 27 of 30 and 18 of 20
 signoff-metric,signoff,82.2,0,8.4,0,0,10209,70006,whole sign-off on the gap-total skew metric (RTL of daacea3); 27 checks pass; design fails with 16 bench runs against 12; figures written by --record
 signoff-metric2,signoff,82.2,0,8.4,0,0,10209,70006,the same layout with the bench grouped into 12 runs; SIGNOFF PASS with 29 checks; coverage 99.1/98.2%; mutants 27 of 30 and 18 of 20; place WNS +12.1 ps
+signoff-views,signoff,82.2,0,8.4,0,0,10209,70006,committed LEF and Liberty views under the rebuilt check; abstract freed above M7; timing models still written with no wires; SIGNOFF PASS with 30 checks
+signoff-views2,signoff,82.2,0,8.4,0,0,10209,70006,timing views written on sign-off's extractor and timer; SIGNOFF PASS with 30 checks; figures equal to signoff-metric2

@@ -15,18 +15,20 @@ block is hardened in ASAP7 as one flat L-shaped macro.
 The picture is the routed layout after the ECO stage, from the flow run
 of commit `daacea3` that run `signoff-metric2` judged (see `runs/`).
 
-**Signed off.** The last whole sign-off run, `signoff-metric2` at commit
-`7ab6516`, ended SIGNOFF PASS with 29 checks passed and five not
-applicable (`runs/rtl-skew-metric.rst`). Its layout is that of commit
+**Signed off.** The last whole sign-off run, `signoff-views2` at commit
+`86a0d15`, ended SIGNOFF PASS with 30 checks passed and four not
+applicable (`runs/views-handoff.rst`). Its layout is that of commit
 `daacea3`, the last change to the RTL, as no input of the layout changed
-since. The project's own checks on the routed DEF passed in the same run.
-What is still open is listed below and, for the project's own misses, in
-`signoff/pending`.
+since, and its figures equal those of run `signoff-metric2`
+(`runs/rtl-skew-metric.rst`). The project's own checks on the routed DEF
+passed in the same run. What is still open is listed below and, for the
+project's own misses, in `signoff/pending`.
 
 ## Targets and results
 
 Figures are from run `signoff-metric2` (commit `7ab6516`, layout of commit
-`daacea3`) unless the row names another run. Timing is the sign-off command's, on extracted
+`daacea3`), which `signoff-views2` repeated on the same layout, unless the
+row names another run. Timing is the sign-off command's, on extracted
 parasitics with 5% OCV and the specification's uncertainties. Figures that
 involve the SRAMs rest on their typical-only view, derated 50% late and 30%
 early, and are estimates.
@@ -55,7 +57,7 @@ early, and are estimates.
 | Slew, capacitance | Liberty limits | worst slew 0.307 ns at SS against 0.32 ns | `signoff-metric2` |
 | Coverage | 90% of lines and branches | 99.1% of lines, 98.2% of branches | `signoff-metric2` |
 | Mutants | 26 of 30, 14 of 20 in control logic | 27 of 30, 18 of 20 | `signoff-metric2` |
-| Hand-off views | LEF, GDS, netlist, SS and FF timing models | LEF and both Liberty models committed in `views/` and equal to the rebuilt ones (rebuilt check); GDS, netlist, SPEF and SDC built by `make views` | `signoff-views` |
+| Hand-off views | LEF, GDS, netlist, SS and FF timing models | LEF and both Liberty models committed in `views/` and equal to the rebuilt ones (rebuilt check), timed on sign-off's extractor; GDS, netlist, SPEF and SDC built by `make views` | `signoff-views2` |
 
 ## Status
 
