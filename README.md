@@ -67,7 +67,8 @@ Closed:
   the synthesized and final netlists, coverage, mutants, equivalence,
   structure, crossings, constraints, exceptions, both modes at SS, TT and
   FF on extracted parasitics, clocks, slew and capacitance, power, IR drop,
-  placement, grid, macros, routing, DRC and LVS.
+  placement, grid, macros, routing, DRC and LVS, the committed views
+  against the rebuilt ones, and the recorded figures.
 - The project's checks on the routed DEF: slices, floorplan and chains, the
   scan flush, the four-state simulation, the Vt share and the reset
   fan-out check.
@@ -76,7 +77,12 @@ Closed:
   the other four cases were already handled.
 - The skew loop's cycle two steps from its null (R3-1): the metric now
   depends on each track-and-hold's own skew, and the third-rate and
-  three-tone runs that were listed misses pass.
+  three-tone runs that were listed misses pass. The review of that change
+  (R3-2 to R3-5) is answered in the specification and the tests.
+- The hand-off views: the LEF and both timing models are committed, the
+  abstract leaves M8 and M9 to the chip, and the timing models are
+  written on sign-off's extractor (`runs/views-handoff.rst`,
+  `doc/integration.rst`).
 
 Open:
 
@@ -103,6 +109,8 @@ Open:
   `tools/README.rst`). The thread count is part of each stage's stamp, so
   changing it reruns every stage.
 - The worst slew, at a repair buffer's input, is 13 ps under the limit.
+- No test writes a step size or a dead band while the controller is busy,
+  where the specification lets such a write apply to part of a run (R3-5).
 - The early sign-off, not the whole one, runs in CI.
 - Four mutant survivors are argued in `runs/bench-mutants.rst` to be out
   of reach of a test at the ports, and the DISCARDS counter's bit 22 needs
