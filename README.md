@@ -131,8 +131,8 @@ sign-off command's lock, design, bench, coverage and mutant checks, the
 reference model's tests, the layout flow through placement with the
 floorplan, slice, macro and supply checks, the equivalence of the
 synthesized netlist with the RTL, the early sign-off on the placed layout,
-and the scan flush, four-state, Vt and reset fan-out checks. It took 14
-minutes in a fresh clone of commit `1adacf8` on this machine.
+and the scan flush, four-state, Vt and reset fan-out checks. It took 12
+minutes in a fresh clone of commit `947c236` on this machine.
 `make signoff` builds every stage from a clean checkout to the ECO's GDS and
 the hand-off views, runs the whole sign-off, then the project's own checks
 on the routed DEF.
