@@ -54,7 +54,7 @@ Runs
 written without wires but the abstract already freed above M7. It ended
 SIGNOFF PASS with 30 checks, the rebuilt check among them, and the
 project's checks passed. ``signoff-views2`` is ``make signoff`` at commit
-``86a0d15``, with the views written on sign-off's extractor. It ended::
+``8dfef4b``, with the views written on sign-off's extractor. It ended::
 
    SIGNOFF PASS ical: 30 passed; not applicable: frozen, antenna, levels, faults
 

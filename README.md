@@ -16,7 +16,7 @@ The picture is the routed layout after the ECO stage, from the flow run
 of commit `daacea3` that run `signoff-metric2` judged (see `runs/`).
 
 **Signed off.** The last whole sign-off run, `signoff-views2` at commit
-`86a0d15`, ended SIGNOFF PASS with 30 checks passed and four not
+`8dfef4b`, ended SIGNOFF PASS with 30 checks passed and four not
 applicable (`runs/views-handoff.rst`). Its layout is that of commit
 `daacea3`, the last change to the RTL, as no input of the layout changed
 since, and its figures equal those of run `signoff-metric2`
@@ -132,7 +132,7 @@ reference model's tests, the layout flow through placement with the
 floorplan, slice, macro and supply checks, the equivalence of the
 synthesized netlist with the RTL, the early sign-off on the placed layout,
 and the scan flush, four-state, Vt and reset fan-out checks. It took 12
-minutes in a fresh clone of commit `947c236` on this machine.
+minutes in a fresh clone of commit `d6812b2` on this machine.
 `make signoff` builds every stage from a clean checkout to the ECO's GDS and
 the hand-off views, runs the whole sign-off, then the project's own checks
 on the routed DEF.
