@@ -12,10 +12,6 @@ foreach lib [[ord::get_db] getLibs] {
 set site_width [expr {[$row_site getWidth] / double($dbu)}]
 set row_height [expr {[$row_site getHeight] / double($dbu)}]
 
-proc snap {value step} {
-  format %.3f [expr {round($value / $step) * $step}]
-}
-
 # Sum the netlist's areas
 set cell_area 0.0
 set sram_area 0.0
@@ -40,15 +36,19 @@ set l_target [expr {($cell_area + $sram_area) / $::floorplan(utilization)}]
 set quadratic_b [expr {2.0 * $margin * ($aspect + 1)}]
 set quadratic_a [expr {0.75 * $aspect}]
 set height_exact [expr {($quadratic_b + sqrt($quadratic_b ** 2 - 4 * $quadratic_a * (4 * $margin ** 2 - $l_target))) / (2 * $quadratic_a)}]
-set height [snap $height_exact [expr {4 * $row_height}]]
-set width [snap [expr {$height * $aspect}] [expr {8 * $site_width}]]
+
+# Take the locked outline
+# The outline is a goal of the specification, fixed at the bounding box that
+# the starting utilization gave for the frozen netlist, so a later netlist
+# keeps it and only the utilization moves.
+lassign $::floorplan(box) width height
 set x_mid [expr {$width / 2.0}]
 set y_mid [expr {$height / 2.0}]
 set l_area [expr {$width * $height - $x_mid * $y_mid}]
 set core_area [expr {($width - 2 * $margin) * ($y_mid - 2 * $margin) + ($x_mid - 2 * $margin) * $y_mid}]
 
 puts "floorplan: cells [format %.1f $cell_area] um2 + SRAMs [format %.1f $sram_area] um2 = [format %.1f [expr {$cell_area + $sram_area}]] um2"
-puts "floorplan: at [expr {100 * $::floorplan(utilization)}]% the core L needs [format %.1f $l_target] um2, so H = [format %.2f $height_exact] um"
+puts "floorplan: at [expr {100 * $::floorplan(utilization)}]% the core L would need [format %.1f $l_target] um2, so H = [format %.2f $height_exact] um"
 puts "floorplan: box $width x $height um, notch $x_mid x $y_mid um, outline L [format %.1f $l_area] um2"
 puts "floorplan: core L [format %.1f $core_area] um2 at a margin of $margin um, utilization [format %.2f [expr {100 * ($cell_area + $sram_area) / $core_area}]]%"
 

@@ -14,6 +14,7 @@ set ::dont_use {DFFHQx4_ASAP7_75t_* *x1p*_ASAP7_75t_* *xp*_ASAP7_75t_* SDF* ICG*
 # Floorplan
 set ::floorplan(utilization) 0.54
 set ::floorplan(aspect) 1.3
+set ::floorplan(box) {196.56 151.2}
 set ::floorplan(core_margin) 2.16
 set ::floorplan(tap_distance) 25
 set ::floorplan(macro_halo) 2.16

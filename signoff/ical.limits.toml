@@ -90,3 +90,9 @@ max = 11
 figure = "latency_spread_cycles"     # the latency is fixed: every run measures the same
 value = "bench_max_latency_cycles - bench_min_latency_cycles"
 max = 0
+
+# Outline, added at RTL freeze: the L's bounding box at the 54% starting
+# utilization of the frozen netlist (196.56 x 151.2 um, 1.3:1, south-west quarter notched).
+[[goal]]
+figure = "die_area_um2"
+max = 29720.0
