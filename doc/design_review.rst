@@ -58,10 +58,9 @@ name: ``loop_offset`` holds ``loop_skew_deadband``, ``loop_schedule`` holds
      - A swap during an epoch makes it unclean and restarts the count; the
        outer loop steps once per N clean epochs.
      - ``loop_skew_window`` and ``loop_skew_tones`` runs, model DR-5
-       tests at two and four slots. With the shortest window at two slots
-       the residual reaches two steps (``loop_skew_noise``, a listed miss,
-       see R3-2). Three fixed tones once held the loop two steps off,
-       which the gap-total metric fixed (R3-1).
+       tests at two and four slots, and ``loop_skew_noise`` at the
+       shortest window (see R3-2). Three fixed tones once held the loop
+       two steps off, which the gap-total metric fixed (R3-1).
    * - DR-6
      - The outer loop starves while the inner loop keeps moving.
      - Medium
@@ -110,7 +109,9 @@ name: ``loop_offset`` holds ``loop_skew_deadband``, ``loop_schedule`` holds
    * - DR-12
      - A 64-sample window is shorter than a controller run.
      - Low
-     - ``WINDOW`` is stored as 16 rotations (4096 cycles) when written lower.
+     - ``WINDOW`` is stored as ``ceil(128 / EST_SLOTS)`` rotations
+       (16,384 cycles at 2 slots) when written lower, the shortest window
+       that the skew loop can use (R3-2).
      - ``registers`` run, model clamp test
    * - DR-13
      - The block check ignores the cycles next to the block, which the
@@ -372,11 +373,14 @@ simulation of the controller against the model.
        times that of the old one while its signal only doubles, and the
        late track-and-hold ends two steps past its null.
      - Medium
-     - None in the design. The specification states the limit, and the
-       residual stays within one step from 64 blocks on.
-     - ``loop_skew_noise`` (a listed miss) and ``loop_skew_window``
-       runs, model DR-5 tests at two slots with 16 blocks (expected to
-       fail) and 64 blocks
+     - ``WINDOW`` stores no window shorter than 2,048 samples per phase
+       (64 rotations at 2 slots). There 33 of 36 random eight-tone sets
+       held within one step in the reference model and three reached two
+       steps, which stays a listed limit.
+     - ``loop_skew_noise`` (writes 16 rotations) and ``loop_skew_window``
+       runs, model DR-5 tests at two slots with 16 and 64 rotations, and
+       a model run of a tone set that reaches two steps (expected to
+       fail)
    * - R3-3
      - A tone at a multiple of an eighth of the sample rate, one track-
        and-hold three steps late: with either metric the skews run to
@@ -400,7 +404,8 @@ simulation of the controller against the model.
        written during an outer step applies to some track-and-holds only,
        where the model applies the value at the close.
      - Low
-     - Settled in the specification: a write to a step size or a dead
-       band while ``STATUS.BUSY`` is set can apply to part of a run.
-     - Reading. No test writes these registers while the controller is
-       busy.
+     - Settled in the specification: a write while ``STATUS.BUSY`` is
+       set splits the run, and every entry moves by 0, the old step or
+       the new step, with a decision that agrees with the old or the new
+       dead band, the old values never following the new ones.
+     - Model test of every split point of an inner and an outer run.

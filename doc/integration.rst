@@ -144,6 +144,7 @@ Software
 
 After reset both loops run with the reset settings. Freeze the outer loop
 (``CONTROL``) while the input is a tone at a multiple of an eighth of the
-sample rate, because the skews can then run to their limits. Keep
-``WINDOW`` at 64 blocks or more. At the shortest window of 16 blocks and
-two estimator slots the skew loop can settle two steps off.
+sample rate, because the skews can then run to their limits. ``WINDOW``
+stores no window shorter than 64 rotations at 2 estimator slots, the
+shortest at which the skew loop holds within one step for most inputs.
+With ``N`` below 15 in ``SCHEDULE``, use a longer window.

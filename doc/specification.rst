@@ -279,8 +279,12 @@ always discarded.
 A window is a whole number of rotations, set by the ``WINDOW`` register.
 After reset it is ``ceil(65536 / EST_SLOTS)`` rotations, the smallest
 number that gives at least 2^20 samples per phase (32768 rotations, 2^23
-cycles or 7.46 ms at 2 slots). A written value below 16 rotations (4096
-cycles) is stored as 16. The register is read at every rotation boundary,
+cycles or 7.46 ms at 2 slots). A phase gets ``16 EST_SLOTS`` samples in
+each rotation, and the skew loop needs at least 2,048 samples per phase in
+a window (see Loop controller), so the shortest window is
+``ceil(128 / EST_SLOTS)`` rotations (64 rotations or 16,384 cycles at
+2 slots). A written value below it is stored as the shortest window. The
+register is read at every rotation boundary,
 and a window closes at the first rotation boundary at which it has lasted
 at least ``WINDOW`` rotations. A new value therefore takes effect at the
 next rotation boundary, so a window that is shortened in progress is not
@@ -384,8 +388,15 @@ come from ``SCHEDULE`` and are 1 to 15.
 The freeze bits are read in the cycle of the epoch's close, so a change
 takes effect on the loops at the next epoch boundary. ``SKEW_NEGATIVE`` is
 taken at the same time. Step sizes and dead bands are read when the run
-uses them, so a write to one of them while ``STATUS.BUSY`` is set can apply
-to part of a run. Software ownership of
+uses them. A run decides its entries one at a time, offset and then gain
+of phase 0 to 15 in an inner run and the skews of track-and-holds 1 to 3
+in an outer run. Each decision compares the metric with the dead band that
+the register holds in that cycle, and the entry is then stepped by the
+step size that the register holds one or two cycles later. A write while
+``STATUS.BUSY`` is set therefore splits the run. Every entry moves by 0,
+the old step or the new step, its decision agrees with the old or the new
+dead band, and no entry that was decided with a new value comes before
+one that was decided with the old value. Software ownership of
 the shadow set does not wait for that boundary: it follows the register
 bits and ``STATUS.BUSY`` directly (see Coefficient bank), so software that
 sets both freeze bits while the controller is idle can write the shadow set
@@ -473,10 +484,16 @@ so the outer loop must be frozen for such inputs.
 
 The metric of ``t`` adds all four gap sums, so it carries more of their
 noise than a difference of two does, while its signal is only twice as
-large. At two estimator slots and the shortest window (16 blocks) the noise
-of eight low tones exceeds one step's signal, and the late track-and-hold
-can end two steps past its null. From 64 blocks on it stays within one
-step.
+large. With eight random tones between 0.02 and 0.15 of the sample rate,
+``N = 15`` and a window of 512 samples per phase (16 rotations at
+2 slots), the noise exceeds one step's signal and 10 of 12 tone sets took
+a track-and-hold two or more steps past its null in the reference model.
+The ``WINDOW`` register therefore stores no window shorter than 2,048
+samples per phase. There, 33 of 36 tone sets held every skew within one
+step and the other three reached two steps. Longer windows lower that
+share only slowly (2 of 46 sets at 3,072 and 2 of 36 at 4,096 samples per
+phase). A smaller ``N`` sums fewer windows, so it needs a longer window for
+the same noise.
 
 The difference of the two gaps beside ``t``, ``G_t - G_(t-1)``, is not
 used, because it moves as much with the skews of both neighbours as with

@@ -11,7 +11,7 @@ BLOCK_CYCLES = 32
 ROTATION_BLOCKS = 8
 ROTATION_CYCLES = BLOCK_CYCLES * ROTATION_BLOCKS
 RING_EPOCHS = 16
-WINDOW_MIN = 16
+WINDOW_MIN_SAMPLES = 2048
 
 GAIN_ONE = 1 << 14
 OFFSET_RANGE = (-2048, 2047)
@@ -216,8 +216,13 @@ def window_reset(slots):
     return -(-65536 // slots)
 
 
-def window_store(value):
-    return max(value & 0xFFFF, WINDOW_MIN)
+def window_min(slots):
+    # the skew loop needs 2,048 samples a phase in each window
+    return -(-WINDOW_MIN_SAMPLES // (16 * slots))
+
+
+def window_store(value, slots):
+    return max(value & 0xFFFF, window_min(slots))
 
 
 def schedule_store(value):
@@ -330,7 +335,7 @@ def gather(valid, ph0, samples, slots, window, coefficients=None, memory=None, g
 
     # drop the last cycle, whose next neighbours are unknown
     blocks = block_sums(np.asarray(valid)[:-1], np.asarray(ph0)[:-1], out[:-1], slots)
-    epoch_blocks = window_store(window) * ROTATION_BLOCKS
+    epoch_blocks = window_store(window, slots) * ROTATION_BLOCKS
     epochs = (int(blocks.index[-1]) + 1) // epoch_blocks if len(blocks.index) else 0
 
     # store and close every complete epoch
@@ -373,7 +378,16 @@ def is_even(memory, epoch):
     return len(set(record_counts(memory, epoch))) == 1
 
 
-def inner_run(memory, epoch, active, settings, even_rule=True):
+def split_settings(settings, change, decision):
+    # A write while the controller is busy reaches the dead band of the
+    # decisions from band_from on and the step of those from step_from on.
+    if change is None:
+        return settings, settings
+    later, band_from, step_from = change
+    return (later if decision >= band_from else settings), (later if decision >= step_from else settings)
+
+
+def inner_run(memory, epoch, active, settings, even_rule=True, change=None):
     # Phases with fewer samples have a smaller S2 and would have their gains
     # raised, so the gain update waits for an even epoch. even_rule=False
     # drops that guard and is there only to show what it prevents.
@@ -384,18 +398,20 @@ def inner_run(memory, epoch, active, settings, even_rule=True):
     s2 = [memory.total(epoch, phase, STAT_S2) for phase in range(PHASES)]
     new = active.copy()
     for phase in range(PHASES):
+        band, stepping = split_settings(settings, change, 2 * phase)
         s1 = memory.total(epoch, phase, STAT_S1)
-        if abs(s1) > settings.deadband_offset & 0xFFFFFFFF:
-            step = (settings.step_offset & 0xFF) * sign(s1)
+        if abs(s1) > band.deadband_offset & 0xFFFFFFFF:
+            step = (stepping.step_offset & 0xFF) * sign(s1)
             new.offset[phase] = clamp(active.offset[phase] + step, OFFSET_RANGE)
+        band, stepping = split_settings(settings, change, 2 * phase + 1)
         metric = s2[phase] - reference
-        if gain_loop and abs(metric) > (settings.deadband_gain & 0xFFFFFFFF) << 16:
-            step = (settings.step_gain & 0xFF) * sign(metric)
+        if gain_loop and abs(metric) > (band.deadband_gain & 0xFFFFFFFF) << 16:
+            step = (stepping.step_gain & 0xFF) * sign(metric)
             new.gain[phase] = clamp(active.gain[phase] - step, GAIN_RANGE)
     return new
 
 
-def outer_step(sums, active, settings):
+def outer_step(sums, active, settings, change=None):
     polarity = -1 if settings.skew_negative else 1
     new = active.copy()
 
@@ -404,9 +420,10 @@ def outer_step(sums, active, settings):
     total = sum(sums)
     metric = 0
     for hold in range(1, TRACK_AND_HOLDS):
+        band, stepping = split_settings(settings, change, hold - 1)
         metric += total - 4 * sums[hold - 1]
-        if abs(metric) > (settings.deadband_skew & 0xFFFFFFFF) << 16:
-            step = polarity * (settings.step_skew & 0xFF) * sign(metric)
+        if abs(metric) > (band.deadband_skew & 0xFFFFFFFF) << 16:
+            step = polarity * (stepping.step_skew & 0xFF) * sign(metric)
             new.skew[hold] = clamp(active.skew[hold] + step, SKEW_RANGE)
     return new
 
@@ -534,7 +551,7 @@ class EpochCalibrator:
         return self.history
 
     def run_epoch(self):
-        cycles = window_store(self.settings.window) * ROTATION_CYCLES
+        cycles = window_store(self.settings.window, self.settings.slots) * ROTATION_CYCLES
         first = self.cycle
         generation_start = self.generation
 

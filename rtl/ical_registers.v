@@ -57,6 +57,11 @@ module ical_registers #(
     localparam [31:0] SLOT_COUNT = EST_SLOTS;
     localparam [31:0] WINDOW_RESET = (65536 + EST_SLOTS - 1) / EST_SLOTS;
 
+    // Shortest window that the skew loop can use
+    // Below 2,048 samples a phase the skew metric's noise exceeds one step's
+    // signal, so a shorter written value is stored as this one.
+    localparam [31:0] WINDOW_MIN = (128 + EST_SLOTS - 1) / EST_SLOTS;
+
     // Word addresses
     localparam [9:0] ADDRESS_INFO            = 10'd0;
     localparam [9:0] ADDRESS_CONTROL         = 10'd1;
@@ -264,7 +269,7 @@ module ical_registers #(
                     control_skew_negative <= access_data[2];
                 end
                 ADDRESS_WINDOW: begin
-                    window <= (access_data[15:0] < 16'd16) ? 16'd16 : access_data[15:0];
+                    window <= (access_data[15:0] < WINDOW_MIN[15:0]) ? WINDOW_MIN[15:0] : access_data[15:0];
                 end
                 ADDRESS_SCHEDULE: begin
                     schedule_inner <= (access_data[3:0] == 4'd0) ? 4'd1 : access_data[3:0];

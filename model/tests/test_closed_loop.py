@@ -38,10 +38,10 @@ def test_offset_loop_settles_dr1():
         assert max(abs(value) for value in others) <= settings.step_offset, report.epoch
 
 
-def dr5_run(slots, window):
+def dr5_run(slots, window, seed=7):
     skew = np.zeros(4)
     skew[2] = SKEW_OFF / 32768
-    converter = Converter(Tones.random(8, 0.02, 0.15, 500, seed=7), skew=skew)
+    converter = Converter(Tones.random(8, 0.02, 0.15, 500, seed=seed), skew=skew)
     settings = Settings(slots=slots, window=window, schedule_p=1, schedule_n=15, step_skew=SKEW_STEP,
                         freeze_inner=True)
     history = EpochCalibrator(converter, settings).run(128)
@@ -65,10 +65,15 @@ def test_skew_held_with_long_outer_sum_dr5_two_slots():
     dr5_run(2, 64)
 
 
-@pytest.mark.xfail(strict=True, reason="at two estimator slots and the shortest window the skew metric's noise "
-                   "exceeds one step's signal, and track-and-hold 2 reaches two steps past its target")
 def test_skew_held_with_long_outer_sum_dr5_two_slots_shortest_window():
+    # a written 16 is stored as the shortest window, 64 rotations at two slots
     dr5_run(2, 16)
+
+
+@pytest.mark.xfail(strict=True, reason="at the shortest window some tone sets still take track-and-hold 1 or 3 "
+                   "two steps off; 3 of 36 random sets did so in the scan of the run record")
+def test_skew_dr5_tone_set_two_steps_at_shortest_window():
+    dr5_run(2, 64, seed=20)
 
 
 @pytest.mark.parametrize("delay", [0, 2, -2, 1])
@@ -181,10 +186,14 @@ def test_second_zone_tone_as_modelled_dr10():
     assert walks_away(*tone_run(0.63, True))
 
 
+# shortest window at four slots
+GAP_WINDOW = 32
+
+
 def gap_run(even_rule):
     # drop cycle 100 of every rotation, inside block 3 alone
     converter = Converter(GaussianNoise(300.0, seed=11), gaps=[100])
-    settings = Settings(window=16, schedule_p=15, step_gain=64, freeze_outer=True)
+    settings = Settings(window=GAP_WINDOW, schedule_p=15, step_gain=64, freeze_outer=True)
     calibrator = EpochCalibrator(converter, settings)
     calibrator.controller = LoopController(even_rule=even_rule)
     history = calibrator.run(8)
@@ -197,12 +206,12 @@ def gap_run(even_rule):
 def test_periodic_gap_leaves_gains_sr4():
     history, counts, gains = gap_run(True)
     short = [phase for phase in range(16) if counts[phase] < max(counts)]
-    assert len(short) == 8 and sorted(set(counts)) == [48 * 16, 64 * 16]
+    assert len(short) == 8 and sorted(set(counts)) == [48 * GAP_WINDOW, 64 * GAP_WINDOW]
     assert all(report.action == "inner" for report in history)
 
     # Epoch 0 also drops block 0, which needs the invalid cycle before input
     # cycle 0.
-    assert [report.discards for report in history] == [17] + [16] * 7
+    assert [report.discards for report in history] == [GAP_WINDOW + 1] + [GAP_WINDOW] * 7
 
     # gains hold, offsets still run
     assert all(gain == [16384] * 16 for gain in gains)

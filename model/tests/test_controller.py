@@ -6,7 +6,7 @@ import pytest
 
 from ical_model import (
     PHASES, STAT_R, Coefficients, LoopController, Settings, StatisticsMemory, inner_run,
-    is_even, outer_step, record_counts, schedule_store, window_reset, window_store,
+    is_even, outer_step, record_counts, schedule_store, window_min, window_reset, window_store,
 )
 
 
@@ -89,6 +89,51 @@ def test_skew_updates(negative):
     assert new.skew == [5, 2047, 10, 20]
     new = outer_step([0, 0, edge + 1, -edge - 1], active, Settings(step_skew=4, deadband_skew=3))
     assert new.skew == [5, 2047, 10, 16]
+
+
+def test_busy_write_splits_inner_run_r3_5():
+    # offsets 1 and 4 above the old dead band alone, gains 2 and 5 above both
+    s1 = [0, 10, 0, 0, -10, 0, 30, 0, 0, 0, 0, 0, -30, 0, 0, 0]
+    base = 1 << 30
+    s2 = [base] * 16
+    s2[2], s2[5] = base + (9 << 16), base - (9 << 16)
+    memory = closed_epoch(s1, s2, [0] * 16)
+    active = Coefficients(offset=[100] * 16, gain=[16384] * 16)
+    old = Settings(deadband_offset=5, step_offset=2, deadband_gain=1, step_gain=3)
+    new = Settings(deadband_offset=20, step_offset=7, deadband_gain=1, step_gain=5)
+
+    # the split at 0 is the new settings and past the last decision the old
+    assert inner_run(memory, 0, active, old, change=(new, 0, 0)) == inner_run(memory, 0, active, new)
+    assert inner_run(memory, 0, active, old, change=(new, 32, 32)) == inner_run(memory, 0, active, old)
+
+    # the step is read after the compare, so it may turn one decision sooner
+    for band_from in range(33):
+        for step_from in (band_from - 1, band_from):
+            result = inner_run(memory, 0, active, old, change=(new, band_from, max(step_from, 0)))
+            for phase in range(16):
+                moves = (result.offset[phase] - 100, 16384 - result.gain[phase])
+                decided_late = (2 * phase >= band_from, 2 * phase + 1 >= band_from)
+                stepped_late = (2 * phase >= step_from, 2 * phase + 1 >= step_from)
+                band = new.deadband_offset if decided_late[0] else old.deadband_offset
+                step = new.step_offset if stepped_late[0] else old.step_offset
+                expected = step * (1 if s1[phase] > 0 else -1) if abs(s1[phase]) > band else 0
+                assert moves[0] == expected, (band_from, step_from, phase)
+                step = new.step_gain if stepped_late[1] else old.step_gain
+                metric = s2[phase] - s2[0]
+                expected = step * (1 if metric > 0 else -1) if abs(metric) > 1 << 16 else 0
+                assert moves[1] == expected, (band_from, step_from, phase)
+
+
+def test_busy_write_splits_outer_step_r3_5():
+    # metrics 800, 0 and -400 for track-and-holds 1 to 3
+    sums = [0, 400, 300, 100]
+    active = Coefficients(skew=[0, 0, 0, 0])
+    old = Settings(step_skew=4)
+    new = Settings(step_skew=9, deadband_skew=1)
+    outcomes = [outer_step(sums, active, old, change=(new, split, split)).skew for split in range(4)]
+    # the new dead band of 1 << 16 stops every skew
+    assert outcomes == [[0, 0, 0, 0], [0, 4, 0, 0], [0, 4, 0, 0], [0, 4, 0, -4]]
+    assert outer_step(sums, active, old, change=(new, 1, 0)).skew == [0, 9, 0, 0]
 
 
 def test_skew_metric_follows_one_track_and_hold():
@@ -255,13 +300,16 @@ def test_schedule_fields():
     assert schedule_store(0) == 1 and schedule_store(1) == 1 and schedule_store(15) == 15
 
 
-def test_window_clamp_dr12():
-    for value in range(16):
-        assert window_store(value) == 16
-    assert window_store(16) == 16
-    assert window_store(17) == 17
-    assert window_store(0xFFFF) == 0xFFFF
-    assert window_store(0x10005) == 16
+@pytest.mark.parametrize("slots", range(2, 9))
+def test_window_clamp_dr12(slots):
+    shortest = {2: 64, 3: 43, 4: 32, 5: 26, 6: 22, 7: 19, 8: 16}[slots]
+    assert window_min(slots) == shortest
+    assert 16 * slots * shortest >= 2048 > 16 * slots * (shortest - 1)
+    for value in range(shortest):
+        assert window_store(value, slots) == shortest
+    assert window_store(shortest + 1, slots) == shortest + 1
+    assert window_store(0xFFFF, slots) == 0xFFFF
+    assert window_store(0x10005, slots) == shortest
 
 
 @pytest.mark.parametrize("slots", range(2, 9))
@@ -272,7 +320,7 @@ def test_window_reset_dr17(slots):
     assert 16 * slots * window >= 1 << 20
     assert 16 * slots * (window - 1) < 1 << 20
     assert Settings(slots=slots).window == window
-    assert window_store(window) == window
+    assert window_store(window, slots) == window
 
 
 def test_r_sums_use_record_generation():

@@ -7,7 +7,7 @@ import numpy as np
 
 from ical_model import (
     LANES, PHASES, STAT_R, STAT_RECORD, STAT_S1, STAT_S2, WORD_MASK, Coefficients,
-    StatisticsMemory, XorShift32, block_sums, correct, gather, stat_address, taken_lanes,
+    StatisticsMemory, XorShift32, block_sums, correct, gather, stat_address, taken_lanes, window_min,
 )
 
 
@@ -63,7 +63,8 @@ def test_sram_addresses():
 
 
 def test_ring_wrap_with_stale_contents_dr2():
-    slots, window = 4, 16
+    slots = 4
+    window = window_min(slots)
     epoch_cycles = window * 256
     epochs = 19
     cycles = epochs * epoch_cycles + 2

@@ -7,7 +7,7 @@ import sys
 
 import pytest
 
-from ical_model import Coefficients, signed
+from ical_model import Coefficients, signed, window_min
 from literal import literal_lane
 
 MODEL = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
@@ -95,7 +95,8 @@ def test_lanes_vectors_match_literal_lane(generated):
 
 def test_statistics_vectors(generated):
     out, _ = generated
-    samples = 16 * committed_slots() * 16
+    slots = committed_slots()
+    samples = 16 * slots * window_min(slots)
     ring = read_hex(os.path.join(out, "stats_ring.expect.hex"))
     assert len(ring) == 1024 and all(len(line) == 20 for line in ring)
     keys = []
