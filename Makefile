@@ -114,6 +114,12 @@ handoff: views
 	mkdir -p views
 	for view in $(HANDOFF_VIEWS); do cp build/$(TOP)/views/$$view views/$$view; done
 
+# Cells that the layout flow adds, by cause
+.PHONY: cell-causes
+
+cell-causes:
+	python3 scripts/cell_causes.py --build build/$(TOP)
+
 # Checks beyond sign-off
 .PHONY: checks vt-check reset-check
 VT_FILES ?= $(SYNTH_NETLIST) $(PLACED_DEF) $(wildcard build/$(TOP)/eco.def)
