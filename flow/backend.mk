@@ -12,14 +12,23 @@ BACKEND_COMMON := $(FLOW_COMMON) $(SHIFT_SDC) scripts/clock_report.tcl
 # Stamps of each stage's own inputs
 $(eval $(call content_stamp,$(BACKEND_DIR)/cts.stamp,flow/cts.tcl $(BACKEND_COMMON),$(FLOW_SETTINGS) $(BACKEND_DIR)))
 $(eval $(call content_stamp,$(BACKEND_DIR)/route.stamp,flow/route.tcl $(BACKEND_COMMON),$(FLOW_SETTINGS) $(BACKEND_DIR)))
-$(eval $(call content_stamp,$(BACKEND_DIR)/final.stamp,flow/final.tcl scripts/def2gds.py scripts/layout_picture.tcl $(BACKEND_COMMON),$(FLOW_SETTINGS) $(BACKEND_DIR)))
-$(eval $(call content_stamp,$(BACKEND_DIR)/eco.stamp,flow/eco.tcl scripts/def2gds.py $(BACKEND_COMMON),$(FLOW_SETTINGS) $(BACKEND_DIR)))
+$(eval $(call content_stamp,$(BACKEND_DIR)/final.stamp,flow/final.tcl flow/extract.tcl flow/report.tcl scripts/def2gds.py scripts/layout_picture.tcl $(BACKEND_COMMON),$(FLOW_SETTINGS) $(OPENROAD) $(BACKEND_DIR)))
+$(eval $(call content_stamp,$(BACKEND_DIR)/eco.stamp,flow/eco.tcl flow/extract.tcl flow/report.tcl scripts/def2gds.py $(BACKEND_COMMON),$(FLOW_SETTINGS) $(OPENROAD) $(BACKEND_DIR)))
 $(eval $(call content_stamp,$(BACKEND_DIR)/views.stamp,flow/views.tcl flow/abstract.tcl $(BACKEND_COMMON),$(FLOW_SETTINGS) $(BACKEND_DIR)))
 
 # run_backend STAGE
 define run_backend
 	$(PNR) -exit flow/$(1).tcl 2>&1 | tee $(BACKEND_DIR)/$(1).log
 	test -s $(BACKEND_DIR)/$(1).odb
+endef
+
+# time_stage STAGE
+# The routed stages are timed on OpenROAD's extraction, the one that sign-off
+# runs, because the router's own reads about 15% more capacitance.
+define time_stage
+	ICAL_STAGE=$(1) $(OPENROAD) -no_splash -threads $(PNR_THREADS) -exit flow/extract.tcl 2>&1 | tee $(BACKEND_DIR)/extract_$(1).log
+	test -s $(BACKEND_DIR)/$(1).spef
+	ICAL_STAGE=$(1) $(PNR) -exit flow/report.tcl 2>&1 | tee $(BACKEND_DIR)/report_$(1).log
 endef
 
 # stream_gds DEF GDS
@@ -36,15 +45,17 @@ $(BACKEND_DIR)/route.odb: $(BACKEND_DIR)/route.stamp $(BACKEND_DIR)/cts.odb
 
 $(BACKEND_DIR)/final.odb: $(BACKEND_DIR)/final.stamp $(BACKEND_DIR)/route.odb
 	$(call run_backend,final)
+	$(call time_stage,final)
 	@rm -f $(BACKEND_DIR)/gds.log
 	$(call stream_gds,$(BACKEND_DIR)/final.def,$(BACKEND_DIR)/final.gds)
 	QT_QPA_PLATFORM=offscreen ICAL_DEF=$(BACKEND_DIR)/final.def ICAL_PICTURE=doc/layout.png \
 	  $(OPENROAD) -no_init -exit scripts/layout_picture.tcl 2>&1 | tee $(BACKEND_DIR)/picture.log
 	test -s doc/layout.png
 
-# The ECO takes the routed design as it is and writes eco.def and eco.gds
+# The ECO takes the routed design and its extraction, and writes eco.def and eco.gds
 $(BACKEND_DIR)/eco.odb: $(BACKEND_DIR)/eco.stamp $(BACKEND_DIR)/final.odb
 	$(call run_backend,eco)
+	$(call time_stage,eco)
 	$(call stream_gds,$(BACKEND_DIR)/eco.def,$(BACKEND_DIR)/eco.gds)
 	QT_QPA_PLATFORM=offscreen ICAL_DEF=$(BACKEND_DIR)/eco.def ICAL_PICTURE=doc/layout.png \
 	  $(OPENROAD) -no_init -exit scripts/layout_picture.tcl 2>&1 | tee $(BACKEND_DIR)/picture.log

@@ -3,18 +3,21 @@
 set ::from final
 set ::clock_tree_built 1
 source [file join [file dirname [info script]] setup.tcl]
-source scripts/clock_report.tcl
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 set top $::floorplan(top_signal_layer)
 set_routing_layers -signal M2-$top -clock M4-$top
 
-# Extract the routed wires
-# The ECO extracts for itself, so a rebuild from a clean checkout makes the
-# same edits whether or not a sign-off run has left its parasitics.
-extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
+# Time the routed wires as sign-off does
+# The SPEF comes from flow/extract.tcl on the final DEF. It is read for each
+# corner, because one read for both left fast-corner hold apart from sign-off.
+run_hook extracted_timing
+foreach corner {slow fast} {
+  read_spef -corner $corner $::build/final.spef
+}
 report_worst_slack -max -digits 3
 report_tns -digits 3
+report_worst_slack -min -digits 3
 report_check_types -max_slew -max_capacitance -violators
 
 # Record each cell and each net's pins before the edits
@@ -55,7 +58,9 @@ foreach inst [$block getInsts] {
 }
 
 # Repair slews, setup and hold
-repair_design -slew_margin $::backend(slew_margin) -cap_margin $::backend(cap_margin)
+# The wires are extracted as sign-off reads them, so slews and loads are
+# repaired to the limits themselves.
+repair_design
 repair_timing -setup
 repair_timing -hold -hold_margin 5
 
@@ -107,7 +112,8 @@ foreach bterm [$block getBTerms] {
 # Repair the slews of the new buffers
 # The port buffers are BUFx2 and come after the repairs, so any of them that
 # drives a long wire is left over the slew limit. Repair once more, and buffer
-# again any port whose net it has split.
+# again any port whose net it has split. Their wires are only estimated, so
+# this repair keeps the margins of the stages before routing.
 repair_design -slew_margin $::backend(slew_margin) -cap_margin $::backend(cap_margin)
 puts "eco: [buffer_ports $block eco_port_again] ports buffered after the last repair"
 
@@ -169,18 +175,7 @@ filler_placement $fillers
 global_connect
 check_placement
 
-# Save before extraction, which drops the router's patches
+# Save the stage
+# Its timing on extracted wires is reported by flow/report.tcl.
 save_stage eco
 write_verilog $::build/eco.v
-
-# Time the extracted wires
-# After global routing the timer keeps the router's estimates, and the
-# extraction reaches it only through a SPEF written and read back.
-extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
-write_spef $::build/eco.spef
-read_spef $::build/eco.spef
-report_worst_slack -max -digits 3
-report_tns -digits 3
-report_worst_slack -min -digits 3
-report_check_types -max_slew -max_capacitance -violators
-report_clocks_built $::build/clocks_eco.txt

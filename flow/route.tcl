@@ -3,9 +3,7 @@
 set ::from cts
 set ::clock_tree_built 1
 source [file join [file dirname [info script]] setup.tcl]
-source scripts/clock_report.tcl
 set_propagated_clock [all_clocks]
-set rcx_rules $::platform/rcx_patterns.rules
 set top $::floorplan(top_signal_layer)
 
 # Route globally below M8, which the chip's grid owns
@@ -40,26 +38,8 @@ if {[string is integer -strict $antennas] && $antennas > 0} {
 # Route above M1, since router wires across a V0 on a pin's M1 stub break V0.M1.AUX.3, which the router cannot see
 detailed_route -output_drc $::build/route_drc.rpt -bottom_routing_layer M2 -top_routing_layer $top
 check_antennas
+
+# Save the stage
+# Routed timing is read on the final stage's extraction, and repaired by
+# the ECO on the same parasitics.
 save_stage route
-
-# Time on extracted wires
-# The database is saved first, because extraction drops the router's patches.
-extract_parasitics -ext_model_file $rcx_rules
-report_worst_slack -max -digits 3
-report_tns -digits 3
-report_worst_slack -min -digits 3
-report_clocks_built $::build/clocks_route.txt
-
-# Repair small misses on the routed design
-# Only a miss within 5 % of the period is taken on here. A larger one goes
-# back to placement, since each round reroutes the whole block.
-with_output_to_variable text {report_worst_slack -max -digits 3}
-scan [lindex [split [string trim $text] \n] end] "worst slack max %f" setup
-with_output_to_variable text {report_worst_slack -min -digits 3}
-scan [lindex [split [string trim $text] \n] end] "worst slack min %f" hold
-set reach [expr {-0.05 * [get_property [get_clocks clk] period]}]
-puts [format "route: setup %.1f ps, hold %.1f ps, repaired here above %.1f ps" $setup $hold $reach]
-if {($setup < 0 || $hold < 0) && $setup > $reach} {
-  run_hook route_repair
-  save_stage route
-}
