@@ -59,8 +59,12 @@ foreach inst [$block getInsts] {
 
 # Repair slews, setup and hold
 # The wires are extracted as sign-off reads them, so slews and loads are
-# repaired to the limits themselves.
+# repaired to the limits themselves. The timer gives the nets of scan_en no
+# slew while the constraints hold it at 0, where sign-off read up to 0.38 ns
+# at SS (limit 0.32 ns), so the case is lifted for the slew repair.
+unset_case_analysis [get_ports scan_en]
 repair_design
+set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup
 repair_timing -hold -hold_margin 5
 
@@ -114,7 +118,9 @@ foreach bterm [$block getBTerms] {
 # drives a long wire is left over the slew limit. Repair once more, and buffer
 # again any port whose net it has split. Their wires are only estimated, so
 # this repair keeps the margins of the stages before routing.
+unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin $::backend(slew_margin) -cap_margin $::backend(cap_margin)
+set_case_analysis 0 [get_ports scan_en]
 puts "eco: [buffer_ports $block eco_port_again] ports buffered after the last repair"
 
 # Legalize new and resized cells alone
