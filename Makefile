@@ -115,10 +115,27 @@ handoff: views
 	for view in $(HANDOFF_VIEWS); do cp build/$(TOP)/views/$$view views/$$view; done
 
 # Cells that the layout flow adds, by cause
-.PHONY: cell-causes
+.PHONY: cell-causes worst-paths
 
 cell-causes:
 	python3 scripts/cell_causes.py --build build/$(TOP)
+
+# Worst setup paths at SS and hold paths at FF of the ECO layout, on the
+# open extractor's SPEF that make eco leaves, one corner a session
+WORST_PATHS := build/$(TOP)/worst_paths.txt
+
+worst-paths: $(WORST_PATHS)
+
+$(WORST_PATHS): build/$(TOP)/eco.odb scripts/worst_paths.tcl
+	rm -f build/$(TOP)/worst_paths_*.txt
+	for corner in slow fast; do \
+	  ICAL_CORNER=$$corner $(OPENROAD) -no_splash -threads $(TOOL_THREADS) -exit scripts/worst_paths.tcl 2>&1 \
+	    | tee build/$(TOP)/worst_paths_$$corner.log | grep '^worst_paths:'; \
+	  test -s build/$(TOP)/worst_paths_$$corner.txt; \
+	done
+	{ echo "# Written by make worst-paths (scripts/worst_paths.tcl) from build/$(TOP)/eco.def and eco.spef"; \
+	  cat build/$(TOP)/worst_paths_slow.txt; echo; cat build/$(TOP)/worst_paths_fast.txt; } > $@
+	cat $@
 
 # Checks beyond sign-off
 .PHONY: checks vt-check reset-check
