@@ -486,14 +486,15 @@ The metric of ``t`` adds all four gap sums, so it carries more of their
 noise than a difference of two does, while its signal is only twice as
 large. With eight random tones between 0.02 and 0.15 of the sample rate,
 ``N = 15`` and a window of 512 samples per phase (16 rotations at
-2 slots), the noise exceeds one step's signal and 10 of 12 tone sets took
+2 slots), the noise exceeds one step's signal, and 27 of 36 tone sets took
 a track-and-hold two or more steps past its null in the reference model.
 The ``WINDOW`` register therefore stores no window shorter than 2,048
 samples per phase. There, 33 of 36 tone sets held every skew within one
-step and the other three reached two steps. Longer windows lower that
-share only slowly (2 of 46 sets at 3,072 and 2 of 36 at 4,096 samples per
-phase). A smaller ``N`` sums fewer windows, so it needs a longer window for
-the same noise.
+step and the other three reached two steps. Longer windows do not lower
+that share (2 of 36 sets at 3,072 samples per phase, one of them five
+steps off, and 2 of 36 at 4,096), so the remaining cases depend on the
+tones more than on the window. A smaller ``N`` sums fewer windows, so it
+needs a longer window for the same noise.
 
 The difference of the two gaps beside ``t``, ``G_t - G_(t-1)``, is not
 used, because it moves as much with the skews of both neighbours as with

@@ -1,0 +1,115 @@
+Shortest window for the skew loop
+=================================
+
+The bench run ``loop_skew_noise`` (DR-5 with eight low tones, two estimator
+slots, ``N = 15`` and ``WINDOW`` written as 16 rotations) ended with
+track-and-hold 2 at 0 2 6 2 steps against a target of 0 0 3 0, and stood as
+a listed miss. At 16 rotations and two slots each phase gets 512 samples a
+window. The gap-total skew metric adds all four gap sums, so its noise at
+that length exceeds the signal of one skew step, and the sign-LMS loop
+walks off by two steps or more. Software could set such a window, so the
+design accepted a setting at which its own skew loop cannot hold.
+
+Fix
+---
+
+``WINDOW`` now stores no value below ``ceil(128 / EST_SLOTS)`` rotations,
+2,048 samples per phase (64 rotations at the built two slots, 32 at four).
+The RTL was reopened at commit ``459fcb3`` for the one constant and compare
+in the register block, with the failing run above as its reason. The
+specification states the minimum and the figures below, the model clamps
+the same way (``window_min``), and the statistics vectors were regenerated
+for the shortest window.
+
+Scan of tone sets
+-----------------
+
+``model/scan_dr5.py`` runs DR-5's model test (one track-and-hold three
+steps of 64 late, ``P = 1``, ``N = 15``, 128 epochs, inner loop frozen) for
+36 random sets of eight tones between 0.02 and 0.15 of the sample rate,
+and reports the largest skew error after epoch 64 in steps. Windows below
+the new minimum were run with ``--floor 512``, which lowers the model's
+clamp for the scan alone::
+
+    python3 model/scan_dr5.py --windows 16,32 --floor 512 --seeds 36 --jobs 3
+    python3 model/scan_dr5.py --windows 64,96,128 --seeds 36 --jobs 4
+
+.. list-table:: Two estimator slots, 36 tone sets each
+   :header-rows: 1
+
+   * - Window, rotations
+     - Samples per phase
+     - Held within one step
+     - Worse (seed: steps)
+   * - 16
+     - 512
+     - 9
+     - 27 sets, up to 6 steps
+   * - 32
+     - 1024
+     - 24
+     - 12 sets, up to 6 steps
+   * - 64 (shortest now)
+     - 2048
+     - 33
+     - 20: 2, 23: 2, 24: 2
+   * - 96
+     - 3072
+     - 34
+     - 23: 5, 26: 2
+   * - 128
+     - 4096
+     - 34
+     - 8: 2, 23: 2
+
+The noise-limited failures end at the new minimum. The few sets that still
+reach two steps do not thin out with longer windows, and seed 23 reaches
+five steps at 96 rotations, so that tail depends on the tones rather than
+on the window length. It stays a listed limit, with seed 20 at the
+shortest window as a strict expected failure in the model
+(``test_skew_dr5_tone_set_two_steps_at_shortest_window``).
+
+The same scan at four slots, where the shortest window is 32 rotations,
+was run on 12 tone sets::
+
+    python3 model/scan_dr5.py --slots 4 --windows 16,32,64,128 --floor 256 --seeds 12 --jobs 3
+
+.. list-table:: Four estimator slots, 12 tone sets each
+   :header-rows: 1
+
+   * - Window, rotations
+     - Samples per phase
+     - Held within one step
+     - Worse (seed: steps)
+   * - 16
+     - 1024
+     - 9
+     - 3: 3, 5: 3, 6: 2
+   * - 32 (shortest now)
+     - 2048
+     - 9
+     - 3: 3, 5: 3, 6: 2
+   * - 64
+     - 4096
+     - 10
+     - 3: 4, 5: 2
+   * - 128
+     - 8192
+     - 11
+     - 3: 3
+
+Seeds 3 and 5 hold a tone within 0.001 of an eighth of the sample rate,
+the case for which the specification tells software to freeze the outer
+loop. Seed 6 does not, and reaches two steps up to 32 rotations. The block
+is built with two slots, so the four-slot figures are for the record only.
+
+Busy-time writes
+----------------
+
+The specification now also settles R3-5: a step size or dead band written
+while ``STATUS.BUSY`` is set splits the run at the write, every entry moves
+by 0, the old step or the new step, its decision agrees with the old or the
+new dead band, and no entry decided with a new value comes before one
+decided with the old. The model takes such a split (``change`` in
+``inner_run`` and ``outer_step``), and ``test_busy_write_splits_inner_run_r3_5``
+and ``test_busy_write_splits_outer_step_r3_5`` check every split point.
