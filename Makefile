@@ -125,3 +125,14 @@ reset-check:
 	python3 scripts/check_resets.py
 
 checks: vt-check scan-check xprop-check reset-check
+
+# Figures for the documents
+# RUN names the whole sign-off run whose report is read, as runs/runs.csv
+# lists it. The chain list must be that of the layout the run judged.
+.PHONY: doc-figures
+SIGNOFF_REPORT ?= build/signoff/$(TOP)/report.json
+
+doc-figures:
+	@test -n "$(RUN)" || { echo "doc-figures: name the sign-off run, as in make doc-figures RUN=NAME"; exit 1; }
+	python3 scripts/doc_figures.py --report $(SIGNOFF_REPORT) --run $(RUN) \
+	  --chains build/$(TOP)/scan_chains.txt --out doc/figures_signoff.rst
