@@ -136,3 +136,13 @@ doc-figures:
 	@test -n "$(RUN)" || { echo "doc-figures: name the sign-off run, as in make doc-figures RUN=NAME"; exit 1; }
 	python3 scripts/doc_figures.py --report $(SIGNOFF_REPORT) --run $(RUN) \
 	  --chains build/$(TOP)/scan_chains.txt --out doc/figures_signoff.rst
+
+# Placement picture for the floorplan description
+# It draws the layout as it stands, so the slices must be those of the
+# same build.
+.PHONY: floorplan-picture
+PICTURE_DEF ?= build/$(TOP)/eco.def
+
+floorplan-picture:
+	@test -s $(PICTURE_DEF) || { echo "floorplan-picture: FAIL no $(PICTURE_DEF), build the layout first"; exit 1; }
+	$(PYTHON_EXE) scripts/floorplan_picture.py --def $(PICTURE_DEF) --slices build/$(TOP)/slices.txt --out doc/floorplan.png
