@@ -8,117 +8,102 @@ corrected samples leave through the east edge, and AXI and scan come in from
 the north. The eight correction lanes fill the east half, the SRAMs and the
 control logic the north-west quarter.
 
+.. figure:: floorplan.png
+   :width: 100%
+
+   Cells of the routed layout that run ``signoff-views2`` judged (the ECO
+   stage's DEF of the flow at commit ``daacea3``), coloured by lane or unit,
+   with the lane slices and the path of each lane's data from its pins to
+   the east edge. The corner where lanes 4 to 7 turn is enlarged on the
+   right. ``make floorplan-picture`` draws it again from the current build.
+
 Coordinates are in um from the south-west corner of the bounding box. The
-layout scripts in ``flow/`` derive every size below from the netlist and from
-``flow/settings.tcl``, and print the derivation when they run.
+floorplan stage (``flow/floorplan.tcl``) derives every size below from the
+netlist and from ``flow/settings.tcl``, prints the derivation, and writes the
+tables of this description each time it runs. The tables therefore always
+show the netlist of the last floorplan run, named by the first 12 digits of
+its SHA-256 sum. The sign-off figures name their own run, and the netlist
+that run read, in their first table.
 
 Outline
 ~~~~~~~
 
-The block is sized so that the standard cells and the four SRAMs of the
-synthesized netlist fill 54% of the core, where the core is the L inset by a
-margin of 2.16 um (eight rows) from every edge, the notch's edges included.
-With a box of width ``aH`` and height ``H``, a notch of a quarter of the box
-and a margin ``m``, the core has the area ``(3a/4) H^2 - 2m (a + 1) H + 4m^2``,
-which gives ``H``. The height is then rounded to four rows and the width to
-eight sites.
+The outline was sized once, at the RTL freeze, so that the standard cells and
+the four SRAMs of the frozen netlist filled 54% of the core. The core is the
+L inset by a margin of 2.16 um (eight rows) from every edge, the notch's edges
+included. With a box of width ``aH`` and height ``H``, a notch of a quarter of
+the box and a margin ``m``, the core has the area
+``(3a/4) H^2 - 2m (a + 1) H + 4m^2``, which gives ``H``. The height was then
+rounded to four rows and the width to eight sites. The box that this gave,
+196.56 x 151.2 um, is now fixed in ``flow/settings.tcl`` (``::floorplan(box)``)
+and bounded by the sign-off goal on the die area, so a later netlist keeps
+the outline and only the utilization moves. The stage still prints the
+height that the 54% target would give for the netlist at hand.
 
-.. list-table:: Sizes from the netlist of 65,011 cells
-   :header-rows: 1
-
-   * - Quantity
-     - Value
-   * - standard cells, before scan
-     - 9,321.6 um2
-   * - four ``fakeram_256x64`` (16.72 x 42.00 um each)
-     - 2,809.0 um2
-   * - core L needed at 54%
-     - 22,464.0 um2
-   * - bounding box
-     - 203.472 x 156.600 um
-   * - notch
-     - 101.736 x 78.300 um
-   * - outline L
-     - 23,897.8 um2
-   * - core L
-     - 22,360.9 um2
-   * - utilization of the core L at the floorplan
-     - 54.25%
+.. include:: floorplan_tables.rst
+   :start-after: .. begin sizes
+   :end-before: .. end sizes
 
 The die is the L polygon itself. The notch has no rows, and it carries a
 placement blockage and a routing obstruction on every metal layer. The
 obstruction stops 0.1 um short of the notch's edges, so that the pins on
 those edges keep their spacing.
 
+Sign-off measures the area against the bounding boxes of the die and of the
+core, which include the notch, so its utilization reads lower than that of
+the core L. The table below gives both for the layout after the ECO, with
+the scan flops, the clock trees and the repair buffers.
+
+.. include:: figures_signoff.rst
+   :start-after: .. begin size
+   :end-before: .. end size
+
 Quarters
 ~~~~~~~~
 
-The quarters meet at the core's inner corner, (103.896, 80.460).
+The quarters meet at the core's inner corner. The south-east quarter holds
+lanes 0 to 3, the north-east quarter lanes 4 to 7 and the estimator band,
+and the north-west quarter the AXI strip, the SRAM row, the statistics
+controller, the coefficient bank, the loop controller and the corner pieces
+of lanes 4 to 7.
 
-.. list-table:: Quarters of the core, utilization after placement
-   :header-rows: 1
+.. include:: floorplan_tables.rst
+   :start-after: .. begin quarters
+   :end-before: .. end quarters
 
-   * - Quarter
-     - Extent
-     - Contents
-     - Area
-     - Utilization
-   * - north-west
-     - 2.16 to 103.896, 80.46 to 154.44
-     - AXI strip, SRAM row, statistics controller, coefficient bank, loop
-       controller, first stages of lanes 4 to 7
-     - 7,526 um2
-     - 62.7%
-   * - north-east
-     - 103.896 to 201.312, 80.46 to 154.44
-     - lanes 4 to 7, estimator band
-     - 7,207 um2
-     - 61.7%
-   * - south-east
-     - 103.896 to 201.312, 2.16 to 80.46
-     - lanes 0 to 3
-     - 7,628 um2
-     - 58.8%
+The regions below are those that the floorplan sets aside. Only the SRAMs
+and the lane registers are fixed in them. The placer moves the rest of the
+logic where its connections pull it, and the picture shows the result: the
+estimator spreads between the lane registers of the north-east quarter, and
+the statistics controller fills the channels between the SRAMs and the AXI
+strip.
 
-The utilization after placement counts cells, taps, SRAMs, the scan flops
-(which are larger than the plain flops they replace) and the buffers of
-placement repair, by where each cell's centre lies.
+.. include:: floorplan_tables.rst
+   :start-after: .. begin regions
+   :end-before: .. end regions
 
 North-west quarter
 ~~~~~~~~~~~~~~~~~~
 
-The AXI slave and the register block are meant for a strip of 8.64 um along
-the north edge. Below it, the four SRAMs stand in one row, their west edge on
-the core's west edge, so that no short row is left beside them without a tap.
+The AXI slave and the register block are meant for the strip along the north
+edge. Below it, the four SRAMs stand in one row, their west edge on the
+core's west edge, so that no short row is left beside them without a tap.
 Every macro pin of ``fakeram_256x64`` is on its west edge (M4). The first SRAM
 of each pair is mirrored (MY), so that the two SRAMs of a pair face each other
-across a channel of 10 um that holds that pair's half of the statistics
-controller. The two pairs stand back to back, 4.32 um apart, which is the
-width of both halos, so no row is left between them.
+across a channel that holds that pair's half of the statistics controller.
+The two pairs stand back to back, 4.32 um apart, which is the width of both
+halos, so no row is left between them.
 
-.. list-table:: SRAM row
-   :header-rows: 1
+.. include:: floorplan_tables.rst
+   :start-after: .. begin srams
+   :end-before: .. end srams
 
-   * - Instance
-     - Orientation
-     - Lower-left corner
-   * - ``u_stats.u_sram0.u_ram``
-     - MY
-     - (2.160, 103.680)
-   * - ``u_stats.u_sram1.u_ram``
-     - R0
-     - (28.890, 103.680)
-   * - ``u_stats.u_sram2.u_ram``
-     - MY
-     - (49.950, 103.680)
-   * - ``u_stats.u_sram3.u_ram``
-     - R0
-     - (76.680, 103.680)
-
-Each SRAM has a halo of 2.16 um in which no row is made. The SRAMs are fixed
-and lie on the placement grid. The strip of 21.06 um between the SRAM row's
-halo and the notch holds the coefficient bank and the loop controller, and at
-its east end the corner pieces of lanes 4 to 7.
+Each SRAM has a halo of 2.16 um in which no row is made. The SRAMs are fixed,
+and the placer moves each by less than a track so that its pins lie on the M4
+tracks, which is why their corners stand 0.024 um above the row grid. The
+strip between the SRAM row's halo and the notch holds the coefficient bank
+and the loop controller, and at its east end the corner pieces of lanes 4
+to 7.
 
 Lane slices
 ~~~~~~~~~~~
@@ -127,36 +112,15 @@ Each lane owns a slice, which its data cross from west to east. Lanes 0 to 3
 are bands of the south-east quarter, lane 0 at the bottom, and enter through
 the notch's east edge. Lanes 4 to 7 enter through the notch's north edge next
 to the corner. Their slices are L-shaped and nest around the corner, lane 4
-innermost: a piece in the north-west quarter's south-east corner, 5.4 um wide
+innermost. A piece in the north-west quarter's south-east corner, 5.4 um wide
 for each lane, runs north and then east to the quarter's edge, and the lane
-goes on as a band across the north-east quarter. Above lane 7, a band of 9.18 um
-along the north edge is left for the estimator, whose west end meets the
-statistics controller.
+goes on as a band across the north-east quarter. Above lane 7, a band along
+the north edge is left for the estimator, whose west end meets the statistics
+controller.
 
-.. list-table:: Slices, in flow order (x0, y0, x1, y1)
-   :header-rows: 1
-
-   * - Lane
-     - Boxes
-   * - 0
-     - 103.896, 2.16, 201.312, 21.87
-   * - 1
-     - 103.896, 21.87, 201.312, 41.31
-   * - 2
-     - 103.896, 41.31, 201.312, 61.02
-   * - 3
-     - 103.896, 61.02, 201.312, 80.46
-   * - 4
-     - 98.496, 80.46, 103.896, 85.59, then 103.896, 80.46, 201.312, 96.66
-   * - 5
-     - 93.096, 80.46, 98.496, 85.59 (north), 93.096, 85.59, 103.896, 90.72,
-       then 103.896, 96.66, 201.312, 112.86
-   * - 6
-     - 87.696, 80.46, 93.096, 90.72 (north), 87.696, 90.72, 103.896, 95.85,
-       then 103.896, 112.86, 201.312, 129.06
-   * - 7
-     - 82.296, 80.46, 87.696, 95.85 (north), 82.296, 95.85, 103.896, 100.98,
-       then 103.896, 129.06, 201.312, 145.26
+.. include:: floorplan_tables.rst
+   :start-after: .. begin slices
+   :end-before: .. end slices
 
 The lane registers are placed by script before global placement and then
 fixed. Each stage's registers fill columns across the slice, with the buses
@@ -175,34 +139,14 @@ Pins
 
 Pins are 0.192 um long on M4 on the vertical edges and on M5 on the
 horizontal edges, on the routing tracks. No signal pin or wire is above M7.
+The converter's pins stand 0.2 um inside the L, because the router takes a
+pin that touches the notch's edge for a short to the area outside the die.
+Each bus slot is spread over the height or width of its lane's slice, and
+the down-converter's slot ``s`` leaves over the height of lane ``s``'s band.
 
-.. list-table:: Pins by edge
-   :header-rows: 1
-
-   * - Edge
-     - Pins
-     - Place
-   * - notch, east edge
-     - ``adc_data`` slots 0 to 3
-     - spread over the height of the slot's lane slice
-   * - notch, east edge
-     - ``clk``, ``rst_n``, ``adc_valid``, ``adc_ph0``
-     - the 2.4 um next to the notch's inner corner
-   * - notch, north edge
-     - ``adc_data`` slots 4 to 7
-     - over the width of the slot's corner piece, slot 4 nearest the corner
-   * - east
-     - ``ddc_data`` slot ``s``
-     - over the height of lane ``s``'s band
-   * - east
-     - ``ddc_valid``
-     - at the foot of the estimator band
-   * - north
-     - ``scan_en``, ``scan_in``, ``scan_out``
-     - the west part of the north-west quarter's edge
-   * - north
-     - ``aclk``, ``s_axi_*``
-     - the rest of the north-west quarter's edge, over the AXI strip
+.. include:: floorplan_tables.rst
+   :start-after: .. begin pins
+   :end-before: .. end pins
 
 Power grid
 ~~~~~~~~~~
@@ -270,6 +214,9 @@ it again whenever the grid or the outline changes::
 
     python3 scripts/feed_points.py build/ical/final.def --toml signoff/ical.toml
 
+The drop that sign-off computes with these points held ideal is in the
+integration notes, section Power.
+
 Scan
 ~~~~
 
@@ -297,13 +244,14 @@ horizontal bands 5.4 um high and cut into chains.
 ``n`` flops inverts ``n`` times, and ``scan_out`` is the complement of the
 bit that entered when ``n`` is odd. ``build/ical/scan_chains.txt`` lists each
 chain's flops from ``scan_in`` to ``scan_out`` with that parity, for the shift
-simulation. Each ``scan_out`` bit is the AND of its chain's last QN with
-``scan_en``, so it stays at 0 in functional mode. The AND gate is placed at
-its ``scan_out`` pin, and the placement's repairs buffer the wire from the
-chain's last flop to it. No chain ends on a flop fed straight from a flop of
-the other clock. The chains hold at most 11,250 ``clk`` flops. Flops beyond
-that are left out of scan with SI tied to D, and the floorplan check fails on
-them.
+simulation. The lengths and parities of the judged layout are in the
+integration notes, section Scan. Each ``scan_out`` bit is the AND of its
+chain's last QN with ``scan_en``, so it stays at 0 in functional mode. The
+AND gate is placed at its ``scan_out`` pin, and the placement's repairs
+buffer the wire from the chain's last flop to it. No chain ends on a flop
+fed straight from a flop of the other clock. The chains hold at most 11,250
+``clk`` flops. Flops beyond that are left out of scan with SI tied to D, and
+the floorplan check fails on them.
 
 Checks
 ~~~~~~

@@ -245,20 +245,28 @@ def main():
     print(f"doc_figures: IR drop {rows[0][2]} and {rows[1][2]}")
 
     # Size and area
+    # Sign-off measures against the core's bounding box, notch included. The
+    # core L is that box less the notch, a quarter of the die, and its margins.
     utilisation = report.figure("utilisation_pct")
     core_area = report.figure("core_area_um2")
+    die_width, die_height = report.figure("die_width_um"), report.figure("die_height_um")
+    margin = (die_width - report.figure("core_width_um")) / 2
+    core_l = (die_width - 2 * margin) * (die_height / 2 - 2 * margin) + (die_width / 2 - 2 * margin) * die_height / 2
+    used = utilisation * core_area / 100
     doc.table("size", "Size and area", ["Figure", "Value"], [
         ["synthesized cells", count(report.figure("synth_cells"))],
         ["registers", count(report.figure("registers"))],
         ["placed cells after the ECO, without fill, decap and taps", count(report.figure("placed_cells"))],
         ["cell area after the ECO", f"{report.figure('cell_area_um2'):,.1f} um2"],
         ["SRAM area", f"{report.figure('macro_area_um2'):,.1f} um2"],
-        ["cells, taps and SRAMs", f"{utilisation * core_area / 100:,.1f} um2"],
-        ["bounding box", f"{report.figure('die_width_um'):.3f} x {report.figure('die_height_um'):.3f} um, "
+        ["cells, taps and SRAMs", f"{used:,.1f} um2"],
+        ["bounding box", f"{die_width:.3f} x {die_height:.3f} um, "
                          f"{report.figure('die_area_um2'):,.1f} um2"],
         ["core's bounding box", f"{report.figure('core_width_um'):.3f} x {report.figure('core_height_um'):.3f} um, "
                                 f"{core_area:,.1f} um2"],
         ["utilization of the core's bounding box", f"{utilisation:.1f}%"],
+        ["core L, at a margin of {:g} um".format(round(margin, 3)), f"{core_l:,.1f} um2"],
+        ["utilization of the core L", f"{100 * used / core_l:.1f}%"],
     ])
 
     # Routing
