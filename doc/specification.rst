@@ -487,7 +487,9 @@ noise than a difference of two does, while its signal is only twice as
 large. With eight random tones between 0.02 and 0.15 of the sample rate,
 ``N = 15`` and a window of 512 samples per phase (16 rotations at
 2 slots), the noise exceeds one step's signal, and 27 of 36 tone sets took
-a track-and-hold two or more steps past its null in the reference model.
+a track-and-hold two or more steps past its null in the reference model
+(run record Shortest window for the skew loop, for this and the counts
+below).
 The ``WINDOW`` register therefore stores no window shorter than 2,048
 samples per phase. There, 33 of 36 tone sets held every skew within one
 step and the other three reached two steps. Longer windows do not lower
@@ -504,7 +506,7 @@ four steps late, the skews alternate between -2 2 -2 and -1 1 -1
 (against 0 4 0), since at -2 2 -2 the metric of track-and-hold 2 is zero
 and its sign is left to the noise. A tone at a third of the sample rate
 and three low tones both reached that cycle in the reference model for
-some tone phases.
+some tone phases (run record Skew metric from the gap total).
 
 Every run first reads the record words of the 16 phases to decide
 whether the epoch is clean and even. An inner run then reads ``S2`` of
@@ -653,11 +655,11 @@ Size
 ----
 
 The first synthesis of the complete RTL, at the slow corner with registers
-kept by name, gave the counts below for each estimator size. The eight
-lanes alone hold about 35,800 cells, so no size comes near the planned
-50,000. ``EST_SLOTS`` = 2 comes nearest, and its ``clk`` flops fit the 15
-chains of 750. Three slots would also fit (11,116 flops), and four would
-not (11,855). The record of that synthesis is in ``runs/``.
+kept by name, gave the counts below for each estimator size (run record
+First synthesis counts). The eight lanes alone hold about 35,800 cells, so
+no size comes near the planned 50,000. ``EST_SLOTS`` = 2 comes nearest, and
+its ``clk`` flops fit the 15 chains of 750. Three slots would also fit
+(11,116 flops), and four would not (11,855).
 
 .. list-table:: First synthesis by estimator size
    :header-rows: 1
@@ -690,6 +692,14 @@ not (11,855). The record of that synthesis is in ``runs/``.
 With 2 slots a 2^20-sample window per phase takes 7.46 ms, twice the time
 at 4 slots.
 
+The built block has two slots. Its size after synthesis, timing work and
+the layout's scan, clock trees and repairs is that of the last whole
+sign-off:
+
+.. include:: figures_signoff.rst
+   :start-after: .. begin size
+   :end-before: .. end size
+
 RTL freeze
 ----------
 
@@ -701,6 +711,9 @@ drives the ready outputs from registers so that the core reset has no
 half-period path to them. It was reopened once more at commit ``daacea3``
 for the skew metric (R3-1), because the closed-loop runs of a tone at a
 third of the sample rate and of three low tones failed with the old one.
-It is frozen again at ``daacea3``. A further RTL change needs a reason from
-a report, a review or a failing test, and the run record that follows it
-names that reason.
+It was frozen again at ``daacea3``, and changed once more at commit
+``459fcb3``, which stores no window shorter than ``ceil(128 / EST_SLOTS)``
+rotations because the bench's run of DR-5 at the shortest window failed
+(run record Shortest window for the skew loop). A
+further RTL change needs a reason from a report, a review or a failing test,
+and the run record that follows it names that reason.
