@@ -177,7 +177,8 @@ write.
      - RW
      - [15:0] rotations
      - ``ceil(65536 / EST_SLOTS)``
-     - window length, stored as 16 when a smaller value is written
+     - window length, stored as ``ceil(128 / EST_SLOTS)`` (64 at two slots)
+       when a smaller value is written
    * - 0x014
      - ``SCHEDULE``
      - RW
