@@ -212,7 +212,7 @@ proc span {x0 y0 x1 y1} {
 proc write_table {channel name caption header rows} {
   puts $channel ".. begin $name"
   puts $channel ""
-  puts $channel ".. list-table:: $caption"
+  puts $channel ".. list-table:: $caption (floorplan of netlist $::netlist_sum)"
   puts $channel "   :header-rows: 1"
   puts $channel ""
   foreach row [linsert $rows 0 $header] {
@@ -250,14 +250,14 @@ lappend rows [list "notch" "[um $x_mid] x [um $y_mid] um"]
 lappend rows [list "outline L" "[thousands [format %.1f $l_area]] um2"]
 lappend rows [list "core L, at a margin of $margin um" "[thousands [format %.1f $core_area]] um2"]
 lappend rows [list "utilization of the core L at the floorplan" "[format %.2f [expr {100 * ($cell_area + $sram_area) / $core_area}]]%"]
-write_table $tables sizes "Sizes from the netlist of [thousands $cell_count] cells (sum $netlist_sum)" {Quantity Value} $rows
+write_table $tables sizes "Sizes from the netlist of [thousands $cell_count] cells" {Quantity Value} $rows
 
 # Quarters
 set rows {}
 lappend rows [list north-west [span $margin $y_inner $x_inner $y_outer] "[thousands [format %.1f [expr {($x_inner - $margin) * ($y_outer - $y_inner)}]]] um2"]
 lappend rows [list north-east [span $x_inner $y_inner $x_outer $y_outer] "[thousands [format %.1f [expr {($x_outer - $x_inner) * ($y_outer - $y_inner)}]]] um2"]
 lappend rows [list south-east [span $x_inner $margin $x_outer $y_inner] "[thousands [format %.1f [expr {($x_outer - $x_inner) * ($y_inner - $margin)}]]] um2"]
-write_table $tables quarters "Quarters of the core, meeting at ([um $x_inner], [um $y_inner])" {Quarter Extent Area} $rows
+write_table $tables quarters "Quarters of the core, which meet at x = [um $x_inner], y = [um $y_inner]" {Quarter Extent Area} $rows
 
 # Regions
 set strip_top [dict get $geometry strip_top]
