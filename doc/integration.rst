@@ -1,11 +1,11 @@
 Integrating ical
 ================
 
-``ical`` is delivered as one flat hard macro with its views. You place one
-copy beside each receive channel's converter, with the notch around the
-converter's retimer, and you connect the chip's grid to its M7 straps. The
-behaviour at the ports is in the interface description, and the floorplan,
-pins and grid are in the floorplan description.
+``ical`` is delivered as one flat hard macro with its views. The chip places
+four copies, one beside each receive channel's converter, with the notch of
+each around that channel's retimer, connects its grid to their M7 straps and
+times them flat. The behaviour at the ports is in the interface description,
+and the floorplan, pins and grid are in the floorplan description.
 
 Views
 -----
@@ -57,94 +57,273 @@ on their typical-only view and are estimates.
 Placement and routing
 ---------------------
 
-Place the macro unrotated (R0), with the converter's retimer in the
-notch. The samples, ``clk``, ``rst_n``, ``adc_valid`` and ``adc_ph0`` enter
-on the notch's two inner edges, the corrected samples leave on the east
-edge, and AXI, ``aclk`` and scan are on the north edge. The block uses M1
-to M7, and M8 and M9 are free for the chip's grid and routes over the
-block.
+Place every copy in R0, the orientation in which the block was laid out and
+checked. No mirrored or rotated copy was routed or checked. The block's
+pins lie on the flow platform's default M4 and M5 tracks (offset 0.012 um,
+pitch 0.048 um) counted from its own origin, so put each copy's origin on a
+multiple of 0.048 um in x and y to keep them on the chip's tracks.
+
+The block's die is the L, 196.56 x 151.2 um overall with the south-west
+quarter, 98.28 x 75.6 um, cut out as the notch. The notch holds no cell,
+wire or via of the block, and it is meant for the converter's retimer. The
+samples, ``clk``, ``rst_n``, ``adc_valid`` and ``adc_ph0`` enter on the
+notch's two inner edges, so the retimer's outputs reach their pins with
+short wires, and the input budget below assumes that it abuts. The
+abstract that run ``signoff-views2`` checked blocks M1 to M7 over the whole
+bounding box, notch included (see Views), and with it a placer keeps the
+retimer out of the notch. Read an abstract that shows the L before you
+place the retimer.
+
+Keep these rules around each copy:
+
+- Over the L, M1 to M7 belong to the block. Route the chip's signals and
+  grid over it on M8 and M9 only.
+- Place nothing of the chip in the L. The block's own rows stop 2.16 um
+  inside every edge, so the chip's cells may abut the L from outside.
+- Leave room outside each pin edge for the router to reach the pins. The
+  pins are on the notch's inner edges, the east edge and the north edge
+  west of x = 100 um. The west edge, the south edge and the rest of the
+  north edge carry no signal pin.
+
+The pins, by edge, are as the floorplan stage placed them in the last
+floorplan run. Coordinates are in um from the block's origin.
+
+.. include:: floorplan_tables.rst
+   :start-after: .. begin pins
+   :end-before: .. end pins
 
 Power
 -----
 
 The supply pins are the M7 straps, vertical, 0.544 um wide, with VDD and
-VSS alternating every 5.4 um. Connect the chip's M8 straps to them at every
-crossing. The static IR drop was computed with a feed point at every
-crossing with chip straps at a pitch of 21.6 um for each net, as the
-floorplan description gives. With those points held ideal, the block's own
-drop is 0.84% on VDD and 0.71% on VSS (run ``signoff-metric2``, an estimate
-since the SRAMs' power is an assumed 2.5 mW each). The drops of the two
-levels add, so of the 3% for each rail the chip's grid may drop at most
-2.1% on VDD and 2.2% on VSS to those points.
+VSS alternating every 5.4 um over the L. Connect the chip's M8 straps to
+every M7 strap of their net that they cross. The block's static IR drop was
+computed with a feed point at every such crossing, for chip straps of each
+net every 21.6 um, VDD at y = 5.4 + 21.6k um and VSS at y = 16.2 + 21.6k um
+in block coordinates (floorplan description, section Power feed). With
+those points held ideal, the block's own drop is as below. The drops of the
+chip's grid and of the block add, so of the 3% for each rail the chip's grid
+may drop no more than the last column to those points. Keep your M8 straps
+of each net over the block at 21.6 um or closer, or the block's own share
+grows.
 
-Clocks and timing
------------------
+.. include:: figures_signoff.rst
+   :start-after: .. begin ir
+   :end-before: .. end ir
 
-Drive ``aclk`` from the same source as ``clk``, divided by two, so that
-every ``aclk`` rising edge coincides with a ``clk`` rising edge at the
-pins. The block times the two clocks as one family and has no synchronizer
-between them.
+The SRAMs' power is an assumed 2.5 mW each, so the drop and the power below
+are estimates. Multiply the power by four for the four copies.
 
-.. list-table:: Clock arrival at the port registers (mean, run ``signoff-metric2``)
+.. include:: figures_signoff.rst
+   :start-after: .. begin power
+   :end-before: .. end power
+
+Clocks
+------
+
+Drive ``clk`` at 1.125 GHz and ``aclk`` at 562.5 MHz from the same source,
+``aclk`` divided by two, so that every ``aclk`` rising edge coincides with a
+``clk`` rising edge at the block's pins. The block times the two clocks as
+one family and has no synchronizer between them, so the paths between the
+AXI slave and the register block were timed with the two edges aligned at
+the pins. Any skew that the chip leaves between a copy's ``clk`` and
+``aclk`` pins comes off those paths, and your flat timing sees it.
+
+Each copy builds its own clock trees from its pins. The registers on the
+port paths see each edge later than the pin by the arrival below, and the
+port budgets are measured from that moment, not from the pin.
+
+.. include:: figures_signoff.rst
+   :start-after: .. begin arrival
+   :end-before: .. end arrival
+
+.. include:: figures_signoff.rst
+   :start-after: .. begin tree
+   :end-before: .. end tree
+
+Port budgets
+------------
+
+The block was closed against the budgets below, which are the chip's share
+of each port path. An input budget is the time from the clock's mean
+arrival at the port registers until the data reach the pin, and an output
+budget is the time that the chip may take from the pin to its own register,
+before the next such edge. Each minimum delay is 0, so the block assumes
+that an input changes no earlier than the clock's mean arrival at its port
+registers, and that the chip's path from an output pin adds nothing for
+hold. The timing models include the clock trees, so against them you time
+from the clock pins.
+
+.. include:: figures_signoff.rst
+   :start-after: .. begin budgets
+   :end-before: .. end budgets
+
+Within these budgets, the worst output paths keep this slack:
+
+.. include:: figures_signoff.rst
+   :start-after: .. begin ports
+   :end-before: .. end ports
+
+``rst_n`` and ``s_axi_aresetn`` have no port budget. The block bounds each to
+one core cycle (889 ps) from its pin to its synchronizers, with the hold
+check cut, because the removal at the first stage is resolved by the
+second.
+
+Flat timing
+-----------
+
+Time the four copies flat, from the routed netlist and the SPEF files of the
+views, with one instance of module ``ical`` for each channel and the
+parasitics read into each (``read_spef -path`` with the instance's name,
+once for each copy). Use at least the block's corners (SS at 0.63 V and
+100 C, and FF), its uncertainties and its 5% derates, with the wider
+derates on the SRAMs, whose view is typical only. The slack of the block
+alone is below.
+
+.. include:: figures_signoff.rst
+   :start-after: .. begin slack
+   :end-before: .. end slack
+
+Hold inside the block keeps only a few picoseconds at FF after the 8 ps
+uncertainty. On this kit, flat timing has read hold inside a block a few
+picoseconds worse than the block alone, and the block was timed with every
+input driven by a ``BUFx4`` and every output loaded with 5 fF. Check the
+block's ports and its inner hold paths in your own flat timing rather than
+relying on that margin.
+
+Resets
+------
+
+``rst_n`` resets the core (``clk``) and ``s_axi_aresetn`` the AXI slave
+(``aclk``). Both are asynchronous and active low, and each enters a
+synchronizer in its own domain, so the block releases them on its own
+clock edges.
+
+At power-up, start both clocks, then hold both resets low for at least two
+cycles of their own clock, and release them in either order. The ready
+outputs of the AXI slave are undefined until the second ``aclk`` edge with
+``s_axi_aresetn`` low, which AXI allows during reset. Software can start
+once both domains are out of reset: a ready output first rises at the
+fourth ``aclk`` edge after ``rst_n`` rises or at the fifth after
+``s_axi_aresetn`` rises, whichever comes later. The core is out of reset
+from the fifth rising ``clk`` edge after ``rst_n`` rises.
+
+A reset of one domain alone leaves the other running:
+
+.. list-table::
    :header-rows: 1
 
-   * - Clock
-     - SS
-     - TT
-     - FF
-   * - ``clk``
-     - 180 ps
-     - 137 ps
-     - 113 ps
-   * - ``aclk``
-     - 173 ps
-     - 133 ps
-     - 111 ps
+   * - What
+     - ``rst_n`` alone
+     - ``s_axi_aresetn`` alone
+   * - ``ddc_data``
+     - keeps flowing through the lanes, which are not reset, with the
+       coefficients of the reset state (offset 0, gain 1.0, skew 0)
+     - unaffected
+   * - ``ddc_valid``
+     - low at once, and follows ``adc_valid`` again from the 16th rising
+       ``clk`` edge after ``rst_n`` rises
+     - unaffected
+   * - calibration
+     - coefficients, registers, estimator and loop controller return to
+       their reset values, so the channel's calibration is lost
+     - goes on
+   * - statistics SRAMs
+     - keep their contents
+     - unaffected
+   * - AXI accesses
+     - one in progress ends with SLVERR, and no new one is accepted until
+       the core is out of reset
+     - the slave drops its responses at once and accepts nothing until
+       its reset ends
 
-The timing models include these latencies. The block was closed against
-the budgets below, which the chip must meet on its side of each port.
+The specification's section Clocks, resets and crossings gives every edge.
+Note that a core reset in one channel alone resets that channel's
+calibration, while the other three keep theirs.
 
-.. list-table:: Port budgets
+Latency and channel alignment
+-----------------------------
+
+The latency from ``adc_data`` to ``ddc_data`` is exactly 11 ``clk`` cycles
+in every copy and never changes. The lanes are not reset,
+so the four channels' corrected samples are aligned whenever their
+``adc_data`` are. ``ddc_valid`` is ``adc_valid`` delayed by the same 11
+cycles. To have the four ``ddc_valid`` rise on the same edge after a reset,
+release the four ``rst_n`` from one register on ``clk`` and let your flat
+timing meet recovery at each copy's synchronizer, so that no copy takes the
+release one edge later. The bench measured the latency in every run:
+
+.. include:: figures_signoff.rst
+   :start-after: .. begin bench
+   :end-before: .. end bench
+
+Modes
+-----
+
+The block has two modes, each with its own constraints in ``constraints/``.
+
+.. list-table::
    :header-rows: 1
 
-   * - Ports
-     - Budget outside the block
-   * - ``adc_data``, ``adc_ph0``, ``adc_valid``
-     - 310 ps input delay, since the retimer abuts
-   * - ``ddc_data``, ``ddc_valid``
-     - 400 ps output delay to the down-converter
-   * - ``s_axi_*``
-     - 890 ps input and output delay
+   * - Mode
+     - ``scan_en``
+     - ``clk``
+     - ``aclk``
+     - Constraints
+   * - functional (``func``)
+     - 0
+     - 1.125 GHz
+     - 562.5 MHz, ``clk`` divided by two
+     - ``ical_func.sdc``
+   * - scan shift (``shift``)
+     - 1
+     - 200 MHz
+     - 200 MHz, edges with ``clk``
+     - ``ical_shift.sdc``
 
-Hold inside the block has 8.4 ps of slack at FF after the 8 ps
-uncertainty. Flat timing of the chip can read hold a few picoseconds worse
-than the block alone, so check the block's ports in the chip's own flat
-timing rather than relying on the margin.
+In functional mode every ``scan_out`` bit is 0, and no register takes the
+``scan_in`` inputs. Tie ``scan_en`` low there.
 
-Resets, scan and latency
-------------------------
+To shift, hold ``scan_en`` at 1 and clock both ``clk`` and ``aclk`` at
+200 MHz with aligned edges. Chains 0 to 14 shift on ``clk`` and chain 15,
+the AXI slave's flops, on ``aclk``. Every scan flop inverts, so a chain with
+an odd number of flops (parity 1) shifts out the complement of its input.
+The port budgets of this mode are in the budget table above. The chains of
+the judged layout are below, and ``build/ical/scan_chains.txt`` lists every flop of a
+build in shift order.
 
-``rst_n`` and ``s_axi_aresetn`` are asynchronous and active low, and each
-resets its own domain alone. Hold each low for at least two cycles of its
-clock. The block synchronizes the release itself.
+.. include:: figures_signoff.rst
+   :start-after: .. begin chains
+   :end-before: .. end chains
 
-For test, hold ``scan_en`` at 1 and run both clocks at 200 MHz. The 16
-chains are those of the floorplan description. Chain 15 is on ``aclk`` and
-the others are on ``clk``. Every scan flop inverts, so a chain with an odd
-number of flops shifts out the complement of its input. The chains'
-lengths and parities are written to ``build/ical/scan_chains.txt``. In
-functional mode ``scan_en`` must be 0, and every ``scan_out`` bit is then 0.
-
-The latency from ``adc_data`` to ``ddc_data`` is 11 ``clk`` cycles and
-never changes, so the four channels stay aligned when their resets release
-together.
+The project's scan check flushed all 16 chains in gate-level simulation of
+the routed netlist, among the checks that followed run ``signoff-views2``.
+No capture mode is constrained and no test patterns are delivered, so
+capture is for the chip's test flow to generate and time.
 
 Software
 --------
 
-After reset both loops run with the reset settings. Freeze the outer loop
-(``CONTROL``) while the input is a tone at a multiple of an eighth of the
-sample rate, because the skews can then run to their limits. ``WINDOW``
-stores no window shorter than 64 rotations at 2 estimator slots, the
-shortest at which the skew loop holds within one step for most inputs.
-With ``N`` below 15 in ``SCHEDULE``, use a longer window.
+After reset both loops run with the reset settings, and the calibration
+needs no software. To set coefficients by hand, set both freeze bits of
+``CONTROL``, wait for ``STATUS.BUSY`` to be 0, write the shadow set (or
+copy the active set into it with ``COMMAND.COPY``) and swap it in with
+``COMMAND.SWAP``. Freeze the outer loop while the input is a tone at a
+multiple of an eighth of the sample rate, because the skews can then run
+to their limits. ``WINDOW`` stores no window shorter than 64 rotations at
+two estimator slots, the shortest at which the skew loop holds within one
+step for most inputs. With ``N`` below 15 in ``SCHEDULE``, use a longer
+window. The registers are in the interface description.
+
+Figures and their runs
+----------------------
+
+The pin table comes from the last floorplan run and names the netlist that
+it read. Every other table comes from the report of the sign-off run that
+it names. ``make doc-figures RUN=NAME`` writes them again after a whole
+sign-off, and the first table names the netlist and layout that the run
+read:
+
+.. include:: figures_signoff.rst
+   :start-after: .. begin run
+   :end-before: .. end run
