@@ -109,6 +109,12 @@ def read_chains(path):
     return chains
 
 
+def need(path):
+    if not Path(path).is_file():
+        sys.exit(f"doc_figures: FAIL no {path}")
+    return path
+
+
 def main():
     parser = argparse.ArgumentParser(description="Write the sign-off figures that the documents include.")
     parser.add_argument("--report", default="build/signoff/ical/report.json")
@@ -119,9 +125,9 @@ def main():
     parser.add_argument("--out", default="doc/figures_signoff.rst")
     args = parser.parse_args()
 
-    report = Report(args.report)
-    limits, ports = port_limits(args.limits)
-    chains = read_chains(args.chains)
+    report = Report(need(args.report))
+    limits, ports = port_limits(need(args.limits))
+    chains = read_chains(need(args.chains))
     print(f"doc_figures: {args.report}, verdict {report.data.get('verdict')}, run {args.run}")
 
     doc = Document(args.run)
