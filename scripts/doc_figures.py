@@ -140,7 +140,7 @@ def main():
              "judged. The specification, the floorplan description and the integration notes",
              "include these tables where they need them.", "")
 
-    # Run
+    # Name the run
     checks = report.data["checks"]
     passed = sum(1 for check in checks.values() if check["status"] == "pass")
     not_applicable = [name for name, check in checks.items() if check["status"] == "n/a"]
@@ -154,7 +154,7 @@ def main():
     ])
     print(f"doc_figures: run table, {passed} checks passed")
 
-    # Slack by mode and corner
+    # Tabulate slack by mode and corner
     rows = []
     for mode in MODES:
         for corner in CORNERS:
@@ -164,7 +164,7 @@ def main():
     doc.table("slack", "Worst slack by mode and corner, on extracted wires",
               ["Mode", "Corner", "Setup", "Hold"], rows)
 
-    # Worst paths
+    # List the worst paths
     slack_pattern = r"^(-?[\d.e-]+) ns \(at least [-\d.]+\), (\S+) to (\S+)$"
     rows = []
     for name, label in (("setup/func/SS", "setup, SS"), ("hold/func/FF", "hold, FF"),
@@ -174,7 +174,7 @@ def main():
         rows.append([label, ps(float(match.group(1))), f"``{match.group(2)}``", f"``{match.group(3)}``"])
     doc.table("paths", "Worst paths in ``func`` and ``shift``", ["Check", "Slack", "From", "To"], rows)
 
-    # Clocks
+    # Tabulate clock arrivals and trees
     rows = []
     for clock in ("clk", "aclk"):
         row = [f"``{clock}``"]
@@ -195,7 +195,7 @@ def main():
         ["worst clock slew, TT", f"{float(slew.group(1)):.1f} ps (at most {float(slew.group(2)):.0f} ps)"],
     ])
 
-    # Port budgets
+    # Tabulate port budgets and output slack
     rows = []
     for entry in ports:
         names = ", ".join(f"``{name}``" for name in entry.get("name", []))
@@ -222,7 +222,7 @@ def main():
     doc.table("ports", "Worst output slack within the budgets, ``func``", ["Corner", "Setup", "Hold"], rows)
     print(f"doc_figures: {len(ports)} port entries from {args.limits}")
 
-    # Power
+    # Tabulate power
     rows = [[label, f"{report.figure(name):.1f} mW"] for name, label in (
         ("power_mw", "total"), ("internal_power_mw", "internal"), ("switching_power_mw", "switching"),
         ("leakage_power_mw", "leakage"), ("clock_power_mw", "clock network"),
@@ -233,7 +233,7 @@ def main():
         rows.append([f"assumed for each ``{macro}``", f"{power:g} mW"])
     doc.table("power", "Power at TT on the bench's workload run", ["Part", "Power"], rows)
 
-    # IR drop
+    # Tabulate IR drop and the chip's share
     rows = []
     for rail in ("VDD", "VSS"):
         match = report.item("ir", f"drop/{rail}",
@@ -250,7 +250,7 @@ def main():
               ["Rail", "Feed points", "Drop", "Worst at", "Limit", "Left to the chip"], rows)
     print(f"doc_figures: IR drop {rows[0][2]} and {rows[1][2]}")
 
-    # Size and area
+    # Tabulate size and area
     # Sign-off measures against the core's bounding box, notch included. The
     # core L is that box less the notch, a quarter of the die, and its margins.
     utilisation = report.figure("utilisation_pct")
@@ -275,7 +275,7 @@ def main():
         ["utilization of the core L", f"{100 * used / core_l:.1f}%"],
     ])
 
-    # Routing
+    # Tabulate routing
     rows = [["total wire length", f"{report.figure('wire_length_um'):,.0f} um"],
             ["vias", count(report.figure("vias"))]]
     for layer in ("M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9"):
@@ -285,7 +285,7 @@ def main():
     rows.append(["wire capacitance, extracted", f"{report.figure('wire_capacitance_SS_pf'):.1f} pF"])
     doc.table("routing", "Routing", ["Figure", "Value"], rows)
 
-    # Electrical
+    # Tabulate slew and capacitance
     rows = []
     for corner in CORNERS:
         slews = report.item("electrical", f"slew/func/{corner}",
@@ -296,14 +296,14 @@ def main():
                      f"{float(caps.group(3)):.1f} fF (at most {float(caps.group(4)):.2f} fF)"])
     doc.table("electrical", "Worst slew and capacitance, ``func``", ["Corner", "Slew", "Capacitance"], rows)
 
-    # Scan chains
+    # Tabulate the scan chains
     rows = [[number, f"``{clock}``", count(int(length)), parity]
             for number, clock, length, parity, scan_in, scan_out in chains]
     doc.table("chains", "Scan chains of the judged layout, parity 1 where ``scan_out`` is the complement",
               ["Chain", "Clock", "Flops", "Parity"], rows)
     print(f"doc_figures: {len(chains)} chains from {args.chains}")
 
-    # Bench and verification
+    # Tabulate bench and verification
     doc.table("bench", "Bench and verification", ["Figure", "Value"], [
         ["samples per cycle", f"{report.figure('bench_samples_per_cycle'):g}"],
         ["throughput", f"{report.figure('throughput_gsps'):.3f} GSPS"],

@@ -201,7 +201,7 @@ def main():
     x_mid, y_mid = width / 2, height / 2
     picture = Picture()
 
-    # Layers, from the bottom up
+    # Make the layers, bottom up
     outline = picture.layer(0xf4f4f4, frame=0x000000, width=2)
     notch = picture.layer(0xb0b0b0, frame=0x888888, pattern=5)
     group_layers = {}
@@ -218,11 +218,11 @@ def main():
     ink = picture.layer(INK)
     white_ink = picture.layer(PAPER)
 
-    # Outline and notch
+    # Draw the outline and notch
     picture.polygon(outline, die)
     picture.box(notch, 0, 0, x_mid, y_mid)
 
-    # Cells by unit
+    # Draw cells by unit
     counts = {}
     missing = set()
     for name, master, x, y, orient in components:
@@ -245,7 +245,7 @@ def main():
         sys.exit(f"floorplan_picture: FAIL no LEF size for {', '.join(sorted(missing))}")
     print("floorplan_picture: cells by unit " + ", ".join(f"{group} {count}" for group, count in sorted(counts.items())))
 
-    # Slices and the data flow through them
+    # Draw slices and data flow
     for lane in sorted(slices):
         boxes = slices[lane]
         for _, x0, y0, x1, y1 in boxes:
@@ -278,14 +278,14 @@ def main():
         east = boxes[-1]
         picture.text(ink, paper, f"lane {lane}", east[1] + 1.5, (east[2] + east[4]) / 2 + 2.2)
 
-    # Regions that the slices leave to the control logic
+    # Label the control regions
     picture.text(ink, paper, "estimator band", 160, height - 6.5, anchor="centre")
     picture.text(ink, paper, "AXI strip", 50, height - 6.5, anchor="centre")
     picture.text(ink, paper, "coefficient bank, loop controller", 38, y_mid + 9.0, anchor="centre")
     picture.text(ink, paper, "notch", x_mid / 2, y_mid / 2 + 4.0, anchor="centre", size=4.0)
     picture.text(ink, paper, "converter's retimer", x_mid / 2, y_mid / 2 - 2.5, anchor="centre")
 
-    # Ports
+    # Label the ports
     picture.text(ink, None, "adc_data 0-3", x_mid - 8.0, 3.0, anchor="right")
     picture.text(ink, None, "adc_data 4-7", x_mid - 24.0, y_mid - 10.0, anchor="right")
     picture.text(ink, None, "ddc_data", width + 6.5, height / 2, anchor="centre", rotate=True)
@@ -293,7 +293,7 @@ def main():
         picture.arrow(flow, [(x, height + 9.0), (x, height + 0.5)])
         picture.text(ink, None, label, x + 2.5, height + 6.5)
 
-    # Corner of lanes 4 to 7, enlarged
+    # Enlarge the corner of lanes 4 to 7
     corner = (76.0, 70.0, 102.0, 100.0)
     magnification = 2.5
     inset_x = width + 20.0
@@ -307,14 +307,11 @@ def main():
     picture.box(frames, x0, y0, x1, y1)
     picture.text(ink, None, f"corner, {magnification:g} times", (x0 + x1) / 2, y1 + 3.5, anchor="centre")
     for lane in range(4, 8):
-        boxes = slices[lane]
-        _, bx0, by0, bx1, by1 = boxes[-2] if len(boxes) > 1 else boxes[0]
-        if len(slices[lane]) == 2:
-            _, bx0, by0, bx1, by1 = boxes[0]
+        _, bx0, by0, bx1, by1 = slices[lane][-2]
         label_x, label_y = place(bx0 + 1.2, (by0 + by1) / 2)
         picture.text(ink, paper, str(lane), label_x, label_y, size=3.0)
 
-    # Legend, lanes in the first column
+    # Draw the legend, lanes first
     entries = [(f"lane {lane}", color) for lane, color in enumerate(LANE_COLORS)] + \
               [(label, color) for _, label, color in GROUPS]
     legend_layers = {}
