@@ -73,10 +73,9 @@ of lanes 4 to 7.
 
 The regions below are those that the floorplan sets aside. Only the SRAMs
 and the lane registers are fixed in them. The placer moves the rest of the
-logic where its connections pull it, and the picture shows the result: the
-estimator spreads between the lane registers of the north-east quarter, and
-the statistics controller fills the channels between the SRAMs and the AXI
-strip.
+logic where its connections pull it. In the picture, the estimator spreads
+between the lane registers of the north-east quarter, and the statistics
+controller fills the channels between the SRAMs and the AXI strip.
 
 .. include:: floorplan_tables.rst
    :start-after: .. begin regions

@@ -203,7 +203,7 @@ At power-up, start both clocks, then hold both resets low for at least two
 cycles of their own clock, and release them in either order. The ready
 outputs of the AXI slave are undefined until the second ``aclk`` edge with
 ``s_axi_aresetn`` low, which AXI allows during reset. Software can start
-once both domains are out of reset: a ready output first rises at the
+once both domains are out of reset. A ready output can first rise at the
 fourth ``aclk`` edge after ``rst_n`` rises or at the fifth after
 ``s_axi_aresetn`` rises, whichever comes later. The core is out of reset
 from the fifth rising ``clk`` edge after ``rst_n`` rises.

@@ -163,7 +163,7 @@ write.
      - WO, reads 0
      - [0] ``SWAP``, [1] ``COPY``
      -
-     - writing 1 to one bit issues that command
+     - writing 1 to one bit starts that command
    * - 0x00C
      - ``STATUS``
      - RO

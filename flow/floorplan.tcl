@@ -216,14 +216,14 @@ proc write_table {channel name caption header rows} {
   puts $channel "   :header-rows: 1"
   puts $channel ""
   foreach row [linsert $rows 0 $header] {
-    set lead "   * - "
+    set prefix "   * - "
     foreach cell $row {
       set lines [split $cell "\n"]
-      puts $channel "$lead[lindex $lines 0]"
+      puts $channel "$prefix[lindex $lines 0]"
       foreach line [lrange $lines 1 end] {
         puts $channel "       $line"
       }
-      set lead "     - "
+      set prefix "     - "
     }
   }
   puts $channel ""

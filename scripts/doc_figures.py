@@ -63,10 +63,10 @@ class Document:
         self.text(f".. begin {name}", "", f".. list-table:: {caption}",
                   "   :header-rows: 1", "")
         for row in [header] + rows:
-            lead = "   * - "
+            prefix = "   * - "
             for cell in row:
-                self.text(f"{lead}{cell}")
-                lead = "     - "
+                self.text(f"{prefix}{cell}")
+                prefix = "     - "
         self.text("", f".. end {name}", "")
 
     def write(self, path):
