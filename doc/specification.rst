@@ -714,6 +714,6 @@ third of the sample rate and of three low tones failed with the old one.
 It was frozen again at ``daacea3``, and changed once more at commit
 ``459fcb3``, which stores no window shorter than ``ceil(128 / EST_SLOTS)``
 rotations because the bench's run of DR-5 at the shortest window failed
-(run record Shortest window for the skew loop). A
-further RTL change needs a reason from a report, a review or a failing test,
-and the run record that follows it names that reason.
+(run record Shortest window for the skew loop). A further RTL change needs
+a reason from a report, a review or a failing test, and the run record
+that follows it names that reason.
