@@ -12,10 +12,12 @@ control logic the north-west quarter.
    :width: 100%
 
    Cells of the routed layout that run ``signoff-views2`` judged (the ECO
-   stage's DEF of the flow at commit ``daacea3``), coloured by lane or unit,
-   with the lane slices and the path of each lane's data from its pins to
-   the east edge. The corner where lanes 4 to 7 turn is enlarged on the
-   right. ``make floorplan-picture`` draws it again from the current build.
+   stage's DEF of the flow at commit ``daacea3``, whose sum is printed under
+   the legend and in the first table of the sign-off figures), coloured by
+   lane or unit, with the lane slices and the path of each lane's data from
+   its pins to the east edge. The corner where lanes 4 to 7 turn is
+   enlarged on the right. ``make floorplan-picture`` draws it again from
+   the current build.
 
 Coordinates are in um from the south-west corner of the bounding box. The
 floorplan stage (``flow/floorplan.tcl``) derives every size below from the

@@ -2,6 +2,7 @@
 # Placement picture with the lane slices
 
 import argparse
+import hashlib
 import os
 import re
 import sys
@@ -328,9 +329,13 @@ def main():
             picture.box(legend_layers[color], x, y - 2.0, x + 5.0, y + 2.0)
         picture.text(ink, None, label, x + 7.0, y)
 
+    # Name the layout by its sum
+    digest = hashlib.sha256(Path(args.def_file).read_bytes()).hexdigest()[:12]
+    picture.text(ink, None, f"{args.def_file} sum {digest}", width + 14.0, -4.0, size=2.6)
+
     extent = (-4.0, -10.0, width + 140.0, height + 12.0)
     pixels = picture.save(args.out, extent, args.width)
-    print(f"floorplan_picture: wrote {args.out}, {args.width} x {pixels} pixels")
+    print(f"floorplan_picture: wrote {args.out}, {args.width} x {pixels} pixels, layout sum {digest}")
 
 
 if __name__ == "__main__":
