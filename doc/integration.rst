@@ -95,8 +95,9 @@ floorplan run. Coordinates are in um from the block's origin.
 Power
 -----
 
-The supply pins are the M7 straps, vertical, 0.544 um wide, with VDD and
-VSS alternating every 5.4 um over the L. Connect the chip's M8 straps to
+The block has one supply, ``VDD`` and ``VSS``, with no power switch and no
+second domain. The supply pins are the M7 straps, vertical, 0.544 um wide,
+with VDD and VSS alternating every 5.4 um over the L. Connect the chip's M8 straps to
 every M7 strap of their net that they cross. The block's static IR drop was
 computed with a feed point at every such crossing, for chip straps of each
 net every 21.6 um, VDD at y = 5.4 + 21.6k um and VSS at y = 16.2 + 21.6k um

@@ -243,10 +243,13 @@ def main():
         feeds = [feed.group(1) for feed in feeds if feed]
         if not feeds:
             sys.exit(f"doc_figures: FAIL the IR check names no feed points for {rail}")
-        rows.append([f"``{rail}``", feeds[0], f"{drop:.2f}% ({float(match.group(3)):.1f} mV)",
+        millivolts = float(match.group(3))
+        supply = millivolts / drop / 10
+        share = int((limit - drop) * 10) / 10
+        rows.append([f"``{rail}``", feeds[0], f"{drop:.2f}% ({millivolts:.1f} mV)",
                      f"``{match.group(4)}`` at ({match.group(5)}, {match.group(6)})",
-                     f"{limit:g}%", f"{int((limit - drop) * 10) / 10:.1f}%"])
-    doc.table("ir", "Static IR drop of the block, feed points held ideal",
+                     f"{limit:g}% ({limit * supply * 10:.1f} mV)", f"{share:.1f}% ({share * supply * 10:.1f} mV)"])
+    doc.table("ir", f"Static IR drop of the block at {supply:.2f} V, feed points held ideal",
               ["Rail", "Feed points", "Drop", "Worst at", "Limit", "Left to the chip"], rows)
     print(f"doc_figures: IR drop {rows[0][2]} and {rows[1][2]}")
 
