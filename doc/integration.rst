@@ -97,10 +97,10 @@ Power
 
 The block has one supply, ``VDD`` and ``VSS``, with no power switch and no
 second domain. The supply pins are the M7 straps, vertical, 0.544 um wide,
-with VDD and VSS alternating every 5.4 um over the L. Connect the chip's M8 straps to
-every M7 strap of their net that they cross. The block's static IR drop was
-computed with a feed point at every such crossing, for chip straps of each
-net every 21.6 um, VDD at y = 5.4 + 21.6k um and VSS at y = 16.2 + 21.6k um
+with VDD and VSS alternating every 5.4 um over the L. Connect the chip's M8
+straps to every M7 strap of their net that they cross. The block's static
+IR drop was computed with a feed point at every such crossing, for chip
+straps of each net every 21.6 um, VDD at y = 5.4 + 21.6k um and VSS at y = 16.2 + 21.6k um
 in block coordinates (floorplan description, section Power feed). With
 those points held ideal, the block's own drop is as below. The drops of the
 chip's grid and of the block add, so of the 3% for each rail the chip's grid
