@@ -98,15 +98,15 @@ Power
 The block has one supply, ``VDD`` and ``VSS``, with no power switch and no
 second domain. The supply pins are the M7 straps, vertical, 0.544 um wide,
 with VDD and VSS alternating every 5.4 um over the L. Connect the chip's M8
-straps to every M7 strap of their net that they cross. The block's static
-IR drop was computed with a feed point at every such crossing, for chip
-straps of each net every 21.6 um, VDD at y = 5.4 + 21.6k um and VSS at y = 16.2 + 21.6k um
-in block coordinates (floorplan description, section Power feed). With
-those points held ideal, the block's own drop is as below. The drops of the
-chip's grid and of the block add, so of the 3% for each rail the chip's grid
-may drop no more than the last column to those points. Keep your M8 straps
-of each net over the block at 21.6 um or closer, or the block's own share
-grows.
+straps to every M7 strap of their net that they cross. The block's static IR
+drop was computed with a feed point at every such crossing, for chip straps
+of each net every 21.6 um, VDD at y = 5.4 + 21.6k um and VSS at y = 16.2 +
+21.6k um in block coordinates (floorplan description, section Power feed).
+With those points held ideal, the block's own drop is as below. The drops of
+the chip's grid and of the block add, so of the 3% for each rail the chip's
+grid may drop no more than the last column to those points. Keep your M8
+straps of each net over the block at 21.6 um or closer, or the block's own
+share grows.
 
 .. include:: figures_signoff.rst
    :start-after: .. begin ir
@@ -285,13 +285,13 @@ The block has two modes, each with its own constraints in ``constraints/``.
 In functional mode every ``scan_out`` bit is 0, and no register takes the
 ``scan_in`` inputs. Tie ``scan_en`` low there.
 
-To shift, hold ``scan_en`` at 1 and clock both ``clk`` and ``aclk`` at
-200 MHz with aligned edges. Chains 0 to 14 shift on ``clk`` and chain 15,
-the AXI slave's flops, on ``aclk``. Every scan flop inverts, so a chain with
-an odd number of flops (parity 1) shifts out the complement of its input.
-The port budgets of this mode are in the budget table above. The chains of
-the judged layout are below, and ``build/ical/scan_chains.txt`` lists every flop of a
-build in shift order.
+To shift, hold ``scan_en`` at 1 and clock both ``clk`` and ``aclk`` at 200
+MHz with aligned edges. Chains 0 to 14 shift on ``clk`` and chain 15, the
+AXI slave's flops, on ``aclk``. Every scan flop inverts, so a chain with an
+odd number of flops (parity 1) shifts out the complement of its input. The
+port budgets of this mode are in the budget table above. The chains of the
+judged layout are below, and ``build/ical/scan_chains.txt`` lists every flop
+of a build in shift order.
 
 .. include:: figures_signoff.rst
    :start-after: .. begin chains
