@@ -163,7 +163,7 @@ write.
      - WO, reads 0
      - [0] ``SWAP``, [1] ``COPY``
      -
-     - writing 1 to one bit issues that command
+     - writing 1 to one bit starts that command
    * - 0x00C
      - ``STATUS``
      - RO
@@ -177,7 +177,8 @@ write.
      - RW
      - [15:0] rotations
      - ``ceil(65536 / EST_SLOTS)``
-     - window length, stored as 16 when a smaller value is written
+     - window length, stored as ``ceil(128 / EST_SLOTS)`` (64 at two slots)
+       when a smaller value is written
    * - 0x014
      - ``SCHEDULE``
      - RW
