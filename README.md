@@ -101,13 +101,13 @@ Open:
   20,000 cycles; the equivalence with
   the synthesized netlist, and the project's own proofs of the synthesized
   and placed netlists, are full.
-- The layout stages' own timing reports read the router's estimates or
-  its own extraction, whose capacitance is about 15% above that of the
-  extractor that sign-off runs, so the ECO's last report (-53.3 ps) is
-  more pessimistic than sign-off's (+82.2 ps). The timing views are
-  written with sign-off's extractor and read its slacks (see
-  `tools/README.rst`). The thread count is part of each stage's stamp, so
-  changing it reruns every stage.
+- The stages before routing time the router's estimates with the aim at
+  sign-off, which reads hold at FF about 8 ps below sign-off's timer on
+  the same wires. The final and ECO stages time the SPEF of the extractor
+  that sign-off runs, as the timing views do, and read its slacks within
+  0.3 ps (run record "Routed timing against sign-off", and "Routed timing"
+  in the tools README). The thread count is part of each stage's stamp,
+  so changing it reruns every stage.
 - The worst slew, at a repair buffer's input, is 13 ps under the limit.
 - No test writes a step size or a dead band while the controller is busy,
   where the specification lets such a write apply to part of a run (R3-5).
