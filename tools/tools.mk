@@ -94,6 +94,38 @@ $(EQUIV_PASS): $(SYNTH_NETLIST) $(SYNTH_STAMP) tools/equiv.yaml
 	@cd "$$(readlink -f $(EQUIV_DIR))" && $(EQUIV) --config job.yaml 2>&1 | tee equiv.log
 	@touch $@
 
+# Equivalence of the final netlist with the RTL
+# The netlist is written from the layout that sign-off reads (the ECO's DEF),
+# and the scan output is taken off both sides as for the placed netlist. The
+# sign-off RTL check leaves the products, the wide sums and some SRAM write
+# data to random cycles, so only a verdict of equivalence passes here: a
+# difference (exit 1), a spent budget or an open point (exit 2) fails.
+FINAL_LAYOUT ?= build/$(TOP)/eco.def
+FINAL_EQUIV_DIR := build/$(TOP)/equiv_final
+FINAL_EQUIV_PASS := $(FINAL_EQUIV_DIR)/pass
+FINAL_EQUIV_STAMP := build/$(TOP)/equiv_final.stamp
+
+$(eval $(call content_stamp,$(FINAL_EQUIV_STAMP),$(FINAL_LAYOUT),$(EQUIV_BUDGET_S)))
+
+$(FINAL_EQUIV_PASS): $(FINAL_EQUIV_STAMP) $(SYNTH_STAMP) tools/equiv.yaml scripts/drop_output.py tests/write_netlist.tcl
+	@echo "equiv-final: netlist of $(FINAL_LAYOUT)"
+	@rm -rf $(FINAL_EQUIV_DIR)
+	@mkdir -p $(FINAL_EQUIV_DIR)/in
+	@CHECK_LAYOUT=$(FINAL_LAYOUT) CHECK_NETLIST=$(FINAL_EQUIV_DIR)/final.v \
+	    $(PNR_EXE) -threads $(TOOL_THREADS) -exit tests/write_netlist.tcl > $(FINAL_EQUIV_DIR)/netlist.log 2>&1
+	@python3 scripts/drop_output.py $(FINAL_EQUIV_DIR)/final.v --top $(TOP) --port scan_out --out $(FINAL_EQUIV_DIR)/in/$(TOP).v
+	@cp -r $(SYNTH_DIR)/stages $(FINAL_EQUIV_DIR)/in/stages
+	@$(SYNTH) ref --top $(TOP) $(addprefix --lib ,$(SLOW_LIBS)) --remove-port scan_out \
+	    --findings $(FINAL_EQUIV_DIR)/in/ref.findings -o $(FINAL_EQUIV_DIR)/in/ref.v $(RTL_FILES)
+	@sed -e 's|@TOP@|$(TOP)|g' -e 's|@BUDGET@|$(EQUIV_BUDGET_S)|' -e 's|@THREADS@|$(TOOL_THREADS)|' \
+	    -e "s|@LIBS@|$(foreach lib,$(SLOW_LIBS),'$(lib)',)|" -e 's|,\]|]|' tools/equiv.yaml > $(FINAL_EQUIV_DIR)/job.yaml
+	@echo "equiv-final: final netlist against the RTL in $$(readlink -f $(FINAL_EQUIV_DIR)), budget $(EQUIV_BUDGET_S) s"
+	@cd "$$(readlink -f $(FINAL_EQUIV_DIR))" && start=$$(date +%s) && \
+	    $(EQUIV) --config job.yaml 2>&1 | tee equiv.log && echo $$(( $$(date +%s) - start )) > seconds
+	@grep -q 'Verdict: EQUIVALENT (exit 0)' $(FINAL_EQUIV_DIR)/equiv.log || { echo "equiv-final: FAIL, no verdict of equivalence in the log"; exit 1; }
+	@echo "equiv-final: passed in $$(cat $(FINAL_EQUIV_DIR)/seconds) s"
+	@touch $@
+
 # Checks in the simulator
 # The kit has Verilog models of its RVT cells only, so the models of each
 # flavour are renamed copies, made at run time in the checks folder. The copies
