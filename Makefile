@@ -3,7 +3,7 @@
 SHELL := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
 .DELETE_ON_ERROR:
-.PHONY: all synth equiv equiv-place early bench model vectors lock check signoff signoff-checks slots FORCE
+.PHONY: all synth equiv equiv-place equiv-final early bench model vectors lock check signoff signoff-checks slots FORCE
 
 all: synth
 
@@ -42,6 +42,8 @@ synth: $(SYNTH_NETLIST)
 equiv: $(EQUIV_PASS)
 
 equiv-place: $(PLACE_EQUIV_PASS)
+
+equiv-final: $(FINAL_EQUIV_PASS)
 
 SLOTS ?= 4 8
 slots: $(foreach count,$(SLOTS),build/syn/slots$(count)/$(TOP).counts)
@@ -102,6 +104,7 @@ signoff-checks:
 	$(MAKE) xprop-check || status=1; \
 	$(MAKE) vt-check || status=1; \
 	$(MAKE) reset-check || status=1; \
+	$(MAKE) equiv-final FINAL_LAYOUT=$(ROUTED_DEF) || status=1; \
 	exit $$status
 
 # Hand-off views
