@@ -96,11 +96,13 @@ Open:
 - A gap in `adc_valid` at the same place in every rotation stops the gain
   and skew loops, since the epochs are then uneven. The specification
   states it as a limitation.
-- The equivalence of the final netlist with the RTL leaves 1,533 compare
-  points in the statistics engines' SRAM write data to 64 random runs of
-  20,000 cycles; the equivalence with
-  the synthesized netlist, and the project's own proofs of the synthesized
-  and placed netlists, are full.
+- Sign-off's comparison of the final netlist with the RTL leaves 1,533
+  compare points to 64 random runs of 20,000 cycles. They are the products
+  and wide sums of the lanes and the estimator, which are already open on
+  the synthesized netlist, and nine SRAM write-data bits. The project's
+  proof of the final netlist against the RTL (`make equiv-final`, run
+  record `runs/equiv-final.rst`) leaves no point open, in 23 s. It runs in
+  `make signoff` but has not yet run inside a whole one.
 - The layout stages' own timing reports read the router's estimates or
   its own extraction, whose capacitance is about 15% above that of the
   extractor that sign-off runs, so the ECO's last report (-53.3 ps) is
@@ -149,6 +151,7 @@ on the routed DEF.
 | `make model` | the reference model's tests |
 | `make vectors` | regenerates `tests/cases/` from the model |
 | `make checks` | scan flush, four-state simulation, Vt share and reset fan-out |
+| `make equiv equiv-place equiv-final` | proofs of the synthesized, placed and final netlists against the RTL |
 | `make signoff` | the whole sign-off and the project's own checks |
 
 Each stage is redone when the content of its inputs changes. `build/` may
