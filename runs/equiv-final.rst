@@ -167,7 +167,14 @@ that drives ``u_stats.u_sram3.u_ram/wd_in[4]``, was changed by hand from
 OA211x2 to AO211x2. The target failed after 3.5 minutes with a difference
 at that pin, one of the points that sign-off had left to random cycles.
 With a 5 s budget on the good DEF it failed as well, as an open result.
-Both verdicts are quoted in the tools folder's log excerpts.
+
+The same was done on the ``459fcb3`` ECO DEF, where ``u_stats.u_sram3._0914_``
+drives ``wd_in[42]``, again a point that sign-off left open. It was changed
+from AO221x1 to OA221x2. There the checker found neither a proof nor a
+difference, and after 868 s it ended with no answer, so the target failed
+without naming the pin. A fault can thus end as an open result rather than
+a difference, and either one fails the target. The verdicts are quoted in
+the tools folder's log excerpts.
 
 New RTL
 -------
