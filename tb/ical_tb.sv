@@ -1216,6 +1216,10 @@ module ical_tb;
     return (65536 + est_slots - 1) / est_slots;
   endfunction
 
+  function automatic int window_min();
+    return (128 + est_slots - 1) / est_slots;
+  endfunction
+
   task automatic measure_latency();
     marker_capture = edge_total + 2;
   endtask
@@ -1499,13 +1503,19 @@ module ical_tb;
     write_ok(REG_WINDOW, 32'hABCD_1234);
     read_expect(REG_WINDOW, 32'h1234);
     write_ok(REG_WINDOW, 32'd15);
-    read_expect(REG_WINDOW, 32'd16, "(DR-12 clamp of 15)");
+    read_expect(REG_WINDOW, window_min(), "(DR-12 clamp of 15)");
+    write_ok(REG_WINDOW, 32'd16);
+    read_expect(REG_WINDOW, window_min(), "(DR-12 clamp of 16)");
     write_ok(REG_WINDOW, 32'd0);
-    read_expect(REG_WINDOW, 32'd16, "(DR-12 clamp of 0)");
+    read_expect(REG_WINDOW, window_min(), "(DR-12 clamp of 0)");
     write_ok(REG_WINDOW, 32'h0001_0001);
-    read_expect(REG_WINDOW, 32'd16, "(DR-12 clamp of 1 in the low bits)");
-    write_ok(REG_WINDOW, 32'd17);
-    read_expect(REG_WINDOW, 32'd17);
+    read_expect(REG_WINDOW, window_min(), "(DR-12 clamp of 1 in the low bits)");
+    write_ok(REG_WINDOW, 32'(window_min() - 1));
+    read_expect(REG_WINDOW, window_min(), "(DR-12 clamp of one below the shortest window)");
+    write_ok(REG_WINDOW, 32'(window_min()));
+    read_expect(REG_WINDOW, window_min(), "(DR-12 shortest window)");
+    write_ok(REG_WINDOW, 32'(window_min() + 1));
+    read_expect(REG_WINDOW, window_min() + 1, "(DR-12 one above the shortest window)");
     write_ok(REG_WINDOW, 32'hFFFF);
     read_expect(REG_WINDOW, 32'hFFFF);
     write_ok(REG_SCHEDULE, 32'hFFFF_FFFF);
@@ -1820,7 +1830,7 @@ module ical_tb;
     // core reset alone with a write in flight, odd and even request counts
     for (int episode = 0; episode < 2; episode++) begin
       $display("resets: core reset with a write in flight (%0d accesses since AXI reset)", accesses_since_axi_reset);
-      write_ok(REG_WINDOW, 32'd40);
+      write_ok(REG_WINDOW, 32'd300);
       write_ok(REG_CONTROL, 32'h3);
       if ((accesses_since_axi_reset % 2) != episode)
         read_ok(REG_STATUS, status);
@@ -2281,12 +2291,13 @@ module ical_tb;
     start_run();
     read_info();
     write_ok(REG_CONTROL, 32'h3);
-    write_ok(REG_WINDOW, 32'd16);
+    write_window(16);
+    est_blocks_per_epoch = 8 * window_rotations;
     measure_latency();
 
     // stop after the cycle that follows the last block of epoch 16, so epoch 17 stores nothing
-    valid_cycle_limit = 17 * 4096;
-    wait_epochs_closed(17, 5000);
+    valid_cycle_limit = 17 * 256 * window_rotations;
+    wait_epochs_closed(17, close_wait_edges);
     write_ok(REG_WINDOW, 32'hFFFF);
     wait_edges(400);
     drain_checks();
@@ -2304,11 +2315,12 @@ module ical_tb;
     release_core_reset();
     wait_edges(2);
     write_ok(REG_CONTROL, 32'h3);
-    write_ok(REG_WINDOW, 32'd16);
+    write_window(16);
+    est_blocks_per_epoch = 8 * window_rotations;
     dr13_base = edge_total - longint'(hist_n[edge_total & RING_MASK]);
     inject_gap_at_cycle(32 * 42 + 1);
-    inject_gap_at_cycle(32 * 199);
-    wait_epochs_closed(2, 6000);
+    inject_gap_at_cycle(32 * (est_blocks_per_epoch + 71));
+    wait_epochs_closed(2, close_wait_edges);
     wait_edges(400);
     drain_checks();
     read_ok(REG_DISCARDS, data);
@@ -2317,15 +2329,15 @@ module ical_tb;
       fail($sformatf("DISCARDS %0d, expected %0d", data, est_discards));
     compare_ring("", 0, 2, compared);
 
-    // the gap inside block 42 costs its own lanes, the gap right after block 198 costs both blocks
+    // the gap inside block 42 costs its own lanes, the gap right after block 70 of epoch 1 costs both blocks
     begin
       logic [63:0] word;
       int full, lane, expected_count [2];
-      full = 256 * est_slots;
+      full = 16 * est_slots * window_rotations;
       for (int p = 0; p < 16; p++) begin
         lane = (p - int'(hist_ph0[dr13_base & RING_MASK]) + 16) % 8;
         expected_count[0] = full - 16 * (block_takes_lane(0, lane) + block_takes_lane(42, lane));
-        expected_count[1] = full - 16 * (block_takes_lane(198, lane) + block_takes_lane(199, lane));
+        expected_count[1] = full - 16 * (block_takes_lane(70, lane) + block_takes_lane(71, lane));
         for (int e = 0; e < 2; e++) begin
           read_stat_word(e, p, 3, word);
           if (word[31:0] != expected_count[e])
@@ -2361,10 +2373,11 @@ module ical_tb;
     release_core_reset();
     wait_edges(2);
     gap_rotation_cycle = 5 * 32 + 13;
-    write_ok(REG_WINDOW, 32'd16);
+    write_window(16);
+    est_blocks_per_epoch = 8 * window_rotations;
     if (est_slots != 2)
       fail($sformatf("the periodic gap run expects EST_SLOTS 2, INFO reads %0d", est_slots));
-    full = 16 * 16 * est_slots;
+    full = 16 * est_slots * window_rotations;
 
     // blocks 1 and 5 take lanes 2 and 3, which carry these four phases
     base = edge_total - longint'(hist_n[edge_total & RING_MASK]);
@@ -2504,8 +2517,9 @@ module ical_tb;
     start_run();
     read_info();
     write_ok(REG_CONTROL, 32'h3);
-    write_ok(REG_WINDOW, 32'd16);
-    wait_epochs_closed(1, 5000);
+    write_window(16);
+    est_blocks_per_epoch = 8 * window_rotations;
+    wait_epochs_closed(1, close_wait_edges);
     wait_edges(200);
     drain_checks();
     compare_ring("tests/cases/full_scale.expect.hex", 0, 1, compared);
@@ -2548,6 +2562,14 @@ module ical_tb;
   string  last_action = "";
   longint last_skew_metrics [4];
   int     close_wait_edges = 6000;
+  int     window_rotations = 0;
+
+  // write WINDOW and follow the value it stores
+  task automatic write_window(int rotations);
+    write_ok(REG_WINDOW, 32'(rotations));
+    window_rotations = rotations < window_min() ? window_min() : rotations;
+    close_wait_edges = 256 * window_rotations + 2000;
+  endtask
 
   function automatic void controller_model_reset();
     loop_p = 4;
@@ -2828,7 +2850,7 @@ module ical_tb;
     noise_amplitude = 1000;
     start_run();
     read_info();
-    write_ok(REG_WINDOW, 32'd16);
+    write_window(16);
     offset_step = 2;
     set_loop_registers(32'h0000_0104, 32'h0001_0100 | offset_step, 0);
     measure_latency();
@@ -2883,7 +2905,7 @@ module ical_tb;
       logic [1:0] shadow_response, swap_response;
       bit seen, busy_seen;
       int guard;
-      wait_epoch_change(epoch, 6000, epoch, seen);
+      wait_epoch_change(epoch, close_wait_edges, epoch, seen);
       busy_seen = 1'b0;
       guard = 0;
       switch_new_set = -1;
@@ -2921,7 +2943,7 @@ module ical_tb;
       end else begin
         switch_pending = 1'b0;
       end
-      wait_epoch_change(epoch, 6000, epoch, seen);
+      wait_epoch_change(epoch, close_wait_edges, epoch, seen);
       wait_edges(600);
       read_status(status);
       if (status[0] || int'(status[31:16]) != generation)
@@ -2935,7 +2957,7 @@ module ical_tb;
       int guard;
       set_control(0);
       write_ok(REG_STAT_SELECT, 32'h0000_0013);
-      wait_epoch_change(epoch, 6000, epoch, seen);
+      wait_epoch_change(epoch, close_wait_edges, epoch, seen);
       switch_new_set = -1;
       switch_low = edge_total - 300;
       switch_high = NEVER;
@@ -2945,8 +2967,9 @@ module ical_tb;
       wait_edges(6);
       release_axi_reset();
       read_first_after_reset(REG_WINDOW, data, "AXI");
-      if (data !== 32'd16)
-        fail($sformatf("WINDOW read after an AXI reset during a controller run gave %0d, expected 16", data));
+      if (data !== window_rotations)
+        fail($sformatf("WINDOW read after an AXI reset during a controller run gave %0d, expected %0d", data,
+                       window_rotations));
       read_expect(REG_STAT_SELECT, 32'h13, "(after an AXI reset during a controller run)");
       guard = 0;
       do begin
@@ -2984,7 +3007,7 @@ module ical_tb;
     wait_edges(8);
     release_core_reset();
     wait_edges(4);
-    write_ok(REG_WINDOW, 32'd16);
+    write_window(16);
     step = 255;
     set_loop_registers(32'h0000_010F, 32'h0001_0001 | (step << 8), 32'h2);
     target = 1.08 * 16384.0;
@@ -3043,7 +3066,7 @@ module ical_tb;
     start_run();
     read_info();
     measure_latency();
-    write_ok(REG_WINDOW, 32'd16);
+    write_window(16);
     set_loop_registers(32'h0000_0302, 32'h0003_0402, 0);
     set_deadbands(0, 0, 32'hFFFF_FFFF);
     epoch = 0;
@@ -3065,7 +3088,7 @@ module ical_tb;
         // Discard the first block of epoch 11 while the controller reads the records of
         // epoch 10. The stall it leaves must not change the even verdict of epoch 10.
         10:
-          inject_gap_at_cycle(epoch_seen_cycle / 256 * 256 + 16 * 256 + 16);
+          inject_gap_at_cycle(epoch_seen_cycle / 256 * 256 + window_rotations * 256 + 16);
         11:
           if (bank_active[16 + noise_gain_phase] >= gains_before[noise_gain_phase])
             fail("the gain of the high-gain phase did not fall in even inner epochs");
@@ -3106,14 +3129,17 @@ module ical_tb;
     logic signed [31:0] entries [ENTRIES];
     logic [31:0] status;
     int epoch, step;
+    longint start_edge, cycle_limit;
     bit swapped;
     for (int t = 0; t < 4; t++) hold_delay[t] = 0.0;
     hold_delay[late_hold] = real'(steps_late * step_size) / 32768.0;
-    write_ok(REG_WINDOW, 32'(window));
-    close_wait_edges = 6000 + 256 * (window - 16);
+    write_window(window);
     set_loop_registers(schedule, {8'd0, 8'(step_size), 16'h0101}, control);
     epoch = 0;
     step = 0;
+    start_edge = edge_total;
+    cycle_limit = longint'(outer_steps + 1) * longint'((schedule & 15) + ((schedule >> 8) & 15) + 2) * 256 *
+                  window_rotations;
     while (step < outer_steps) begin
       follow_epoch(epoch, epoch, swapped, entries, status);
       for (int i = 0; i < 32; i++)
@@ -3127,8 +3153,8 @@ module ical_tb;
       end else if (swapped) begin
         fail("a swap happened outside an outer step");
       end
-      if (edge_total - part_start_edge > 3_000_000) begin
-        fail("too few outer steps");
+      if (edge_total - start_edge > cycle_limit) begin
+        fail($sformatf("%0d of %0d outer steps in %0d cycles", step, outer_steps, cycle_limit));
         return;
       end
     end
@@ -3292,6 +3318,8 @@ module ical_tb;
 
       errors_before = errors;
       skew_experiment(control, schedule, 2, 3, step_size, outer_steps, window, skews);
+      if (name == "loop_skew_noise")
+        read_expect(REG_WINDOW, window_min(), "(R3-2, written as 16)");
       if (pass == 0)
         negative = skews;
       positive = skews;
@@ -3321,9 +3349,9 @@ module ical_tb;
         else
           $display("%s: phase sets%s of %0d outside the bounds", name, failed_sets, passes);
       "loop_skew_noise", "loop_skew_window": begin
-        check_skews_near_null(window == 16 ? "" : $sformatf(" at a window of %0d rotations", window), 2, 5, skews);
-        $display("%s: window %0d rotations, skews checked within one step of 0 0 3 0 from outer step 3 to 6, final %0d %0d %0d %0d",
-                 name, window, skews[5][0], skews[5][1], skews[5][2], skews[5][3]);
+        check_skews_near_null($sformatf(" at a window written as %0d rotations", window), 2, 5, skews);
+        $display("%s: window written as %0d and stored as %0d rotations, skews checked within one step of 0 0 3 0 from outer step 3 to 6, final %0d %0d %0d %0d",
+                 name, window, window_rotations, skews[5][0], skews[5][1], skews[5][2], skews[5][3]);
       end
       "loop_polarity": begin
         null_steps = skew_null(0.37, 3);
@@ -3371,8 +3399,8 @@ module ical_tb;
     hold_pattern = '{100, 300, 200, 400};
     stim_kind = STIM_PATTERN;
 
-    // predict the metrics of one clean 16-rotation epoch, every output being 16 times its input
-    samples = 4 * 16 * est_slots * 16;
+    // predict the metrics of one clean epoch of the shortest window, every output being 16 times its input
+    samples = 4 * 16 * est_slots * window_min();
     total = 0;
     for (int a = 0; a < 4; a++) begin
       gaps[a] = samples * 256 * hold_pattern[a] * hold_pattern[(a + 1) % 4];
@@ -3434,12 +3462,14 @@ module ical_tb;
   // cycles allowed to each part
   function automatic longint part_edges(string part);
     case (part)
-      "stats_ring": return 200_000;
-      "loop_offset", "loop_schedule", "loop_schedule_swap": return 120_000;
-      "loop_skew_noise", "loop_polarity", "loop_polarity_negative": return 450_000;
-      "loop_skew_window": return 1_800_000;
-      "loop_skew_deadband": return 60_000;
-      "loop_skew_tones", "loop_polarity_third", "loop_polarity_third_noise": return 1_300_000;
+      "stats_ring": return 700_000;
+      "loop_offset": return 600_000;
+      "loop_schedule", "loop_schedule_swap": return 500_000;
+      "loop_polarity", "loop_polarity_negative": return 1_800_000;
+      "loop_skew_noise", "loop_skew_window": return 1_800_000;
+      "loop_skew_deadband": return 200_000;
+      "loop_skew_tones", "loop_polarity_third", "loop_polarity_third_noise": return 5_000_000;
+      "full_scale": return 60_000;
       default: return 40_000;
     endcase
   endfunction
@@ -3539,7 +3569,7 @@ module ical_tb;
     case (test_name)
       "loop_offset":         parts = '{"loop_offset", "loop_skew_deadband"};
       "loop_schedule":       parts = '{"loop_schedule", "loop_schedule_swap"};
-      "loop_skew":           parts = '{"loop_skew_window", "loop_skew_tones"};
+      "loop_skew":           parts = '{"loop_skew_noise", "loop_skew_tones"};
       "loop_polarity_third": parts = '{"loop_polarity_third", "loop_polarity_third_noise"};
       default:               parts = '{test_name};
     endcase

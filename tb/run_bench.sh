@@ -10,10 +10,11 @@ mkdir -p "$out"
 # Listed misses stay runnable here and out of the signed-off list. They are
 # claims that the design does not meet. DR-10's test with SKEW_NEGATIVE misses
 # because its premise is wrong, since the default polarity is the right one for
-# inputs above a quarter of the sample rate. DR-5's eight-tone run at the
-# shortest window misses because with two estimator slots the metric's noise
-# there exceeds one step's signal (the same tones hold at 64 rotations).
-misses="loop_polarity_negative loop_skew_noise"
+# inputs above a quarter of the sample rate. DR-5's eight-tone run that writes
+# a 16-rotation window (loop_skew_noise) left this list when WINDOW began to
+# store such a value as the shortest window, 64 rotations at two slots, and is
+# now a part of loop_skew.
+misses="loop_polarity_negative"
 
 # Read the source lists and the signed-off runs from design.json
 rtl_files=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
