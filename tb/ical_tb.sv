@@ -2571,6 +2571,117 @@ module ical_tb;
     close_wait_edges = 256 * window_rotations + 2000;
   endtask
 
+  // R3-5: STEP and one DEADBAND register written while a run is busy, each from an old value to a new one
+  bit     split_on = 1'b0;
+  int     split_band = 0;
+  int     split_old_step [3];
+  int     split_new_step [3];
+  longint split_old_band [3];
+  longint split_new_band [3];
+  int     split_runs [2] = '{0, 0};
+  int     split_step_inside [2] = '{0, 0};
+  int     split_band_inside [2] = '{0, 0};
+
+  // one entry stepped with the given step and dead band, as the update table gives it
+  function automatic logic signed [31:0] split_update(int kind, longint metric, logic signed [31:0] value, int step,
+                                                      longint band, bit negative);
+    longint direction;
+    if (magnitude(metric) <= band)
+      return value;
+    direction = kind == 1 ? -sign_of(metric) : (kind == 2 && negative) ? -sign_of(metric) : sign_of(metric);
+    if (kind == 1)
+      return clamp_entry(longint'(value) + direction * step, 0, 65535);
+    return clamp_entry(longint'(value) + direction * step, -2048, 2047);
+  endfunction
+
+  // Find where the writes split the run. Entries are decided in order, offset then gain of phases 0 to 15, or
+  // the skews of track-and-holds 1 to 3. Entries from step_split on take the new step, and those from band_split
+  // on take the new dead band. The step was written first, so step_split can be no later than band_split.
+  function automatic void check_split(int slot, bit inner_run, bit gain_run, bit negative, longint s1 [16],
+                                      longint s2 [16], longint skew_metrics [4], logic signed [31:0] run_start [ENTRIES],
+                                      logic signed [31:0] run_end [ENTRIES], inout logic signed [31:0] expected [ENTRIES]);
+    int     order [32];
+    int     kinds [32];
+    longint metrics [32];
+    int     count, run, step_low, step_high, band_low, band_high;
+    bit     found, all_old, all_new, band_all_old, band_all_new;
+    string  label;
+    count = 0;
+    if (inner_run) begin
+      for (int p = 0; p < 16; p++) begin
+        order[count] = p;
+        kinds[count] = 0;
+        metrics[count] = s1[p];
+        count++;
+        if (gain_run) begin
+          order[count] = 16 + p;
+          kinds[count] = 1;
+          metrics[count] = s2[p] - s2[0];
+          count++;
+        end
+      end
+    end else begin
+      for (int t = 1; t < 4; t++) begin
+        order[count] = 32 + t;
+        kinds[count] = 2;
+        metrics[count] = skew_metrics[t];
+        count++;
+      end
+    end
+    run = inner_run ? 0 : 1;
+    label = inner_run ? "inner" : "outer";
+
+    // try every pair of split points
+    found = 1'b0;
+    step_low = count + 1;
+    step_high = -1;
+    band_low = count + 1;
+    band_high = -1;
+    all_old = 1'b0;
+    all_new = 1'b0;
+    band_all_old = 1'b0;
+    band_all_new = 1'b0;
+    for (int step_split = 0; step_split <= count; step_split++)
+      for (int band_split = step_split; band_split <= count; band_split++) begin
+        bit fits;
+        fits = 1'b1;
+        for (int j = 0; j < count && fits; j++) begin
+          int step;
+          longint band;
+          step = j >= step_split ? split_new_step[kinds[j]] : split_old_step[kinds[j]];
+          band = (kinds[j] == split_band && j >= band_split) ? split_new_band[kinds[j]] : split_old_band[kinds[j]];
+          if (split_update(kinds[j], metrics[j], run_start[order[j]], step, band, negative) != run_end[order[j]])
+            fits = 1'b0;
+        end
+        if (!fits)
+          continue;
+        found = 1'b1;
+        if (step_split < step_low) step_low = step_split;
+        if (step_split > step_high) step_high = step_split;
+        if (band_split < band_low) band_low = band_split;
+        if (band_split > band_high) band_high = band_split;
+        if (step_split == count) all_old = 1'b1;
+        if (step_split == 0) all_new = 1'b1;
+        if (band_split == count) band_all_old = 1'b1;
+        if (band_split == 0) band_all_new = 1'b1;
+      end
+
+    split_runs[run]++;
+    if (!found) begin
+      fail($sformatf("R3-5: the %s run on slot %0d after STEP and a dead band were written while busy fits no split of old and new values",
+                     label, slot));
+      for (int j = 0; j < count; j++)
+        $display("       entry %0d: metric %0d, %0d to %0d", order[j], metrics[j], run_start[order[j]], run_end[order[j]]);
+    end else begin
+      if (!all_old && !all_new) split_step_inside[run]++;
+      if (!band_all_old && !band_all_new) split_band_inside[run]++;
+      $display("R3-5: %s run on slot %0d: new step from decision %0d to %0d, new dead band from decision %0d to %0d, of %0d",
+               label, slot, step_low, step_high, band_low, band_high, count);
+    end
+    for (int j = 0; j < count; j++)
+      expected[order[j]] = run_end[order[j]];
+  endfunction
+
   function automatic void controller_model_reset();
     loop_p = 4;
     loop_n = 4;
@@ -2669,6 +2780,7 @@ module ical_tb;
     longint gap_total, gaps_before;
     longint skew_metrics [4];
     longint metric;
+    logic signed [31:0] run_start [ENTRIES];
     bit seen, was_busy, clean, even, idle, inner_run, gain_run, outer_step, frozen_inner, frozen_outer;
     int busy_edges, slot, closing_generation, record_generation;
     string action;
@@ -2732,6 +2844,7 @@ module ical_tb;
 
     // expected run
     for (int i = 0; i < ENTRIES; i++) expected[i] = bank_active[i];
+    run_start = expected;
     outer_step = 1'b0;
     if (idle) begin
       action = "idle";
@@ -2816,6 +2929,8 @@ module ical_tb;
     if (status[1] !== model_outer)
       fail($sformatf("STATUS.OUTER %b after the %s epoch in slot %0d, the model is in the %s phase", status[1], action,
                      slot, model_outer ? "outer" : "inner"));
+    if (split_on && (inner_run || (outer_step && !frozen_outer)))
+      check_split(slot, inner_run, gain_run, loop_control[2], s1, s2, skew_metrics, run_start, entries, expected);
     runs_checked++;
     for (int i = 0; i < ENTRIES; i++)
       if (entries[i] != expected[i]) begin
@@ -2987,6 +3102,89 @@ module ical_tb;
       end
     end
     gain_reference_run();
+    drain_checks();
+  endtask
+
+  // R3-5: STEP and a dead band written while the controller is busy, in inner runs and outer steps
+  task automatic test_busy_write();
+    localparam logic [31:0] STEP_OLD = 32'h0003_0201;
+    localparam logic [31:0] STEP_NEW = 32'h000B_0705;
+    logic signed [31:0] entries [ENTRIES];
+    logic [31:0] status;
+    int epoch, target, delay;
+    bit swapped, busy_first, busy_last, inner;
+
+    // Input cycles after the epoch boundary at which the writes start. A run starts about 37 cycles after the
+    // boundary, and the writes take effect some 20 and 32 cycles after this point. The inner delays land them
+    // among the 32 decisions of an inner run, and the outer ones between the three skew decisions, which lie
+    // five cycles apart about 130 cycles after the boundary.
+    int inner_delays [3] = '{90, 150, 200};
+    int outer_delays [3] = '{102, 107, 115};
+    stim_kind = STIM_RANDOM;
+    start_run();
+    read_info();
+    measure_latency();
+    write_window(16);
+    set_loop_registers(32'h0000_0101, STEP_OLD, 0);
+    split_old_step = '{1, 2, 3};
+    split_new_step = '{5, 7, 11};
+    split_old_band = '{0, 0, 0};
+    split_new_band = '{64'hFFFF_FFFF, 64'hFFFF_FFFF <<< 16, 64'hFFFF_FFFF <<< 16};
+    split_runs = '{0, 0};
+    split_step_inside = '{0, 0};
+    split_band_inside = '{0, 0};
+
+    // closes 2, 5 and 8 are outer steps and closes 3, 6 and 9 inner runs with even epochs
+    epoch = 0;
+    for (int close = 0; close < 10; close++) begin
+      inner = close % 3 == 0;
+      if (close >= 2 && close % 3 != 1) begin
+        delay = inner ? inner_delays[(close - 3) / 3] : outer_delays[(close - 2) / 3];
+        split_band = inner ? 0 : 2;
+        target = (close + 1) * 256 * window_rotations + delay;
+        while (hist_n[edge_total & RING_MASK] < target)
+          @(negedge clk);
+
+        // both writes lie between two reads that see the controller busy
+        read_status(status);
+        busy_first = status[0];
+        write_ok(REG_STEP, STEP_NEW);
+        write_ok(inner ? REG_DEADBAND_OFFSET : REG_DEADBAND_SKEW, 32'hFFFF_FFFF);
+        read_status(status);
+        busy_last = status[0];
+        $display("loop_busy_write: close %0d, writes from input cycle %0d of the epoch, BUSY %b before and %b after", close,
+                 delay, busy_first, busy_last);
+        if (busy_first && busy_last)
+          split_on = 1'b1;
+        else
+          fail($sformatf("close %0d: the writes of STEP and a dead band did not fall within STATUS.BUSY", close));
+      end
+      follow_epoch(epoch, epoch, swapped, entries, status);
+      split_on = 1'b0;
+      $display("loop_busy_write: close %0d %s, offsets %0d %0d gains %0d %0d skews %0d %0d %0d", close, last_action,
+               entries[0], entries[15], entries[17], entries[31], entries[33], entries[34], entries[35]);
+
+      // put the old values back while the controller is idle
+      if (close >= 2 && close % 3 != 1) begin
+        write_ok(REG_STEP, STEP_OLD);
+        write_ok(inner ? REG_DEADBAND_OFFSET : REG_DEADBAND_SKEW, 32'h0);
+      end
+    end
+    $display("loop_busy_write: %0d inner and %0d outer runs checked, step split inside %0d and %0d, dead band split inside %0d and %0d",
+             split_runs[0], split_runs[1], split_step_inside[0], split_step_inside[1], split_band_inside[0],
+             split_band_inside[1]);
+
+    // a run that every write missed proves nothing, so each register must have split an inner and an outer run
+    if (split_runs[0] != 3 || split_runs[1] != 3)
+      fail($sformatf("R3-5: %0d inner and %0d outer runs checked, expected 3 of each", split_runs[0], split_runs[1]));
+    for (int run = 0; run < 2; run++) begin
+      string run_label, register_label;
+      run_label = run == 0 ? "inner" : "outer";
+      register_label = split_step_inside[run] == 0 ? "STEP" : "dead band";
+      if (split_step_inside[run] == 0 || split_band_inside[run] == 0)
+        fail($sformatf("R3-5: no %s run was split inside by the %s write, so the delays no longer reach its decisions",
+                       run_label, register_label));
+    end
     drain_checks();
   endtask
 
@@ -3468,6 +3666,7 @@ module ical_tb;
       "loop_polarity", "loop_polarity_negative": return 1_800_000;
       "loop_skew_noise", "loop_skew_window": return 1_800_000;
       "loop_skew_deadband": return 200_000;
+      "loop_busy_write": return 250_000;
       "loop_skew_tones", "loop_polarity_third", "loop_polarity_third_noise": return 5_000_000;
       "full_scale": return 60_000;
       default: return 40_000;
@@ -3486,6 +3685,7 @@ module ical_tb;
       "loop_offset": fork test_loop_offset(); join
       "loop_schedule", "loop_schedule_swap": fork test_loop_schedule(part == "loop_schedule_swap"); join
       "loop_skew_deadband": fork test_skew_deadband(); join
+      "loop_busy_write": fork test_busy_write(); join
       "loop_skew_noise", "loop_skew_window", "loop_skew_tones", "loop_polarity", "loop_polarity_negative",
       "loop_polarity_third", "loop_polarity_third_noise":
         fork test_skew(part); join
@@ -3567,7 +3767,7 @@ module ical_tb;
 
     // signed-off runs made of several parts, each from a fresh start
     case (test_name)
-      "loop_offset":         parts = '{"loop_offset", "loop_skew_deadband"};
+      "loop_offset":         parts = '{"loop_offset", "loop_skew_deadband", "loop_busy_write"};
       "loop_schedule":       parts = '{"loop_schedule", "loop_schedule_swap"};
       "loop_skew":           parts = '{"loop_skew_noise", "loop_skew_tones"};
       "loop_polarity_third": parts = '{"loop_polarity_third", "loop_polarity_third_noise"};
