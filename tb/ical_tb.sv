@@ -1891,6 +1891,7 @@ module ical_tb;
     end
 
     abandoned_stat_reads();
+    axi_reset_at_answers();
     write_ok(REG_CONTROL, 32'h3);
     random_set(entries, 1);
     program_shadow(entries);
@@ -2140,6 +2141,81 @@ module ical_tb;
       fail("the abandoned reads did not meet both toggle values");
   endtask
 
+  // Pulse the AXI reset at each clk cycle from the handshake of a read of STEP, a read of STAT_LOW or a write of
+  // STEP to two cycles after its answer first shows on RVALID or BVALID. The access after the release must get its
+  // own answer. The STAT_LOW read starts where it waits longest for the SRAM.
+  task automatic axi_reset_at_answers();
+    logic [31:0] data;
+    logic [63:0] word;
+    logic [1:0] response;
+    logic [3:0] phase;
+    bit accepted, answered;
+    int latency, checked, slowest, slowest_offset;
+    string kinds [3] = '{"STEP read", "STAT_LOW read", "STEP write"};
+    $display("resets: AXI reset around the cycle in which an answer returns");
+    checked = 0;
+    write_ok(REG_STEP, 32'h0011_2233);
+
+    // a record word in the SRAM that takes the updates of every even block, and the offset of its slowest read
+    phase = hist_ph0[(edge_total - longint'(hist_n[edge_total & RING_MASK])) & RING_MASK];
+    read_stat_word(0, int'(phase), 3, word);
+    slowest = 0;
+    slowest_offset = 0;
+    for (int k = 0; k < 32; k++) begin
+      wait_stat_offset(k);
+      issue_read(REG_STAT_LOW, accepted);
+      latency = 0;
+      while (!s_axi_rvalid && latency < 800) begin
+        @(negedge clk);
+        latency++;
+      end
+      take_read_response(data, response, answered);
+      if (latency > slowest) begin
+        slowest = latency;
+        slowest_offset = k;
+      end
+    end
+    for (int kind = 0; kind < 3; kind++) begin
+      latency = 0;
+      for (int delay = -1; delay <= latency + 2; delay++) begin
+        // the first pass measures the answer's latency in clk cycles, with no reset
+        wait_stat_offset(slowest_offset);
+        if (kind == 2)
+          issue_write(REG_STEP, 32'h0011_2233, 4'hF, accepted);
+        else
+          issue_read(kind == 0 ? REG_STEP : REG_STAT_LOW, accepted);
+        if (delay < 0) begin
+          while (!(s_axi_rvalid || s_axi_bvalid) && latency < 800) begin
+            @(negedge clk);
+            latency++;
+          end
+          if (kind == 2)
+            take_write_response(response, answered);
+          else
+            take_read_response(data, response, answered);
+          continue;
+        end
+        repeat (delay)
+          @(negedge clk);
+        #(period_ns / 4.0);
+        s_axi_aresetn = 1'b0;
+        accesses_since_axi_reset = 0;
+        #(2.0 * period_ns);
+        s_axi_aresetn = 1'b1;
+        read_across_release(REG_STEP, "AXI", data);
+        checked++;
+        if (data !== 32'h0011_2233)
+          fail($sformatf("AXI reset %0d clk cycles after the handshake of a %s answered in %0d: the next read of STEP gave %h",
+                         delay, kinds[kind], latency, data));
+        read_expect(REG_STAT_LOW, word[31:0], $sformatf("(after an AXI reset %0d cycles after the handshake of a %s)",
+                                                       delay, kinds[kind]));
+      end
+      $display("resets: %s answered %0d clk cycles after its handshake, AXI reset pulsed from 0 to %0d cycles after it",
+               kinds[kind], latency, latency + 2);
+    end
+    $display("resets: %0d AXI resets pulsed around an answer, each followed by reads of STEP and STAT_LOW", checked);
+  endtask
+
   // wait until the next read issued starts at the given aclk offset in the 64-cycle period of the updates
   task automatic wait_stat_offset(int k);
     int guard;
@@ -2262,6 +2338,106 @@ module ical_tb;
              file_name.len() > 0 ? file_name : "(no file)", model_errors);
   endtask
 
+  // Offer a STAT_SELECT write and a STAT_LOW read on the two channels in the same aclk cycle, and with either one
+  // or two cycles ahead. Each pair of words lies in two different SRAMs, and the read returns the word selected
+  // when it is served: the new one unless the read was taken before the write.
+  task automatic select_with_reads();
+    int leads [5] = '{0, 1, -1, 2, -2};
+    int served_new, served_old;
+    served_new = 0;
+    served_old = 0;
+    for (int pair = 0; pair < 8; pair++)
+      foreach (leads[i]) begin
+        logic [9:0] first, second;
+        logic [63:0] word;
+        logic [31:0] data, low;
+        bit read_first, write_taken, read_taken, write_answered, read_answered;
+        int write_at, read_at, cycle;
+        string order;
+        first = {2'(pair % 4), 4'(pair * 5 % 16), 4'(pair * 3 % 16)};
+        second = {2'((pair + 1) % 4), 4'((pair * 5 + 1 + i % 3) % 16), 4'((pair * 7 + i) % 16)};
+        read_stat_word(int'(first[3:0]), int'(first[7:4]), int'(first[9:8]), word);
+        write_at = leads[i] > 0 ? leads[i] : 0;
+        read_at = leads[i] < 0 ? -leads[i] : 0;
+
+        // drive both channels from the same aclk edge count
+        to_drive();
+        s_axi_bready = 1'b1;
+        s_axi_rready = 1'b1;
+        s_axi_awaddr = REG_STAT_SELECT;
+        s_axi_wdata = {22'd0, second};
+        s_axi_wstrb = 4'hF;
+        s_axi_araddr = REG_STAT_LOW;
+        write_taken = 1'b0;
+        read_taken = 1'b0;
+        write_answered = 1'b0;
+        read_answered = 1'b0;
+        read_first = 1'b0;
+        cycle = 0;
+        low = 'x;
+        while (!(write_answered && read_answered) && cycle < 400) begin
+          if (cycle == write_at) begin
+            s_axi_awvalid = 1'b1;
+            s_axi_wvalid = 1'b1;
+          end
+          if (cycle == read_at)
+            s_axi_arvalid = 1'b1;
+          to_sample();
+          if (s_axi_arvalid && s_axi_arready) begin
+            read_taken = 1'b1;
+            read_first = !write_taken;
+          end
+          if (s_axi_awvalid && s_axi_awready && s_axi_wvalid && s_axi_wready)
+            write_taken = 1'b1;
+          if (s_axi_bvalid) begin
+            write_answered = 1'b1;
+            if (s_axi_bresp !== RESP_OKAY)
+              fail("STAT_SELECT write offered with a STAT_LOW read answered SLVERR");
+          end
+          if (s_axi_rvalid) begin
+            read_answered = 1'b1;
+            low = s_axi_rdata;
+            if (s_axi_rresp !== RESP_OKAY)
+              fail("STAT_LOW read offered with a STAT_SELECT write answered SLVERR");
+          end
+          to_drive();
+          if (write_taken) begin
+            s_axi_awvalid = 1'b0;
+            s_axi_wvalid = 1'b0;
+          end
+          if (read_taken)
+            s_axi_arvalid = 1'b0;
+          cycle++;
+        end
+        s_axi_bready = 1'b0;
+        s_axi_rready = 1'b0;
+        accesses_since_axi_reset += 2;
+        if (!(write_answered && read_answered)) begin
+          fail("a STAT_SELECT write and a STAT_LOW read offered together did not both complete");
+          continue;
+        end
+        order = read_first ? "before" : "after";
+        if (read_first != (leads[i] > 0))
+          fail($sformatf("STAT_LOW read offered %0d aclk cycles ahead of a STAT_SELECT write was served %s it",
+                         leads[i], order));
+
+        // the captured word, both halves
+        word = est_ring[read_first ? first[3:0] : second[3:0]][read_first ? first[7:4] : second[7:4]]
+                       [read_first ? first[9:8] : second[9:8]];
+        if (low !== word[31:0])
+          fail($sformatf("STAT_LOW served %s the write of STAT_SELECT %h (read %0d cycles ahead) gave %h, expected %h",
+                         order, second, leads[i], low, word[31:0]));
+        read_ok(REG_STAT_HIGH, data);
+        if (data !== word[63:32])
+          fail($sformatf("STAT_HIGH after STAT_LOW with STAT_SELECT %h offered beside it gave %h, expected %h", second,
+                         data, word[63:32]));
+        if (read_first) served_old++;
+        else served_new++;
+      end
+    $display("stats_ring: STAT_SELECT writes offered with STAT_LOW reads, %0d reads served the new word and %0d the old",
+             served_new, served_old);
+  endtask
+
   // wait until a number of epochs have closed since reset
   task automatic wait_epochs_closed(int target, int limit_edges);
     int epoch, closed;
@@ -2304,6 +2480,7 @@ module ical_tb;
     est_blocks_per_epoch = 1 << 30;
     $display("stats_ring: 17 epochs closed, the model closed %0d, reading the ring", est_closed);
     compare_ring("tests/cases/stats_ring.expect.hex", 0, 16, compared);
+    select_with_reads();
 
     // DR-13: a core reset, then an invalid cycle inside a block and one right after a block
     $display("stats_ring: DR-13 discards");
