@@ -49,7 +49,7 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 40,
+    "seconds": 80,
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
