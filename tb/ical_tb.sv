@@ -1216,6 +1216,10 @@ module ical_tb;
     return (65536 + est_slots - 1) / est_slots;
   endfunction
 
+  function automatic int window_min();
+    return (128 + est_slots - 1) / est_slots;
+  endfunction
+
   task automatic measure_latency();
     marker_capture = edge_total + 2;
   endtask
@@ -1499,13 +1503,19 @@ module ical_tb;
     write_ok(REG_WINDOW, 32'hABCD_1234);
     read_expect(REG_WINDOW, 32'h1234);
     write_ok(REG_WINDOW, 32'd15);
-    read_expect(REG_WINDOW, 32'd16, "(DR-12 clamp of 15)");
+    read_expect(REG_WINDOW, window_min(), "(DR-12 clamp of 15)");
+    write_ok(REG_WINDOW, 32'd16);
+    read_expect(REG_WINDOW, window_min(), "(DR-12 clamp of 16)");
     write_ok(REG_WINDOW, 32'd0);
-    read_expect(REG_WINDOW, 32'd16, "(DR-12 clamp of 0)");
+    read_expect(REG_WINDOW, window_min(), "(DR-12 clamp of 0)");
     write_ok(REG_WINDOW, 32'h0001_0001);
-    read_expect(REG_WINDOW, 32'd16, "(DR-12 clamp of 1 in the low bits)");
-    write_ok(REG_WINDOW, 32'd17);
-    read_expect(REG_WINDOW, 32'd17);
+    read_expect(REG_WINDOW, window_min(), "(DR-12 clamp of 1 in the low bits)");
+    write_ok(REG_WINDOW, 32'(window_min() - 1));
+    read_expect(REG_WINDOW, window_min(), "(DR-12 clamp of one below the shortest window)");
+    write_ok(REG_WINDOW, 32'(window_min()));
+    read_expect(REG_WINDOW, window_min(), "(DR-12 shortest window)");
+    write_ok(REG_WINDOW, 32'(window_min() + 1));
+    read_expect(REG_WINDOW, window_min() + 1, "(DR-12 one above the shortest window)");
     write_ok(REG_WINDOW, 32'hFFFF);
     read_expect(REG_WINDOW, 32'hFFFF);
     write_ok(REG_SCHEDULE, 32'hFFFF_FFFF);
@@ -1820,7 +1830,7 @@ module ical_tb;
     // core reset alone with a write in flight, odd and even request counts
     for (int episode = 0; episode < 2; episode++) begin
       $display("resets: core reset with a write in flight (%0d accesses since AXI reset)", accesses_since_axi_reset);
-      write_ok(REG_WINDOW, 32'd40);
+      write_ok(REG_WINDOW, 32'd300);
       write_ok(REG_CONTROL, 32'h3);
       if ((accesses_since_axi_reset % 2) != episode)
         read_ok(REG_STATUS, status);
@@ -1881,6 +1891,7 @@ module ical_tb;
     end
 
     abandoned_stat_reads();
+    axi_reset_at_answers();
     write_ok(REG_CONTROL, 32'h3);
     random_set(entries, 1);
     program_shadow(entries);
@@ -2130,6 +2141,81 @@ module ical_tb;
       fail("the abandoned reads did not meet both toggle values");
   endtask
 
+  // Pulse the AXI reset at each clk cycle from the handshake of a read of STEP, a read of STAT_LOW or a write of
+  // STEP to two cycles after its answer first shows on RVALID or BVALID. The access after the release must get its
+  // own answer. The STAT_LOW read starts where it waits longest for the SRAM.
+  task automatic axi_reset_at_answers();
+    logic [31:0] data;
+    logic [63:0] word;
+    logic [1:0] response;
+    logic [3:0] phase;
+    bit accepted, answered;
+    int latency, checked, slowest, slowest_offset;
+    string kinds [3] = '{"STEP read", "STAT_LOW read", "STEP write"};
+    $display("resets: AXI reset around the cycle in which an answer returns");
+    checked = 0;
+    write_ok(REG_STEP, 32'h0011_2233);
+
+    // a record word in the SRAM that takes the updates of every even block, and the offset of its slowest read
+    phase = hist_ph0[(edge_total - longint'(hist_n[edge_total & RING_MASK])) & RING_MASK];
+    read_stat_word(0, int'(phase), 3, word);
+    slowest = 0;
+    slowest_offset = 0;
+    for (int k = 0; k < 32; k++) begin
+      wait_stat_offset(k);
+      issue_read(REG_STAT_LOW, accepted);
+      latency = 0;
+      while (!s_axi_rvalid && latency < 800) begin
+        @(negedge clk);
+        latency++;
+      end
+      take_read_response(data, response, answered);
+      if (latency > slowest) begin
+        slowest = latency;
+        slowest_offset = k;
+      end
+    end
+    for (int kind = 0; kind < 3; kind++) begin
+      latency = 0;
+      for (int delay = -1; delay <= latency + 2; delay++) begin
+        // the first pass measures the answer's latency in clk cycles, with no reset
+        wait_stat_offset(slowest_offset);
+        if (kind == 2)
+          issue_write(REG_STEP, 32'h0011_2233, 4'hF, accepted);
+        else
+          issue_read(kind == 0 ? REG_STEP : REG_STAT_LOW, accepted);
+        if (delay < 0) begin
+          while (!(s_axi_rvalid || s_axi_bvalid) && latency < 800) begin
+            @(negedge clk);
+            latency++;
+          end
+          if (kind == 2)
+            take_write_response(response, answered);
+          else
+            take_read_response(data, response, answered);
+          continue;
+        end
+        repeat (delay)
+          @(negedge clk);
+        #(period_ns / 4.0);
+        s_axi_aresetn = 1'b0;
+        accesses_since_axi_reset = 0;
+        #(2.0 * period_ns);
+        s_axi_aresetn = 1'b1;
+        read_across_release(REG_STEP, "AXI", data);
+        checked++;
+        if (data !== 32'h0011_2233)
+          fail($sformatf("AXI reset %0d clk cycles after the handshake of a %s answered in %0d: the next read of STEP gave %h",
+                         delay, kinds[kind], latency, data));
+        read_expect(REG_STAT_LOW, word[31:0], $sformatf("(after an AXI reset %0d cycles after the handshake of a %s)",
+                                                       delay, kinds[kind]));
+      end
+      $display("resets: %s answered %0d clk cycles after its handshake, AXI reset pulsed from 0 to %0d cycles after it",
+               kinds[kind], latency, latency + 2);
+    end
+    $display("resets: %0d AXI resets pulsed around an answer, each followed by reads of STEP and STAT_LOW", checked);
+  endtask
+
   // wait until the next read issued starts at the given aclk offset in the 64-cycle period of the updates
   task automatic wait_stat_offset(int k);
     int guard;
@@ -2252,6 +2338,106 @@ module ical_tb;
              file_name.len() > 0 ? file_name : "(no file)", model_errors);
   endtask
 
+  // Offer a STAT_SELECT write and a STAT_LOW read on the two channels in the same aclk cycle, and with either one
+  // or two cycles ahead. Each pair of words lies in two different SRAMs, and the read returns the word selected
+  // when it is served: the new one unless the read was taken before the write.
+  task automatic select_with_reads();
+    int leads [5] = '{0, 1, -1, 2, -2};
+    int served_new, served_old;
+    served_new = 0;
+    served_old = 0;
+    for (int pair = 0; pair < 8; pair++)
+      foreach (leads[i]) begin
+        logic [9:0] first, second;
+        logic [63:0] word;
+        logic [31:0] data, low;
+        bit read_first, write_taken, read_taken, write_answered, read_answered;
+        int write_at, read_at, cycle;
+        string order;
+        first = {2'(pair % 4), 4'(pair * 5 % 16), 4'(pair * 3 % 16)};
+        second = {2'((pair + 1) % 4), 4'((pair * 5 + 1 + i % 3) % 16), 4'((pair * 7 + i) % 16)};
+        read_stat_word(int'(first[3:0]), int'(first[7:4]), int'(first[9:8]), word);
+        write_at = leads[i] > 0 ? leads[i] : 0;
+        read_at = leads[i] < 0 ? -leads[i] : 0;
+
+        // drive both channels from the same aclk edge count
+        to_drive();
+        s_axi_bready = 1'b1;
+        s_axi_rready = 1'b1;
+        s_axi_awaddr = REG_STAT_SELECT;
+        s_axi_wdata = {22'd0, second};
+        s_axi_wstrb = 4'hF;
+        s_axi_araddr = REG_STAT_LOW;
+        write_taken = 1'b0;
+        read_taken = 1'b0;
+        write_answered = 1'b0;
+        read_answered = 1'b0;
+        read_first = 1'b0;
+        cycle = 0;
+        low = 'x;
+        while (!(write_answered && read_answered) && cycle < 400) begin
+          if (cycle == write_at) begin
+            s_axi_awvalid = 1'b1;
+            s_axi_wvalid = 1'b1;
+          end
+          if (cycle == read_at)
+            s_axi_arvalid = 1'b1;
+          to_sample();
+          if (s_axi_arvalid && s_axi_arready) begin
+            read_taken = 1'b1;
+            read_first = !write_taken;
+          end
+          if (s_axi_awvalid && s_axi_awready && s_axi_wvalid && s_axi_wready)
+            write_taken = 1'b1;
+          if (s_axi_bvalid) begin
+            write_answered = 1'b1;
+            if (s_axi_bresp !== RESP_OKAY)
+              fail("STAT_SELECT write offered with a STAT_LOW read answered SLVERR");
+          end
+          if (s_axi_rvalid) begin
+            read_answered = 1'b1;
+            low = s_axi_rdata;
+            if (s_axi_rresp !== RESP_OKAY)
+              fail("STAT_LOW read offered with a STAT_SELECT write answered SLVERR");
+          end
+          to_drive();
+          if (write_taken) begin
+            s_axi_awvalid = 1'b0;
+            s_axi_wvalid = 1'b0;
+          end
+          if (read_taken)
+            s_axi_arvalid = 1'b0;
+          cycle++;
+        end
+        s_axi_bready = 1'b0;
+        s_axi_rready = 1'b0;
+        accesses_since_axi_reset += 2;
+        if (!(write_answered && read_answered)) begin
+          fail("a STAT_SELECT write and a STAT_LOW read offered together did not both complete");
+          continue;
+        end
+        order = read_first ? "before" : "after";
+        if (read_first != (leads[i] > 0))
+          fail($sformatf("STAT_LOW read offered %0d aclk cycles ahead of a STAT_SELECT write was served %s it",
+                         leads[i], order));
+
+        // the captured word, both halves
+        word = est_ring[read_first ? first[3:0] : second[3:0]][read_first ? first[7:4] : second[7:4]]
+                       [read_first ? first[9:8] : second[9:8]];
+        if (low !== word[31:0])
+          fail($sformatf("STAT_LOW served %s the write of STAT_SELECT %h (read %0d cycles ahead) gave %h, expected %h",
+                         order, second, leads[i], low, word[31:0]));
+        read_ok(REG_STAT_HIGH, data);
+        if (data !== word[63:32])
+          fail($sformatf("STAT_HIGH after STAT_LOW with STAT_SELECT %h offered beside it gave %h, expected %h", second,
+                         data, word[63:32]));
+        if (read_first) served_old++;
+        else served_new++;
+      end
+    $display("stats_ring: STAT_SELECT writes offered with STAT_LOW reads, %0d reads served the new word and %0d the old",
+             served_new, served_old);
+  endtask
+
   // wait until a number of epochs have closed since reset
   task automatic wait_epochs_closed(int target, int limit_edges);
     int epoch, closed;
@@ -2281,18 +2467,20 @@ module ical_tb;
     start_run();
     read_info();
     write_ok(REG_CONTROL, 32'h3);
-    write_ok(REG_WINDOW, 32'd16);
+    write_window(16);
+    est_blocks_per_epoch = 8 * window_rotations;
     measure_latency();
 
     // stop after the cycle that follows the last block of epoch 16, so epoch 17 stores nothing
-    valid_cycle_limit = 17 * 4096;
-    wait_epochs_closed(17, 5000);
+    valid_cycle_limit = 17 * 256 * window_rotations;
+    wait_epochs_closed(17, close_wait_edges);
     write_ok(REG_WINDOW, 32'hFFFF);
     wait_edges(400);
     drain_checks();
     est_blocks_per_epoch = 1 << 30;
     $display("stats_ring: 17 epochs closed, the model closed %0d, reading the ring", est_closed);
     compare_ring("tests/cases/stats_ring.expect.hex", 0, 16, compared);
+    select_with_reads();
 
     // DR-13: a core reset, then an invalid cycle inside a block and one right after a block
     $display("stats_ring: DR-13 discards");
@@ -2304,11 +2492,12 @@ module ical_tb;
     release_core_reset();
     wait_edges(2);
     write_ok(REG_CONTROL, 32'h3);
-    write_ok(REG_WINDOW, 32'd16);
+    write_window(16);
+    est_blocks_per_epoch = 8 * window_rotations;
     dr13_base = edge_total - longint'(hist_n[edge_total & RING_MASK]);
     inject_gap_at_cycle(32 * 42 + 1);
-    inject_gap_at_cycle(32 * 199);
-    wait_epochs_closed(2, 6000);
+    inject_gap_at_cycle(32 * (est_blocks_per_epoch + 71));
+    wait_epochs_closed(2, close_wait_edges);
     wait_edges(400);
     drain_checks();
     read_ok(REG_DISCARDS, data);
@@ -2317,15 +2506,15 @@ module ical_tb;
       fail($sformatf("DISCARDS %0d, expected %0d", data, est_discards));
     compare_ring("", 0, 2, compared);
 
-    // the gap inside block 42 costs its own lanes, the gap right after block 198 costs both blocks
+    // the gap inside block 42 costs its own lanes, the gap right after block 70 of epoch 1 costs both blocks
     begin
       logic [63:0] word;
       int full, lane, expected_count [2];
-      full = 256 * est_slots;
+      full = 16 * est_slots * window_rotations;
       for (int p = 0; p < 16; p++) begin
         lane = (p - int'(hist_ph0[dr13_base & RING_MASK]) + 16) % 8;
         expected_count[0] = full - 16 * (block_takes_lane(0, lane) + block_takes_lane(42, lane));
-        expected_count[1] = full - 16 * (block_takes_lane(198, lane) + block_takes_lane(199, lane));
+        expected_count[1] = full - 16 * (block_takes_lane(70, lane) + block_takes_lane(71, lane));
         for (int e = 0; e < 2; e++) begin
           read_stat_word(e, p, 3, word);
           if (word[31:0] != expected_count[e])
@@ -2361,10 +2550,11 @@ module ical_tb;
     release_core_reset();
     wait_edges(2);
     gap_rotation_cycle = 5 * 32 + 13;
-    write_ok(REG_WINDOW, 32'd16);
+    write_window(16);
+    est_blocks_per_epoch = 8 * window_rotations;
     if (est_slots != 2)
       fail($sformatf("the periodic gap run expects EST_SLOTS 2, INFO reads %0d", est_slots));
-    full = 16 * 16 * est_slots;
+    full = 16 * est_slots * window_rotations;
 
     // blocks 1 and 5 take lanes 2 and 3, which carry these four phases
     base = edge_total - longint'(hist_n[edge_total & RING_MASK]);
@@ -2504,8 +2694,9 @@ module ical_tb;
     start_run();
     read_info();
     write_ok(REG_CONTROL, 32'h3);
-    write_ok(REG_WINDOW, 32'd16);
-    wait_epochs_closed(1, 5000);
+    write_window(16);
+    est_blocks_per_epoch = 8 * window_rotations;
+    wait_epochs_closed(1, close_wait_edges);
     wait_edges(200);
     drain_checks();
     compare_ring("tests/cases/full_scale.expect.hex", 0, 1, compared);
@@ -2548,6 +2739,125 @@ module ical_tb;
   string  last_action = "";
   longint last_skew_metrics [4];
   int     close_wait_edges = 6000;
+  int     window_rotations = 0;
+
+  // write WINDOW and follow the value it stores
+  task automatic write_window(int rotations);
+    write_ok(REG_WINDOW, 32'(rotations));
+    window_rotations = rotations < window_min() ? window_min() : rotations;
+    close_wait_edges = 256 * window_rotations + 2000;
+  endtask
+
+  // R3-5: STEP and one DEADBAND register written while a run is busy, each from an old value to a new one
+  bit     split_on = 1'b0;
+  int     split_band = 0;
+  int     split_old_step [3];
+  int     split_new_step [3];
+  longint split_old_band [3];
+  longint split_new_band [3];
+  int     split_runs [2] = '{0, 0};
+  int     split_step_inside [2] = '{0, 0};
+  int     split_band_inside [2] = '{0, 0};
+
+  // one entry stepped with the given step and dead band, as the update table gives it
+  function automatic logic signed [31:0] split_update(int kind, longint metric, logic signed [31:0] value, int step,
+                                                      longint band, bit negative);
+    longint direction;
+    if (magnitude(metric) <= band)
+      return value;
+    direction = kind == 1 ? -sign_of(metric) : (kind == 2 && negative) ? -sign_of(metric) : sign_of(metric);
+    if (kind == 1)
+      return clamp_entry(longint'(value) + direction * step, 0, 65535);
+    return clamp_entry(longint'(value) + direction * step, -2048, 2047);
+  endfunction
+
+  // Find where the writes split the run. Entries are decided in order, offset then gain of phases 0 to 15, or
+  // the skews of track-and-holds 1 to 3. Entries from step_split on take the new step, and those from band_split
+  // on take the new dead band. The step was written first, so step_split can be no later than band_split.
+  function automatic void check_split(int slot, bit inner_run, bit gain_run, bit negative, longint s1 [16],
+                                      longint s2 [16], longint skew_metrics [4], logic signed [31:0] run_start [ENTRIES],
+                                      logic signed [31:0] run_end [ENTRIES], inout logic signed [31:0] expected [ENTRIES]);
+    int     order [32];
+    int     kinds [32];
+    longint metrics [32];
+    int     count, run, step_low, step_high, band_low, band_high;
+    bit     found, all_old, all_new, band_all_old, band_all_new;
+    string  label;
+    count = 0;
+    if (inner_run) begin
+      for (int p = 0; p < 16; p++) begin
+        order[count] = p;
+        kinds[count] = 0;
+        metrics[count] = s1[p];
+        count++;
+        if (gain_run) begin
+          order[count] = 16 + p;
+          kinds[count] = 1;
+          metrics[count] = s2[p] - s2[0];
+          count++;
+        end
+      end
+    end else begin
+      for (int t = 1; t < 4; t++) begin
+        order[count] = 32 + t;
+        kinds[count] = 2;
+        metrics[count] = skew_metrics[t];
+        count++;
+      end
+    end
+    run = inner_run ? 0 : 1;
+    label = inner_run ? "inner" : "outer";
+
+    // try every pair of split points
+    found = 1'b0;
+    step_low = count + 1;
+    step_high = -1;
+    band_low = count + 1;
+    band_high = -1;
+    all_old = 1'b0;
+    all_new = 1'b0;
+    band_all_old = 1'b0;
+    band_all_new = 1'b0;
+    for (int step_split = 0; step_split <= count; step_split++)
+      for (int band_split = step_split; band_split <= count; band_split++) begin
+        bit fits;
+        fits = 1'b1;
+        for (int j = 0; j < count && fits; j++) begin
+          int step;
+          longint band;
+          step = j >= step_split ? split_new_step[kinds[j]] : split_old_step[kinds[j]];
+          band = (kinds[j] == split_band && j >= band_split) ? split_new_band[kinds[j]] : split_old_band[kinds[j]];
+          if (split_update(kinds[j], metrics[j], run_start[order[j]], step, band, negative) != run_end[order[j]])
+            fits = 1'b0;
+        end
+        if (!fits)
+          continue;
+        found = 1'b1;
+        if (step_split < step_low) step_low = step_split;
+        if (step_split > step_high) step_high = step_split;
+        if (band_split < band_low) band_low = band_split;
+        if (band_split > band_high) band_high = band_split;
+        if (step_split == count) all_old = 1'b1;
+        if (step_split == 0) all_new = 1'b1;
+        if (band_split == count) band_all_old = 1'b1;
+        if (band_split == 0) band_all_new = 1'b1;
+      end
+
+    split_runs[run]++;
+    if (!found) begin
+      fail($sformatf("R3-5: the %s run on slot %0d after STEP and a dead band were written while busy fits no split of old and new values",
+                     label, slot));
+      for (int j = 0; j < count; j++)
+        $display("       entry %0d: metric %0d, %0d to %0d", order[j], metrics[j], run_start[order[j]], run_end[order[j]]);
+    end else begin
+      if (!all_old && !all_new) split_step_inside[run]++;
+      if (!band_all_old && !band_all_new) split_band_inside[run]++;
+      $display("R3-5: %s run on slot %0d: new step from decision %0d to %0d, new dead band from decision %0d to %0d, of %0d",
+               label, slot, step_low, step_high, band_low, band_high, count);
+    end
+    for (int j = 0; j < count; j++)
+      expected[order[j]] = run_end[order[j]];
+  endfunction
 
   function automatic void controller_model_reset();
     loop_p = 4;
@@ -2647,6 +2957,7 @@ module ical_tb;
     longint gap_total, gaps_before;
     longint skew_metrics [4];
     longint metric;
+    logic signed [31:0] run_start [ENTRIES];
     bit seen, was_busy, clean, even, idle, inner_run, gain_run, outer_step, frozen_inner, frozen_outer;
     int busy_edges, slot, closing_generation, record_generation;
     string action;
@@ -2710,6 +3021,7 @@ module ical_tb;
 
     // expected run
     for (int i = 0; i < ENTRIES; i++) expected[i] = bank_active[i];
+    run_start = expected;
     outer_step = 1'b0;
     if (idle) begin
       action = "idle";
@@ -2794,6 +3106,8 @@ module ical_tb;
     if (status[1] !== model_outer)
       fail($sformatf("STATUS.OUTER %b after the %s epoch in slot %0d, the model is in the %s phase", status[1], action,
                      slot, model_outer ? "outer" : "inner"));
+    if (split_on && (inner_run || (outer_step && !frozen_outer)))
+      check_split(slot, inner_run, gain_run, loop_control[2], s1, s2, skew_metrics, run_start, entries, expected);
     runs_checked++;
     for (int i = 0; i < ENTRIES; i++)
       if (entries[i] != expected[i]) begin
@@ -2828,7 +3142,7 @@ module ical_tb;
     noise_amplitude = 1000;
     start_run();
     read_info();
-    write_ok(REG_WINDOW, 32'd16);
+    write_window(16);
     offset_step = 2;
     set_loop_registers(32'h0000_0104, 32'h0001_0100 | offset_step, 0);
     measure_latency();
@@ -2883,7 +3197,7 @@ module ical_tb;
       logic [1:0] shadow_response, swap_response;
       bit seen, busy_seen;
       int guard;
-      wait_epoch_change(epoch, 6000, epoch, seen);
+      wait_epoch_change(epoch, close_wait_edges, epoch, seen);
       busy_seen = 1'b0;
       guard = 0;
       switch_new_set = -1;
@@ -2921,7 +3235,7 @@ module ical_tb;
       end else begin
         switch_pending = 1'b0;
       end
-      wait_epoch_change(epoch, 6000, epoch, seen);
+      wait_epoch_change(epoch, close_wait_edges, epoch, seen);
       wait_edges(600);
       read_status(status);
       if (status[0] || int'(status[31:16]) != generation)
@@ -2935,7 +3249,7 @@ module ical_tb;
       int guard;
       set_control(0);
       write_ok(REG_STAT_SELECT, 32'h0000_0013);
-      wait_epoch_change(epoch, 6000, epoch, seen);
+      wait_epoch_change(epoch, close_wait_edges, epoch, seen);
       switch_new_set = -1;
       switch_low = edge_total - 300;
       switch_high = NEVER;
@@ -2945,8 +3259,9 @@ module ical_tb;
       wait_edges(6);
       release_axi_reset();
       read_first_after_reset(REG_WINDOW, data, "AXI");
-      if (data !== 32'd16)
-        fail($sformatf("WINDOW read after an AXI reset during a controller run gave %0d, expected 16", data));
+      if (data !== window_rotations)
+        fail($sformatf("WINDOW read after an AXI reset during a controller run gave %0d, expected %0d", data,
+                       window_rotations));
       read_expect(REG_STAT_SELECT, 32'h13, "(after an AXI reset during a controller run)");
       guard = 0;
       do begin
@@ -2967,6 +3282,89 @@ module ical_tb;
     drain_checks();
   endtask
 
+  // R3-5: STEP and a dead band written while the controller is busy, in inner runs and outer steps
+  task automatic test_busy_write();
+    localparam logic [31:0] STEP_OLD = 32'h0003_0201;
+    localparam logic [31:0] STEP_NEW = 32'h000B_0705;
+    logic signed [31:0] entries [ENTRIES];
+    logic [31:0] status;
+    int epoch, target, delay;
+    bit swapped, busy_first, busy_last, inner;
+
+    // Input cycles after the epoch boundary at which the writes start. A run starts about 37 cycles after the
+    // boundary, and the writes take effect some 20 and 32 cycles after this point. The inner delays land them
+    // among the 32 decisions of an inner run, and the outer ones between the three skew decisions, which lie
+    // five cycles apart about 130 cycles after the boundary.
+    int inner_delays [3] = '{90, 150, 200};
+    int outer_delays [3] = '{102, 107, 115};
+    stim_kind = STIM_RANDOM;
+    start_run();
+    read_info();
+    measure_latency();
+    write_window(16);
+    set_loop_registers(32'h0000_0101, STEP_OLD, 0);
+    split_old_step = '{1, 2, 3};
+    split_new_step = '{5, 7, 11};
+    split_old_band = '{0, 0, 0};
+    split_new_band = '{64'hFFFF_FFFF, 64'hFFFF_FFFF <<< 16, 64'hFFFF_FFFF <<< 16};
+    split_runs = '{0, 0};
+    split_step_inside = '{0, 0};
+    split_band_inside = '{0, 0};
+
+    // closes 2, 5 and 8 are outer steps and closes 3, 6 and 9 inner runs with even epochs
+    epoch = 0;
+    for (int close = 0; close < 10; close++) begin
+      inner = close % 3 == 0;
+      if (close >= 2 && close % 3 != 1) begin
+        delay = inner ? inner_delays[(close - 3) / 3] : outer_delays[(close - 2) / 3];
+        split_band = inner ? 0 : 2;
+        target = (close + 1) * 256 * window_rotations + delay;
+        while (hist_n[edge_total & RING_MASK] < target)
+          @(negedge clk);
+
+        // both writes lie between two reads that see the controller busy
+        read_status(status);
+        busy_first = status[0];
+        write_ok(REG_STEP, STEP_NEW);
+        write_ok(inner ? REG_DEADBAND_OFFSET : REG_DEADBAND_SKEW, 32'hFFFF_FFFF);
+        read_status(status);
+        busy_last = status[0];
+        $display("loop_busy_write: close %0d, writes from input cycle %0d of the epoch, BUSY %b before and %b after", close,
+                 delay, busy_first, busy_last);
+        if (busy_first && busy_last)
+          split_on = 1'b1;
+        else
+          fail($sformatf("close %0d: the writes of STEP and a dead band did not fall within STATUS.BUSY", close));
+      end
+      follow_epoch(epoch, epoch, swapped, entries, status);
+      split_on = 1'b0;
+      $display("loop_busy_write: close %0d %s, offsets %0d %0d gains %0d %0d skews %0d %0d %0d", close, last_action,
+               entries[0], entries[15], entries[17], entries[31], entries[33], entries[34], entries[35]);
+
+      // put the old values back while the controller is idle
+      if (close >= 2 && close % 3 != 1) begin
+        write_ok(REG_STEP, STEP_OLD);
+        write_ok(inner ? REG_DEADBAND_OFFSET : REG_DEADBAND_SKEW, 32'h0);
+      end
+    end
+    $display("loop_busy_write: %0d inner and %0d outer runs checked, step split inside %0d and %0d, dead band split inside %0d and %0d",
+             split_runs[0], split_runs[1], split_step_inside[0], split_step_inside[1], split_band_inside[0],
+             split_band_inside[1]);
+
+    // a run that every write missed proves nothing, so each register must have split an inner and an outer run
+    if (split_runs[0] != 3 || split_runs[1] != 3)
+      fail($sformatf("R3-5: %0d inner and %0d outer runs checked, expected 3 of each", split_runs[0], split_runs[1]));
+    for (int run = 0; run < 2; run++) begin
+      string run_label, register_label;
+      run_label = run == 0 ? "inner" : "outer";
+      register_label = split_step_inside[run] == 0 ? "STEP" : "dead band";
+      if (split_step_inside[run] == 0 || split_band_inside[run] == 0)
+        fail($sformatf("R3-5: no %s run was split inside by the %s write, so the delays no longer reach its decisions",
+                       run_label, register_label));
+    end
+    drain_checks();
+  endtask
+
   // Sub-ADC 0 reads 8% high and the other 15 are matched: gain 0 holds and the others climb to it
   task automatic gain_reference_run();
     logic signed [31:0] entries [ENTRIES];
@@ -2984,7 +3382,7 @@ module ical_tb;
     wait_edges(8);
     release_core_reset();
     wait_edges(4);
-    write_ok(REG_WINDOW, 32'd16);
+    write_window(16);
     step = 255;
     set_loop_registers(32'h0000_010F, 32'h0001_0001 | (step << 8), 32'h2);
     target = 1.08 * 16384.0;
@@ -3043,7 +3441,7 @@ module ical_tb;
     start_run();
     read_info();
     measure_latency();
-    write_ok(REG_WINDOW, 32'd16);
+    write_window(16);
     set_loop_registers(32'h0000_0302, 32'h0003_0402, 0);
     set_deadbands(0, 0, 32'hFFFF_FFFF);
     epoch = 0;
@@ -3065,7 +3463,7 @@ module ical_tb;
         // Discard the first block of epoch 11 while the controller reads the records of
         // epoch 10. The stall it leaves must not change the even verdict of epoch 10.
         10:
-          inject_gap_at_cycle(epoch_seen_cycle / 256 * 256 + 16 * 256 + 16);
+          inject_gap_at_cycle(epoch_seen_cycle / 256 * 256 + window_rotations * 256 + 16);
         11:
           if (bank_active[16 + noise_gain_phase] >= gains_before[noise_gain_phase])
             fail("the gain of the high-gain phase did not fall in even inner epochs");
@@ -3106,14 +3504,17 @@ module ical_tb;
     logic signed [31:0] entries [ENTRIES];
     logic [31:0] status;
     int epoch, step;
+    longint start_edge, cycle_limit;
     bit swapped;
     for (int t = 0; t < 4; t++) hold_delay[t] = 0.0;
     hold_delay[late_hold] = real'(steps_late * step_size) / 32768.0;
-    write_ok(REG_WINDOW, 32'(window));
-    close_wait_edges = 6000 + 256 * (window - 16);
+    write_window(window);
     set_loop_registers(schedule, {8'd0, 8'(step_size), 16'h0101}, control);
     epoch = 0;
     step = 0;
+    start_edge = edge_total;
+    cycle_limit = longint'(outer_steps + 1) * longint'((schedule & 15) + ((schedule >> 8) & 15) + 2) * 256 *
+                  window_rotations;
     while (step < outer_steps) begin
       follow_epoch(epoch, epoch, swapped, entries, status);
       for (int i = 0; i < 32; i++)
@@ -3127,8 +3528,8 @@ module ical_tb;
       end else if (swapped) begin
         fail("a swap happened outside an outer step");
       end
-      if (edge_total - part_start_edge > 3_000_000) begin
-        fail("too few outer steps");
+      if (edge_total - start_edge > cycle_limit) begin
+        fail($sformatf("%0d of %0d outer steps in %0d cycles", step, outer_steps, cycle_limit));
         return;
       end
     end
@@ -3292,6 +3693,8 @@ module ical_tb;
 
       errors_before = errors;
       skew_experiment(control, schedule, 2, 3, step_size, outer_steps, window, skews);
+      if (name == "loop_skew_noise")
+        read_expect(REG_WINDOW, window_min(), "(R3-2, written as 16)");
       if (pass == 0)
         negative = skews;
       positive = skews;
@@ -3321,9 +3724,9 @@ module ical_tb;
         else
           $display("%s: phase sets%s of %0d outside the bounds", name, failed_sets, passes);
       "loop_skew_noise", "loop_skew_window": begin
-        check_skews_near_null(window == 16 ? "" : $sformatf(" at a window of %0d rotations", window), 2, 5, skews);
-        $display("%s: window %0d rotations, skews checked within one step of 0 0 3 0 from outer step 3 to 6, final %0d %0d %0d %0d",
-                 name, window, skews[5][0], skews[5][1], skews[5][2], skews[5][3]);
+        check_skews_near_null($sformatf(" at a window written as %0d rotations", window), 2, 5, skews);
+        $display("%s: window written as %0d and stored as %0d rotations, skews checked within one step of 0 0 3 0 from outer step 3 to 6, final %0d %0d %0d %0d",
+                 name, window, window_rotations, skews[5][0], skews[5][1], skews[5][2], skews[5][3]);
       end
       "loop_polarity": begin
         null_steps = skew_null(0.37, 3);
@@ -3371,8 +3774,8 @@ module ical_tb;
     hold_pattern = '{100, 300, 200, 400};
     stim_kind = STIM_PATTERN;
 
-    // predict the metrics of one clean 16-rotation epoch, every output being 16 times its input
-    samples = 4 * 16 * est_slots * 16;
+    // predict the metrics of one clean epoch of the shortest window, every output being 16 times its input
+    samples = 4 * 16 * est_slots * window_min();
     total = 0;
     for (int a = 0; a < 4; a++) begin
       gaps[a] = samples * 256 * hold_pattern[a] * hold_pattern[(a + 1) % 4];
@@ -3434,12 +3837,15 @@ module ical_tb;
   // cycles allowed to each part
   function automatic longint part_edges(string part);
     case (part)
-      "stats_ring": return 200_000;
-      "loop_offset", "loop_schedule", "loop_schedule_swap": return 120_000;
-      "loop_skew_noise", "loop_polarity", "loop_polarity_negative": return 450_000;
-      "loop_skew_window": return 1_800_000;
-      "loop_skew_deadband": return 60_000;
-      "loop_skew_tones", "loop_polarity_third", "loop_polarity_third_noise": return 1_300_000;
+      "stats_ring": return 700_000;
+      "loop_offset": return 600_000;
+      "loop_schedule", "loop_schedule_swap": return 500_000;
+      "loop_polarity", "loop_polarity_negative": return 1_800_000;
+      "loop_skew_noise", "loop_skew_window": return 1_800_000;
+      "loop_skew_deadband": return 200_000;
+      "loop_busy_write": return 250_000;
+      "loop_skew_tones", "loop_polarity_third", "loop_polarity_third_noise": return 5_000_000;
+      "full_scale": return 60_000;
       default: return 40_000;
     endcase
   endfunction
@@ -3456,6 +3862,7 @@ module ical_tb;
       "loop_offset": fork test_loop_offset(); join
       "loop_schedule", "loop_schedule_swap": fork test_loop_schedule(part == "loop_schedule_swap"); join
       "loop_skew_deadband": fork test_skew_deadband(); join
+      "loop_busy_write": fork test_busy_write(); join
       "loop_skew_noise", "loop_skew_window", "loop_skew_tones", "loop_polarity", "loop_polarity_negative",
       "loop_polarity_third", "loop_polarity_third_noise":
         fork test_skew(part); join
@@ -3537,9 +3944,9 @@ module ical_tb;
 
     // signed-off runs made of several parts, each from a fresh start
     case (test_name)
-      "loop_offset":         parts = '{"loop_offset", "loop_skew_deadband"};
+      "loop_offset":         parts = '{"loop_offset", "loop_skew_deadband", "loop_busy_write"};
       "loop_schedule":       parts = '{"loop_schedule", "loop_schedule_swap"};
-      "loop_skew":           parts = '{"loop_skew_window", "loop_skew_tones"};
+      "loop_skew":           parts = '{"loop_skew_noise", "loop_skew_tones"};
       "loop_polarity_third": parts = '{"loop_polarity_third", "loop_polarity_third_noise"};
       default:               parts = '{test_name};
     endcase
