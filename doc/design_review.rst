@@ -10,10 +10,10 @@ specification now states it, and the test or run that covers it. Testbench
 runs are named by their ``+test=`` value, model tests by their file under
 ``model/tests``, and flow runs by their record in ``runs/``. Some signed-off
 runs hold several parts in turn, and each part also runs alone under its own
-name: ``loop_offset`` holds ``loop_skew_deadband``, ``loop_schedule`` holds
-``loop_schedule_swap``, ``loop_skew`` holds ``loop_skew_window`` and
-``loop_skew_tones``, and ``loop_polarity_third`` holds
-``loop_polarity_third_noise``.
+name: ``loop_offset`` holds ``loop_skew_deadband`` and ``loop_busy_write``,
+``loop_schedule`` holds ``loop_schedule_swap``, ``loop_skew`` holds
+``loop_skew_noise`` and ``loop_skew_tones``, and ``loop_polarity_third``
+holds ``loop_polarity_third_noise``.
 
 .. list-table::
    :header-rows: 1
@@ -57,9 +57,9 @@ name: ``loop_offset`` holds ``loop_skew_deadband``, ``loop_schedule`` holds
      - Medium
      - A swap during an epoch makes it unclean and restarts the count; the
        outer loop steps once per N clean epochs.
-     - ``loop_skew_window`` and ``loop_skew_tones`` runs, model DR-5
-       tests at two and four slots, and ``loop_skew_noise`` at the
-       shortest window (see R3-2). Three fixed tones once held the loop
+     - ``loop_skew_noise`` (at the shortest window, see R3-2) and
+       ``loop_skew_tones`` runs, model DR-5 tests at two and four
+       slots. Three fixed tones once held the loop
        two steps off, which the gap-total metric fixed (R3-1).
    * - DR-6
      - The outer loop starves while the inner loop keeps moving.
@@ -78,7 +78,8 @@ name: ``loop_offset`` holds ``loop_skew_deadband``, ``loop_schedule`` holds
      - Medium
      - 51-bit S2 and 52-bit R, saturating.
      - Model test of the full 2^20-sample window; ``full_scale`` run at the
-       16-rotation window (the full window is too long for simulation)
+       shortest window of 64 rotations (the full window is too long for
+       simulation)
    * - DR-9
      - A plain two-stage synchronizer keeps BVALID high for up to 3.6 ns of
        AXI reset.
@@ -377,8 +378,8 @@ simulation of the controller against the model.
        (64 rotations at 2 slots). There 33 of 36 random eight-tone sets
        held within one step in the reference model and three reached two
        steps, which stays a listed limit.
-     - ``loop_skew_noise`` (writes 16 rotations) and ``loop_skew_window``
-       runs, model DR-5 tests at two slots with 16 and 64 rotations, and
+     - ``loop_skew_noise`` run (writes 16 rotations, stored as 64, and
+       passes), model DR-5 tests at two slots with 16 and 64 rotations, and
        a model run of a tone set that reaches two steps (expected to
        fail)
    * - R3-3
@@ -408,4 +409,8 @@ simulation of the controller against the model.
        set splits the run, and every entry moves by 0, the old step or
        the new step, with a decision that agrees with the old or the new
        dead band, the old values never following the new ones.
-     - Model test of every split point of an inner and an outer run.
+     - Model test of every split point of an inner and an outer run;
+       ``loop_busy_write`` writes a step size and a dead band during three
+       inner runs and three outer steps and checks the split. Its outer
+       steps cannot see a dead band taken too early when the three metrics
+       share a sign (``runs/bench-mutants.rst``).

@@ -414,7 +414,7 @@ estimator, about 12 cycles after that sample's lookup. A software swap in
 those 12 cycles leaves the epoch counted as clean although its first
 samples used the old set. The controller's own swaps come later in the
 epoch than that, so only software can cause it, and the error is at most
-12 cycles of a window of at least 4096.
+12 cycles of a window of at least 16,384 cycles at 2 slots.
 
 The updates are as follows. ``sign(0)`` is 0.
 
