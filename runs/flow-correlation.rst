@@ -103,8 +103,8 @@ Cause of the gap
 
 The router's extraction reads about 15% more wire capacitance than the
 open extractor that sign-off runs, but that is the smaller part of the
-gap. The hook that aims every step at sign-off (``set_signoff_aim`` with
-a late-data share of 1.04 and crosstalk counted) is the larger one. On
+gap. The hook that aims every step at sign-off (``signoff_aim``, which
+slows late data by 4% and counts crosstalk) is the larger one. On
 the ECO layout of ``daacea3`` the router read these worst slacks:
 
 .. list-table::
@@ -140,7 +140,7 @@ the worst path (51.9 ps in the router, 48.2 ps in sign-off, at the same
 load and slew). Two further faults made the routed repairs blind:
 
 - The ECO's extraction was never written and read back, so the timer kept
-  estimates from the placement (``EST-0328``) for all its repairs.
+  estimates from the placement for all its repairs.
 - The route stage's report after detailed routing showed the global-route
   estimates for the same reason, and its routed repair (the
   ``route_repair`` hook) extracts with the router's own engine in each
@@ -163,14 +163,15 @@ platform's ``setRC.tcl``, exactly as the views stage and sign-off do
   margin. The second, after the port buffers, keeps the 15% slew and 10%
   load margins, because the new buffers' wires are only estimated. The
   stages before routing keep both margins.
-- With ``scan_en`` held at 0 by the constraints, the timer gives the
-  enable tree no slew, and sign-off read 0.379 ns at eight SE pins at SS
+- With ``scan_en`` held at 0 by the constraints, the router's timer gives
+  the enable tree no slew, and sign-off read 0.379 ns at eight SE pins at SS
   (limit 0.32 ns). The ECO lifts the case for each slew repair, which
   then finds those pins and mends them with one buffer.
 - The routed repair after detailed routing is dropped, and the ECO is the
   one repair on the routed layout. On the final layout of the current RTL
-  the open timer read +64.0 ps setup at SS and +4.3 ps hold at FF, so no
-  routed repair was due.
+  the router read +64.0 ps setup at SS and +4.3 ps hold at FF on the open
+  extractor's SPEF, so no routed repair was due, and the ECO's 5 ps hold
+  margin took the rest.
 
 Sign-off reads the worst load at 5.6 fF against a limit of 23.04 fF, so
 its figures do not need the 10% load margin, which was left in place
@@ -311,6 +312,9 @@ margin, took the worst of them from +4.3 to +8.5 ps.
 
 Not run and open
 ----------------
+
+The project's scan flush (``make scan-check`` on the ECO's DEF) passed
+through all 16 chains.
 
 - No whole sign-off was run. Routing, DRC, LVS, antenna, equivalence,
   gate-level simulation and IR drop were not checked on the new layout.
