@@ -310,14 +310,27 @@ at FF are scan shifts from one flop's QN to the next flop's SI in the same
 chain, with no logic between. The ECO's hold repair, with its 5 ps
 margin, took the worst of them from +4.3 to +8.5 ps.
 
+Rebuild and project checks
+--------------------------
+
+After main was merged at ``371717e``, ``make eco views`` was run once on
+the kept synthesis and once from an empty build folder, synthesis
+included. Both gave the ECO DEF of the measured run bit for bit (its
+SHA-256 begins ``311f017a``), and the placed DEF equalled main's build.
+``make signoff-checks`` then passed on that layout: the slice and
+floorplan checks, the scan flush through all 16 chains, the unknowns
+check, the Vt share, the reset check, and the proof of the final netlist
+against the RTL (``equiv-final``, equivalent in 20 s).
+
 Not run and open
 ----------------
 
-The project's scan flush (``make scan-check`` on the ECO's DEF) passed
-through all 16 chains.
-
-- No whole sign-off was run. Routing, DRC, LVS, antenna, equivalence,
-  gate-level simulation and IR drop were not checked on the new layout.
+- No whole sign-off was run. Sign-off's routing, DRC, LVS, antenna,
+  equivalence, gate-level simulation and IR drop checks were not run on
+  the new layout.
+- The built timing models differ from the committed ones in ``views/``,
+  as main's build of the current RTL does too, so sign-off's rebuilt
+  check needs ``make handoff`` before a whole run.
 - The stages before routing still time estimates with the sign-off aim,
   which reads hold at FF about 8 ps below the plain timer on the same
   wires, on top of their 10 ps margin. They add 7,794 setup cells at
