@@ -183,8 +183,9 @@ Agreement with sign-off
 -----------------------
 
 ``corr-timing`` is ``signoff run signoff/ical.toml --only timing,power``
-on this branch's layout. Each row below is the worst slack of one session
-on the same layout, in ps:
+on this branch's layout. Each row below is the worst slack of one session,
+in ps. The first row times the final layout that the ECO starts from, the
+last one main's ECO layout, and the others this branch's ECO layout.
 
 .. list-table::
    :header-rows: 1
@@ -212,8 +213,9 @@ Before and after
 ----------------
 
 ``corr-before`` is the same sign-off run (``--out build/signoff/before``)
-on main's build of commit ``459fcb3``, copied into this worktree. Both were run with ``--only
-timing,power``, and the Vt share comes from ``make vt-check``.
+on main's build of commit ``459fcb3``, copied into this worktree. Both ran
+with ``--only timing,power``, and the Vt share comes from
+``make vt-check``.
 
 .. list-table::
    :header-rows: 1
