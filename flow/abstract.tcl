@@ -45,9 +45,6 @@ puts -nonewline $out [join $kept \n]
 close $out
 puts "abstract: freed [join $chip_layers {, }], [expr {[llength $lines] + 1 - [llength $kept]}] lines removed"
 
-# Write the netlist and constraints
+# Write the netlist
 write_verilog $views/ical.v
-foreach sdc {constraints/ical_func.sdc constraints/ical_shift.sdc} {
-  file copy -force $sdc $views
-}
-puts "abstract: wrote the abstract, netlist and constraints into $views"
+puts "abstract: wrote the abstract and netlist into $views"

@@ -57,11 +57,13 @@ $(BACKEND_DIR)/views/ical.lef: $(BACKEND_DIR)/views.stamp $(BACKEND_DIR)/eco.odb
 	@rm -rf $(BACKEND_DIR)/views
 	@mkdir -p $(BACKEND_DIR)/views
 	$(PNR) -exit flow/abstract.tcl 2>&1 | tee $(BACKEND_DIR)/abstract.log
+	cp $(BACKEND_DIR)/eco.gds $(BACKEND_DIR)/views/ical.gds
 	for corner in slow fast; do \
 	  ICAL_CORNER=$$corner $(OPENROAD) -no_splash -threads $(PNR_THREADS) -exit flow/views.tcl 2>&1 | tee $(BACKEND_DIR)/views_$$corner.log; \
 	done
 	test -s $(BACKEND_DIR)/views/ical_slow.lib
 	test -s $(BACKEND_DIR)/views/ical_fast.lib
+	test -s $(BACKEND_DIR)/views/ical.gds
 	test -s $@
 
 cts: $(BACKEND_DIR)/cts.odb
