@@ -54,8 +54,8 @@ $(BACKEND_DIR)/eco.odb: $(BACKEND_DIR)/eco.stamp $(BACKEND_DIR)/final.odb
 # sign-off runs, because the router's own extraction reads about 15% more
 # capacitance and would put its port arcs apart from sign-off's timing.
 $(BACKEND_DIR)/views/ical.lef: $(BACKEND_DIR)/views.stamp $(BACKEND_DIR)/eco.odb
-	@rm -rf $(BACKEND_DIR)/views
-	@mkdir -p $(BACKEND_DIR)/views
+	@rm -rf $(BACKEND_DIR)/views $(BACKEND_DIR)/views_report
+	@mkdir -p $(BACKEND_DIR)/views $(BACKEND_DIR)/views_report
 	$(PNR) -exit flow/abstract.tcl 2>&1 | tee $(BACKEND_DIR)/abstract.log
 	cp $(BACKEND_DIR)/eco.gds $(BACKEND_DIR)/views/ical.gds
 	for corner in slow fast; do \
@@ -66,8 +66,25 @@ $(BACKEND_DIR)/views/ical.lef: $(BACKEND_DIR)/views.stamp $(BACKEND_DIR)/eco.odb
 	test -s $(BACKEND_DIR)/views/ical.gds
 	test -s $@
 
+# Hand-off constraints, one SDC a mode, and the slack tables of each mode
+# and corner that views-check expects
+VIEW_MODES := func shift
+VIEW_SDCS := $(foreach mode,$(VIEW_MODES),$(BACKEND_DIR)/views/ical_$(mode).sdc)
+VIEW_TABLES := $(foreach mode,$(VIEW_MODES),$(foreach corner,slow fast,$(BACKEND_DIR)/views_report/$(mode)_$(corner).tsv))
+
+$(eval $(call content_stamp,$(BACKEND_DIR)/views_sdc.stamp,flow/views_sdc.tcl scripts/slack_table.tcl $(BACKEND_COMMON),$(FLOW_SETTINGS) $(BACKEND_DIR)))
+
+$(VIEW_SDCS): $(BACKEND_DIR)/views/ical_%.sdc: $(BACKEND_DIR)/views_sdc.stamp $(BACKEND_DIR)/views/ical.lef
+	ICAL_MODE=$* ICAL_CORNERS="slow fast" $(OPENROAD) -no_splash -threads $(PNR_THREADS) -exit flow/views_sdc.tcl 2>&1 | tee $(BACKEND_DIR)/views_sdc_$*.log
+	test -s $@
+
+$(VIEW_TABLES): $(BACKEND_DIR)/views_report/%.tsv: $(BACKEND_DIR)/views_sdc.stamp $(BACKEND_DIR)/views/ical.lef
+	ICAL_MODE=$(word 1,$(subst _, ,$*)) ICAL_CORNERS=$(word 2,$(subst _, ,$*)) \
+	  $(OPENROAD) -no_splash -threads $(PNR_THREADS) -exit flow/views_sdc.tcl 2>&1 | tee $(BACKEND_DIR)/views_report/$*.log
+	test -s $@
+
 cts: $(BACKEND_DIR)/cts.odb
 route: $(BACKEND_DIR)/route.odb
 final: $(BACKEND_DIR)/final.odb
 eco: $(BACKEND_DIR)/eco.odb
-views: $(BACKEND_DIR)/views/ical.lef
+views: $(BACKEND_DIR)/views/ical.lef $(VIEW_SDCS) $(VIEW_TABLES)

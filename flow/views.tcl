@@ -31,15 +31,17 @@ read_liberty $lib_dir/$::sram_master.lib
 # Read the constraints without the input drivers
 # The timing model would otherwise count the driving cell into every arc.
 set ::clock_tree_built 1
+file mkdir $::build/views_report
 foreach sdc $::sdc_files {
   set name [file rootname [file tail $sdc]]
   set in [open $sdc]
   set text [read $in]
   close $in
-  set out [open $views/${name}_views.sdc w]
+  set model_sdc $::build/views_report/${name}_model_$corner.sdc
+  set out [open $model_sdc w]
   puts $out [join [lsearch -all -inline -not -regexp [split $text \n] {^\s*set_driving_cell\M}] \n]
   close $out
-  read_sdc $views/${name}_views.sdc
+  read_sdc $model_sdc
 }
 set_propagated_clock [all_clocks]
 
