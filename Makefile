@@ -108,11 +108,21 @@ signoff-checks:
 # The LEF and both timing models are committed for integration, and
 # sign-off's rebuilt check compares them with the ones just built.
 HANDOFF_VIEWS := ical.lef ical_slow.lib ical_fast.lib
-.PHONY: handoff
+.PHONY: handoff views-check
 
-handoff: views
+handoff: views views-check
 	mkdir -p views
 	for view in $(HANDOFF_VIEWS); do cp build/$(TOP)/views/$$view views/$$view; done
+
+# Read-back of the hand-off SDC in a clean timer session, against sign-off's
+# report where it is of the same layout and always against the views report
+SIGNOFF_REPORT ?= build/signoff/$(TOP)/report.json
+VIEWS_CHECK_FLAGS ?=
+
+views-check: views
+	python3 scripts/check_views.py --views build/$(TOP)/views --tables build/$(TOP)/views_report \
+	  --out build/$(TOP)/views_check --signoff $(SIGNOFF_REPORT) \
+	  --layout build/$(TOP)/eco.def $(FUNC_SDC) $(SHIFT_SDC) --jobs $(TOOL_THREADS) $(VIEWS_CHECK_FLAGS)
 
 # Checks beyond sign-off
 .PHONY: checks vt-check reset-check
