@@ -61,6 +61,10 @@ set in [open $views/ical_$corner.lib]
 set text [read $in]
 close $in
 set out [open $views/ical_$corner.lib w]
-puts -nonewline $out "/* ical timing model, $tag corner, written by make views (flow/views.tcl) from the routed DEF */\n$text"
+set title [join [list \
+  "/* ical timing model, $tag corner, written by make views (flow/views.tcl) from the routed DEF." \
+  "   Paths through the SRAMs ($::sram_master) rest on a typical-only view of the SRAM," \
+  "   derated to cover the slow and fast corners, and are estimates. */"] \n]
+puts -nonewline $out "$title\n$text"
 close $out
 puts "views: wrote $corner views into $views"
