@@ -11,8 +11,9 @@ Views
 -----
 
 Build the layout and the views with ``make signoff`` or ``make views``.
-The LEF and both timing models are also committed, and the sign-off's
-rebuilt check compares them with the ones just built.
+Everything that you receive is written into ``build/ical/views``. The LEF
+and both timing models are also committed in ``views/``, and the
+sign-off's rebuilt check compares them with the ones just built.
 
 .. list-table::
    :header-rows: 1
@@ -31,7 +32,7 @@ rebuilt check compares them with the ones just built.
      - ``views/ical_fast.lib``
      - FF, written in a session of its own
    * - Layout
-     - ``build/ical/eco.gds``
+     - ``build/ical/views/ical.gds``
      - the ECO stage's GDS, with the cells merged
    * - Netlist
      - ``build/ical/views/ical.v``
@@ -40,8 +41,8 @@ rebuilt check compares them with the ones just built.
      - ``build/ical/views/ical_slow.spef``, ``ical_fast.spef``
      - for flat timing of the chip
    * - Constraints
-     - ``constraints/ical_func.sdc``, ``constraints/ical_shift.sdc``
-     - the block's own modes
+     - ``build/ical/views/ical_func.sdc``, ``ical_shift.sdc``
+     - the block's own modes, written by the timer, with nothing sourced
 
 Each timing model is written with only its own corner loaded. With both
 loaded, the fast model would take the slow clock-to-output delays and hide
@@ -52,7 +53,33 @@ the smallest load, ``clk`` to ``ddc_data[0]`` rises in 317 ps in the slow
 model and 179 ps in the fast one, the clock tree included. The models are
 written from the block's constraints without the input driving cells, so
 the chip's own drivers are not counted twice. Paths through the SRAMs rest
-on their typical-only view and are estimates.
+on a typical-only view of the SRAM, derated to cover the slow and fast
+corners, and are estimates. The header of each timing model says so too.
+
+The constraints in ``constraints/`` take their port budgets from a
+procedure of the sign-off installation, which your timer will not have.
+The hand-off SDC of each mode is therefore written by the timer once those
+constraints are read on the routed layout, with the clock tree built and
+the wires read. Every port delay is then a number with a reference pin,
+the clock pin of the register nearest the mean clock arrival at SS and at
+FF together, so one file serves both corners. To time the block alone,
+read the mode's SDC with the netlist and the SPEF and Liberty of one
+corner, and time with on-chip variation and with recovery and removal
+checks.
+
+``make views-check`` does exactly that for each mode at SS and at FF in a
+clean OpenSTA session. It fails on a new warning, on a change in
+``check_setup``, or where a worst or port slack differs by more than
+0.5 ps from the views report of ``make views``, or from the sign-off
+report of the same layout. The reference pin is chosen for both corners
+and the sign-off's for one, which puts port slacks up to 0.3 ps apart.
+
+In shift mode, OpenSTA passes no clock through a clock gate whose ``SE``
+is held at 1 with the kit's Liberty, so the 1,968 registers behind the
+five gates launch no timed path and 2,448 endpoints read as unconstrained,
+in the views report and the read-back alike. The sign-off times them from
+a copy of the Liberty without the gates' ``when`` condition. If your timer
+drops the gated clock too, time shift mode the same way.
 
 Placement and routing
 ---------------------
