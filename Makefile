@@ -3,7 +3,7 @@
 SHELL := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
 .DELETE_ON_ERROR:
-.PHONY: all synth equiv equiv-place early bench model vectors lock check signoff signoff-checks slots FORCE
+.PHONY: all synth equiv equiv-place equiv-final early bench model vectors lock check signoff signoff-checks slots FORCE
 
 all: synth
 
@@ -42,6 +42,8 @@ synth: $(SYNTH_NETLIST)
 equiv: $(EQUIV_PASS)
 
 equiv-place: $(PLACE_EQUIV_PASS)
+
+equiv-final: $(FINAL_EQUIV_PASS)
 
 SLOTS ?= 4 8
 slots: $(foreach count,$(SLOTS),build/syn/slots$(count)/$(TOP).counts)
@@ -102,6 +104,7 @@ signoff-checks:
 	$(MAKE) xprop-check || status=1; \
 	$(MAKE) vt-check || status=1; \
 	$(MAKE) reset-check || status=1; \
+	$(MAKE) equiv-final FINAL_LAYOUT=$(ROUTED_DEF) || status=1; \
 	exit $$status
 
 # Hand-off views
@@ -135,3 +138,24 @@ reset-check:
 	python3 scripts/check_resets.py
 
 checks: vt-check scan-check xprop-check reset-check
+
+# Figures for the documents
+# RUN names the whole sign-off run whose report is read, as runs/runs.csv
+# lists it. The chain list must be that of the layout the run judged.
+.PHONY: doc-figures
+SIGNOFF_REPORT ?= build/signoff/$(TOP)/report.json
+
+doc-figures:
+	@test -n "$(RUN)" || { echo "doc-figures: name the sign-off run, as in make doc-figures RUN=NAME"; exit 1; }
+	python3 scripts/doc_figures.py --report $(SIGNOFF_REPORT) --run $(RUN) \
+	  --chains build/$(TOP)/scan_chains.txt --out doc/figures_signoff.rst
+
+# Placement picture for the floorplan description
+# It draws the layout as it stands, so the slices must be those of the
+# same build.
+.PHONY: floorplan-picture
+PICTURE_DEF ?= build/$(TOP)/eco.def
+
+floorplan-picture:
+	@test -s $(PICTURE_DEF) || { echo "floorplan-picture: FAIL no $(PICTURE_DEF), build the layout first"; exit 1; }
+	$(PYTHON_EXE) scripts/floorplan_picture.py --def $(PICTURE_DEF) --slices build/$(TOP)/slices.txt --out doc/floorplan.png
