@@ -118,8 +118,8 @@ handoff: views views-check
 	for view in $(HANDOFF_VIEWS); do cp build/$(TOP)/views/$$view views/$$view; done
 
 # Read-back of the hand-off SDC in a clean timer session, against sign-off's
-# report where it is of the same layout and always against the views report
-SIGNOFF_REPORT ?= build/signoff/$(TOP)/report.json
+# report (SIGNOFF_REPORT) where it is of the same layout and always against
+# the views report
 VIEWS_CHECK_FLAGS ?=
 
 views-check: views
