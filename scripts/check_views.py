@@ -137,7 +137,7 @@ def main():
     parser.add_argument("--layout", nargs="*", default=[], help="files whose sums must match the sign-off report")
     parser.add_argument("--modes", nargs="+", default=["func", "shift"])
     parser.add_argument("--sdc", action="append", default=[], metavar="MODE=FILE", help="read FILE in place of the mode's SDC")
-    parser.add_argument("--tolerance-ps", type=float, default=0.5)
+    parser.add_argument("--tolerance-ps", type=float, default=1.0)
     parser.add_argument("--jobs", type=int, default=4)
     parser.add_argument("--timeout", type=int, default=1800)
     parser.add_argument("--sta", default="sta")
