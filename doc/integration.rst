@@ -69,17 +69,20 @@ checks.
 
 ``make views-check`` does exactly that for each mode at SS and at FF in a
 clean OpenSTA session. It fails on a new warning, on a change in
-``check_setup``, or where a worst or port slack differs by more than
-0.5 ps from the views report of ``make views``, or from the sign-off
-report of the same layout. The reference pin is chosen for both corners
-and the sign-off's for one, which puts port slacks up to 0.3 ps apart.
+``check_setup``, or where a worst or port slack differs by more than 1 ps
+from the views report of ``make views``, or a worst slack from the
+sign-off report of the same layout. The reference pin is chosen for both
+corners and the sign-off's for one, which has put port slacks up to
+0.6 ps apart.
 
 In shift mode, OpenSTA passes no clock through a clock gate whose ``SE``
 is held at 1 with the kit's Liberty, so the 1,968 registers behind the
 five gates launch no timed path and 2,448 endpoints read as unconstrained,
 in the views report and the read-back alike. The sign-off times them from
 a copy of the Liberty without the gates' ``when`` condition. If your timer
-drops the gated clock too, time shift mode the same way.
+drops the gated clock too, time shift mode the same way. The reference
+pin of shift mode is picked without those registers too, which moves the
+mean arrival that it stands for by about 0.6 ps from the sign-off's.
 
 Placement and routing
 ---------------------

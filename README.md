@@ -82,7 +82,9 @@ Closed:
 - The hand-off views: the LEF and both timing models are committed, the
   abstract leaves M8 and M9 to the chip, and the timing models are
   written on sign-off's extractor (`runs/views-handoff.rst`,
-  `doc/integration.rst`).
+  `doc/integration.rst`). Each mode's SDC is handed off as the timer
+  holds it, with no sourced file, and read back in a clean timer
+  (`runs/views-sdc.rst`).
 
 Open:
 
@@ -145,8 +147,9 @@ on the routed DEF.
 | `make place` | floorplan, power grid, scan swap, lane registers, placement and scan stitch |
 | `make cts route final` | clock trees, routing, fill, DEF and GDS |
 | `make eco` | the scripted ECO on the routed database, writing `eco.def` and `eco.gds` |
-| `make views` | LEF, Liberty at SS and FF, netlist, SPEF and SDC in `build/ical/views/` |
-| `make handoff` | copies the LEF and both Liberty models into `views/`, where they are committed |
+| `make views` | GDS, LEF, Liberty at SS and FF, netlist, SPEF and a stand-alone SDC for each mode in `build/ical/views/` |
+| `make views-check` | reads each mode's SDC back in a clean timer at SS and FF and compares the slacks (`runs/views-sdc.rst`) |
+| `make handoff` | runs the read-back, then copies the LEF and both Liberty models into `views/`, where they are committed |
 | `make bench` | the testbench runs in Verilator; `tb/run_bench.sh misses` runs the listed misses |
 | `make model` | the reference model's tests |
 | `make vectors` | regenerates `tests/cases/` from the model |
