@@ -98,11 +98,11 @@ quarter, 98.28 x 75.6 um, cut out as the notch. The notch holds no cell,
 wire or via of the block, and it is meant for the converter's retimer. The
 samples, ``clk``, ``rst_n``, ``adc_valid`` and ``adc_ph0`` enter on the
 notch's two inner edges, so the retimer's outputs reach their pins with
-short wires, and the input budget below assumes that it abuts. The
-abstract that run ``signoff-views2`` checked blocks M1 to M7 over the whole
-bounding box, notch included (see Views), and with it a placer keeps the
-retimer out of the notch. Read an abstract that shows the L before you
-place the retimer.
+short wires, and the input budget below assumes that it abuts. The LEF's
+size is the bounding box, as LEF requires, but its obstructions on M1 to M7
+and the device layers cover the L alone, so the router can use the notch.
+A placer that takes the macro's size as its footprint still keeps cells out
+of the notch, so place the retimer there by hand as fixed cells.
 
 Keep these rules around each copy:
 

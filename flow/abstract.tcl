@@ -24,6 +24,10 @@ if {[string match "*generated-by:*" [lindex $lines 0]]} {
 set kept [list "# ical abstract, written by make views (flow/abstract.tcl) from the routed database"]
 set section ""
 set skipping 0
+lassign $::floorplan(box) box_width box_height
+set notch_x [expr {$box_width / 2.0}]
+set notch_y [expr {$box_height / 2.0}]
+set notch_cuts 0
 foreach line $lines {
   if {[regexp {^\s*(PIN|OBS)\M} $line -> word]} {
     set section $word
@@ -36,14 +40,31 @@ foreach line $lines {
   } elseif {![regexp {^\s*(RECT|POLYGON)\M} $line]} {
     set skipping 0
   }
-  if {!$skipping} {
-    lappend kept $line
+  if {$skipping} continue
+
+  # Leave the notch free
+  # The writer blocks the whole bounding box, so a chip's placer would keep
+  # the retimer out of the notch. Each obstruction is cut to the L.
+  if {$section eq "OBS" && [regexp {^(\s*)RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;} $line -> indent x0 y0 x1 y1]
+      && $x0 < $notch_x && $y0 < $notch_y} {
+    if {$x1 > $notch_x} {
+      lappend kept "${indent}RECT [expr {max($x0, $notch_x)}] $y0 $x1 $y1 ;"
+    }
+    if {$y1 > $notch_y} {
+      lappend kept "${indent}RECT $x0 [expr {max($y0, $notch_y)}] [expr {min($x1, $notch_x)}] $y1 ;"
+    }
+    incr notch_cuts
+    continue
   }
+  lappend kept $line
 }
 set out [open $views/ical.lef w]
 puts -nonewline $out [join $kept \n]
 close $out
-puts "abstract: freed [join $chip_layers {, }], [expr {[llength $lines] + 1 - [llength $kept]}] lines removed"
+puts "abstract: freed [join $chip_layers {, }] and cut $notch_cuts obstructions to the L"
+if {$notch_cuts == 0} {
+  error "abstract: no obstruction reached the notch, so the writer's output has changed"
+}
 
 # Write the netlist
 write_verilog $views/ical.v
