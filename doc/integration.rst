@@ -291,7 +291,9 @@ release one edge later. The bench measured the latency in every run:
 Modes
 -----
 
-The block has two modes, each with its own constraints in ``constraints/``.
+The block has two modes. Time each with its hand-off SDC
+(``ical_func.sdc`` and ``ical_shift.sdc`` in the views folder, see Views),
+which stands alone, rather than with the sources in ``constraints/``.
 
 .. list-table::
    :header-rows: 1
