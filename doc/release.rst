@@ -1,0 +1,81 @@
+Release 1.0
+===========
+
+Release 1.0 of ical is the commit tagged ``v1.0``. It is the block as chip
+integration receives it: the RTL frozen at commit ``459fcb3``, the layout
+that its flow builds from a clean checkout, the hand-off views, and the
+sign-off configuration that judges them.
+
+Contents
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Where
+   * - RTL and its file list
+     - ``rtl/``, ``design.json``
+   * - Constraints for the ``func`` and ``shift`` modes
+     - ``constraints/``
+   * - Layout flow, settings and checks
+     - ``Makefile``, ``flow/``, ``scripts/``, ``tools/``
+   * - Abstract (LEF) and timing models at SS and FF, committed
+     - ``views/ical.lef``, ``views/ical_slow.lib``, ``views/ical_fast.lib``
+   * - GDS, netlist, SPEF at SS and FF, stand-alone SDC for each mode
+     - built by ``make views`` into ``build/ical/views/``
+   * - Specification, interface, floorplan, integration notes, review
+     - ``doc/``
+   * - Reference model and testbench
+     - ``model/``, ``tb/``, ``tests/``
+   * - Sign-off configuration, locked limits and listed misses
+     - ``signoff/ical.toml``, ``signoff/ical.limits.toml``,
+       ``signoff/pending``
+   * - Run records and recorded figures
+     - ``runs/``
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - What it is
+     - Verdict
+   * - ``signoff-closure``
+     - ``make signoff SIGNOFF_FLAGS=--record`` in the working build of
+       commit ``982d0c6``, whose design, constraints and flow equal the
+       release's (``runs/signoff-closure.rst``)
+     - SIGNOFF PASS, 29 checks passed, project checks passed
+
+The figures of the README and of ``doc/figures_signoff.rst`` are those of
+``signoff-closure``.
+
+Known limitations and listed misses
+-----------------------------------
+
+- DR-10's stated test, a tone above a quarter of the sample rate converging
+  with ``SKEW_NEGATIVE`` set, fails (skews end at 0 -6 -6 6 steps), because
+  the default polarity is the right one there. Listed in
+  ``signoff/pending``.
+- A tone at a multiple of an eighth of the sample rate runs the skews to
+  their limits (0 -19 19 19 at 1/8). Freeze the outer loop for such inputs.
+  Listed in ``signoff/pending``.
+- At the shortest window (64 rotations at two slots) 3 of 36 random
+  eight-tone sets take a track-and-hold two steps off in the reference
+  model, and longer windows do not lower that share. Listed in
+  ``signoff/pending``.
+- A gap in ``adc_valid`` at the same place in every rotation stops the gain
+  and skew loops, since the epochs are then uneven.
+- Paths through the SRAMs, the SRAMs' power and the IR drop rest on the
+  SRAM's typical-only view and are estimates.
+- Sign-off's comparison of the final netlist with the RTL leaves 1,530
+  compare points to random cycles. The project's own proof of the same
+  netlist (``make equiv-final``) is full.
+- The hold slack at FF is +8.5 ps, on scan shift paths, against 4 to 6 ps
+  that flat timing of a chip can take away inside a block.
+- Four mutant survivors could not be caught at the ports, and the
+  DISCARDS counter's bit 22 is out of reach of a simulation
+  (``runs/bench-mutants.rst``).
+- Only the R0 orientation was routed and checked.

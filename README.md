@@ -10,123 +10,126 @@ corrected stream into four 256x64 SRAMs, and a sign-LMS loop controller turns
 them into new coefficients. Software reaches the block over AXI4-Lite. The
 block is hardened in ASAP7 as one flat L-shaped macro.
 
-![Routed layout](doc/layout.png)
+<img src="doc/layout.png" alt="Routed layout" width="400">
 
-The picture is the routed layout after the ECO stage, from the flow run
-of commit `daacea3` that run `signoff-metric2` judged (see `runs/`).
+The picture is the routed layout after the ECO stage, from the build that
+run `signoff-closure` judged (commit `982d0c6`).
 
-**Signed off.** The last whole sign-off run, `signoff-views2` at commit
-`8dfef4b`, ended SIGNOFF PASS with 30 checks passed and four not
-applicable (`runs/views-handoff.rst`). Its layout is that of commit
-`daacea3`, the last change to the RTL, as no input of the layout changed
-since, and its figures equal those of run `signoff-metric2`
-(`runs/rtl-skew-metric.rst`). The project's own checks on the routed DEF
-passed in the same run. What is still open is listed below and, for the
-project's own misses, in `signoff/pending`.
+**Release 1.0, signed off.** Release 1.0 is the commit tagged `v1.0`
+(`doc/release.rst`). Its design, constraints and flow are those of commit
+`982d0c6`, whose whole sign-off, run `signoff-closure`, ended SIGNOFF PASS
+with 29 checks passed and the outline goal met, and whose project checks
+on the routed DEF passed in the same run (`runs/signoff-closure.rst`). The
+figures below are that run's. The release run, `make signoff` from a clean
+checkout of the tagged commit, and the run with the release bars are
+recorded in `doc/release.rst`. What is still open is listed below and, for
+the project's own misses, in `signoff/pending`.
 
 ## Targets and results
 
-Figures are from run `signoff-metric2` (commit `7ab6516`, layout of commit
-`daacea3`), which `signoff-views2` repeated on the same layout, unless the
-row names another run. Timing is the sign-off command's, on extracted
-parasitics with 5% OCV and the specification's uncertainties. Figures that
-involve the SRAMs rest on their typical-only view, derated 50% late and 30%
-early, and are estimates.
+Timing is the sign-off command's, on extracted parasitics with 5% OCV and
+the specification's uncertainties. Figures that involve the SRAMs rest on
+their typical-only view, derated 50% late and 30% early, and are
+estimates. Every figure is from run `signoff-closure` unless its row names
+another run.
 
-| Target | Specification | Measured | Run |
-|---|---|---|---|
-| Core clock | 1.125 GHz at SS, 0.63 V, 100 C, 5% OCV, 27 ps setup uncertainty | setup slack +82.2 ps (SS), +389 ps (FF) | `signoff-metric2` |
-| Placed timing | within 5% of the period at SS after placement (WNS no worse than -44 ps) | WNS +12.1 ps, TNS 0, with scan flops, clock gates and OCV | place stage of the flow that `signoff-metric2` judged (`runs/place-synth-aim.rst` for the change that met it) |
-| AXI clock | 562.5 MHz, synchronous with the core clock, 53 ps uncertainty | timed with `clk` in the same runs, no failing path | `signoff-metric2` |
-| Hold | met at FF (and SS), 8 ps uncertainty | +8.4 ps (FF), +29.8 ps (SS), in `func` and `shift` | `signoff-metric2` |
-| Scan shift | 200 MHz, 16 chains of at most 750 flops | 14 chains of 696, one of 685 and the `aclk` chain of 92; setup +2.58 ns; all 16 flushed in gate-level simulation | `signoff-metric2` |
-| Port budgets | inputs 310 ps, outputs 400 ps, AXI 890 ps | sdc and slack checks pass; port skew 7.1 ps (`clk`), 0.8 ps (`aclk`) | `signoff-metric2` |
-| Throughput | 8 samples per cycle, 9 GSPS | 8.0 samples per cycle, 9.0 GSPS | `signoff-metric2` (bench workload) |
-| Latency | at most 11 cycles, fixed | 11 in every run, spread 0 | `signoff-metric2` (bench) |
-| Outline | L, box about 1.3:1, south-west quarter notched | 196.56 x 151.2 um (1.30:1), notch 98.28 x 75.6 um | `signoff-metric2` |
-| Starting utilization | 54% of the L | 53.88% at the floorplan | `signoff-metric2` (floorplan stage) |
-| Pins | samples and clock on the notch, output east, AXI north | floorplan check passes on the ECO's DEF | `signoff-metric2` |
-| Layers | signals on M1 to M7 | routing check with M7 as top layer passes; the router draws no M1 wire | `signoff-metric2` |
-| Vt mix | SLVT at most 35% of cells | 22.2% | `signoff-metric2` |
-| Static IR drop | at most 3% per rail, 2.5 mW per SRAM | VDD 0.84%, VSS 0.71% (estimate: typical-only SRAM view) | `signoff-metric2` |
-| Bit slices | lane registers in their slices, in flow order, in the routed database | slice check passes on the ECO's DEF | `signoff-metric2` |
-| Size | about 50,000 cells | 57,413 synthesized, 70,006 after the ECO with buffers and repairs | `signoff-metric2` |
-| Power | none set | 50.8 mW on the workload at TT, 12.8 mW of it in the SRAMs (estimate) | `signoff-metric2` |
-| DRC | no error beyond a stock block's | none, on the deck's 64 sampled windows | `signoff-metric2` |
-| LVS | every pin on its net | passes | `signoff-metric2` |
-| Slew, capacitance | Liberty limits | worst slew 0.307 ns at SS against 0.32 ns | `signoff-metric2` |
-| Coverage | 90% of lines and branches | 99.1% of lines, 98.2% of branches | `signoff-metric2` |
-| Mutants | 26 of 30, 14 of 20 in control logic | 27 of 30, 18 of 20 | `signoff-metric2` |
-| Hand-off views | LEF, GDS, netlist, SS and FF timing models | LEF and both Liberty models committed in `views/` and equal to the rebuilt ones (rebuilt check), timed on sign-off's extractor; GDS, netlist, SPEF and SDC built by `make views` | `signoff-views2` |
+| Target | Specification | Measured |
+|---|---|---|
+| Core clock | 1.125 GHz at SS, 0.63 V, 100 C, 5% OCV, 27 ps setup uncertainty | setup slack +64.3 ps (SS), +357.5 ps (FF) |
+| Placed timing | within 5% of the period at SS after placement (WNS no worse than -44 ps) | WNS -3.4 ps at the placement stage of the same build |
+| AXI clock | 562.5 MHz, synchronous with the core clock, 53 ps uncertainty | timed with `clk`, no failing path |
+| Hold | met at FF (and SS), 8 ps uncertainty | +8.5 ps (FF), +21.4 ps (SS), in `func` and `shift` |
+| Scan shift | 200 MHz, 16 chains of at most 750 flops | 14 chains of 696, one of 685 and the `aclk` chain of 92; setup +750.8 ps at SS; all 16 flushed in gate-level simulation |
+| Port budgets | inputs 310 ps, outputs 400 ps, AXI 890 ps | sdc and slack checks pass; port skew 7.6 ps (`clk`), 0.7 ps (`aclk`) at SS |
+| Throughput | 8 samples per cycle, 9 GSPS | 8.0 samples per cycle, 9.0 GSPS (bench workload) |
+| Latency | at most 11 cycles, fixed | 11 in every run, spread 0 |
+| Outline | L, box about 1.3:1, south-west quarter notched; goal: box at most 29,720 um2 | 196.56 x 151.2 um (1.30:1) = 29,719.9 um2, notch 98.28 x 75.6 um |
+| Starting utilization | 54% of the L | 53.81% at the floorplan, with the outline fixed |
+| Pins | samples and clock on the notch, output east, AXI north | floorplan check passes on the ECO's DEF |
+| Layers | signals on M1 to M7 | routing check with M7 as top layer passes |
+| Vt mix | SLVT at most 35% of cells | 24.4% |
+| Static IR drop | at most 3% per rail, 2.5 mW per SRAM | VDD 0.56%, VSS 0.70% (estimate: typical-only SRAM view) |
+| Bit slices | lane registers in their slices, in flow order, in the routed database | slice check passes on the ECO's DEF |
+| Size | about 50,000 cells | 57,223 synthesized, 68,626 after the ECO with buffers and repairs (11,403 added, by cause in `runs/signoff-closure.rst`) |
+| Power | none set | 50.6 mW on the workload at TT, 12.8 mW of it in the SRAMs (estimate) |
+| DRC | no error beyond a stock block's | none, on the deck's 64 sampled windows |
+| LVS | every pin on its net | passes |
+| Slew, capacitance | Liberty limits | worst slew 0.271 ns at SS against 0.32 ns; worst load 5.6 fF against 23.0 fF |
+| Equivalence | final netlist equal to the RTL | sign-off's comparison passes with 1,530 of 32,049 points on random cycles; the project's proof (`make equiv-final`) is full |
+| Coverage | 90% of lines and branches | 99.1% of lines, 98.2% of branches |
+| Mutants | 26 of 30, 14 of 20 in control logic | 27 of 30, 18 of 20 |
+| Hand-off views | LEF, GDS, netlist, SS and FF timing models, SPEF, SDC | LEF and both Liberty models committed in `views/` and equal to the rebuilt ones; GDS, netlist, SPEF and a stand-alone SDC for each mode built by `make views`, read back within 0.1 ps of the views' slacks |
 
 ## Status
 
 Closed:
 
-- Every check of the sign-off command: bench, gate-level simulations of
-  the synthesized and final netlists, coverage, mutants, equivalence,
-  structure, crossings, constraints, exceptions, both modes at SS, TT and
-  FF on extracted parasitics, clocks, slew and capacitance, power, IR drop,
-  placement, grid, macros, routing, DRC and LVS, the committed views
-  against the rebuilt ones, and the recorded figures.
+- Every check of the sign-off command, with the outline goal of the locked
+  limits: bench, gate-level simulations of the synthesized and final
+  netlists, coverage, mutants, equivalence, structure, crossings,
+  constraints, exceptions, both modes at SS, TT and FF on extracted
+  parasitics, clocks, slew and capacitance, power, IR drop, placement,
+  grid, macros, routing, DRC and LVS, the committed views against the
+  rebuilt ones, and the goals.
 - The project's checks on the routed DEF: slices, floorplan and chains, the
-  scan flush, the four-state simulation, the Vt share and the reset
-  fan-out check.
-- The second review of the plan (R2-1 to R2-6 in `doc/design_review.rst`):
-  the reset assertion and the gain reference were fixed in the RTL, and
-  the other four cases were already handled.
-- The skew loop's cycle two steps from its null (R3-1): the metric now
-  depends on each track-and-hold's own skew, and the third-rate and
-  three-tone runs that were listed misses pass. The review of that change
-  (R3-2 to R3-5) is answered in the specification and the tests.
-- The hand-off views: the LEF and both timing models are committed, the
-  abstract leaves M8 and M9 to the chip, and the timing models are
-  written on sign-off's extractor (`runs/views-handoff.rst`,
-  `doc/integration.rst`). Each mode's SDC is handed off as the timer
-  holds it, with no sourced file, and read back in a clean timer
-  (`runs/views-sdc.rst`).
+  scan flush, the four-state simulation, the Vt share, the reset fan-out
+  check and the full proof of the final netlist against the RTL.
+- The routed stages time on the parasitics of sign-off's extractor and
+  read its worst slacks within 0.2 ps. The ECO repairs only what that
+  timing shows, which took 1,163 cells out of the layout and mended the
+  scan enable tree's slews (`runs/flow-correlation.rst`).
+- DR-5 at the shortest window: `WINDOW` stores no window shorter than the
+  skew loop can use (64 rotations at two slots), the RTL change of commit
+  `459fcb3`, and `loop_skew_noise` passes (`runs/rtl-window-minimum.rst`).
+- R3-5: the specification settles a step size or dead band written while
+  the controller is busy, and the model and the bench (`loop_busy_write`)
+  check it.
+- The mutant survivors were aimed at with directed runs; the runs tried are
+  in `runs/bench-mutants.rst`.
+- The hand-off views: LEF with its obstructions cut to the L, Liberty at SS
+  and FF, netlist, SPEF, GDS and a stand-alone SDC for each mode, read back
+  in a clean timer (`runs/views-sdc.rst`, `doc/integration.rst`).
+- The documents give the built design's figures from generated tables
+  (`doc/floorplan_tables.rst`, `doc/figures_signoff.rst`).
 
 Open:
 
 - Listed misses, run by `tb/run_bench.sh misses` or the model's tests and
   named in `signoff/pending`: DR-10's stated test fails because its premise
-  is wrong; DR-5 fails at two estimator slots and the shortest window
-  (16 blocks), where the skew metric's noise exceeds one step's signal,
-  and holds at 64 blocks; tones at multiples of an eighth of the sample
-  rate run the skews to their limits, so the outer loop must be frozen for
-  them.
+  is wrong (skews end at 0 -6 -6 6 steps); tones at multiples of an eighth
+  of the sample rate run the skews to their limits (0 -19 19 19 at 1/8), so
+  the outer loop must be frozen for them; at the shortest window 3 of 36
+  random eight-tone sets still take a track-and-hold two steps off, and
+  longer windows do not lower that share.
 - A gap in `adc_valid` at the same place in every rotation stops the gain
   and skew loops, since the epochs are then uneven. The specification
   states it as a limitation.
-- Sign-off's comparison of the final netlist with the RTL leaves 1,533
-  compare points to 64 random runs of 20,000 cycles. They are the products
-  and wide sums of the lanes and the estimator, which are already open on
-  the synthesized netlist, and nine SRAM write-data bits. The project's
-  proof of the final netlist against the RTL (`make equiv-final`, run
-  record `runs/equiv-final.rst`) leaves no point open, in 23 s. It runs in
-  `make signoff` but has not yet run inside a whole one.
-- The stages before routing time the router's estimates with the aim at
-  sign-off, which reads hold at FF about 8 ps below sign-off's timer on
-  the same wires. The final and ECO stages time the SPEF of the extractor
-  that sign-off runs, as the timing views do, and read its slacks within
-  0.3 ps (run record "Routed timing against sign-off", and "Routed timing"
-  in the tools README). The thread count is part of each stage's stamp,
-  so changing it reruns every stage.
-- The worst slew, at a repair buffer's input, is 13 ps under the limit.
-- No test writes a step size or a dead band while the controller is busy,
-  where the specification lets such a write apply to part of a run (R3-5).
+- Sign-off's comparison of the final netlist with the RTL leaves 1,530
+  compare points to random cycles: products and wide sums of the lanes and
+  the estimator, already open on the synthesized netlist, and a few SRAM
+  write-data bits that the placement's setup repair rebuilt
+  (`runs/equiv-final.rst`). The project's own proof of the same netlist is
+  full.
+- The stages before routing still time estimates with the aim at sign-off,
+  which reads hold at FF about 8 ps below sign-off's timer, so the tree and
+  global-route repairs add more hold buffers than sign-off needs.
+- Mutant survivors: `ical_registers.v:174`, `ical_stats.v:134` and
+  `ical_stats.v:55` (two draws) could not be caught by any run tried at the
+  ports, and the DISCARDS counter's bit 22 needs about 134 million cycles
+  (`runs/bench-mutants.rst`). The busy-time write check cannot see a dead
+  band taken early in an outer step when the three metrics share a sign.
+- The views' read-back cannot time the 2,448 shift-mode endpoints behind
+  clock gates whose scan enable is held at 1, which OpenSTA leaves
+  untimed; sign-off times them.
+- No mirrored or rotated copy of the block was routed or checked.
 - The early sign-off, not the whole one, runs in CI.
-- Four mutant survivors are argued in `runs/bench-mutants.rst` to be out
-  of reach of a test at the ports, and the DISCARDS counter's bit 22 needs
-  four million discards.
 
 RTL freeze: the RTL was first frozen at commit `bffc143` (the estimator set
 to two slots), reopened for the second review's two faults and frozen
-again at commit `41ee32c` (`runs/rtl-reset-gain.rst`). It was reopened once
-more for the skew metric, because the third-rate and three-tone runs
-failed, and is frozen again at commit `daacea3`
-(`runs/rtl-skew-metric.rst`). A further RTL change needs a reason from a
-report, a review or a failing test, named in its run record.
+again at commit `41ee32c` (`runs/rtl-reset-gain.rst`), reopened for the skew
+metric and frozen at commit `daacea3` (`runs/rtl-skew-metric.rst`), and
+reopened once more for the shortest window, because `loop_skew_noise`
+failed. It is frozen at commit `459fcb3` (`runs/rtl-window-minimum.rst`).
 
 ## Using the repository
 
@@ -177,7 +180,9 @@ Python 3 with NumPy and pytest (the reference model). The ASAP7 kit and its flow
   `doc/floorplan.rst`
 - `doc/interface.rst`: ports and registers
 - `doc/design_review.rst`: the review findings and where each is tested
-- `doc/integration.rst`: views, placement, power, clocks, port budgets and
-  software notes for the chip
+- `doc/integration.rst`: views, placement, power, clocks, port budgets,
+  modes and software notes for the chip
+- `doc/release.rst`: what release 1.0 contains, the runs that sign it off
+  and its known limitations
 - `runs/`: the table of runs (`runs.csv`), a record of each run that
   decided something, and the sign-off figures (`signoff.csv`)
