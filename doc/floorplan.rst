@@ -11,8 +11,8 @@ control logic the north-west quarter.
 .. figure:: floorplan.png
    :width: 100%
 
-   Cells of the routed layout that run ``signoff-views2`` judged (the ECO
-   stage's DEF of the flow at commit ``daacea3``, whose sum is printed under
+   Cells of the routed layout that run ``signoff-closure`` judged (the ECO
+   stage's DEF of the flow at commit ``982d0c6``, whose sum is printed under
    the legend and in the first table of the sign-off figures), coloured by
    lane or unit, with the lane slices and the path of each lane's data from
    its pins to the east edge. The corner where lanes 4 to 7 turn is

@@ -48,9 +48,10 @@ Each timing model is written with only its own corner loaded. With both
 loaded, the fast model would take the slow clock-to-output delays and hide
 hold misses at the chip. The models and the SPEF files come from the same
 extraction and timer as the sign-off, and the session that writes them
-reads the sign-off's slacks (setup +82.2 ps at SS, hold +8.4 ps at FF). At
-the smallest load, ``clk`` to ``ddc_data[0]`` rises in 317 ps in the slow
-model and 179 ps in the fast one, the clock tree included. The models are
+reads the sign-off's slacks (setup +64.3 ps at SS, hold +8.5 ps at FF, run
+``signoff-closure``). At the smallest load, ``clk`` to ``ddc_data[0]``
+rises in 317 ps in the slow model and 180 ps in the fast one, the clock
+tree included (the committed models of the same run). The models are
 written from the block's constraints without the input driving cells, so
 the chip's own drivers are not counted twice. Paths through the SRAMs rest
 on a typical-only view of the SRAM, derated to cover the slow and fast
@@ -330,7 +331,7 @@ of a build in shift order.
    :end-before: .. end chains
 
 The project's scan check flushed all 16 chains in gate-level simulation of
-the routed netlist, among the checks that followed run ``signoff-views2``.
+the routed netlist, among the checks that followed run ``signoff-closure``.
 No capture mode is constrained and no test patterns are delivered, so
 capture is for the chip's test flow to generate and time.
 
