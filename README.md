@@ -13,25 +13,27 @@ block is hardened in ASAP7 as one flat L-shaped macro.
 <img src="doc/layout.png" alt="Routed layout" width="400">
 
 The picture is the routed layout after the ECO stage, from the build that
-run `signoff-closure` judged (commit `982d0c6`).
+runs `signoff-closure` and `signoff-release` judged (release commit
+`170d466`).
 
-**Release 1.0, signed off.** Release 1.0 is the commit tagged `v1.0`
-(`doc/release.rst`). Its design, constraints and flow are those of commit
-`982d0c6`, whose whole sign-off, run `signoff-closure`, ended SIGNOFF PASS
-with 29 checks passed and the outline goal met, and whose project checks
-on the routed DEF passed in the same run (`runs/signoff-closure.rst`). The
-figures below are that run's. The release run, `make signoff` from a clean
-checkout of the tagged commit, and the run with the release bars are
-recorded in `doc/release.rst`. What is still open is listed below and, for
-the project's own misses, in `signoff/pending`.
+**Release 1.0, signed off.** Release 1.0 is commit `170d466`, tagged
+`v1.0` (`doc/release.rst`). Its release run, `signoff-release`, was
+`make signoff` from a clean clone of that commit with an empty build
+folder. It ended SIGNOFF PASS with 29 checks passed and the outline goal
+met, reproduced the layout of run `signoff-closure` bit for bit, and the
+project's checks on the routed DEF passed in the same run
+(`runs/signoff-release.rst`, `runs/signoff-closure.rst`). The figures
+below are those of both runs. The run with the release bars is recorded in
+`doc/release.rst`. What is still open is listed
+below and, for the project's own misses, in `signoff/pending`.
 
 ## Targets and results
 
 Timing is the sign-off command's, on extracted parasitics with 5% OCV and
 the specification's uncertainties. Figures that involve the SRAMs rest on
 their typical-only view, derated 50% late and 30% early, and are
-estimates. Every figure is from run `signoff-closure` unless its row names
-another run.
+estimates. Every figure is from runs `signoff-closure` and
+`signoff-release`, which agree.
 
 | Target | Specification | Measured |
 |---|---|---|
@@ -138,8 +140,8 @@ sign-off command's lock, design, bench, coverage and mutant checks, the
 reference model's tests, the layout flow through placement with the
 floorplan, slice, macro and supply checks, the equivalence of the
 synthesized netlist with the RTL, the early sign-off on the placed layout,
-and the scan flush, four-state, Vt and reset fan-out checks. It took 12
-minutes in a fresh clone of commit `d6812b2` on this machine.
+and the scan flush, four-state, Vt and reset fan-out checks. It took 15
+minutes in a fresh clone of commit `170d466` on this machine.
 `make signoff` builds every stage from a clean checkout to the ECO's GDS and
 the hand-off views, runs the whole sign-off, then the project's own checks
 on the routed DEF.
