@@ -1,7 +1,7 @@
 Release 1.0
 ===========
 
-Release 1.0 of ical is the commit tagged ``v1.0``. It is the block as chip
+Release 1.0 of ical is commit ``170d466``, tagged ``v1.0``. It is the block as chip
 integration receives it: the RTL frozen at commit ``459fcb3``, the layout
 that its flow builds from a clean checkout, the hand-off views, and the
 sign-off configuration that judges them.
@@ -48,9 +48,23 @@ Runs
        commit ``982d0c6``, whose design, constraints and flow equal the
        release's (``runs/signoff-closure.rst``)
      - SIGNOFF PASS, 29 checks passed, project checks passed
+   * - ``signoff-release``
+     - ``make signoff`` from a clean clone of the release commit ``170d466``
+       with an empty build folder (``runs/signoff-release.rst``)
+     - SIGNOFF PASS, 29 checks passed, project checks passed, layout equal
+       to ``signoff-closure``'s
+   * - ``release-check``
+     - ``signoff run signoff/ical.toml --release`` on the database of
+       ``signoff-release``
+     - SIGNOFF PASS with the release bars, 29 checks passed, not
+       applicable: lock (the clone has no locked limits beside it),
+       frozen, antenna, levels, faults
+   * - CI
+     - ``.ci/run`` in a fresh clone of ``170d466`` with an empty home
+     - passed in 14 min 45 s
 
 The figures of the README and of ``doc/figures_signoff.rst`` are those of
-``signoff-closure``.
+``signoff-closure``, which ``signoff-release`` reproduced.
 
 Known limitations and listed misses
 -----------------------------------

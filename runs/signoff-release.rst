@@ -33,3 +33,17 @@ therefore those of both runs.
 
 CI (``.ci/run``) passed on the same commit in a fresh clone with an empty
 home in 14 min 45 s, while this run was building.
+
+Release bars
+------------
+
+Run ``release-check`` is ``signoff run signoff/ical.toml --release`` on the
+same database, in the same clone, right after. It applies the release
+bars, under which an open item fails, and ended::
+
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS ical: 29 passed; not applicable: lock, frozen, antenna, levels, faults
+
+The project's listed misses in ``signoff/pending`` use the project's own
+keys, not items of the sign-off command, so they did not stop it. They
+stay open and are listed in the README and in ``doc/release.rst``.

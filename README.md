@@ -23,9 +23,12 @@ folder. It ended SIGNOFF PASS with 29 checks passed and the outline goal
 met, reproduced the layout of run `signoff-closure` bit for bit, and the
 project's checks on the routed DEF passed in the same run
 (`runs/signoff-release.rst`, `runs/signoff-closure.rst`). The figures
-below are those of both runs. The run with the release bars is recorded in
-`doc/release.rst`. What is still open is listed
-below and, for the project's own misses, in `signoff/pending`.
+below are those of both runs. With the release bars
+(`signoff run signoff/ical.toml --release`, run `release-check` on the same
+database) the sign-off also ended SIGNOFF PASS with 29 checks passed
+(`doc/release.rst`). The listed misses below are the project's own and are
+not items of the sign-off command. What is still open is listed below and,
+for the project's own misses, in `signoff/pending`.
 
 ## Targets and results
 
