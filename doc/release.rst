@@ -1,7 +1,7 @@
 Release 1.0
 ===========
 
-Release 1.0 of ical is commit ``170d466``, tagged ``v1.0``. It is the block as chip
+Release 1.0 of ical is commit ``170d466``. It is the block as chip
 integration receives it: the RTL frozen at commit ``459fcb3``, the layout
 that its flow builds from a clean checkout, the hand-off views, and the
 sign-off configuration that judges them.
@@ -65,6 +65,20 @@ Runs
 
 The figures of the README and of ``doc/figures_signoff.rst`` are those of
 ``signoff-closure``, which ``signoff-release`` reproduced.
+
+The verdict held on this machine only. On another machine of the same kind
+(15 cores, 47 GB), ``make signoff`` from a clean clone of ``170d466``
+rebuilt the layout exactly, and every recorded figure was equal, but the
+run ended SIGNOFF FAIL::
+
+   FAIL  gatesim      22 of 24 items passed
+         fail synth/test=loop_skew: fails from ones: no verdict after 20 minutes
+         fail final/test=loop_skew: fails from seed1, seed2, seed3, ones: no verdict after 20 minutes
+
+The gate-level runs of ``loop_skew`` took 924 to 1,108 s here, close to the
+20-minute time-out, and the bench's twelve runs took 59 s together at RTL
+against the 40 s that the sign-off asks for. Release 1.0.1 is to replace
+release 1.0.
 
 Known limitations and listed misses
 -----------------------------------

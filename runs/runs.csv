@@ -24,5 +24,5 @@ signoff-views2,signoff,82.2,0,8.4,0,0,10209,70006,timing views written on sign-o
 corr-before,signoff,64.3,0,7.3,,,,69787,main's build of 459fcb3 judged with --only timing,power; electrical fails on 8 scan_en slews at SS (0.379 ns); ECO repaired on placement estimates and added 1546 hold buffers
 corr-timing,signoff,64.3,0,8.5,,,,68626,final and ECO stages timed on the open extractor's SPEF with the sign-off aim off; ECO adds 383 hold buffers; --only timing,power with 9 passed; worst slew 0.271 ns at SS; power 50.63 mW
 signoff-closure,signoff,64.3,0,8.5,0,0,10107,68626,whole make signoff at 982d0c6 with --record; outline at the locked box; routed stages timed on sign-off's extractor; SIGNOFF PASS with 29 checks; project checks and equiv-final pass
-signoff-release,signoff,64.3,0,8.5,0,0,10107,68626,make signoff from a clean clone of 170d466 (tag v1.0) with an empty build folder; SIGNOFF PASS with 29 checks; record 20 of 20; DEF equal to signoff-closure's; project checks pass
+signoff-release,signoff,64.3,0,8.5,0,0,10107,68626,make signoff from a clean clone of 170d466 with an empty build folder; SIGNOFF PASS with 29 checks; record 20 of 20; DEF equal to signoff-closure's; project checks pass
 release-check,signoff,64.3,0,8.5,0,0,10107,68626,signoff run --release on the database of signoff-release; SIGNOFF PASS with 29 checks; record 20 of 20

@@ -2,7 +2,7 @@ Release sign-off
 ================
 
 Run ``signoff-release`` is ``make signoff`` from a clean clone of the
-release commit ``170d466`` (tag ``v1.0``), with ``build/`` a link to an
+release commit ``170d466``, with ``build/`` a link to an
 empty folder. It rebuilt every stage from synthesis at the pinned 8
 threads, ran the whole sign-off and then the project's checks on the
 routed DEF. It ended SIGNOFF PASS, with the outline goal met and the
@@ -13,9 +13,9 @@ recorded figures of ``signoff-closure`` reproduced::
    PASS  record       20 of 20 items passed, 0 s
    SIGNOFF PASS ical: 29 passed; not applicable: lock, frozen, antenna, levels, faults
 
-The lock check had nothing to compare in the clone, which has no locked
-limits beside it (``N/A lock there is no ../shared/lock``). The working
-build's run ``signoff-closure`` passed it. The project's checks passed::
+The lock check had nothing to compare, because the clone was not placed
+beside the locked limits, and it reported N/A. The working build's run
+``signoff-closure`` passed it. The project's checks passed::
 
    check_slices: all passed
    check_floorplan: all passed

@@ -16,8 +16,8 @@ The picture is the routed layout after the ECO stage, from the build that
 runs `signoff-closure` and `signoff-release` judged (release commit
 `170d466`).
 
-**Release 1.0, signed off.** Release 1.0 is commit `170d466`, tagged
-`v1.0` (`doc/release.rst`). Its release run, `signoff-release`, was
+**Release 1.0, signed off on this machine only.** Release 1.0 is commit
+`170d466` (`doc/release.rst`). Its release run, `signoff-release`, was
 `make signoff` from a clean clone of that commit with an empty build
 folder. It ended SIGNOFF PASS with 29 checks passed and the outline goal
 met, reproduced the layout of run `signoff-closure` bit for bit, and the
@@ -29,6 +29,14 @@ database) the sign-off also ended SIGNOFF PASS with 29 checks passed
 (`doc/release.rst`). The listed misses below are the project's own and are
 not items of the sign-off command. What is still open is listed below and,
 for the project's own misses, in `signoff/pending`.
+
+On another machine of the same kind, the same `make signoff` from a clean
+clone of `170d466` rebuilt the layout exactly but ended SIGNOFF FAIL: the
+gate-level runs of `loop_skew` took about 20 minutes and reached the
+sign-off's time-out (gatesim, 22 of 24 items). The bench's runs took 59 s
+together at RTL here and 84 s there, against the 40 s that the sign-off
+asks for. Release 1.0.1 is to replace release 1.0 with a bench within
+that budget.
 
 ## Targets and results
 
