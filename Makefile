@@ -182,3 +182,11 @@ PICTURE_DEF ?= build/$(TOP)/eco.def
 floorplan-picture:
 	@test -s $(PICTURE_DEF) || { echo "floorplan-picture: FAIL no $(PICTURE_DEF), build the layout first"; exit 1; }
 	$(PYTHON_EXE) scripts/floorplan_picture.py --def $(PICTURE_DEF) --slices build/$(TOP)/slices.txt --out doc/floorplan.png
+
+# Gate-level run times of a sign-off run
+# Each run must stay under a third of the sign-off's 20-minute time-out.
+.PHONY: gatesim-times
+GATESIM_FOLDER ?= build/signoff/$(TOP)/gatesim
+
+gatesim-times:
+	python3 scripts/gatesim_times.py $(GATESIM_FOLDER) --timeout 1200 --max-share 0.3333
