@@ -149,6 +149,7 @@ module ical_tb;
   // run settings and results
   string  test_name = "workload";
   string  part_name = "workload";
+  bit     full_depth = 1'b0;
   longint part_start_edge = 0;
   real    period_ns = 0.888889;
   int     est_slots = 4;
@@ -3551,13 +3552,13 @@ module ical_tb;
     return real'(steps_late) * omega / slope;
   endfunction
 
-  // twelve outer steps with the default polarity settle on the null of the tone
-  function automatic void check_polarity_convergence(string tone, real null_steps, int skews [16][4]);
+  // outer steps with the default polarity settle on the null of the tone
+  function automatic void check_polarity_convergence(string tone, real null_steps, int steps, int skews [16][4]);
     // The neighbours of the late track-and-hold may stray three steps in the first five outer
     // steps and two after. The bound dates from the neighbour-difference metric, with which
     // they moved by up to three steps depending on the tone's phase against the blocks; with
     // the gap-total metric they moved by one step at most in these runs.
-    for (int s = 0; s < 12; s++) begin
+    for (int s = 0; s < steps; s++) begin
       if (skews[s][1] < -3 || skews[s][1] > 3 || skews[s][3] < -3 || skews[s][3] > 3 || skews[s][2] < -3 ||
           real'(skews[s][2]) > null_steps + 3.0)
         fail($sformatf("DR-10 at %s: outer step %0d left the skews at %0d %0d %0d, outside the bound", tone, s + 1,
@@ -3567,6 +3568,14 @@ module ical_tb;
         fail($sformatf("DR-10 at %s: after outer step %0d the skews are %0d %0d %0d, not within two steps of 0 %0.2f 0",
                        tone, s + 1, skews[s][1], skews[s][2], skews[s][3], null_steps));
     end
+  endfunction
+
+  // the late track-and-hold moves one step toward its null at each of the first outer steps
+  function automatic void check_approach(string label, int steps, int skews [16][4]);
+    for (int s = 0; s < steps; s++)
+      if (skews[s][2] != s + 1)
+        fail($sformatf("%s: outer step %0d left the late track-and-hold at %0d steps, expected %0d, one step further toward its null",
+                       label, s + 1, skews[s][2], s + 1));
   endfunction
 
   // phase of a tone that starts the given number of input cycles later
@@ -3589,7 +3598,7 @@ module ical_tb;
     int skews [16][4];
     int negative [16][4];
     int positive [16][4];
-    int control, schedule, step_size, outer_steps, passes, errors_before, window;
+    int control, schedule, step_size, outer_steps, passes, errors_before, window, approach_steps;
     int tone_delays [4] = '{0, 2, -2, 1};
     string delay_labels [4] = '{"tones on time", "tones two cycles late", "tones two cycles early", "tones one cycle late"};
     real third_phases [4] = '{0.3, 1.0, 2.0, 5.0};
@@ -3605,6 +3614,7 @@ module ical_tb;
     control = 32'h1;
     schedule = 32'h0F01;
     window = 16;
+    approach_steps = 0;
     label = "";
     failed_sets = "";
     phase_sets = name inside {"loop_skew_tones", "loop_polarity_third", "loop_polarity_third_noise"};
@@ -3615,6 +3625,7 @@ module ical_tb;
         step_size = 128;
         outer_steps = 4;
         passes = 4;
+        approach_steps = 3;
       end
       "loop_skew_noise", "loop_skew_window": begin
         // the eight random tones from 0.02 to 0.15 of the sample rate, 500 LSB rms, of the model's DR-5 test
@@ -3627,7 +3638,8 @@ module ical_tb;
         set_tone(6, 0.020684489593524716, 250.0, 3.1701702074476534);
         set_tone(7, 0.12675969438975962, 250.0, 3.4777264301172575);
         step_size = 64;
-        outer_steps = 6;
+        outer_steps = full_depth ? 6 : 4;
+        approach_steps = 3;
         window = name == "loop_skew_window" ? 64 : 16;
       end
       "loop_polarity": begin
@@ -3637,10 +3649,17 @@ module ical_tb;
         passes = 2;
       end
       "loop_polarity_third", "loop_polarity_third_noise": begin
+        // Run the first phase set of each part to outer step 7, two steps into the tight bound.
+        // The other sets and steps 8 to 12 take about 2.9 M cycles, which +full adds.
         schedule = 32'h0201;
         step_size = 64;
-        outer_steps = 12;
-        passes = name == "loop_polarity_third" ? 4 : 2;
+        outer_steps = full_depth ? 12 : 7;
+        if (name == "loop_polarity_third") begin
+          passes = full_depth ? 4 : 1;
+          approach_steps = $rtoi(skew_null(1.0 / 3.0, 3));
+        end else begin
+          passes = full_depth ? 2 : 1;
+        end
         tone_noise = name == "loop_polarity_third" ? 0.0 : 1.0;
       end
       default: begin
@@ -3700,10 +3719,11 @@ module ical_tb;
       positive = skews;
 
       // verdict of each phase set
+      check_approach(label == "" ? name : $sformatf("%s, %s", name, label), approach_steps, skews);
       if (name == "loop_skew_tones")
         check_skews_near_null($sformatf(" with %s", label), 2, 3, skews);
       if (name == "loop_polarity_third" || name == "loop_polarity_third_noise")
-        check_polarity_convergence(label, skew_null(1.0 / 3.0, 3), skews);
+        check_polarity_convergence(label, skew_null(1.0 / 3.0, 3), outer_steps, skews);
       if (phase_sets) begin
         outcome = "met";
         if (errors != errors_before) begin
@@ -3724,9 +3744,10 @@ module ical_tb;
         else
           $display("%s: phase sets%s of %0d outside the bounds", name, failed_sets, passes);
       "loop_skew_noise", "loop_skew_window": begin
-        check_skews_near_null($sformatf(" at a window written as %0d rotations", window), 2, 5, skews);
-        $display("%s: window written as %0d and stored as %0d rotations, skews checked within one step of 0 0 3 0 from outer step 3 to 6, final %0d %0d %0d %0d",
-                 name, window, window_rotations, skews[5][0], skews[5][1], skews[5][2], skews[5][3]);
+        check_skews_near_null($sformatf(" at a window written as %0d rotations", window), 2, outer_steps - 1, skews);
+        $display("%s: window written as %0d and stored as %0d rotations, skews checked within one step of 0 0 3 0 from outer step 3 to %0d, final %0d %0d %0d %0d",
+                 name, window, window_rotations, outer_steps, skews[outer_steps - 1][0], skews[outer_steps - 1][1],
+                 skews[outer_steps - 1][2], skews[outer_steps - 1][3]);
       end
       "loop_polarity": begin
         null_steps = skew_null(0.37, 3);
@@ -3739,7 +3760,7 @@ module ical_tb;
           if (negative[0][t] != -positive[0][t])
             fail($sformatf("first outer step of track-and-hold %0d: %0d with SKEW_NEGATIVE, %0d without", t,
                            negative[0][t], positive[0][t]));
-        check_polarity_convergence("0.37", null_steps, positive);
+        check_polarity_convergence("0.37", null_steps, 12, positive);
       end
       default: begin
         bit negative_ok;
@@ -3841,10 +3862,12 @@ module ical_tb;
       "loop_offset": return 600_000;
       "loop_schedule", "loop_schedule_swap": return 500_000;
       "loop_polarity", "loop_polarity_negative": return 1_800_000;
-      "loop_skew_noise", "loop_skew_window": return 1_800_000;
+      "loop_skew_window": return 1_800_000;
+      "loop_skew_noise": return full_depth ? 1_800_000 : 1_250_000;
       "loop_skew_deadband": return 200_000;
       "loop_busy_write": return 250_000;
-      "loop_skew_tones", "loop_polarity_third", "loop_polarity_third_noise": return 5_000_000;
+      "loop_skew_tones": return 5_000_000;
+      "loop_polarity_third", "loop_polarity_third_noise": return full_depth ? 5_000_000 : 450_000;
       "full_scale": return 60_000;
       default: return 40_000;
     endcase
@@ -3940,13 +3963,16 @@ module ical_tb;
       hist_n[c] = -1000;
     end
     void'($value$plusargs("test=%s", test_name));
-    $display("RUN %s", test_name);
+    full_depth = $test$plusargs("full");
+    $display("RUN %s%s", test_name, full_depth ? ", full depth" : "");
 
-    // signed-off runs made of several parts, each from a fresh start
+    // signed-off runs made of several parts, each from a fresh start, and with +full the depth
+    // of release 1.0, whose further outer steps and phase sets are too long for the signed-off list
     case (test_name)
       "loop_offset":         parts = '{"loop_offset", "loop_skew_deadband", "loop_busy_write"};
       "loop_schedule":       parts = '{"loop_schedule", "loop_schedule_swap"};
-      "loop_skew":           parts = '{"loop_skew_noise", "loop_skew_tones"};
+      "loop_skew":           if (full_depth) parts = '{"loop_skew_noise", "loop_skew_tones"};
+                             else parts = '{"loop_skew_noise"};
       "loop_polarity_third": parts = '{"loop_polarity_third", "loop_polarity_third_noise"};
       default:               parts = '{test_name};
     endcase
