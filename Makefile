@@ -3,7 +3,7 @@
 SHELL := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
 .DELETE_ON_ERROR:
-.PHONY: all synth equiv equiv-place equiv-final early bench model vectors lock check signoff signoff-checks slots FORCE
+.PHONY: all synth equiv equiv-place equiv-final early bench bench-long model vectors lock check signoff signoff-checks slots FORCE
 
 all: synth
 
@@ -60,6 +60,10 @@ early: $(EARLY_INPUT)
 bench:
 	tb/run_bench.sh
 
+# Convergence runs at release 1.0's depth, kept out of sign-off for time
+bench-long:
+	tb/run_bench.sh long
+
 model:
 	python3 -m pytest -q model/tests
 
@@ -78,6 +82,7 @@ FLOW_CHECK_TARGET ?= place
 
 check:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci
+	$(MAKE) bench-long
 	$(MAKE) model
 	$(MAKE) $(FLOW_CHECK_TARGET)
 	$(MAKE) layout_checks

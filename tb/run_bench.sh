@@ -13,19 +13,30 @@ mkdir -p "$out"
 # inputs above a quarter of the sample rate. DR-5's eight-tone run that writes
 # a 16-rotation window (loop_skew_noise) left this list when WINDOW began to
 # store such a value as the shortest window, 64 rotations at two slots, and is
-# now a part of loop_skew.
+# now loop_skew.
 misses="loop_polarity_negative"
+
+# Long runs must pass like the signed-off ones. They are the two convergence
+# runs at the depth of release 1.0 (+full): loop_skew with the eight tones to
+# outer step 6 and the three fixed tones in four phase sets, and
+# loop_polarity_third with all six phase sets to outer step 12. Together they
+# are about 9.3 M cycles, too long for the signed-off list.
+long="+test=loop_skew +full
++test=loop_polarity_third +full"
 
 # Read the source lists and the signed-off runs from design.json
 rtl_files=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 bench_files=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
 runs=$(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))')
 
-# Take named runs, or the listed misses, in place of the signed-off runs
+# Take named runs, the listed misses or the long runs in place of the signed-off runs
 mode=signed
 if [ "${1:-}" = misses ]; then
     mode=misses
     runs=$(printf '+test=%s\n' $misses)
+elif [ "${1:-}" = long ]; then
+    mode=long
+    runs=$long
 elif [ $# -gt 0 ]; then
     runs=$(printf '+test=%s\n' "$@")
 fi
@@ -71,7 +82,9 @@ while IFS= read -r plusargs; do
         printf '%-28s FAIL %6.2f s  (%s)\n' "$name" "$seconds" "$log"
     fi
     grep '^PART .*: ' "$log" | sed 's/^PART /    /'
-    if [ "$mode" = misses ]; then
+    if [ "$mode" = long ]; then
+        grep ': phase set \|: window written' "$log" | sed 's/^/    /'
+    elif [ "$mode" = misses ]; then
         if grep -q ': phase set ' "$log"; then
             grep ': phase set ' "$log" | sed 's/^/    /'
         else
