@@ -76,10 +76,10 @@ while IFS= read -r plusargs; do
     last=$(grep -v '^- \|^SIGNOFF\|^$' "$log" | tail -n 1)
     if [ "$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL\|%Error\|Assertion failed' "$log"; then
         passed=$((passed + 1))
-        printf '%-28s PASS %6.2f s\n' "$name" "$seconds"
+        printf '%-30s PASS %6.2f s\n' "$name" "$seconds"
     else
         failed=$((failed + 1))
-        printf '%-28s FAIL %6.2f s  (%s)\n' "$name" "$seconds" "$log"
+        printf '%-30s FAIL %6.2f s  (%s)\n' "$name" "$seconds" "$log"
     fi
     grep '^PART .*: ' "$log" | sed 's/^PART /    /'
     if [ "$mode" = long ]; then
