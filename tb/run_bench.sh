@@ -65,6 +65,7 @@ fi
 # Run each test
 passed=0
 failed=0
+total=0
 while IFS= read -r plusargs; do
     [ -z "$plusargs" ] && continue
     name=$(echo "$plusargs" | sed 's/^+//; s/ +/,/g')
@@ -73,6 +74,7 @@ while IFS= read -r plusargs; do
     # shellcheck disable=SC2086
     "$out/obj/ical_tb" $plusargs +period_ns=0.888889 > "$log" 2>&1
     seconds=$(echo "$(date +%s.%N) - $start" | bc)
+    total=$(echo "$total + $seconds" | bc)
     last=$(grep -v '^- \|^SIGNOFF\|^$' "$log" | tail -n 1)
     if [ "$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL\|%Error\|Assertion failed' "$log"; then
         passed=$((passed + 1))
@@ -92,7 +94,7 @@ while IFS= read -r plusargs; do
         fi
     fi
 done <<< "$runs"
-echo "$passed passed, $failed failed"
+printf '%d passed, %d failed, %.2f s of simulation\n' "$passed" "$failed" "$total"
 
 # A listed miss that starts to pass is news: report it and leave the list to be edited
 if [ "$mode" = misses ]; then
