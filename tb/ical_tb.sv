@@ -3964,7 +3964,10 @@ module ical_tb;
     end
     void'($value$plusargs("test=%s", test_name));
     full_depth = $test$plusargs("full");
-    $display("RUN %s%s", test_name, full_depth ? ", full depth" : "");
+    if (full_depth)
+      $display("RUN %s, full depth", test_name);
+    else
+      $display("RUN %s", test_name);
 
     // signed-off runs made of several parts, each from a fresh start, and with +full the depth
     // of release 1.0, whose further outer steps and phase sets are too long for the signed-off list
