@@ -49,7 +49,7 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 80,
+    "seconds": 30,
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
