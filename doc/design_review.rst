@@ -11,9 +11,13 @@ runs are named by their ``+test=`` value, model tests by their file under
 ``model/tests``, and flow runs by their record in ``runs/``. Some signed-off
 runs hold several parts in turn, and each part also runs alone under its own
 name: ``loop_offset`` holds ``loop_skew_deadband`` and ``loop_busy_write``,
-``loop_schedule`` holds ``loop_schedule_swap``, ``loop_skew`` holds
-``loop_skew_noise`` and ``loop_skew_tones``, and ``loop_polarity_third``
-holds ``loop_polarity_third_noise``.
+``loop_schedule`` holds ``loop_schedule_swap``, ``loop_skew`` is
+``loop_skew_noise`` to outer step 4, and ``loop_polarity_third`` holds the
+first phase set of itself and of ``loop_polarity_third_noise`` to outer
+step 7. The long runs (``make bench-long``, called by ``make check``) give
+``loop_skew`` and ``loop_polarity_third`` the depth of release 1.0: the
+eight tones to outer step 6, ``loop_skew_tones`` in four phase sets, and
+all six third-rate phase sets to outer step 12 (``runs/bench-budget.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -57,8 +61,8 @@ holds ``loop_polarity_third_noise``.
      - Medium
      - A swap during an epoch makes it unclean and restarts the count; the
        outer loop steps once per N clean epochs.
-     - ``loop_skew_noise`` (at the shortest window, see R3-2) and
-       ``loop_skew_tones`` runs, model DR-5 tests at two and four
+     - ``loop_skew_noise`` (at the shortest window, see R3-2), and
+       ``loop_skew_tones`` in the long runs, model DR-5 tests at two and four
        slots. Three fixed tones once held the loop
        two steps off, which the gap-total metric fixed (R3-1).
    * - DR-6
@@ -271,8 +275,9 @@ of them (R2-1) rests on a premise that the model does not bear out.
        cycling two steps from the null for some tone phases, which was
        fixed in the metric (R3-1). ``SKEW_NEGATIVE`` stays as a register.
      - ``loop_polarity``, ``loop_polarity_third`` and
-       ``loop_polarity_third_noise`` runs (four and two tone phases),
-       model tests at a third of the sample rate by phase
+       ``loop_polarity_third_noise`` runs (one tone phase each in
+       sign-off, four and two in the long runs), model tests at a third of
+       the sample rate by phase
    * - R2-2
      - The core reset synchronizer's output asserted at an arbitrary time
        into live ``aclk`` logic, so the slave could drop ``s_axi_arready``
@@ -366,8 +371,9 @@ simulation of the controller against the model.
        sums first and forms the three metrics in turn on the shared
        adder.
      - ``loop_polarity_third``, ``loop_polarity_third_noise`` and
-       ``loop_skew_tones`` runs, model tests of the three tones and of
-       the third-rate tone by phase. Each failed on the old metric.
+       ``loop_skew_tones`` runs (all phase sets in the long runs), model
+       tests of the three tones and of the third-rate tone by phase. Each
+       failed on the old metric.
    * - R3-2
      - Eight low tones at two estimator slots and the shortest window:
        the new metric sums four noisy gap sums, its noise is 3.4 to 6
@@ -378,8 +384,8 @@ simulation of the controller against the model.
        (64 rotations at 2 slots). There 33 of 36 random eight-tone sets
        held within one step in the reference model and three reached two
        steps, which stays a listed limit.
-     - ``loop_skew_noise`` run (writes 16 rotations, stored as 64, and
-       passes), model DR-5 tests at two slots with 16 and 64 rotations, and
+     - ``loop_skew`` run, which is ``loop_skew_noise`` (writes 16
+       rotations, stored as 64, and passes), model DR-5 tests at two slots with 16 and 64 rotations, and
        a model run of a tone set that reaches two steps (expected to
        fail)
    * - R3-3

@@ -148,7 +148,7 @@ failed. It is frozen at commit `459fcb3` (`runs/rtl-window-minimum.rst`).
 
 The test command is `make check`, which CI (`.ci/run`) calls. It runs the
 sign-off command's lock, design, bench, coverage and mutant checks, the
-reference model's tests, the layout flow through placement with the
+long bench runs, the reference model's tests, the layout flow through placement with the
 floorplan, slice, macro and supply checks, the equivalence of the
 synthesized netlist with the RTL, the early sign-off on the placed layout,
 and the scan flush, four-state, Vt and reset fan-out checks. It took 15
@@ -166,7 +166,9 @@ on the routed DEF.
 | `make views` | GDS, LEF, Liberty at SS and FF, netlist, SPEF and a stand-alone SDC for each mode in `build/ical/views/` |
 | `make views-check` | reads each mode's SDC back in a clean timer at SS and FF and compares the slacks (`runs/views-sdc.rst`) |
 | `make handoff` | runs the read-back, then copies the LEF and both Liberty models into `views/`, where they are committed |
-| `make bench` | the testbench runs in Verilator; `tb/run_bench.sh misses` runs the listed misses |
+| `make bench` | the testbench's signed-off runs in Verilator; `tb/run_bench.sh misses` runs the listed misses |
+| `make bench-long` | the two convergence runs at release 1.0's depth, which must pass (`runs/bench-budget.rst`) |
+| `make gatesim-times` | the longest gate-level run of each netlist in a sign-off run, against a third of its 20-minute time-out |
 | `make model` | the reference model's tests |
 | `make vectors` | regenerates `tests/cases/` from the model |
 | `make checks` | scan flush, four-state simulation, Vt share and reset fan-out |
