@@ -216,3 +216,40 @@ bench or of the RTL that was then discarded:
      - both runs FAIL, ``0 passed, 2 failed``, and make stops with
        ``Error 1`` at ``bench-long``. The first message is ``run on slot 2
        (outer step): entry 33 is -64, the update rule gives 64``
+
+Gate-level margin
+-----------------
+
+``make gatesim-times`` reads the simulator's closing lines in a sign-off
+run's gatesim folder and gives the longest run of each netlist against the
+20-minute time-out of each start. It fails when a run takes more than a
+third of it, and failed as it should on release 1.0's logs. On release
+1.0's sign-off (``signoff-release``, with the other checks running beside
+it), ``loop_skew`` was the longest run on both netlists. Run
+``gatesim-idle`` is ``signoff run signoff/ical.toml --only gatesim`` on the
+new bench at commit ``1489b2d``, with nothing else running on the machine.
+It passed, 24 of 24 items, in 919 s against 2,622 s for the check in
+``signoff-release``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Netlist
+     - Release 1.0, ``signoff-release``
+     - Release 1.0.1 bench, ``gatesim-idle``
+   * - synthesized
+     - ``loop_skew`` 1,080.5 s (90.0% of the time-out), 5,780,004 cycles
+     - ``loop_skew`` 248.2 s (20.7%), 1,051,757 cycles
+   * - final
+     - ``loop_skew`` 1,108.5 s (92.4%)
+     - ``loop_skew`` 250.0 s (20.8%)
+   * - all runs of one netlist
+     - 8,518 s and 8,829 s
+     - 3,676 s and 3,866 s
+
+The next longest runs on the new bench are ``loop_polarity_third``
+(168 s), ``loop_polarity`` (161 s) and ``loop_schedule`` (157 s). The
+simulator ran the long run at about 4,200 cycles a second here, with the
+check's other runs beside it, against 5,300 in release 1.0's sign-off, in
+whose long tail ``loop_skew`` ran nearly alone. No run on the final
+netlist takes half the time-out, so ``patience`` is not set.

@@ -16,27 +16,23 @@ The picture is the routed layout after the ECO stage, from the build that
 runs `signoff-closure` and `signoff-release` judged (release commit
 `170d466`).
 
-**Release 1.0, signed off on this machine only.** Release 1.0 is commit
-`170d466` (`doc/release.rst`). Its release run, `signoff-release`, was
-`make signoff` from a clean clone of that commit with an empty build
-folder. It ended SIGNOFF PASS with 29 checks passed and the outline goal
-met, reproduced the layout of run `signoff-closure` bit for bit, and the
-project's checks on the routed DEF passed in the same run
-(`runs/signoff-release.rst`, `runs/signoff-closure.rst`). The figures
-below are those of both runs. With the release bars
-(`signoff run signoff/ical.toml --release`, run `release-check` on the same
-database) the sign-off also ended SIGNOFF PASS with 29 checks passed
-(`doc/release.rst`). The listed misses below are the project's own and are
-not items of the sign-off command. What is still open is listed below and,
+**Release 1.0.1.** Release 1.0.1 replaces release 1.0 (`doc/release.rst`).
+Its RTL, constraints, flow and layout are release 1.0's, and the ECO's DEF
+has the same sum. Its testbench keeps the sign-off's twelve runs within
+the 40 s that the sign-off allows for them at RTL, and the two long
+convergence runs of release 1.0 run at full depth in `make bench-long`
+(`runs/bench-budget.rst`). Its release run, `make signoff` from a clean
+clone placed beside the locked limits, and the run with the release bars
+are recorded in `doc/release.rst`. What is still open is listed below and,
 for the project's own misses, in `signoff/pending`.
 
-On another machine of the same kind, the same `make signoff` from a clean
-clone of `170d466` rebuilt the layout exactly but ended SIGNOFF FAIL: the
-gate-level runs of `loop_skew` took about 20 minutes and reached the
-sign-off's time-out (gatesim, 22 of 24 items). The bench's runs took 59 s
-together at RTL here and 84 s there, against the 40 s that the sign-off
-asks for. Release 1.0.1 is to replace release 1.0 with a bench within
-that budget.
+Release 1.0 (commit `170d466`) ended SIGNOFF PASS on this machine, run
+`signoff-release`, and reproduced the layout of run `signoff-closure` bit
+for bit. On another machine of the same kind, the same `make signoff`
+rebuilt the layout exactly but ended SIGNOFF FAIL: the gate-level runs of
+`loop_skew` took about 20 minutes and reached the sign-off's time-out
+(gatesim, 22 of 24 items). Its bench's runs took 59 s together at RTL
+here and 84 s there.
 
 ## Targets and results
 
@@ -197,7 +193,7 @@ Python 3 with NumPy and pytest (the reference model). The ASAP7 kit and its flow
 - `doc/design_review.rst`: the review findings and where each is tested
 - `doc/integration.rst`: views, placement, power, clocks, port budgets,
   modes and software notes for the chip
-- `doc/release.rst`: what release 1.0 contains, the runs that sign it off
-  and its known limitations
+- `doc/release.rst`: what releases 1.0.1 and 1.0 contain, the runs that sign them off
+  and their known limitations
 - `runs/`: the table of runs (`runs.csv`), a record of each run that
   decided something, and the sign-off figures (`signoff.csv`)
