@@ -4,11 +4,12 @@ Releases
 Release 1.0.1
 -------------
 
-Release 1.0.1 replaces release 1.0. Its RTL, constraints, flow and layout
-are those of release 1.0: the ECO's DEF has the same sum
-(``311f017ab1b9``), and every recorded layout figure is unchanged. What
-changed is the testbench, so that the sign-off's gate-level simulation
-finishes well within its time-out on any machine of this kind.
+Release 1.0.1 of ical is commit ``0bb538e`` and replaces release 1.0. Its
+RTL, constraints, flow and layout are those of release 1.0: the ECO's DEF
+has the same sum (``311f017ab1b9``), and every recorded layout figure is
+unchanged. What changed is the testbench, whose signed-off runs now take
+25.4 s together at RTL instead of 58.8 s, so that the gate-level runs keep
+a wide margin to the sign-off's time-out.
 
 .. list-table::
    :header-rows: 1
@@ -32,10 +33,48 @@ finishes well within its time-out on any machine of this kind.
        verdict on another machine
      - ``README.md``, ``runs/signoff-release.rst``, this page
 
+Runs
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - What it is
+     - Verdict
+   * - ``signoff-release-101``
+     - ``make signoff`` from a clean clone of ``0bb538e`` placed beside the
+       locked limits, with an empty build folder
+       (``runs/signoff-release-1.0.1.rst``)
+     - SIGNOFF PASS, 30 checks passed with the lock judged, record 20 of
+       20, project checks passed, DEF equal to release 1.0's
+   * - ``release-check-101``
+     - ``signoff run signoff/ical.toml --release`` on the database of
+       ``signoff-release-101``
+     - SIGNOFF PASS with the release bars, 30 checks passed with the lock
+       judged, record 20 of 20; bench 22.8 s, longest gate-level run
+       251.3 s (20.9% of the time-out)
+   * - ``gatesim-idle``, ``gatesim-load``
+     - ``signoff run signoff/ical.toml --only gatesim`` alone, and beside
+       the whole sign-off of ``signoff-release-101``
+       (``runs/bench-budget.rst``)
+     - both 24 of 24 passed; longest run 20.8% and 41.8% of the time-out
+   * - CI
+     - ``.ci/run`` in a fresh clone of ``0bb538e`` with an empty home
+     - passed in 15 min 31 s
+
+Known limitations
+~~~~~~~~~~~~~~~~~
+
 The contents, the known limitations and the listed misses are those of
-release 1.0 below. One limitation is added: the long runs are not part of
-the sign-off's bench, so its gate-level simulation and mutant checks do
-not repeat them.
+release 1.0 below. Two limitations are added:
+
+- The long runs of ``make bench-long`` are not part of the sign-off's
+  bench, so its gate-level simulation and mutant checks do not repeat them.
+- Under the doubled load of a second gate-level check beside a whole
+  sign-off, ``loop_skew`` on the final netlist took 41.8% of the 20-minute
+  time-out, against the aim of a third. In the release run's own sign-off
+  the longest run took 26.1%.
 
 Release 1.0
 -----------

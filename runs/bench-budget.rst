@@ -251,5 +251,37 @@ The next longest runs on the new bench are ``loop_polarity_third``
 (168 s), ``loop_polarity`` (161 s) and ``loop_schedule`` (157 s). The
 simulator ran the long run at about 4,200 cycles a second here, with the
 check's other runs beside it, against 5,300 in release 1.0's sign-off, in
-whose long tail ``loop_skew`` ran nearly alone. No run on the final
-netlist takes half the time-out, so ``patience`` is not set.
+whose long tail ``loop_skew`` ran nearly alone.
+
+Run ``gatesim-load`` is the same command on the same netlists, started
+with the whole sign-off of the release run ``signoff-release-101`` beside
+it (``runs/signoff-release-1.0.1.rst``), so that two gate-level checks and
+the layout checks shared the 15 cores (load average 25 to 27). It passed,
+24 of 24 items, in 1,433 s.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Netlist
+     - ``gatesim-idle``
+     - ``gatesim-load``
+     - ``signoff-release-101``, its own gatesim
+   * - synthesized
+     - ``loop_skew`` 248.2 s (20.7%)
+     - ``loop_skew`` 378.5 s (31.5%)
+     - ``loop_schedule`` 289.4 s (24.1%), ``loop_skew`` 259.0 s
+   * - final
+     - ``loop_skew`` 250.0 s (20.8%)
+     - ``loop_skew`` 502.2 s (41.8%)
+     - ``loop_offset`` 312.8 s (26.1%), ``loop_skew`` 267.8 s
+
+Every run stays under a third of the time-out when idle and in a whole
+sign-off. Under the doubled load of ``gatesim-load``, ``loop_skew`` on the
+final netlist took 41.8% of it, and ``make gatesim-times`` fails on that
+run's logs. That leaves a factor of 2.4 to the time-out under the heaviest
+load tried here, against 1.08 for release 1.0 in a plain whole sign-off.
+The next cut would start ``loop_skew`` from the shadow set one step toward
+the null, which saves one of its four outer steps (about 25%) and one of
+its three approach steps. It was not made in release 1.0.1, and the
+third-of-the-time-out aim under load stays open. No run on the final
+netlist took half the time-out, so ``patience`` is not set.

@@ -26,3 +26,7 @@ corr-timing,signoff,64.3,0,8.5,,,,68626,final and ECO stages timed on the open e
 signoff-closure,signoff,64.3,0,8.5,0,0,10107,68626,whole make signoff at 982d0c6 with --record; outline at the locked box; routed stages timed on sign-off's extractor; SIGNOFF PASS with 29 checks; project checks and equiv-final pass
 signoff-release,signoff,64.3,0,8.5,0,0,10107,68626,make signoff from a clean clone of 170d466 with an empty build folder; SIGNOFF PASS with 29 checks; record 20 of 20; DEF equal to signoff-closure's; project checks pass
 release-check,signoff,64.3,0,8.5,0,0,10107,68626,signoff run --release on the database of signoff-release; SIGNOFF PASS with 29 checks; record 20 of 20
+gatesim-idle,gatesim,,,,,,,68626,--only gatesim on the shortened bench at 1489b2d with nothing else running; 24 of 24 passed in 919 s; longest loop_skew 248.2 s synthesized and 250.0 s final (20.8% of the time-out)
+signoff-release-101,signoff,64.3,0,8.5,0,0,10107,68626,make signoff from a clean clone of 0bb538e beside the locked limits with an empty build folder; SIGNOFF PASS with 30 checks; lock judged; record 20 of 20; DEF equal to release 1.0's; bench 25.4 s; project checks pass
+gatesim-load,gatesim,,,,,,,68626,--only gatesim beside the whole sign-off of signoff-release-101; 24 of 24 passed in 1433 s; longest loop_skew 378.5 s synthesized and 502.2 s final (41.8% of the time-out)
+release-check-101,signoff,64.3,0,8.5,0,0,10107,68626,signoff run --release on the database of signoff-release-101; SIGNOFF PASS with 30 checks; record 20 of 20; bench 22.8 s; longest gate-level run 251.3 s

@@ -13,18 +13,26 @@ block is hardened in ASAP7 as one flat L-shaped macro.
 <img src="doc/layout.png" alt="Routed layout" width="400">
 
 The picture is the routed layout after the ECO stage, from the build that
-runs `signoff-closure` and `signoff-release` judged (release commit
-`170d466`).
+run `signoff-closure` judged. Release 1.0.1's run `signoff-release-101`
+rebuilt the same layout (commit `0bb538e`).
 
-**Release 1.0.1.** Release 1.0.1 replaces release 1.0 (`doc/release.rst`).
-Its RTL, constraints, flow and layout are release 1.0's, and the ECO's DEF
-has the same sum. Its testbench keeps the sign-off's twelve runs within
-the 40 s that the sign-off allows for them at RTL, and the two long
-convergence runs of release 1.0 run at full depth in `make bench-long`
-(`runs/bench-budget.rst`). Its release run, `make signoff` from a clean
-clone placed beside the locked limits, and the run with the release bars
-are recorded in `doc/release.rst`. What is still open is listed below and,
-for the project's own misses, in `signoff/pending`.
+**Release 1.0.1, signed off.** Release 1.0.1 is commit `0bb538e`
+(`doc/release.rst`) and replaces release 1.0. Its RTL, constraints, flow
+and layout are release 1.0's, and the ECO's DEF has the same sum. Its
+testbench keeps the sign-off's twelve runs within the 40 s that the
+sign-off allows for them at RTL (25.4 s in the release run, 58.8 s
+before), and release 1.0's two long convergence runs run at full depth in
+`make bench-long` (`runs/bench-budget.rst`). Its release run,
+`signoff-release-101`, was `make signoff` from a clean clone placed beside
+the locked limits with an empty build folder. It ended SIGNOFF PASS with
+30 checks passed, the lock judged and the outline goal met, rebuilt
+release 1.0's layout bit for bit, and the project's checks on the routed
+DEF passed (`runs/signoff-release-1.0.1.rst`). With the release bars
+(`signoff run signoff/ical.toml --release`, run `release-check-101` on
+the same database) the sign-off also ended SIGNOFF PASS with 30 checks
+passed.
+The figures below are those of that run. What is still open is listed
+below and, for the project's own misses, in `signoff/pending`.
 
 Release 1.0 (commit `170d466`) ended SIGNOFF PASS on this machine, run
 `signoff-release`, and reproduced the layout of run `signoff-closure` bit
@@ -39,8 +47,8 @@ here and 84 s there.
 Timing is the sign-off command's, on extracted parasitics with 5% OCV and
 the specification's uncertainties. Figures that involve the SRAMs rest on
 their typical-only view, derated 50% late and 30% early, and are
-estimates. Every figure is from runs `signoff-closure` and
-`signoff-release`, which agree.
+estimates. Every figure is from run `signoff-release-101`, and equals
+that of release 1.0's runs `signoff-closure` and `signoff-release`.
 
 | Target | Specification | Measured |
 |---|---|---|
@@ -73,6 +81,12 @@ estimates. Every figure is from runs `signoff-closure` and
 
 Closed:
 
+- Release 1.0.1: the bench's twelve runs take 25.4 s together at RTL in
+  the release run, within the sign-off's 40 s, with coverage and mutants
+  unchanged (99.1% of lines, 98.2% of branches, 27 of 30 and 18 of 20).
+  The longest gate-level run took at most 26.1% of the 20-minute time-out
+  in the release run's sign-off and 20.8% when idle
+  (`runs/bench-budget.rst`).
 - Every check of the sign-off command, with the outline goal of the locked
   limits: bench, gate-level simulations of the synthesized and final
   netlists, coverage, mutants, equivalence, structure, crossings,
@@ -132,6 +146,13 @@ Open:
   untimed; sign-off times them.
 - No mirrored or rotated copy of the block was routed or checked.
 - The early sign-off, not the whole one, runs in CI.
+- Under the doubled load of a second gate-level check beside a whole
+  sign-off (run `gatesim-load`), `loop_skew` on the final netlist took
+  502 s, 41.8% of the time-out, against the aim of a third
+  (`runs/bench-budget.rst`).
+- The long runs of `make bench-long` (release 1.0's convergence depth) are
+  not in the sign-off's bench, so its gate-level simulation and mutant
+  checks do not repeat them.
 
 RTL freeze: the RTL was first frozen at commit `bffc143` (the estimator set
 to two slots), reopened for the second review's two faults and frozen
@@ -148,7 +169,7 @@ long bench runs, the reference model's tests, the layout flow through placement 
 floorplan, slice, macro and supply checks, the equivalence of the
 synthesized netlist with the RTL, the early sign-off on the placed layout,
 and the scan flush, four-state, Vt and reset fan-out checks. It took 15
-minutes in a fresh clone of commit `170d466` on this machine.
+min 31 s in a fresh clone of commit `0bb538e` on this machine.
 `make signoff` builds every stage from a clean checkout to the ECO's GDS and
 the hand-off views, runs the whole sign-off, then the project's own checks
 on the routed DEF.
