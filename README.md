@@ -135,7 +135,10 @@ Open:
   full.
 - The stages before routing still time estimates with the aim at sign-off,
   which reads hold at FF about 8 ps below sign-off's timer, so the tree and
-  global-route repairs add more hold buffers than sign-off needs.
+  global-route repairs add more hold buffers than sign-off needs. Their
+  10% load margin, also kept by the ECO's second slew repair, was left in
+  place untested, since sign-off's worst load is 5.6 fF against 23.0 fF
+  (`runs/flow-correlation.rst`).
 - Mutant survivors: `ical_registers.v:174`, `ical_stats.v:134` and
   `ical_stats.v:55` (two draws) could not be caught by any run tried at the
   ports, and the DISCARDS counter's bit 22 needs about 134 million cycles
