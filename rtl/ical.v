@@ -284,6 +284,7 @@ module ical #(
     ical_loop u_loop (
         .clock           (clk),
         .reset           (core_reset),
+        .test_enable     (scan_en),
         .epoch_closed    (epoch_closed),
         .closed_epoch    (closed_epoch),
         .freeze_inner    (freeze_inner),

@@ -3,6 +3,7 @@
 module ical_loop (
     input         clock,
     input         reset,
+    input         test_enable,
 
     input         epoch_closed,
     input  [3:0]  closed_epoch,
@@ -141,10 +142,30 @@ module ical_loop (
 
     wire fetch_done = fetch_outer ? (fetch_count == 6'd31) : (fetch_count == 6'd63);
 
+    // Gate the sequencer and the read unit
+    // The sequencer's gate also opens for a swap in the outer phase, because
+    // the sums are cleared then even while the loop idles.
+    wire sequence_clock;
+    wire fetch_clock;
+
+    ical_clock_gate u_gate_sequence (
+        .clock(clock),
+        .enable(reset | (state != IDLE) | epoch_closed | (generation_moved & outer)),
+        .test_enable(test_enable),
+        .gated_clock(sequence_clock)
+    );
+
+    ical_clock_gate u_gate_fetch (
+        .clock(clock),
+        .enable(reset | epoch_closed | fetch_active | buffer_valid),
+        .test_enable(test_enable),
+        .gated_clock(fetch_clock)
+    );
+
     // Keep one word ahead of the sequencer
     // A read may be issued in the cycle its predecessor is consumed, since the
     // answer cannot arrive before the next edge.
-    always @(posedge clock) begin
+    always @(posedge fetch_clock) begin
         if (reset) begin
             fetch_active <= 1'b0;
             fetch_outer <= 1'b0;
@@ -308,7 +329,7 @@ module ical_loop (
     end
 
     // Sequence a run
-    always @(posedge clock) begin
+    always @(posedge sequence_clock) begin
         if (reset) begin
             state <= IDLE;
             outer <= 1'b0;
