@@ -330,6 +330,7 @@ module ical #(
     ) u_registers (
         .clock              (clk),
         .reset              (core_reset),
+        .test_enable        (scan_en),
         .request_toggle     (request_toggle),
         .request_write      (request_write),
         .request_address    (request_address),

@@ -5,6 +5,7 @@ module ical_registers #(
 ) (
     input         clock,
     input         reset,
+    input         test_enable,
 
     input         request_toggle,
     input         request_write,
@@ -173,6 +174,34 @@ module ical_registers #(
     wire answer_now = ((state == EXECUTE) && !execute_stat) || ((state == STAT_WAIT) && stat_ready);
     wire answer_allowed = !answer_dropped && !axi_in_reset;
 
+    // Gate the access sequencer, the settings and the discard count
+    // The statistics word is captured only while a read waits, so it shares
+    // the sequencer's clock.
+    wire access_clock;
+    wire settings_clock;
+    wire discards_clock;
+
+    ical_clock_gate u_gate_access (
+        .clock(clock),
+        .enable(reset | take | axi_in_reset | (state != IDLE)),
+        .test_enable(test_enable),
+        .gated_clock(access_clock)
+    );
+
+    ical_clock_gate u_gate_settings (
+        .clock(clock),
+        .enable(reset | execute_write),
+        .test_enable(test_enable),
+        .gated_clock(settings_clock)
+    );
+
+    ical_clock_gate u_gate_discards (
+        .clock(clock),
+        .enable(reset | (block_end & ~block_good)),
+        .test_enable(test_enable),
+        .gated_clock(discards_clock)
+    );
+
     // Follow the request toggle
     // Either reset copies the toggle every cycle, so a toggle moved by a reset
     // is never a request.
@@ -183,7 +212,7 @@ module ical_registers #(
     end
 
     // Sequence each access
-    always @(posedge clock) begin
+    always @(posedge access_clock) begin
         if (reset) begin
             state <= IDLE;
             answer_dropped <= 1'b0;
@@ -246,7 +275,7 @@ module ical_registers #(
     end
 
     // Write the registers
-    always @(posedge clock) begin
+    always @(posedge settings_clock) begin
         if (reset) begin
             control_freeze_inner <= 1'b0;
             control_freeze_outer <= 1'b0;
@@ -291,7 +320,7 @@ module ical_registers #(
     end
 
     // Capture the statistics word
-    always @(posedge clock) begin
+    always @(posedge access_clock) begin
         if (reset) begin
             stat_high <= 32'd0;
         end else if (state == STAT_WAIT && stat_ready && answer_allowed) begin
@@ -300,7 +329,7 @@ module ical_registers #(
     end
 
     // Count discarded blocks
-    always @(posedge clock) begin
+    always @(posedge discards_clock) begin
         if (reset) begin
             discards <= 32'd0;
         end else if (block_end && !block_good) begin
