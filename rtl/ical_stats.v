@@ -57,7 +57,20 @@ module ical_stats #(
     wire [3:0] engine_running;
     wire close_done = closing & ~|engine_running & ~block_end;
 
-    always @(posedge clock) begin
+    // Gate the window and epoch registers
+    // The close pulse lasts one cycle, so the gate stays open for the cycle
+    // after a close to let it fall.
+    reg closed_pulse;
+    wire epoch_clock;
+
+    ical_clock_gate u_gate_epoch (
+        .clock(clock),
+        .enable(reset | (block_end & rotation_end) | close_done | closed_pulse),
+        .test_enable(test_enable),
+        .gated_clock(epoch_clock)
+    );
+
+    always @(posedge epoch_clock) begin
         if (reset) begin
             rotation_count <= 16'd0;
         end else if (block_end & rotation_end) begin
@@ -69,10 +82,9 @@ module ical_stats #(
     end
 
     // Epoch
-    reg closed_pulse;
     reg [3:0] closed_number;
 
-    always @(posedge clock) begin
+    always @(posedge epoch_clock) begin
         if (reset) begin
             epoch_number <= 4'd0;
             closing <= 1'b0;
@@ -92,7 +104,7 @@ module ical_stats #(
     end
 
     // Latch the generation as each epoch begins
-    always @(posedge clock) begin
+    always @(posedge epoch_clock) begin
         if (reset | close_done)
             epoch_generation <= generation;
     end
@@ -168,11 +180,21 @@ module ical_stats #(
                 assign block_present[i] = block_good & |block_match[SETS*i+SETS-1:SETS*i];
             end
 
+            // Gate the block counts and the work list
+            wire block_clock;
+
+            ical_clock_gate u_gate_block (
+                .clock(clock),
+                .enable(reset | close_done | start),
+                .test_enable(test_enable),
+                .gated_clock(block_clock)
+            );
+
             // Per-phase state of the epoch
             reg [3:0] written_mask;
             reg [COUNT_WIDTH-1:0] block_count [0:3];
 
-            always @(posedge clock) begin
+            always @(posedge block_clock) begin
                 if (reset | close_done)
                     written_mask <= 4'd0;
                 else if (start)
@@ -180,7 +202,7 @@ module ical_stats #(
             end
 
             for (i = 0; i < 4; i = i + 1) begin : counters
-                always @(posedge clock) begin
+                always @(posedge block_clock) begin
                     if (reset | close_done)
                         block_count[i] <= {COUNT_WIDTH{1'b0}};
                     else if (start & block_present[i])
@@ -203,7 +225,7 @@ module ical_stats #(
             reg [39:0] addend;
             reg [53:0] read_word;
 
-            always @(posedge clock) begin
+            always @(posedge block_clock) begin
                 if (start) begin
                     match <= block_match;
                     present <= block_present;
@@ -326,8 +348,16 @@ module ical_stats #(
 
             // Extend the word as it is captured to keep the adder path short
             wire [51:0] read_data = sram_read_data[64*t+51:64*t];
+            wire read_clock;
 
-            always @(posedge clock) begin
+            ical_clock_gate u_gate_read (
+                .clock(clock),
+                .enable(read_due),
+                .test_enable(test_enable),
+                .gated_clock(read_clock)
+            );
+
+            always @(posedge read_clock) begin
                 if (read_due) begin
                     case (read_stat)
                         2'd0: read_word <= {{18{read_data[35]}}, read_data[35:0]};
