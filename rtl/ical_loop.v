@@ -144,13 +144,15 @@ module ical_loop (
 
     // Gate the sequencer and the read unit
     // The sequencer's gate also opens for a swap in the outer phase, because
-    // the sums are cleared then even while the loop idles.
+    // the sums are cleared then even while the loop idles. It opens for a
+    // pending shadow write too, which after reset only comes outside the idle
+    // state, so that the enable covers the change flag from any state.
     wire sequence_clock;
     wire fetch_clock;
 
     ical_clock_gate u_gate_sequence (
         .clock(clock),
-        .enable(reset | (state != IDLE) | epoch_closed | (generation_moved & outer)),
+        .enable(reset | (state != IDLE) | epoch_closed | (generation_moved & outer) | write_pending),
         .test_enable(test_enable),
         .gated_clock(sequence_clock)
     );
