@@ -212,14 +212,10 @@ Checks
 The netlist was also proved against the RTL of release 1.0.1 (commit
 ``0bb538e``, taken out of the repository into the build folder), with the job
 of ``make equiv`` and one more option under which a library clock gate may
-stand for the enable of its flops. The first run, on the netlist with the
-first sequencer enable, ended with no answer (exit 2), which is not a pass::
-
-    Verdict: INCONCLUSIVE (exit 2): no-proof no relation between the registers was found
-
-The run on the final netlist passed::
-
-    Verdict: EQUIVALENT (exit 0): ... clock_gates: as_enables (a library clock gate may stand for the enable of its flip-flops); boxes, compared at their pins alone: 4
+stand for the enable of its flops. The first run, on the netlist with the first sequencer enable, ended with
+no answer (exit 2), which is not a pass. The run on the final netlist proved
+the two equivalent (exit 0), with ``scan_en`` held at 0 and the four SRAMs
+compared at their pins. The lines of both logs are kept with the tools.
 
 The partial sign-off run (``--only design,bench,coverage,mutants``) gave
 these figures against those of release 1.0.1:
