@@ -122,6 +122,14 @@ handoff: views views-check
 	mkdir -p views
 	for view in $(HANDOFF_VIEWS); do cp build/$(TOP)/views/$$view views/$$view; done
 
+# Wire values fitted to the open extractor on the final layout
+# The result goes to build/ and is copied to flow/wire_rc.tcl by hand, since
+# the flow reads that file and a new fit means a new layout.
+.PHONY: wire-rc
+wire-rc: build/$(TOP)/final.odb
+	$(PYTHON_EXE) scripts/wire_calibration.py --def build/$(TOP)/final.def --spef build/$(TOP)/final.spef \
+	  --rc $(FLOW_HOME)/platforms/asap7/setRC.tcl --out build/$(TOP)/wire_rc.tcl
+
 # Cells that the layout flow adds, by cause
 .PHONY: cell-causes worst-paths
 

@@ -3,7 +3,7 @@
 .PHONY: floorplan pdn scan_swap lanes place layout_checks
 
 FLOW_DIR := build/$(TOP)
-FLOW_COMMON := flow/settings.tcl flow/setup.tcl $(wildcard tools/hooks/*.tcl) $(FUNC_SDC)
+FLOW_COMMON := flow/settings.tcl flow/setup.tcl flow/wire_rc.tcl $(wildcard tools/hooks/*.tcl) $(FUNC_SDC)
 FLOW_SETTINGS := $(PNR) $(FLOW_HOME)
 
 # Stamps of each stage's own inputs

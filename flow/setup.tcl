@@ -69,6 +69,7 @@ foreach sdc $::sdc_files {
 }
 run_hook signoff_aim
 source $::platform/setRC.tcl
+source [file join [file dirname [info script]] wire_rc.tcl]
 set_wire_rc -clock -layer $::place(clock_wire_layer)
 set_dont_use $::dont_use
 
