@@ -16,7 +16,7 @@ SIGNOFF_CONFIG := signoff/ical.toml
 SIGNOFF := signoff
 
 # Build folder
-# build/ may be a link into /var/cache, left by an earlier session or missing
+# build/ may be a link into /var/cache, kept from an earlier build or missing
 # its target. Create the target then, or a plain folder in a fresh checkout.
 $(shell mkdir -p "$$(readlink -m build)")
 
