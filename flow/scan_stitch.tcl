@@ -85,9 +85,23 @@ proc serpentine {insts band} {
   lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {lindex $entry 2}
 }
 
+# Keep the flops of each gated clock together
+# A flop behind a clock gate is clocked some 20 ps after the flops on the
+# main tree, so a shift into it from one of those can miss hold at the fast
+# corner. The flops of each clock net follow one another in serpentine order,
+# and the groups come in the order of their first flops.
+proc clock_groups {insts band} {
+  set groups [dict create]
+  foreach inst [serpentine $insts $band] {
+    dict lappend groups [[[$inst findITerm CLK] getNet] getName] $inst
+  }
+  puts "scan_stitch: [dict size $groups] clock nets among [llength $insts] flops"
+  return [concat {*}[dict values $groups]]
+}
+
 set band [expr {round($::scan(band) * $dbu)}]
 set clk_chains [expr {$::scan(chains) - 1}]
-set clk_flops [serpentine [dict get $flops clk] $band]
+set clk_flops [clock_groups [dict get $flops clk] $band]
 
 # Leave the flops that the chains cannot hold out of scan
 # SI then takes the D net, so the scan mux passes D in both modes.
