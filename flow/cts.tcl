@@ -28,7 +28,7 @@ foreach inst [$block getInsts] {
 # Build both trees
 set_wire_rc -clock -layer $::place(clock_wire_layer)
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $root_buffer \
-  -max_skew 30 -max_slew 50 -sink_clustering_size 24 -sink_clustering_max_diameter 40
+  -max_skew 30 -max_slew 70 -sink_clustering_size 30 -sink_clustering_max_diameter 50
 
 # Hang the SRAMs back on their gates
 foreach {term net} $sram_clocks {
@@ -108,10 +108,10 @@ report_worst_slack -max -digits 3
 report_tns -digits 3
 report_worst_slack -min -digits 3
 
-# Repair setup, then hold with margin at the fast corner
+# Repair setup, then hold at the fast corner
 repair_design -slew_margin $::backend(slew_margin) -cap_margin $::backend(cap_margin)
-repair_timing -setup
-repair_timing -hold -hold_margin 10
+repair_timing -setup -setup_margin $::closure(setup_estimate)
+repair_timing -hold -hold_margin $::closure(hold_tree)
 detailed_placement
 check_placement
 
