@@ -11,7 +11,7 @@ BACKEND_COMMON := $(FLOW_COMMON) $(SHIFT_SDC) scripts/clock_report.tcl
 
 # Stamps of each stage's own inputs
 $(eval $(call content_stamp,$(BACKEND_DIR)/cts.stamp,flow/cts.tcl $(BACKEND_COMMON),$(FLOW_SETTINGS) $(BACKEND_DIR)))
-$(eval $(call content_stamp,$(BACKEND_DIR)/route.stamp,flow/route.tcl $(BACKEND_COMMON),$(FLOW_SETTINGS) $(BACKEND_DIR)))
+$(eval $(call content_stamp,$(BACKEND_DIR)/route.stamp,flow/route.tcl flow/vt_recovery.tcl $(BACKEND_COMMON),$(FLOW_SETTINGS) $(BACKEND_DIR)))
 $(eval $(call content_stamp,$(BACKEND_DIR)/final.stamp,flow/final.tcl flow/extract.tcl flow/report.tcl scripts/def2gds.py scripts/layout_picture.tcl $(BACKEND_COMMON),$(FLOW_SETTINGS) $(OPENROAD) $(BACKEND_DIR)))
 $(eval $(call content_stamp,$(BACKEND_DIR)/eco.stamp,flow/eco.tcl flow/extract.tcl flow/report.tcl scripts/def2gds.py $(BACKEND_COMMON),$(FLOW_SETTINGS) $(OPENROAD) $(BACKEND_DIR)))
 $(eval $(call content_stamp,$(BACKEND_DIR)/views.stamp,flow/views.tcl flow/abstract.tcl $(BACKEND_COMMON),$(FLOW_SETTINGS) $(BACKEND_DIR)))

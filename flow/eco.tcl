@@ -20,11 +20,17 @@ report_tns -digits 3
 report_worst_slack -min -digits 3
 report_check_types -max_slew -max_capacitance -violators
 
-# Record each cell and each net's pins before the edits
+# Record each cell's footprint and place, and each net's pins, before the edits
+# The flavours of a cell share footprint and pins, so a threshold swap alone
+# moves no cell and needs no new route.
+proc footprint {master} {
+  regsub {_ASAP7_75t_(SL|L|R)$} $master {} base
+  return $base
+}
 proc cell_places {block} {
   set places [dict create]
   foreach inst [$block getInsts] {
-    dict set places [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+    dict set places [$inst getName] [list [footprint [[$inst getMaster] getName]] {*}[$inst getLocation] [$inst getOrient]]
   }
   return $places
 }
@@ -65,8 +71,8 @@ foreach inst [$block getInsts] {
 unset_case_analysis [get_ports scan_en]
 repair_design
 set_case_analysis 0 [get_ports scan_en]
-repair_timing -setup
-repair_timing -hold -hold_margin 5
+repair_timing -setup -setup_margin $::closure(setup_routed)
+repair_timing -hold -hold_margin $::closure(hold_routed) -setup_margin $::closure(setup_routed)
 
 # Give every switching port a buffer of its own
 # The repairs split port nets and drive outputs from gates, and sign-off
@@ -99,10 +105,12 @@ proc buffer_ports {block prefix} {
 puts "eco: [buffer_ports $block eco_port] ports buffered"
 
 # Pad the scan inputs for hold in shift mode
-# The repairs time the functional mode alone, where the scan inputs are not
-# timed, so each scan input gets a fixed delay of two buffers ahead of its
-# first flop. Sign-off read up to 9 ps of hold short there.
-set scan_delay_stages 2
+# The repairs time the functional mode alone, where the scan inputs have no
+# hold budget, so each scan input gets a fixed delay of three buffers ahead
+# of its first flop. A chain may begin on a flop behind a clock gate, which
+# is clocked some 20 ps late, and with two buffers sign-off read 5.9 ps of
+# hold there in shift mode.
+set scan_delay_stages 3
 foreach bterm [$block getBTerms] {
   if {![string match {scan_in\[*} [$bterm getName]]} continue
   set net [$bterm getNet]
@@ -128,7 +136,7 @@ set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $places_before $name]} continue
-  if {[lindex [dict get $places_before $name] 0] ne [[$inst getMaster] getName]} continue
+  if {[lindex [dict get $places_before $name] 0] ne [footprint [[$inst getMaster] getName]]} continue
   $inst setPlacementStatus LOCKED
   lappend locked $inst
 }

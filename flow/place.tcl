@@ -7,7 +7,7 @@ set_routing_layers -signal M2-$::floorplan(top_signal_layer) -clock M4-$::floorp
 set_global_routing_layer_adjustment M2-$::floorplan(top_signal_layer) $::place(layer_adjustment)
 
 # Spread the cells around the fixed lane registers
-global_placement -timing_driven -density $::place(density)
+global_placement -timing_driven -keep_resize_below_overflow 0 -density $::place(density)
 estimate_parasitics -placement
 report_worst_slack -max -digits 3
 report_tns -digits 3
@@ -58,7 +58,7 @@ detailed_placement
 # Repair setup on the legal placement
 # Hold waits for the clock tree, since the clocks are still ideal here.
 estimate_parasitics -placement
-repair_timing -setup
+repair_timing -setup -setup_margin $::closure(setup_estimate)
 detailed_placement
 check_placement
 

@@ -17,8 +17,17 @@ report_tns -digits 3
 # Repair on the global routes and update them
 global_route -start_incremental
 repair_design -slew_margin $::backend(slew_margin) -cap_margin $::backend(cap_margin)
-repair_timing -setup
-repair_timing -hold -hold_margin 10
+repair_timing -setup -setup_margin $::closure(setup_estimate)
+repair_timing -hold -hold_margin $::closure(hold_estimate) -setup_margin $::closure(setup_estimate)
+
+# Give the slack left for power
+# The swaps keep the pins and footprints, so they need no placement. On the
+# global routes the timer reads setup some 6 to 16 ps below the extracted
+# wires, and the ECO repairs what the detailed routes take back.
+source [file join [file dirname [info script]] vt_recovery.tcl]
+vt_recovery $::closure(setup_recovery) $::closure(hold_estimate) $::closure(slew_recovery)
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
 detailed_placement
 check_placement
 global_route -end_incremental -congestion_report_file $::build/congestion_repaired.rpt

@@ -68,6 +68,21 @@ set ::place(layer_adjustment) 0.25
 set ::place(port_buffer) BUFx2_ASAP7_75t_R
 set ::place(unbuffered_ports) {clk aclk}
 
+# Timing margins
+# With the fitted wire values and no sign-off aim, the stages before routing
+# read setup 6 to 26 ps below the extracted wires of the same layout and
+# hold 1 to 3 ps above them (runs/power-recovery.rst). They repair to small
+# margins, and the ECO repairs on the extracted wires to the margins that
+# release 1.1 keeps for the chip (25 ps of setup at SS, 8 ps of hold at FF)
+# with a few picoseconds more for the routes that it changes.
+set ::closure(setup_estimate) 5
+set ::closure(setup_routed) 32
+set ::closure(hold_tree) 0
+set ::closure(hold_estimate) 8
+set ::closure(hold_routed) 9
+set ::closure(setup_recovery) 20
+set ::closure(slew_recovery) 60
+
 # Clock tree, routing and ECO
 # Sign-off reads slews on extracted wires, about a tenth above the estimates
 # that the repairs see, so the repairs keep that much in hand.
