@@ -130,6 +130,12 @@ wire-rc: build/$(TOP)/final.odb
 	$(PYTHON_EXE) scripts/wire_calibration.py --def build/$(TOP)/final.def --spef build/$(TOP)/final.spef \
 	  --rc $(FLOW_HOME)/platforms/asap7/setRC.tcl --out build/$(TOP)/wire_rc.tcl
 
+# Worst slack of the final layout under each stage's wire model, with the
+# flow's timing set-up and with release 1.0.1's
+.PHONY: stage-correlation
+stage-correlation: build/$(TOP)/final.odb
+	$(PNR) -exit scripts/stage_correlation.tcl 2>&1 | tee build/$(TOP)/stage_correlation.log | grep "^stage_correlation:"
+
 # Cells that the layout flow adds, by cause
 .PHONY: cell-causes worst-paths
 
