@@ -48,10 +48,10 @@ Each timing model is written with only its own corner loaded. With both
 loaded, the fast model would take the slow clock-to-output delays and hide
 hold misses at the chip. The models and the SPEF files come from the same
 extraction and timer as the sign-off, and the session that writes them
-reads the sign-off's slacks (setup +64.3 ps at SS, hold +8.5 ps at FF, run
-``signoff-closure``). At the smallest load, ``clk`` to ``ddc_data[0]``
-rises in 317 ps in the slow model and 180 ps in the fast one, the clock
-tree included (the committed models of the same run). The models are
+reads the sign-off's slacks (setup +27.2 ps at SS, hold +10.6 ps at FF, run
+``signoff-record-11`` of release 1.1). At the smallest load, ``clk`` to
+``ddc_data[0]`` rises in 331 ps in the slow model and 185 ps in the fast
+one, the clock tree included (the committed models of the same layout). The models are
 written from the block's constraints without the input driving cells, so
 the chip's own drivers are not counted twice. Paths through the SRAMs rest
 on a typical-only view of the SRAM, derated to cover the slow and fast
@@ -77,13 +77,14 @@ corners and the sign-off's for one, which has put port slacks up to
 0.6 ps apart.
 
 In shift mode, OpenSTA passes no clock through a clock gate whose ``SE``
-is held at 1 with the kit's Liberty, so the 1,968 registers behind the
-five gates launch no timed path and 2,448 endpoints read as unconstrained,
-in the views report and the read-back alike. The sign-off times them from
+is held at 1 with the kit's Liberty, so the 3,518 registers behind the
+19 register clock gates launch no timed path and 3,999 endpoints read as
+unconstrained, in the views report and the read-back alike (release 1.1). The sign-off times them from
 a copy of the Liberty without the gates' ``when`` condition. If your timer
 drops the gated clock too, time shift mode the same way. The reference
-pin of shift mode is picked without those registers too, which moves the
-mean arrival that it stands for by about 0.6 ps from the sign-off's.
+pin of shift mode is picked without those registers too. At release 1.0.1,
+with five gates, that moved the mean arrival it stands for by about 0.6 ps
+from the sign-off's. It was not measured again for release 1.1.
 
 Placement and routing
 ---------------------

@@ -1,6 +1,119 @@
 Releases
 ========
 
+Release 1.1
+-----------
+
+Release 1.1 of ical is named by its commit in the README and in
+``runs/signoff-release-1.1.rst``. It keeps the function, outline,
+pins, memories, slices, scan chains and targets of release 1.0.1, and takes
+power and cells out of the same block. Release 1.0.1 (commit ``0bb538e``)
+stays signed off as recorded.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0.1
+     - Release 1.1
+     - Target of 1.1
+   * - Power on the workload at TT
+     - 50.6 mW
+     - 46.2 mW
+     - at most 47.5 mW
+   * - Cells after the ECO
+     - 68,626
+     - 62,285
+     - at most 63,000
+   * - Setup slack at SS
+     - +64.3 ps
+     - +27.2 ps
+     - at least +25 ps
+   * - Hold slack at FF, both modes
+     - +8.5 ps
+     - +10.6 ps
+     - at least +8 ps
+   * - SLVT share
+     - 24.4%
+     - 9.8%
+     - at most 35%
+   * - Wire length
+     - 527,852 um
+     - 519,315 um
+     -
+   * - Longest gate-level run
+     - 312.8 s (26.1% of the time-out)
+     - 205.2 s (17.1%)
+     -
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Where
+   * - Fourteen clock gates in the RTL over 1,550 rarely loaded flops of
+       the loop, the register block and the statistics unit (2.6 mW),
+       proved equal to the release RTL
+     - ``rtl/ical_loop.v``, ``rtl/ical_registers.v``,
+       ``rtl/ical_stats.v``, ``rtl/ical.v``, ``runs/rtl-clock-gates.rst``
+   * - Every layout step times the constraints without the sign-off aim,
+       on wire values fitted to the open extractor
+     - ``tools/hooks/signoff_aim.tcl``, ``flow/wire_rc.tcl``,
+       ``scripts/wire_calibration.py``, ``runs/power-recovery.rst``
+   * - The stages before routing repair to small margins, the global
+       placement keeps no buffers of its own, and the ECO repairs to
+       32 ps of setup and 9 ps of hold on the extracted wires
+     - ``flow/settings.tcl``, ``flow/place.tcl``, ``flow/cts.tcl``,
+       ``flow/route.tcl``, ``flow/eco.tcl``
+   * - Threshold swaps on the global routes where the slack allows
+     - ``flow/vt_recovery.tcl``, ``flow/route.tcl``
+   * - The scan chains keep each clock net's flops together, and the ECO
+       pads each scan input with three buffers
+     - ``flow/scan_stitch.tcl``, ``flow/eco.tcl``
+   * - The clock tree is built to a 70 ps slew with clusters of 30 sinks
+     - ``flow/cts.tcl``
+   * - ``make stage-correlation`` and ``make wire-rc``
+     - ``scripts/stage_correlation.tcl``, ``Makefile``
+
+Runs
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - What it is
+     - Verdict
+   * - ``pr-aim`` to ``pr-final``
+     - trial layouts of each step, judged by
+       ``signoff run signoff/ical.toml --only timing,power``
+       (``runs/power-recovery.rst``)
+     - ``pr-final`` is the released layout: 46.16 mW, +27.2 ps, +10.6 ps
+   * - ``signoff-record-11``
+     - ``make signoff SIGNOFF_FLAGS=--record`` on main's build of the
+       release's RTL and flow, which wrote ``runs/signoff.csv``
+     - SIGNOFF PASS, 29 checks passed with the lock judged (record not
+       compared); project checks passed; longest gate-level run 205.2 s
+
+Known limitations
+~~~~~~~~~~~~~~~~~
+
+The limitations and listed misses of release 1.0.1 below still hold, with
+these changes:
+
+- The stages before routing no longer time with the sign-off aim, and the
+  10% load margin was measured and kept (``runs/power-recovery.rst``).
+- Branch coverage is 97.2% where it was 98.2%: the hold branches of four
+  gated register groups can no longer be taken. Mutants: 26 of 30 and 18
+  of 20. The new survivor, ``ical_loop.v:426``, cannot be caught at the
+  ports by the reasoning in ``runs/rtl-clock-gates.rst``, which is not a
+  proof.
+- A chain may begin on a flop behind a clock gate. The three scan input
+  buffers give it its hold in shift mode, and no hold repair in shift mode
+  runs in the flow.
+- No placement or floorplan change was tried for the setup paths that
+  remain.
+
 Release 1.0.1
 -------------
 

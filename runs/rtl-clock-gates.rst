@@ -140,8 +140,13 @@ The 14 new gates hold 1,550 flops. At about 1.3 uW a flop, less 0.43 uW a
 gate, that is 1,550 x 1.3 - 14 x 0.43 = 2.01 mW. Weighted by each gate's
 open share on the workload (1.31 uW a flop while shut) it is 1.95 mW. The
 power report would then read about 48.6 mW at TT, which is still 1.1 mW
-above the target of 47.5 mW. The figure is an estimate from the 1.0.1
-report and has not been measured on a layout of this RTL.
+above the target of 47.5 mW.
+
+Measured on layouts built by the same flow before and after the change
+(runs ``pr-setup`` and ``pr-gates``, ``runs/power-recovery.rst``), the
+gates took 2.63 mW: sequential power fell from 17.87 to 15.66 mW and the
+clock tree's from 4.47 to 3.91 mW, more than the estimate, because the
+tree behind a shut gate is idle too.
 
 Synthesis
 ---------
@@ -246,6 +251,17 @@ these figures against those of release 1.0.1:
     PASS  bench        16 of 16 items passed, 208 s
     PASS  mutants      2 of 2 items passed, 702 s
 
+The new survivor, the position test of the record walk in the loop
+(``ical_loop.v:426``) stuck at 1 in the logic of ``sum2``, clears
+``sum2`` at the first record that is not clean or not even, where the RTL
+clears it after the sixteenth. ``record_clean`` and ``record_even`` only
+fall within a walk, so the sixteenth record then fails too, and the RTL
+clears ``sum2`` and goes to ``FINISH`` as the mutant does. Nothing reads
+``sum2`` in between. By this reasoning no test at the ports can catch the
+mutant, but the sign-off's prover did not show it equivalent, and no proof
+of it was run here. The release RTL holds the same logic, and the draw
+picked it only now.
+
 Branch coverage fell because the hold branch of four gated blocks can no
 longer be taken: the settings write (``execute_write``), the discard count,
 the engines' ``written_mask`` (``start``) and ``read_word``
@@ -258,13 +274,12 @@ of the record walk in the loop stuck at 1.
 
 Not run or open:
 
-* The layout flow, the gate-level runs and the final-netlist proof, which
-  are made on the layout of the new netlist.
-* The power check on a layout, so the saving above is an estimate.
-* ``signoff lock`` reported N/A from this worktree, so it compared nothing.
-  The testbench files and vectors are unchanged from the release.
-* ``scripts/gate_activity.sh`` was not seen to fail on a bad input, and
-  its counts were taken before ``write_pending`` joined the sequencer's
-  enable. After reset that term is only true outside the idle state, so
-  the sequencer's count does not change, but this was not rerun.
-* The saving leaves the block about 1.1 mW above the power target.
+* The layout flow, the gate-level runs and the final-netlist proof ran in
+  the release 1.1 sign-off (``runs/power-recovery.rst``, ``doc/release.rst``).
+* ``signoff lock`` reported N/A from the worktree where the gates were
+  made, so it compared nothing there. On main beside the locked files it
+  passes, and the testbench files and vectors are unchanged.
+* ``scripts/gate_activity.sh`` was run again after ``write_pending``
+  joined the sequencer's enable, and gave the shares above (sequencer
+  0.630% over all runs). Run on a test that does not exist
+  (``scripts/gate_activity.sh no_such_test``) it failed with exit 1.

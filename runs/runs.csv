@@ -30,3 +30,13 @@ gatesim-idle,gatesim,,,,,,,68626,--only gatesim on the shortened bench at 1489b2
 signoff-release-101,signoff,64.3,0,8.5,0,0,10107,68626,make signoff from a clean clone of 0bb538e beside the locked limits with an empty build folder; SIGNOFF PASS with 30 checks; lock judged; record 20 of 20; DEF equal to release 1.0's; bench 25.4 s; project checks pass
 gatesim-load,gatesim,,,,,,,68626,--only gatesim beside the whole sign-off of signoff-release-101; 24 of 24 passed in 1433 s; longest loop_skew 378.5 s synthesized and 502.2 s final (41.8% of the time-out)
 release-check-101,signoff,64.3,0,8.5,0,0,10107,68626,signoff run --release on the database of signoff-release-101; SIGNOFF PASS with 30 checks; record 20 of 20; bench 22.8 s; longest gate-level run 251.3 s
+corr-release101,final,64.0,,4.3,,,,68626,make stage-correlation on release 1.0.1's final layout; the sign-off aim read setup -74.0/-57.4/-3.7 ps on placement/global-route/SPEF wires and the plain timer +54.7/+57.9/+64.0 ps; fitted wire values +55.8/+58.0 ps
+pr-aim,eco,43.2,0,8.8,,,,64324,trial: sign-off aim off in every step and fitted wire values; --only timing,power; 49.56 mW
+pr-setup,eco,29.8,0,9.5,,,,62903,trial: global placement keeps no buffers of its own and repairs before routing aim at 5 ps; --only timing,power; 49.50 mW
+pr-tree,eco,31.4,0,11.9,,,,62933,trial: pr-setup with the tree at 70 ps slew and clusters of 30 sinks within 50 um; --only timing,power; 49.31 mW; clock slew 49.3 ps at TT
+pr-vt,eco,28.2,0,9.5,,,,62903,trial: pr-setup's ECO layout with 13127 threshold swaps on its extracted wires; --only timing,power; 48.92 mW; SLVT 6.8%
+pr-gates,eco,30.0,0,5.9,,,,62704,trial: clock-gated RTL with pr-setup's flow; --only timing,power; 46.87 mW; hold 5.9 ps in shift mode from scan_in[14] into a gated flop
+pr-scan,eco,6.8,0,9.8,,,,62243,trial: chains grouped by clock net and the tree of pr-tree with threshold swaps in the ECO; --only timing,power; 46.05 mW; setup lost to the ECO's new routes
+pr-route-vt,eco,26.1,0,10.6,,,,62284,trial: threshold swaps on the global routes and three scan input buffers; ECO setup margin 28 ps; --only timing,power; 46.16 mW
+pr-final,eco,27.2,0,10.6,,,,62285,trial: pr-route-vt with an ECO setup margin of 32 ps; --only timing,power; 46.16 mW; the layout that main builds (ECO DEF sum 99485fc29d20)
+signoff-record-11,signoff,27.2,0,10.6,0,0,9634,62285,whole make signoff with --record on main's build of release 1.1's RTL and flow; SIGNOFF PASS with 29 checks (record written not compared); 46.16 mW; coverage 99.1/97.2%; mutants 26 of 30 and 18 of 20; longest gate-level run 205.2 s (17.1%); project checks pass

@@ -12,9 +12,23 @@ block is hardened in ASAP7 as one flat L-shaped macro.
 
 <img src="doc/layout.png" alt="Routed layout" width="400">
 
-The picture is the routed layout after the ECO stage, from the build that
-run `signoff-closure` judged. Release 1.0.1's run `signoff-release-101`
-rebuilt the same layout (commit `0bb538e`).
+The picture is the routed layout of release 1.1 after the ECO stage, from
+the build that run `signoff-record-11` judged.
+
+**Release 1.1.** Release 1.1 takes power and cells out of the same block
+at the same function, outline, memories and targets (`doc/release.rst`,
+`runs/power-recovery.rst`). Power on the workload at TT is 46.2 mW, down
+from 50.6 mW (target at most 47.5 mW), and the ECO's layout holds 62,285
+cells, down from 68,626 (target at most 63,000), with +27.2 ps of setup
+slack at SS and +10.6 ps of hold slack at FF in both modes. Fourteen clock
+gates in the RTL hold 1,550 rarely loaded flops, every layout step times
+the constraints without the sign-off aim on wire values fitted to the
+extractor, and threshold swaps on the global routes spend the slack left
+on power. Run `signoff-record-11`, the whole `make signoff` on main's
+build with `--record`, ended SIGNOFF PASS with 29 checks passed (the
+record check wrote the figures instead of comparing them), and the
+project's checks on the routed DEF passed. Its longest gate-level run
+took 205.2 s, 17.1% of the time-out (`make gatesim-times`).
 
 **Release 1.0.1, signed off.** Release 1.0.1 is commit `0bb538e`
 (`doc/release.rst`) and replaces release 1.0. Its RTL, constraints, flow
@@ -30,9 +44,7 @@ release 1.0's layout bit for bit, and the project's checks on the routed
 DEF passed (`runs/signoff-release-1.0.1.rst`). With the release bars
 (`signoff run signoff/ical.toml --release`, run `release-check-101` on
 the same database) the sign-off also ended SIGNOFF PASS with 30 checks
-passed.
-The figures below are those of that run. What is still open is listed
-below and, for the project's own misses, in `signoff/pending`.
+passed. Its figures are in `doc/release.rst`.
 
 Release 1.0 (commit `170d466`) ended SIGNOFF PASS on this machine, run
 `signoff-release`, and reproduced the layout of run `signoff-closure` bit
@@ -47,40 +59,57 @@ here and 84 s there.
 Timing is the sign-off command's, on extracted parasitics with 5% OCV and
 the specification's uncertainties. Figures that involve the SRAMs rest on
 their typical-only view, derated 50% late and 30% early, and are
-estimates. Every figure is from run `signoff-release-101`, and equals
-that of release 1.0's runs `signoff-closure` and `signoff-release`.
+estimates. Every figure is from run `signoff-record-11` of release 1.1. What is
+still open is listed below and, for the project's own misses, in
+`signoff/pending`.
 
 | Target | Specification | Measured |
 |---|---|---|
-| Core clock | 1.125 GHz at SS, 0.63 V, 100 C, 5% OCV, 27 ps setup uncertainty | setup slack +64.3 ps (SS), +357.5 ps (FF) |
-| Placed timing | within 5% of the period at SS after placement (WNS no worse than -44 ps) | WNS -3.4 ps at the placement stage of the same build |
+| Core clock | 1.125 GHz at SS, 0.63 V, 100 C, 5% OCV, 27 ps setup uncertainty | setup slack +27.2 ps (SS), +335.6 ps (FF) |
+| Placed timing | within 5% of the period at SS after placement (WNS no worse than -44 ps) | WNS +24.1 ps at the placement stage of the same build |
 | AXI clock | 562.5 MHz, synchronous with the core clock, 53 ps uncertainty | timed with `clk`, no failing path |
-| Hold | met at FF (and SS), 8 ps uncertainty | +8.5 ps (FF), +21.4 ps (SS), in `func` and `shift` |
-| Scan shift | 200 MHz, 16 chains of at most 750 flops | 14 chains of 696, one of 685 and the `aclk` chain of 92; setup +750.8 ps at SS; all 16 flushed in gate-level simulation |
-| Port budgets | inputs 310 ps, outputs 400 ps, AXI 890 ps | sdc and slack checks pass; port skew 7.6 ps (`clk`), 0.7 ps (`aclk`) at SS |
+| Hold | met at FF (and SS), 8 ps uncertainty | +10.6 ps (FF), +26.0 ps (SS), in `func` and `shift` |
+| Scan shift | 200 MHz, 16 chains of at most 750 flops | 14 chains of 696, one of 685 and the `aclk` chain of 92, each clock net's flops together; setup +871.8 ps at SS; all 16 flushed in gate-level simulation |
+| Port budgets | inputs 310 ps, outputs 400 ps, AXI 890 ps | sdc and slack checks pass; port skew 7.3 ps (`clk`), 1.3 ps (`aclk`) at SS |
 | Throughput | 8 samples per cycle, 9 GSPS | 8.0 samples per cycle, 9.0 GSPS (bench workload) |
 | Latency | at most 11 cycles, fixed | 11 in every run, spread 0 |
 | Outline | L, box about 1.3:1, south-west quarter notched; goal: box at most 29,720 um2 | 196.56 x 151.2 um (1.30:1) = 29,719.9 um2, notch 98.28 x 75.6 um |
-| Starting utilization | 54% of the L | 53.81% at the floorplan, with the outline fixed |
+| Starting utilization | 54% of the L | 53.85% at the floorplan, with the outline fixed |
 | Pins | samples and clock on the notch, output east, AXI north | floorplan check passes on the ECO's DEF |
 | Layers | signals on M1 to M7 | routing check with M7 as top layer passes |
-| Vt mix | SLVT at most 35% of cells | 24.4% |
-| Static IR drop | at most 3% per rail, 2.5 mW per SRAM | VDD 0.56%, VSS 0.70% (estimate: typical-only SRAM view) |
+| Vt mix | SLVT at most 35% of cells | 9.8% |
+| Static IR drop | at most 3% per rail, 2.5 mW per SRAM | VDD 0.65%, VSS 0.80% (estimate: typical-only SRAM view) |
 | Bit slices | lane registers in their slices, in flow order, in the routed database | slice check passes on the ECO's DEF |
-| Size | about 50,000 cells | 57,223 synthesized, 68,626 after the ECO with buffers and repairs (11,403 added, by cause in `runs/signoff-closure.rst`) |
-| Power | none set | 50.6 mW on the workload at TT, 12.8 mW of it in the SRAMs (estimate) |
+| Size | about 50,000 cells | 57,055 synthesized, 62,285 after the ECO with buffers and repairs (5,230 added, by cause in `runs/power-recovery.rst`) |
+| Power | none set (release 1.1: at most 47.5 mW) | 46.2 mW on the workload at TT, 12.8 mW of it in the SRAMs (estimate) |
 | DRC | no error beyond a stock block's | none, on the deck's 64 sampled windows |
 | LVS | every pin on its net | passes |
-| Slew, capacitance | Liberty limits | worst slew 0.271 ns at SS against 0.32 ns; worst load 5.6 fF against 23.0 fF |
-| Equivalence | final netlist equal to the RTL | sign-off's comparison passes with 1,530 of 32,049 points on random cycles; the project's proof (`make equiv-final`) is full |
-| Coverage | 90% of lines and branches | 99.1% of lines, 98.2% of branches |
-| Mutants | 26 of 30, 14 of 20 in control logic | 27 of 30, 18 of 20 |
+| Slew, capacitance | Liberty limits | worst slew 0.256 ns at SS against 0.32 ns; worst load 12.7 fF against 23.0 fF |
+| Equivalence | final netlist equal to the RTL | sign-off's comparison passes with 1,523 of 32,049 points on random cycles; the project's proof (`make equiv-final`) is full |
+| Coverage | 90% of lines and branches | 99.1% of lines, 97.2% of branches |
+| Mutants | 26 of 30, 14 of 20 in control logic | 26 of 30, 18 of 20 |
 | Hand-off views | LEF, GDS, netlist, SS and FF timing models, SPEF, SDC | LEF and both Liberty models committed in `views/` and equal to the rebuilt ones; GDS, netlist, SPEF and a stand-alone SDC for each mode built by `make views`, read back within 0.1 ps of the views' slacks |
 
 ## Status
 
 Closed:
 
+- Release 1.1's targets, from run `signoff-record-11` (`runs/power-recovery.rst`):
+
+  | Target of release 1.1 | Release 1.0.1 | Release 1.1 |
+  |---|---|---|
+  | Power on the workload at TT, at most 47.5 mW | 50.6 mW | 46.2 mW |
+  | Cells after the ECO, at most 63,000 | 68,626 | 62,285 |
+  | Setup slack at SS, at least +25 ps | +64.3 ps | +27.2 ps |
+  | Hold slack at FF in both modes, at least +8 ps | +8.5 ps | +10.6 ps |
+  | SLVT share, at most 35% | 24.4% | 9.8% |
+
+- The stages before routing time the constraints without the sign-off
+  aim, on wire values fitted to the extractor, and read setup 7 to 19 ps
+  below the extracted wires and hold about 1 ps above them on the final
+  layout (`make stage-correlation`). The 10% load margin was measured
+  against the extraction and kept, since no load comes within 40% of its
+  limit.
 - Release 1.0.1: the bench's twelve runs take 25.4 s together at RTL in
   the release run, within the sign-off's 40 s, with coverage and mutants
   unchanged (99.1% of lines, 98.2% of branches, 27 of 30 and 18 of 20).
@@ -133,26 +162,32 @@ Open:
   write-data bits that the placement's setup repair rebuilt
   (`runs/equiv-final.rst`). The project's own proof of the same netlist is
   full.
-- The stages before routing still time estimates with the aim at sign-off,
-  which reads hold at FF about 8 ps below sign-off's timer, so the tree and
-  global-route repairs add more hold buffers than sign-off needs. Their
-  10% load margin, also kept by the ECO's second slew repair, was left in
-  place untested, since sign-off's worst load is 5.6 fF against 23.0 fF
-  (`runs/flow-correlation.rst`).
-- Mutant survivors: `ical_registers.v:174`, `ical_stats.v:134` and
+- No placement or floorplan change was tried for the setup paths that
+  remain (the lanes' partial products and the loop sequencer's state), and
+  the flow has no hold repair in shift mode: three buffers on each scan
+  input stand for it (`runs/power-recovery.rst`).
+- Branch coverage fell from 98.2% to 97.2% with the clock gates, whose
+  groups' hold branches can no longer be taken
+  (`runs/rtl-clock-gates.rst`).
+- Mutant survivors: `ical_registers.v:175`, `ical_stats.v:146` and
   `ical_stats.v:55` (two draws) could not be caught by any run tried at the
   ports, and the DISCARDS counter's bit 22 needs about 134 million cycles
-  (`runs/bench-mutants.rst`). The busy-time write check cannot see a dead
+  (`runs/bench-mutants.rst`; release 1.0.1 drew the same mutants at lines
+  174 and 134). The draw on the clock-gated RTL adds `ical_loop.v:426`,
+  which by reasoning no run at the ports can catch, though no proof of it
+  was run (`runs/rtl-clock-gates.rst`). The busy-time write check cannot see a dead
   band taken early in an outer step when the three metrics share a sign.
-- The views' read-back cannot time the 2,448 shift-mode endpoints behind
+- The views' read-back cannot time the 3,999 shift-mode endpoints behind
   clock gates whose scan enable is held at 1, which OpenSTA leaves
   untimed; sign-off times them.
 - No mirrored or rotated copy of the block was routed or checked.
 - The early sign-off, not the whole one, runs in CI.
 - Under the doubled load of a second gate-level check beside a whole
-  sign-off (run `gatesim-load`), `loop_skew` on the final netlist took
-  502 s, 41.8% of the time-out, against the aim of a third
-  (`runs/bench-budget.rst`).
+  sign-off (run `gatesim-load`), `loop_skew` on release 1.0.1's final
+  netlist took 502 s, 41.8% of the time-out, against the aim of a third
+  (`runs/bench-budget.rst`). On release 1.1's smaller netlist the longest
+  run took 17.1% in a sign-off run alone, and the doubled load was not
+  tried again.
 - The long runs of `make bench-long` (release 1.0's convergence depth) are
   not in the sign-off's bench, so its gate-level simulation and mutant
   checks do not repeat them.
@@ -162,7 +197,17 @@ to two slots), reopened for the second review's two faults and frozen
 again at commit `41ee32c` (`runs/rtl-reset-gain.rst`), reopened for the skew
 metric and frozen at commit `daacea3` (`runs/rtl-skew-metric.rst`), and
 reopened once more for the shortest window, because `loop_skew_noise`
-failed. It is frozen at commit `459fcb3` (`runs/rtl-window-minimum.rst`).
+failed, and frozen at commit `459fcb3` (`runs/rtl-window-minimum.rst`).
+For release 1.1 it was reopened for power alone: sign-off's power report
+of release 1.0.1 showed 1.36 uW in each clocked flop's clock pin, and
+fourteen clock gates now hold 1,550 rarely loaded flops of the loop, the
+register block and the statistics unit (`rtl/ical_loop.v`,
+`rtl/ical_registers.v`, `rtl/ical_stats.v`, and `rtl/ical.v` for their
+test enables). The synthesized netlist was proved equal to release
+1.0.1's RTL with each gate read as its flops' enable, the locked bench and
+the gate-level runs pass, and the project's proof of the final netlist
+against the new RTL is full (`runs/rtl-clock-gates.rst`). The RTL is
+frozen at commit `b36249c`.
 
 ## Using the repository
 
@@ -188,6 +233,9 @@ on the routed DEF.
 | `make handoff` | runs the read-back, then copies the LEF and both Liberty models into `views/`, where they are committed |
 | `make bench` | the testbench's signed-off runs in Verilator; `tb/run_bench.sh misses` runs the listed misses |
 | `make bench-long` | the two convergence runs at release 1.0's depth, which must pass (`runs/bench-budget.rst`) |
+| `make stage-correlation` | times the final layout under each stage's wire model, with the flow's and release 1.0.1's set-up (`runs/power-recovery.rst`) |
+| `make wire-rc` | fits each layer's wire values to the extraction of the final layout, into `build/ical/wire_rc.tcl` |
+| `make cell-causes` | the cells that each layout stage adds, by cause |
 | `make gatesim-times` | the longest gate-level run of each netlist in a sign-off run, against a third of its 20-minute time-out |
 | `make model` | the reference model's tests |
 | `make vectors` | regenerates `tests/cases/` from the model |
