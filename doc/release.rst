@@ -4,8 +4,7 @@ Releases
 Release 1.1
 -----------
 
-Release 1.1 of ical is named by its commit in the README and in
-``runs/signoff-release-1.1.rst``. It keeps the function, outline,
+Release 1.1 of ical is commit ``37e91ad``. It keeps the function, outline,
 pins, memories, slices, scan chains and targets of release 1.0.1, and takes
 power and cells out of the same block. Release 1.0.1 (commit ``0bb538e``)
 stays signed off as recorded.
@@ -43,7 +42,7 @@ stays signed off as recorded.
      -
    * - Longest gate-level run
      - 312.8 s (26.1% of the time-out)
-     - 205.2 s (17.1%)
+     - 225.4 s (18.8%)
      -
 
 .. list-table::
@@ -94,6 +93,22 @@ Runs
        release's RTL and flow, which wrote ``runs/signoff.csv``
      - SIGNOFF PASS, 29 checks passed with the lock judged (record not
        compared); project checks passed; longest gate-level run 205.2 s
+   * - ``signoff-release-11``
+     - ``make signoff`` from a clean clone of ``37e91ad`` placed beside the
+       locked limits and bench, with an empty build folder
+       (``runs/signoff-release-1.1.rst``)
+     - SIGNOFF PASS, 30 checks passed with the lock judged, record 20 of
+       20, project checks passed, DEF equal to main's build; longest
+       gate-level run 225.4 s (18.8%)
+   * - ``release-check-11``
+     - ``signoff run signoff/ical.toml --release`` on the database of
+       ``signoff-release-11``
+     - SIGNOFF PASS with the release bars, 30 checks passed with the lock
+       judged, record 20 of 20; bench 31.6 s, longest gate-level run
+       193.9 s (16.2% of the time-out)
+   * - CI
+     - ``.ci/run`` in a fresh clone of ``37e91ad`` with an empty home
+     - passed in 13 min 52 s
 
 Known limitations
 ~~~~~~~~~~~~~~~~~

@@ -40,3 +40,6 @@ pr-scan,eco,6.8,0,9.8,,,,62243,trial: chains grouped by clock net and the tree o
 pr-route-vt,eco,26.1,0,10.6,,,,62284,trial: threshold swaps on the global routes and three scan input buffers; ECO setup margin 28 ps; --only timing,power; 46.16 mW
 pr-final,eco,27.2,0,10.6,,,,62285,trial: pr-route-vt with an ECO setup margin of 32 ps; --only timing,power; 46.16 mW; the layout that main builds (ECO DEF sum 99485fc29d20)
 signoff-record-11,signoff,27.2,0,10.6,0,0,9634,62285,whole make signoff with --record on main's build of release 1.1's RTL and flow; SIGNOFF PASS with 29 checks (record written not compared); 46.16 mW; coverage 99.1/97.2%; mutants 26 of 30 and 18 of 20; longest gate-level run 205.2 s (17.1%); project checks pass
+signoff-release-11,signoff,27.2,0,10.6,0,0,9634,62285,make signoff from a clean clone of 37e91ad beside the locked limits and bench with an empty build folder; SIGNOFF PASS with 30 checks; lock judged; record 20 of 20; DEF equal to main's build (99485fc29d20); bench 25.9 s; longest gate-level run 225.4 s (18.8%); project checks pass
+release-check-11,signoff,27.2,0,10.6,0,0,9634,62285,signoff run --release on the database of signoff-release-11; SIGNOFF PASS with 30 checks; record 20 of 20; bench 31.6 s; longest gate-level run 193.9 s (16.2%)
+ci-11,ci,,,,,,,,.ci/run on 37e91ad in a fresh clone with an empty home; make check passed in 832 s

@@ -13,9 +13,11 @@ block is hardened in ASAP7 as one flat L-shaped macro.
 <img src="doc/layout.png" alt="Routed layout" width="400">
 
 The picture is the routed layout of release 1.1 after the ECO stage, from
-the build that run `signoff-record-11` judged.
+the build that run `signoff-record-11` judged. The release run
+`signoff-release-11` rebuilt the same layout (commit `37e91ad`).
 
-**Release 1.1.** Release 1.1 takes power and cells out of the same block
+**Release 1.1, signed off.** Release 1.1 is commit `37e91ad`
+(`doc/release.rst`). It takes power and cells out of the same block
 at the same function, outline, memories and targets (`doc/release.rst`,
 `runs/power-recovery.rst`). Power on the workload at TT is 46.2 mW, down
 from 50.6 mW (target at most 47.5 mW), and the ECO's layout holds 62,285
@@ -28,7 +30,16 @@ on power. Run `signoff-record-11`, the whole `make signoff` on main's
 build with `--record`, ended SIGNOFF PASS with 29 checks passed (the
 record check wrote the figures instead of comparing them), and the
 project's checks on the routed DEF passed. Its longest gate-level run
-took 205.2 s, 17.1% of the time-out (`make gatesim-times`).
+took 205.2 s, 17.1% of the time-out (`make gatesim-times`). The release
+run, `signoff-release-11`, was `make signoff` from a clean clone placed
+beside the locked limits and bench with an empty build folder. It ended
+SIGNOFF PASS with 30 checks passed, the lock judged, the record check
+20 of 20 and the outline goal met, rebuilt the same layout bit for bit,
+and the project's checks on the routed DEF passed; its longest gate-level
+run took 225.4 s, 18.8% of the time-out (`runs/signoff-release-1.1.rst`).
+With the release bars (`signoff run signoff/ical.toml --release`, run
+`release-check-11` on the same database) the sign-off also ended SIGNOFF
+PASS with 30 checks passed.
 
 **Release 1.0.1, signed off.** Release 1.0.1 is commit `0bb538e`
 (`doc/release.rst`) and replaces release 1.0. Its RTL, constraints, flow
@@ -59,7 +70,8 @@ here and 84 s there.
 Timing is the sign-off command's, on extracted parasitics with 5% OCV and
 the specification's uncertainties. Figures that involve the SRAMs rest on
 their typical-only view, derated 50% late and 30% early, and are
-estimates. Every figure is from run `signoff-record-11` of release 1.1. What is
+estimates. Every figure is from run `signoff-release-11` of release 1.1
+(commit `37e91ad`), and equals that of run `signoff-record-11`. What is
 still open is listed below and, for the project's own misses, in
 `signoff/pending`.
 
@@ -94,7 +106,7 @@ still open is listed below and, for the project's own misses, in
 
 Closed:
 
-- Release 1.1's targets, from run `signoff-record-11` (`runs/power-recovery.rst`):
+- Release 1.1's targets, from run `signoff-release-11` (`runs/power-recovery.rst`):
 
   | Target of release 1.1 | Release 1.0.1 | Release 1.1 |
   |---|---|---|
@@ -216,8 +228,8 @@ sign-off command's lock, design, bench, coverage and mutant checks, the
 long bench runs, the reference model's tests, the layout flow through placement with the
 floorplan, slice, macro and supply checks, the equivalence of the
 synthesized netlist with the RTL, the early sign-off on the placed layout,
-and the scan flush, four-state, Vt and reset fan-out checks. It took 15
-min 31 s in a fresh clone of commit `0bb538e` on this machine.
+and the scan flush, four-state, Vt and reset fan-out checks. It took 13
+min 52 s in a fresh clone of commit `37e91ad` on this machine.
 `make signoff` builds every stage from a clean checkout to the ECO's GDS and
 the hand-off views, runs the whole sign-off, then the project's own checks
 on the routed DEF.
