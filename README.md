@@ -100,7 +100,7 @@ still open is listed below and, for the project's own misses, in
 | Equivalence | final netlist equal to the RTL | sign-off's comparison passes with 1,523 of 32,049 points on random cycles; the project's proof (`make equiv-final`) is full |
 | Coverage | 90% of lines and branches | 99.1% of lines, 97.2% of branches |
 | Mutants | 26 of 30, 14 of 20 in control logic | 26 of 30, 18 of 20 |
-| Hand-off views | LEF, GDS, netlist, SS and FF timing models, SPEF, SDC | LEF and both Liberty models committed in `views/` and equal to the rebuilt ones; GDS, netlist, SPEF and a stand-alone SDC for each mode built by `make views`, read back within 0.1 ps of the views' slacks |
+| Hand-off views | LEF, GDS, netlist, SS and FF timing models, SPEF, SDC | LEF and both Liberty models committed in `views/` and equal to the rebuilt ones; GDS, netlist, SPEF and a stand-alone SDC for each mode built by `make views`, read back within 0.2 ps of the views' slacks |
 
 ## Status
 
