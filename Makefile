@@ -35,6 +35,7 @@ endef
 include tools/tools.mk
 -include flow/flow.mk
 -include flow/backend.mk
+-include eco/eco1.mk
 
 # Synthesis and equivalence
 synth: $(SYNTH_NETLIST)
