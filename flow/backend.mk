@@ -48,18 +48,18 @@ $(BACKEND_DIR)/final.odb: $(BACKEND_DIR)/final.stamp $(BACKEND_DIR)/route.odb
 	$(call time_stage,final)
 	@rm -f $(BACKEND_DIR)/gds.log
 	$(call stream_gds,$(BACKEND_DIR)/final.def,$(BACKEND_DIR)/final.gds)
-	QT_QPA_PLATFORM=offscreen ICAL_DEF=$(BACKEND_DIR)/final.def ICAL_PICTURE=doc/layout.png \
+	QT_QPA_PLATFORM=offscreen ICAL_DEF=$(BACKEND_DIR)/final.def ICAL_PICTURE=$(BACKEND_DIR)/layout.png \
 	  $(OPENROAD) -no_init -exit scripts/layout_picture.tcl 2>&1 | tee $(BACKEND_DIR)/picture.log
-	test -s doc/layout.png
+	test -s $(BACKEND_DIR)/layout.png
 
 # The ECO takes the routed design and its extraction, and writes eco.def and eco.gds
 $(BACKEND_DIR)/eco.odb: $(BACKEND_DIR)/eco.stamp $(BACKEND_DIR)/final.odb
 	$(call run_backend,eco)
 	$(call time_stage,eco)
 	$(call stream_gds,$(BACKEND_DIR)/eco.def,$(BACKEND_DIR)/eco.gds)
-	QT_QPA_PLATFORM=offscreen ICAL_DEF=$(BACKEND_DIR)/eco.def ICAL_PICTURE=doc/layout.png \
+	QT_QPA_PLATFORM=offscreen ICAL_DEF=$(BACKEND_DIR)/eco.def ICAL_PICTURE=$(BACKEND_DIR)/layout.png \
 	  $(OPENROAD) -no_init -exit scripts/layout_picture.tcl 2>&1 | tee $(BACKEND_DIR)/picture.log
-	test -s doc/layout.png
+	test -s $(BACKEND_DIR)/layout.png
 
 # The timing views come from the open timer and extractor, the ones that
 # sign-off runs, because the router's own extraction reads about 15% more

@@ -1,0 +1,206 @@
+# Functional ECO 1 on release 1.1's routed design
+
+# The start is release 1.1's ECO database, copied to start.odb in the ECO's
+# build folder. The netlist is the patched RTL's, given the layout's scan
+# flops and chains by scripts/eco_netlist.py.
+set ::from start
+set ::clock_tree_built 1
+source [file join [file dirname [info script]] setup.tcl]
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+set db [ord::get_db]
+set top $::floorplan(top_signal_layer)
+set_routing_layers -signal M2-$top -clock M4-$top
+set patched_netlist $::env(ICAL_ECO_NETLIST)
+
+# Record each cell's master and place, and each net's pins
+proc cell_places {block} {
+  set places [dict create]
+  foreach inst [$block getInsts] {
+    dict set places [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  }
+  return $places
+}
+proc net_pins {block} {
+  set pins [dict create]
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    dict set pins [$net getName] [lsort [lmap term [$net getITerms] {
+      list [[$term getInst] getName] [[$term getMTerm] getName]
+    }]]
+  }
+  return $pins
+}
+
+set places_start [cell_places $block]
+set pins_start [net_pins $block]
+puts "eco1: start holds [dict size $places_start] cells"
+
+# Take on the patched netlist
+# Cells and wires that still serve stay. The command matches registers,
+# macros and ports by name, proves which nets of the new netlist equal nets
+# of the layout, and builds only the logic that differs.
+global_route -start_incremental
+update_netlist $patched_netlist
+
+# Give the new flops their scan twins
+# They keep their place, drive and flavour. The chains take them after
+# legalization, when their places are final.
+set new_flops {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $places_start $name]} continue
+  set master [[$inst getMaster] getName]
+  if {![regexp {^([A-Za-z0-9]+)(_ASAP7_75t_[A-Z]+)$} $master -> function suffix]} continue
+  if {![dict exists $::scan(flop_map) $function]} continue
+  set twin [$db findMaster [dict get $::scan(flop_map) $function]$suffix]
+  set location [$inst getLocation]
+  set pins {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL"} {
+      lappend pins [[$iterm getMTerm] getName] $net
+    }
+  }
+  odb::dbInst_destroy $inst
+  set inst [odb::dbInst_create $block $twin $name]
+  foreach {pin net} $pins {
+    [$inst findITerm $pin] connect $net
+  }
+  $inst setLocation {*}$location
+  $inst setPlacementStatus PLACED
+  lappend new_flops $inst
+  puts "eco1: $name is now [$twin getName]"
+}
+
+# Place the new cells without moving any other
+# Every start cell is locked while the placer legalizes, and fill gives way
+# only where a new cell lands.
+remove_fillers
+set locked {}
+foreach inst [$block getInsts] {
+  if {![dict exists $places_start [$inst getName]]} continue
+  if {[$inst getPlacementStatus] ne "PLACED"} continue
+  $inst setPlacementStatus LOCKED
+  lappend locked $inst
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement
+
+# Stitch each new flop into the nearest chain
+# The neighbour must share the flop's clock net, as every chain keeps one
+# clock net's flops together. The new flop goes after it, so the neighbour's
+# successor, or the chain's output gate, takes the new flop's output.
+proc clock_net {inst} {
+  return [[$inst findITerm CLK] getNet]
+}
+set chain_record [open $::env(ICAL_ECO_CHAINS_IN)]
+set chain_lines [split [string trimright [read $chain_record] \n] \n]
+close $chain_record
+foreach flop $new_flops {
+  lassign [$flop getLocation] x y
+  set best ""
+  set best_distance inf
+  foreach inst [$block getInsts] {
+    if {$inst eq $flop || ![string match SDFH* [[$inst getMaster] getName]]} continue
+    if {[clock_net $inst] ne [clock_net $flop]} continue
+    if {[[$inst findITerm SI] getNet] eq "NULL"} continue
+    lassign [$inst getLocation] ix iy
+    set distance [expr {abs($ix - $x) + abs($iy - $y)}]
+    if {$distance < $best_distance} {
+      set best $inst
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    error "eco1: no scan flop shares the clock net of [$flop getName]"
+  }
+  set output [[$best findITerm QN] getNet]
+  set flop_output [[$flop findITerm QN] getNet]
+  foreach term [$output getITerms] {
+    if {[[$term getMTerm] getName] eq "SI" || [string match scan_out_gate_* [[$term getInst] getName]]} {
+      $term disconnect
+      $term connect $flop_output
+    }
+  }
+  [$flop findITerm SI] connect $output
+  [$flop findITerm SE] connect [[$best findITerm SE] getNet]
+
+  # Record the chain with the new flop behind its neighbour
+  set neighbour [string map {\\ ""} [$best getName]]
+  set updated {}
+  set chain_header -1
+  foreach line $chain_lines {
+    lappend updated $line
+    if {[string match "chain *" $line]} {
+      set chain_header [expr {[llength $updated] - 1}]
+    }
+    if {[string trim $line] eq $neighbour} {
+      lappend updated "  [string map {\\ ""} [$flop getName]]"
+      lassign [lindex $updated $chain_header] word index clock length parity scan_in scan_out
+      incr length
+      lset updated $chain_header "chain $index $clock $length [expr {$length % 2}] $scan_in $scan_out"
+    }
+  }
+  set chain_lines $updated
+  puts "eco1: [$flop getName] stitched behind $neighbour, [format %.2f [expr {$best_distance / 1000.0}]] um away"
+}
+set chain_record [open $::build/scan_chains.txt w]
+puts $chain_record [join $chain_lines \n]
+close $chain_record
+
+# Remove the wires of every net whose pins changed or moved
+set places_now [cell_places $block]
+set moved {}
+dict for {name spot} $places_now {
+  if {![dict exists $places_start $name] || [dict get $places_start $name] ne $spot} {
+    dict set moved $name 1
+  }
+}
+set removed 0
+dict for {name spot} $places_start {
+  if {![dict exists $places_now $name] && ![string match FILLER* $name]} {
+    incr removed
+  }
+}
+set touched 0
+dict for {name pins} [net_pins $block] {
+  set changed [expr {![dict exists $pins_start $name] || [dict get $pins_start $name] ne $pins}]
+  if {!$changed} {
+    foreach pin $pins {
+      if {[dict exists $moved [lindex $pin 0]]} {
+        set changed 1
+        break
+      }
+    }
+  }
+  if {!$changed} continue
+  set net [$block findNet $name]
+  if {[set wire [$net getWire]] ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+  incr touched
+}
+puts "eco1: [dict size $moved] cells new or moved, $removed removed, $touched nets to route again"
+
+# Route the touched nets
+global_route -end_incremental
+# Route above M1, since router wires across a V0 on a pin's M1 stub break V0.M1.AUX.3, which the router cannot see
+detailed_route -output_drc $::build/eco1_drc.rpt -bottom_routing_layer M2 -top_routing_layer $top
+check_antennas
+
+# Fill and connect supplies
+set fillers {}
+foreach vt $::vts {
+  lappend fillers FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+}
+filler_placement $fillers
+global_connect
+check_placement
+
+# Save the stage
+save_stage eco1
+write_verilog $::build/eco1.v
