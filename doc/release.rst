@@ -1,6 +1,14 @@
 Releases
 ========
 
+Release 1.2 (functional ECO 1)
+------------------------------
+
+Release 1.2 is functional ECO 1 on release 1.1, and it is in progress. The
+locked RTL, bench and expected data stay as they are, and the ECO's changes
+are kept as patches in ``eco/`` that ``make eco1-src`` applies to a copy.
+No figure of this release has been recorded yet.
+
 Release 1.1
 -----------
 
@@ -74,6 +82,17 @@ stays signed off as recorded.
    * - ``make stage-correlation`` and ``make wire-rc``
      - ``scripts/stage_correlation.tcl``, ``Makefile``
 
+The RTL was reopened for power alone. Sign-off's power report of release
+1.0.1 showed 1.36 uW in the clock pin of each clocked flop, so fourteen clock
+gates now hold the 1,550 rarely loaded flops of the loop, the register block
+and the statistics unit (``rtl/ical_loop.v``, ``rtl/ical_registers.v``,
+``rtl/ical_stats.v``, and ``rtl/ical.v`` for their test enables). The
+synthesized netlist was proved equal to release 1.0.1's RTL with each gate
+read as the enable of its flops, the locked bench and the gate-level runs
+pass, and the project's proof of the final netlist against the new RTL is
+full (``runs/rtl-clock-gates.rst``). The RTL is frozen at commit
+``b36249c``.
+
 Runs
 ~~~~
 
@@ -91,15 +110,17 @@ Runs
    * - ``signoff-record-11``
      - ``make signoff SIGNOFF_FLAGS=--record`` on main's build of the
        release's RTL and flow, which wrote ``runs/signoff.csv``
-     - SIGNOFF PASS, 29 checks passed with the lock judged (record not
-       compared); project checks passed; longest gate-level run 205.2 s
+     - SIGNOFF PASS, 29 checks passed with the lock judged (the record
+       check wrote the figures instead of comparing them); project checks
+       passed; longest gate-level run 205.2 s (17.1% of the time-out, read
+       by ``make gatesim-times``)
    * - ``signoff-release-11``
      - ``make signoff`` from a clean clone of ``37e91ad`` placed beside the
        locked limits and bench, with an empty build folder
        (``runs/signoff-release-1.1.rst``)
      - SIGNOFF PASS, 30 checks passed with the lock judged, record 20 of
-       20, project checks passed, DEF equal to main's build; longest
-       gate-level run 225.4 s (18.8%)
+       20, outline goal met, project checks passed, DEF equal to main's
+       build bit for bit; longest gate-level run 225.4 s (18.8%)
    * - ``release-check-11``
      - ``signoff run signoff/ical.toml --release`` on the database of
        ``signoff-release-11``
@@ -116,13 +137,19 @@ Known limitations
 The limitations and listed misses of release 1.0.1 below still hold, with
 these changes:
 
-- The stages before routing no longer time with the sign-off aim, and the
-  10% load margin was measured and kept (``runs/power-recovery.rst``).
+- The stages before routing no longer time with the sign-off aim. On the
+  final layout of run ``pr-final`` (``make stage-correlation``) they read
+  setup 7 to 19 ps below the extracted wires and hold about 1 ps above
+  them. The 10% load margin was measured against the extraction of run
+  ``pr-route-vt`` and kept, since no load comes within 40% of its limit
+  (``runs/power-recovery.rst``).
 - Branch coverage is 97.2% where it was 98.2%: the hold branches of four
   gated register groups can no longer be taken. Mutants: 26 of 30 and 18
-  of 20. The new survivor, ``ical_loop.v:426``, cannot be caught at the
-  ports by the reasoning in ``runs/rtl-clock-gates.rst``, which is not a
-  proof.
+  of 20. The survivors of release 1.0.1 are now drawn at
+  ``ical_registers.v:175`` and ``ical_stats.v:146``, where release 1.0.1
+  drew them at lines 174 and 134. The new survivor, ``ical_loop.v:426``,
+  cannot be caught at the ports by the reasoning in
+  ``runs/rtl-clock-gates.rst``, which is not a proof.
 - A chain may begin on a flop behind a clock gate. The three scan input
   buffers give it its hold in shift mode, and no hold repair in shift mode
   runs in the flow.
@@ -136,8 +163,11 @@ Release 1.0.1 of ical is commit ``0bb538e`` and replaces release 1.0. Its
 RTL, constraints, flow and layout are those of release 1.0: the ECO's DEF
 has the same sum (``311f017ab1b9``), and every recorded layout figure is
 unchanged. What changed is the testbench, whose signed-off runs now take
-25.4 s together at RTL instead of 58.8 s, so that the gate-level runs keep
-a wide margin to the sign-off's time-out.
+25.4 s together at RTL in run ``signoff-release-101`` instead of 58.8 s,
+within the 40 s that the sign-off allows for them, so that the gate-level
+runs keep a wide margin to the sign-off's time-out. Coverage and mutants
+are unchanged at 99.1% of lines, 98.2% of branches, 27 of 30 and 18 of 20
+in control logic (``runs/bench-budget.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -175,7 +205,8 @@ Runs
        locked limits, with an empty build folder
        (``runs/signoff-release-1.0.1.rst``)
      - SIGNOFF PASS, 30 checks passed with the lock judged, record 20 of
-       20, project checks passed, DEF equal to release 1.0's
+       20, outline goal met, project checks passed, DEF equal to release
+       1.0's bit for bit
    * - ``release-check-101``
      - ``signoff run signoff/ical.toml --release`` on the database of
        ``signoff-release-101``
@@ -200,9 +231,9 @@ release 1.0 below. Two limitations are added:
 - The long runs of ``make bench-long`` are not part of the sign-off's
   bench, so its gate-level simulation and mutant checks do not repeat them.
 - Under the doubled load of a second gate-level check beside a whole
-  sign-off, ``loop_skew`` on the final netlist took 41.8% of the 20-minute
-  time-out, against the aim of a third. In the release run's own sign-off
-  the longest run took 26.1%.
+  sign-off (run ``gatesim-load``), ``loop_skew`` on the final netlist took
+  502 s, 41.8% of the 20-minute time-out, against the aim of a third. In
+  the release run's own sign-off the longest run took 26.1%.
 
 Release 1.0
 -----------
@@ -239,6 +270,29 @@ Contents
        ``signoff/pending``
    * - Run records and recorded figures
      - ``runs/``
+
+The RTL was first frozen at commit ``bffc143``, with the estimator set to
+two slots. It was reopened for the second review's two faults and frozen
+again at commit ``41ee32c`` (``runs/rtl-reset-gain.rst``), reopened for the
+skew metric and frozen at commit ``daacea3`` (``runs/rtl-skew-metric.rst``),
+and reopened once more for the shortest window, because ``loop_skew_noise``
+failed, and frozen at commit ``459fcb3`` (``runs/rtl-window-minimum.rst``).
+
+Before the release these were closed:
+
+- DR-5 at the shortest window. ``WINDOW`` stores no window shorter than
+  the skew loop can use (64 rotations at two slots), the RTL change of
+  commit ``459fcb3``, and ``loop_skew_noise`` passes
+  (``runs/rtl-window-minimum.rst``).
+- R3-5. The specification settles a step size or dead band written while
+  the controller is busy, and the model and the bench
+  (``loop_busy_write``) check it.
+- The routed stages time on the parasitics of sign-off's extractor and
+  read its worst slacks within 0.2 ps. The ECO repairs only what that
+  timing shows, which took 1,163 cells out of the layout and mended the
+  slews of the scan enable tree (``runs/flow-correlation.rst``).
+- The mutant survivors were aimed at with directed runs. The runs tried
+  are in ``runs/bench-mutants.rst``.
 
 Runs
 ~~~~
@@ -283,8 +337,8 @@ run ended SIGNOFF FAIL::
 
 The gate-level runs of ``loop_skew`` took 924 to 1,108 s here, close to the
 20-minute time-out, and the bench's twelve runs took 59 s together at RTL
-against the 40 s that the sign-off asks for. Release 1.0.1 is to replace
-release 1.0.
+here and 84 s there, against the 40 s that the sign-off asks for. Release
+1.0.1 is to replace release 1.0.
 
 Known limitations and listed misses
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -305,8 +359,11 @@ Known limitations and listed misses
 - Paths through the SRAMs, the SRAMs' power and the IR drop rest on the
   SRAM's typical-only view and are estimates.
 - Sign-off's comparison of the final netlist with the RTL leaves 1,530
-  compare points to random cycles. The project's own proof of the same
-  netlist (``make equiv-final``) is full.
+  compare points to random cycles in run ``signoff-closure``. They are
+  products and wide sums of the lanes and the estimator, already open on
+  the synthesized netlist, and a few SRAM write-data bits that the
+  placement's setup repair rebuilt (``runs/equiv-final.rst``). The
+  project's own proof of the same netlist (``make equiv-final``) is full.
 - The hold slack at FF is +8.5 ps, on scan shift paths, against 4 to 6 ps
   that flat timing of a chip can take away inside a block.
 - Four mutant survivors could not be caught at the ports, and the
