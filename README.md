@@ -16,55 +16,6 @@ The picture is the routed layout of release 1.1 after the ECO stage, from
 the build that run `signoff-record-11` judged. The release run
 `signoff-release-11` rebuilt the same layout (commit `37e91ad`).
 
-**Release 1.1, signed off.** Release 1.1 is commit `37e91ad`
-(`doc/release.rst`). It takes power and cells out of the same block
-at the same function, outline, memories and targets (`doc/release.rst`,
-`runs/power-recovery.rst`). Power on the workload at TT is 46.2 mW, down
-from 50.6 mW (target at most 47.5 mW), and the ECO's layout holds 62,285
-cells, down from 68,626 (target at most 63,000), with +27.2 ps of setup
-slack at SS and +10.6 ps of hold slack at FF in both modes. Fourteen clock
-gates in the RTL hold 1,550 rarely loaded flops, every layout step times
-the constraints without the sign-off aim on wire values fitted to the
-extractor, and threshold swaps on the global routes spend the slack left
-on power. Run `signoff-record-11`, the whole `make signoff` on main's
-build with `--record`, ended SIGNOFF PASS with 29 checks passed (the
-record check wrote the figures instead of comparing them), and the
-project's checks on the routed DEF passed. Its longest gate-level run
-took 205.2 s, 17.1% of the time-out (`make gatesim-times`). The release
-run, `signoff-release-11`, was `make signoff` from a clean clone placed
-beside the locked limits and bench with an empty build folder. It ended
-SIGNOFF PASS with 30 checks passed, the lock judged, the record check
-20 of 20 and the outline goal met, rebuilt the same layout bit for bit,
-and the project's checks on the routed DEF passed; its longest gate-level
-run took 225.4 s, 18.8% of the time-out (`runs/signoff-release-1.1.rst`).
-With the release bars (`signoff run signoff/ical.toml --release`, run
-`release-check-11` on the same database) the sign-off also ended SIGNOFF
-PASS with 30 checks passed.
-
-**Release 1.0.1, signed off.** Release 1.0.1 is commit `0bb538e`
-(`doc/release.rst`) and replaces release 1.0. Its RTL, constraints, flow
-and layout are release 1.0's, and the ECO's DEF has the same sum. Its
-testbench keeps the sign-off's twelve runs within the 40 s that the
-sign-off allows for them at RTL (25.4 s in the release run, 58.8 s
-before), and release 1.0's two long convergence runs run at full depth in
-`make bench-long` (`runs/bench-budget.rst`). Its release run,
-`signoff-release-101`, was `make signoff` from a clean clone placed beside
-the locked limits with an empty build folder. It ended SIGNOFF PASS with
-30 checks passed, the lock judged and the outline goal met, rebuilt
-release 1.0's layout bit for bit, and the project's checks on the routed
-DEF passed (`runs/signoff-release-1.0.1.rst`). With the release bars
-(`signoff run signoff/ical.toml --release`, run `release-check-101` on
-the same database) the sign-off also ended SIGNOFF PASS with 30 checks
-passed. Its figures are in `doc/release.rst`.
-
-Release 1.0 (commit `170d466`) ended SIGNOFF PASS on this machine, run
-`signoff-release`, and reproduced the layout of run `signoff-closure` bit
-for bit. On another machine of the same kind, the same `make signoff`
-rebuilt the layout exactly but ended SIGNOFF FAIL: the gate-level runs of
-`loop_skew` took about 20 minutes and reached the sign-off's time-out
-(gatesim, 22 of 24 items). Its bench's runs took 59 s together at RTL
-here and 84 s there.
-
 ## Targets and results
 
 Timing is the sign-off command's, on extracted parasitics with 5% OCV and
@@ -104,132 +55,82 @@ still open is listed below and, for the project's own misses, in
 
 ## Status
 
+Release 1.1 (commit `37e91ad`) is signed off. Its release run
+`signoff-release-11`, a `make signoff` from a clean clone with an empty
+build folder, ended SIGNOFF PASS with 30 checks passed, and so did the
+release bars on the same database (run `release-check-11`). The release
+notes in `doc/release.rst` describe each release, the runs that signed it
+off and its known limitations.
+
 Closed:
 
-- Release 1.1's targets, from run `signoff-release-11` (`runs/power-recovery.rst`):
-
-  | Target of release 1.1 | Release 1.0.1 | Release 1.1 |
-  |---|---|---|
-  | Power on the workload at TT, at most 47.5 mW | 50.6 mW | 46.2 mW |
-  | Cells after the ECO, at most 63,000 | 68,626 | 62,285 |
-  | Setup slack at SS, at least +25 ps | +64.3 ps | +27.2 ps |
-  | Hold slack at FF in both modes, at least +8 ps | +8.5 ps | +10.6 ps |
-  | SLVT share, at most 35% | 24.4% | 9.8% |
-
-- The stages before routing time the constraints without the sign-off
-  aim, on wire values fitted to the extractor, and read setup 7 to 19 ps
-  below the extracted wires and hold about 1 ps above them on the final
-  layout (`make stage-correlation`). The 10% load margin was measured
-  against the extraction and kept, since no load comes within 40% of its
-  limit.
-- Release 1.0.1: the bench's twelve runs take 25.4 s together at RTL in
-  the release run, within the sign-off's 40 s, with coverage and mutants
-  unchanged (99.1% of lines, 98.2% of branches, 27 of 30 and 18 of 20).
-  The longest gate-level run took at most 26.1% of the 20-minute time-out
-  in the release run's sign-off and 20.8% when idle
-  (`runs/bench-budget.rst`).
+- The targets of release 1.1 itself, all met in run `signoff-release-11`:
+  power on the workload at most 47.5 mW, at most 63,000 cells after the
+  ECO, setup slack at least +25 ps at SS and hold slack at least +8 ps at
+  FF in both modes (`runs/power-recovery.rst`).
 - Every check of the sign-off command, with the outline goal of the locked
-  limits: bench, gate-level simulations of the synthesized and final
-  netlists, coverage, mutants, equivalence, structure, crossings,
-  constraints, exceptions, both modes at SS, TT and FF on extracted
-  parasitics, clocks, slew and capacitance, power, IR drop, placement,
-  grid, macros, routing, DRC and LVS, the committed views against the
-  rebuilt ones, and the goals.
+  limits.
 - The project's checks on the routed DEF: slices, floorplan and chains, the
   scan flush, the four-state simulation, the Vt share, the reset fan-out
   check and the full proof of the final netlist against the RTL.
-- The routed stages time on the parasitics of sign-off's extractor and
-  read its worst slacks within 0.2 ps. The ECO repairs only what that
-  timing shows, which took 1,163 cells out of the layout and mended the
-  scan enable tree's slews (`runs/flow-correlation.rst`).
-- DR-5 at the shortest window: `WINDOW` stores no window shorter than the
-  skew loop can use (64 rotations at two slots), the RTL change of commit
-  `459fcb3`, and `loop_skew_noise` passes (`runs/rtl-window-minimum.rst`).
-- R3-5: the specification settles a step size or dead band written while
-  the controller is busy, and the model and the bench (`loop_busy_write`)
-  check it.
-- The mutant survivors were aimed at with directed runs; the runs tried are
-  in `runs/bench-mutants.rst`.
-- The hand-off views: LEF with its obstructions cut to the L, Liberty at SS
-  and FF, netlist, SPEF, GDS and a stand-alone SDC for each mode, read back
-  in a clean timer (`runs/views-sdc.rst`, `doc/integration.rst`).
-- The documents give the built design's figures from generated tables
-  (`doc/floorplan_tables.rst`, `doc/figures_signoff.rst`).
+- The hand-off views, read back in a clean timer (`runs/views-sdc.rst`,
+  `doc/integration.rst`).
+- The RTL, frozen at commit `b36249c`.
 
 Open:
 
-- Listed misses, run by `tb/run_bench.sh misses` or the model's tests and
-  named in `signoff/pending`: DR-10's stated test fails because its premise
-  is wrong (skews end at 0 -6 -6 6 steps); tones at multiples of an eighth
-  of the sample rate run the skews to their limits (0 -19 19 19 at 1/8), so
-  the outer loop must be frozen for them; at the shortest window 3 of 36
-  random eight-tone sets still take a track-and-hold two steps off, and
-  longer windows do not lower that share.
+- Functional ECO 1 (release 1.2) is in progress: see `doc/release.rst`.
+- Three listed misses stand in `signoff/pending` and run by
+  `tb/run_bench.sh misses` or the model's tests. DR-10's stated test fails
+  because its premise is wrong (skews end at 0 -6 -6 6 steps). Tones at
+  multiples of an eighth of the sample rate run the skews to their limits
+  (0 -19 19 19 at 1/8), so the outer loop must be frozen for them. At the
+  shortest window 3 of 36 random eight-tone sets still take a
+  track-and-hold two steps off, and longer windows do not lower that share.
 - A gap in `adc_valid` at the same place in every rotation stops the gain
-  and skew loops, since the epochs are then uneven. The specification
-  states it as a limitation.
-- Sign-off's comparison of the final netlist with the RTL leaves 1,530
-  compare points to random cycles: products and wide sums of the lanes and
-  the estimator, already open on the synthesized netlist, and a few SRAM
-  write-data bits that the placement's setup repair rebuilt
-  (`runs/equiv-final.rst`). The project's own proof of the same netlist is
+  and skew loops. The specification states it as a limitation.
+- Sign-off's comparison of the final netlist with the RTL leaves some
+  compare points to random cycles (Equivalence in the table above,
+  `runs/equiv-final.rst`). The project's own proof of the same netlist is
   full.
 - No placement or floorplan change was tried for the setup paths that
-  remain (the lanes' partial products and the loop sequencer's state), and
-  the flow has no hold repair in shift mode: three buffers on each scan
+  remain (the lanes' partial products and the loop sequencer's state). The
+  flow has no hold repair in shift mode, and three buffers on each scan
   input stand for it (`runs/power-recovery.rst`).
 - Branch coverage fell from 98.2% to 97.2% with the clock gates, whose
-  groups' hold branches can no longer be taken
-  (`runs/rtl-clock-gates.rst`).
+  groups' hold branches can no longer be taken (`runs/rtl-clock-gates.rst`).
 - Mutant survivors: `ical_registers.v:175`, `ical_stats.v:146` and
   `ical_stats.v:55` (two draws) could not be caught by any run tried at the
   ports, and the DISCARDS counter's bit 22 needs about 134 million cycles
-  (`runs/bench-mutants.rst`; release 1.0.1 drew the same mutants at lines
-  174 and 134). The draw on the clock-gated RTL adds `ical_loop.v:426`,
-  which by reasoning no run at the ports can catch, though no proof of it
-  was run (`runs/rtl-clock-gates.rst`). The busy-time write check cannot see a dead
-  band taken early in an outer step when the three metrics share a sign.
+  (`runs/bench-mutants.rst`). The draw on the clock-gated RTL adds
+  `ical_loop.v:426`, which by reasoning no run at the ports can catch,
+  though no proof of it was run (`runs/rtl-clock-gates.rst`). The
+  busy-time write check cannot see a dead band taken early in an outer
+  step when the three metrics share a sign.
 - The views' read-back cannot time the 3,999 shift-mode endpoints behind
-  clock gates whose scan enable is held at 1, which OpenSTA leaves
-  untimed; sign-off times them.
+  clock gates whose scan enable is held at 1, which OpenSTA leaves untimed.
+  Sign-off times them (`doc/integration.rst`).
 - No mirrored or rotated copy of the block was routed or checked.
-- The early sign-off, not the whole one, runs in CI.
-- Under the doubled load of a second gate-level check beside a whole
-  sign-off (run `gatesim-load`), `loop_skew` on release 1.0.1's final
-  netlist took 502 s, 41.8% of the time-out, against the aim of a third
-  (`runs/bench-budget.rst`). On release 1.1's smaller netlist the longest
-  run took 17.1% in a sign-off run alone, and the doubled load was not
-  tried again.
-- The long runs of `make bench-long` (release 1.0's convergence depth) are
-  not in the sign-off's bench, so its gate-level simulation and mutant
-  checks do not repeat them.
-
-RTL freeze: the RTL was first frozen at commit `bffc143` (the estimator set
-to two slots), reopened for the second review's two faults and frozen
-again at commit `41ee32c` (`runs/rtl-reset-gain.rst`), reopened for the skew
-metric and frozen at commit `daacea3` (`runs/rtl-skew-metric.rst`), and
-reopened once more for the shortest window, because `loop_skew_noise`
-failed, and frozen at commit `459fcb3` (`runs/rtl-window-minimum.rst`).
-For release 1.1 it was reopened for power alone: sign-off's power report
-of release 1.0.1 showed 1.36 uW in each clocked flop's clock pin, and
-fourteen clock gates now hold 1,550 rarely loaded flops of the loop, the
-register block and the statistics unit (`rtl/ical_loop.v`,
-`rtl/ical_registers.v`, `rtl/ical_stats.v`, and `rtl/ical.v` for their
-test enables). The synthesized netlist was proved equal to release
-1.0.1's RTL with each gate read as its flops' enable, the locked bench and
-the gate-level runs pass, and the project's proof of the final netlist
-against the new RTL is full (`runs/rtl-clock-gates.rst`). The RTL is
-frozen at commit `b36249c`.
+- CI runs the early sign-off, not the whole one.
+- The gate-level runs were not tried again on release 1.1 under the
+  doubled load of a second gate-level check beside a whole sign-off. Alone
+  in run `signoff-record-11` the longest took 17.1% of the time-out.
+  Release 1.0.1's runs under that load are in `doc/release.rst`.
+- The long runs of `make bench-long` are not in the sign-off's bench, so
+  its gate-level simulation and mutant checks do not repeat them
+  (`runs/bench-budget.rst`).
 
 ## Using the repository
 
 The test command is `make check`, which CI (`.ci/run`) calls. It runs the
 sign-off command's lock, design, bench, coverage and mutant checks, the
-long bench runs, the reference model's tests, the layout flow through placement with the
-floorplan, slice, macro and supply checks, the equivalence of the
-synthesized netlist with the RTL, the early sign-off on the placed layout,
-and the scan flush, four-state, Vt and reset fan-out checks. It took 13
-min 52 s in a fresh clone of commit `37e91ad` on this machine.
+long bench runs, the reference model's tests, the layout flow through
+placement with the floorplan, slice, macro and supply checks, the
+equivalence of the synthesized netlist with the RTL, the early sign-off on
+the placed layout, and the scan flush, four-state, Vt and reset fan-out
+checks. It took 13 min 52 s in a fresh clone of commit `37e91ad` on this
+machine (run `ci-11`).
+
 `make signoff` builds every stage from a clean checkout to the ECO's GDS and
 the hand-off views, runs the whole sign-off, then the project's own checks
 on the routed DEF.
@@ -266,8 +167,8 @@ equivalence use the tools listed with their versions in
 [tools/README.rst](tools/README.rst), the only place that names them. The
 open tools used are OpenROAD (pictures), KLayout (the GDS merge), Verilator
 (the testbench, as sign-off runs it), Yosys (the reset fan-out check) and
-Python 3 with NumPy and pytest (the reference model). The ASAP7 kit and its flow platform are read from
-`$FLOW_HOME` and never copied.
+Python 3 with NumPy and pytest (the reference model). The ASAP7 kit and
+its flow platform are read from `$FLOW_HOME` and never copied.
 
 ## Documents
 
@@ -277,7 +178,9 @@ Python 3 with NumPy and pytest (the reference model). The ASAP7 kit and its flow
 - `doc/design_review.rst`: the review findings and where each is tested
 - `doc/integration.rst`: views, placement, power, clocks, port budgets,
   modes and software notes for the chip
-- `doc/release.rst`: what releases 1.0.1 and 1.0 contain, the runs that sign them off
-  and their known limitations
+- `doc/release.rst`: what each release contains, the runs that sign it off
+  and its known limitations
+- `doc/figures_signoff.rst` and `doc/floorplan_tables.rst`: the built
+  design's figures, generated from the sign-off report and the floorplan
 - `runs/`: the table of runs (`runs.csv`), a record of each run that
   decided something, and the sign-off figures (`signoff.csv`)
