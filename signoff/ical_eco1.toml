@@ -27,6 +27,39 @@ built = "build/ical_eco1/views/ical_slow.lib"
 committed = "views/eco1/ical_fast.lib"
 built = "build/ical_eco1/views/ical_fast.lib"
 
+# The ECO's start and what it keeps
+# Release 1.1's routed layout (make eco in the release's own build). The new
+# cells of the patch and the start cells that it removes are listed under
+# except once the first run has named them.
+[frozen]
+start = "build/ical/eco.def"
+keep = ["pins", "pin_order", "outline", "placement", "clock_tree"]
+
+# Goals of the ECO, set before its first layout run
+# The router's netlist update, tried on release 1.1's database with the
+# patched netlist, built 202 cells (199 gates, of them 2 ties, and the 3
+# flops of the new lane index) and took out 117 gates (the 96 multiplexer
+# cells of the select stage's lanes and 21 of the control), and 419 nets
+# changed pins. cells_added leaves 48 cells for buffers that the repairs may
+# add on the new nets. cells_removed leaves 13 for dead buffers behind the
+# removed gates. nets_rerouted allows for the 419 nets, the scan stitch of
+# the three new flops, and neighbours that the router moves to make room.
+[[goal]]
+figure = "cells_added"
+max = 250
+
+[[goal]]
+figure = "cells_removed"
+max = 130
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 800
+
 [[mode]]
 name = "func"
 sdc = ["constraints/ical_func.sdc"]
