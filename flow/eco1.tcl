@@ -76,19 +76,22 @@ foreach inst [$block getInsts] {
 # Place the new cells without moving any other
 # Every start cell is locked while the placer legalizes, and fill gives way
 # only where a new cell lands.
+proc legalize_new {block places_start} {
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {![dict exists $places_start [$inst getName]]} continue
+    if {[$inst getPlacementStatus] ne "PLACED"} continue
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement
+}
 remove_fillers
-set locked {}
-foreach inst [$block getInsts] {
-  if {![dict exists $places_start [$inst getName]]} continue
-  if {[$inst getPlacementStatus] ne "PLACED"} continue
-  $inst setPlacementStatus LOCKED
-  lappend locked $inst
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement
+legalize_new $block $places_start
 
 # Stitch each new flop into the nearest chain
 # The neighbour must share the flop's clock net, as every chain keeps one
@@ -153,43 +156,110 @@ puts $chain_record [join $chain_lines \n]
 close $chain_record
 
 # Remove the wires of every net whose pins changed or moved
-set places_now [cell_places $block]
-set moved {}
-dict for {name spot} $places_now {
-  if {![dict exists $places_start $name] || [dict get $places_start $name] ne $spot} {
-    dict set moved $name 1
-  }
-}
-set removed 0
-dict for {name spot} $places_start {
-  if {![dict exists $places_now $name] && ![string match FILLER* $name]} {
-    incr removed
-  }
-}
-set touched 0
-dict for {name pins} [net_pins $block] {
-  set changed [expr {![dict exists $pins_start $name] || [dict get $pins_start $name] ne $pins}]
-  if {!$changed} {
-    foreach pin $pins {
-      if {[dict exists $moved [lindex $pin 0]]} {
-        set changed 1
-        break
-      }
+proc remove_touched_wires {block places_start pins_start} {
+  set places_now [cell_places $block]
+  set moved {}
+  dict for {name spot} $places_now {
+    if {![dict exists $places_start $name] || [dict get $places_start $name] ne $spot} {
+      dict set moved $name 1
     }
   }
-  if {!$changed} continue
-  set net [$block findNet $name]
-  if {[set wire [$net getWire]] ne "NULL"} {
-    odb::dbWire_destroy $wire
+  set removed 0
+  dict for {name spot} $places_start {
+    if {![dict exists $places_now $name] && ![string match FILLER* $name]} {
+      incr removed
+    }
   }
-  incr touched
+  set touched {}
+  dict for {name pins} [net_pins $block] {
+    set changed [expr {![dict exists $pins_start $name] || [dict get $pins_start $name] ne $pins}]
+    if {!$changed} {
+      foreach pin $pins {
+        if {[dict exists $moved [lindex $pin 0]]} {
+          set changed 1
+          break
+        }
+      }
+    }
+    if {!$changed} continue
+    set net [$block findNet $name]
+    if {[set wire [$net getWire]] ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    lappend touched $name
+  }
+  puts "eco1: [dict size $moved] cells new or moved, $removed removed, [llength $touched] nets to route again"
+  return $touched
 }
-puts "eco1: [dict size $moved] cells new or moved, $removed removed, $touched nets to route again"
+set touched [remove_touched_wires $block $places_start $pins_start]
+global_route -end_incremental
+
+# Time the untouched nets on the start's extraction
+# The touched nets are timed on their global routes, and every other net
+# on the SPEF of the start layout, which sign-off's extractor wrote.
+estimate_parasitics -global_routing
+set touched_file [open $::build/touched_nets.txt w]
+puts $touched_file [join $touched \n]
+close $touched_file
+exec python3 scripts/spef_filter.py --spef $::env(ICAL_ECO_START_SPEF) --drop $::build/touched_nets.txt \
+  --out $::build/start_untouched.spef >@ stdout
+run_hook extracted_timing
+foreach corner {slow fast} {
+  read_spef -corner $corner $::build/start_untouched.spef
+}
+
+# Repair the new logic
+# The start cells, and the start nets that reach no new cell, are left as
+# they are, so the repairs can only size, buffer and move the patch. They
+# aim at the routed stage's margins.
+set new_cells [dict create]
+foreach inst [$block getInsts] {
+  if {![dict exists $places_start [$inst getName]]} {
+    dict set new_cells $inst 1
+  }
+}
+set held_cells {}
+set held_nets {}
+foreach inst [$block getInsts] {
+  if {[dict exists $new_cells $inst] || [string match FILLER* [$inst getName]]} continue
+  lappend held_cells $inst
+  $inst setDoNotTouch 1
+}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND CLOCK}} continue
+  set reaches_new 0
+  foreach term [$net getITerms] {
+    if {[dict exists $new_cells [$term getInst]]} {
+      set reaches_new 1
+      break
+    }
+  }
+  if {$reaches_new} continue
+  lappend held_nets $net
+  $net setDoNotTouch 1
+}
+puts "eco1: [llength $held_cells] start cells and [llength $held_nets] start nets held for the repairs"
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $::closure(setup_routed)
+repair_timing -hold -hold_margin $::closure(hold_routed) -setup_margin $::closure(setup_routed)
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+foreach inst $held_cells {
+  $inst setDoNotTouch 0
+}
+foreach net $held_nets {
+  $net setDoNotTouch 0
+}
+legalize_new $block $places_start
+remove_touched_wires $block $places_start $pins_start
+global_route -end_incremental
 
 # Route the touched nets
-global_route -end_incremental
 # Route above M1, since router wires across a V0 on a pin's M1 stub break V0.M1.AUX.3, which the router cannot see
-detailed_route -output_drc $::build/eco1_drc.rpt -bottom_routing_layer M2 -top_routing_layer $top
+detailed_route -output_drc $::build/eco_drc.rpt -bottom_routing_layer M2 -top_routing_layer $top
 check_antennas
 
 # Fill and connect supplies
@@ -202,5 +272,7 @@ global_connect
 check_placement
 
 # Save the stage
-save_stage eco1
-write_verilog $::build/eco1.v
+# The ECO's folder takes the file names of release 1.1's last stage, so that
+# the extraction, reports and hand-off views read either folder alike.
+save_stage eco
+write_verilog $::build/eco.v

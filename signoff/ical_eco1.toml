@@ -8,8 +8,8 @@ related_clocks = [["clk", "aclk"]]
 
 [files]
 synth = "build/ical_eco1/synth/ical.v"
-def = "build/ical_eco1/eco1.def"
-gds = "build/ical_eco1/eco1.gds"
+def = "build/ical_eco1/eco.def"
+gds = "build/ical_eco1/eco.gds"
 
 [[macro]]
 name = "fakeram_256x64"
@@ -28,12 +28,128 @@ committed = "views/eco1/ical_fast.lib"
 built = "build/ical_eco1/views/ical_fast.lib"
 
 # The ECO's start and what it keeps
-# Release 1.1's routed layout (make eco in the release's own build). The new
-# cells of the patch and the start cells that it removes are listed under
-# except once the first run has named them.
+# Release 1.1's routed layout (make eco in the release's own build). The
+# except list names the 106 start cells that the patch removes (the old
+# select-stage multiplexers and control of the estimator, and six buffers
+# that only they loaded) and the three flops of the new lane index, which
+# join a leaf of the clock tree. The list was printed by
+# scripts/eco_changes.py, and make eco1-changes checks it against the
+# layouts.
 [frozen]
 start = "build/ical/eco.def"
 keep = ["pins", "pin_order", "outline", "placement", "clock_tree"]
+reason = "the patch removes the old select-stage logic of the estimator and the buffers that only it loaded, and its three new flops join the clock tree"
+except = [
+    "load_slew12649",
+    "load_slew12703",
+    "load_slew12705",
+    "rebuffer15299",
+    "rebuffer16090",
+    "rebuffer16091",
+    "u_estimator._08488_",
+    "u_estimator._08489_",
+    "u_estimator._08490_",
+    "u_estimator._08491_",
+    "u_estimator._08492_",
+    "u_estimator._08494_",
+    "u_estimator._08495_",
+    "u_estimator._08497_",
+    "u_estimator._08498_",
+    "u_estimator._08500_",
+    "u_estimator._08501_",
+    "u_estimator._08503_",
+    "u_estimator._08504_",
+    "u_estimator._08506_",
+    "u_estimator._08507_",
+    "u_estimator._08509_",
+    "u_estimator._08510_",
+    "u_estimator._08512_",
+    "u_estimator._08513_",
+    "u_estimator._08514_",
+    "u_estimator._08515_",
+    "u_estimator._08517_",
+    "u_estimator._10253_",
+    "u_estimator._10330_",
+    "u_estimator._10673_",
+    "u_estimator._10674_",
+    "u_estimator._10675_",
+    "u_estimator._10676_",
+    "u_estimator._10677_",
+    "u_estimator._10679_",
+    "u_estimator._10680_",
+    "u_estimator._10682_",
+    "u_estimator._10683_",
+    "u_estimator._10685_",
+    "u_estimator._10686_",
+    "u_estimator._10688_",
+    "u_estimator._10689_",
+    "u_estimator._10691_",
+    "u_estimator._10692_",
+    "u_estimator._10694_",
+    "u_estimator._10695_",
+    "u_estimator._10697_",
+    "u_estimator._10698_",
+    "u_estimator._10700_",
+    "u_estimator._10701_",
+    "u_estimator._10703_",
+    "u_estimator._10704_",
+    "u_estimator._10706_",
+    "u_estimator._10707_",
+    "u_estimator._10709_",
+    "u_estimator._10710_",
+    "u_estimator._10712_",
+    "u_estimator._10713_",
+    "u_estimator._10715_",
+    "u_estimator._10716_",
+    "u_estimator._10717_",
+    "u_estimator._10719_",
+    "u_estimator._10721_",
+    "u_estimator._10722_",
+    "u_estimator._10724_",
+    "u_estimator._10725_",
+    "u_estimator._10727_",
+    "u_estimator._10728_",
+    "u_estimator._10730_",
+    "u_estimator._10731_",
+    "u_estimator._10733_",
+    "u_estimator._10734_",
+    "u_estimator._10736_",
+    "u_estimator._10737_",
+    "u_estimator._10739_",
+    "u_estimator._10740_",
+    "u_estimator._10742_",
+    "u_estimator._10743_",
+    "u_estimator._10745_",
+    "u_estimator._10746_",
+    "u_estimator._10748_",
+    "u_estimator._10749_",
+    "u_estimator._10751_",
+    "u_estimator._10752_",
+    "u_estimator._10754_",
+    "u_estimator._10755_",
+    "u_estimator._10757_",
+    "u_estimator._10758_",
+    "u_estimator._10760_",
+    "u_estimator._10762_",
+    "u_estimator._10763_",
+    "u_estimator._10765_",
+    "u_estimator._10830_",
+    "u_estimator._10832_",
+    "u_estimator._10943_",
+    "u_estimator._10945_",
+    "u_estimator._10946_",
+    "u_estimator._10947_",
+    "u_estimator._10948_",
+    "u_estimator._10949_",
+    "u_estimator._10950_",
+    "u_estimator._10952_",
+    "u_estimator._11368_",
+    "u_estimator._11370_",
+    "u_estimator._11372_",
+    "u_estimator.take_index[0]$_SDFFE_PP0P_",
+    "u_estimator.take_index[1]$_SDFFE_PP0P_",
+    "u_estimator.take_index[2]$_SDFFE_PP0P_"
+]
 
 # Goals of the ECO, set before its first layout run
 # The router's netlist update, tried on release 1.1's database with the
