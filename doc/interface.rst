@@ -178,7 +178,7 @@ write.
      - [15:0] rotations
      - ``ceil(65536 / EST_SLOTS)``
      - window length, stored as ``ceil(128 / EST_SLOTS)`` (64 at two slots)
-       when a smaller value is written
+       when a smaller value is written (see ECO 1 for the rotation)
    * - 0x014
      - ``SCHEDULE``
      - RW
@@ -306,3 +306,44 @@ Where requests meet
        new value
    * - ``DISCARDS`` read in the cycle of a discard
      - the order is free: the read returns the old or the new count
+
+ECO 1
+-----
+
+Functional ECO 1 (release 1.2) keeps the ports, the register map, the
+reset values, the access rules and every outcome of the table above. It
+changes what a rotation is, so the registers below tell you different
+things about the same input. The specification gives the rule under
+ECO 1 lane selection.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register or word
+     - Release 1.1
+     - ECO 1
+   * - ``WINDOW``
+     - rotations of 256 cycles
+     - rotations of eight counted blocks, 256 cycles plus 32 for each
+       discarded block
+   * - ``STATUS.EPOCH``
+     - advances every ``256 WINDOW`` cycles, whatever the input
+     - advances after ``8 WINDOW`` counted blocks, and holds while no block
+       counts
+   * - Record word (stat 3), bits 31 to 0
+     - ``16 EST_SLOTS WINDOW``, less 16 for each discarded block that would
+       have taken one of the phase's lanes
+     - ``16 EST_SLOTS WINDOW`` for every phase, unless ``adc_ph0`` is
+       realigned by a step that is not a multiple of 8 within the epoch
+   * - ``DISCARDS``
+     - one count for each discarded block
+     - the same, so one count every 32 cycles while every block loses a
+       cycle
+   * - Epoch closes after reset, input without gaps
+     - at the end of blocks ``8 WINDOW (e + 1) - 1``
+     - 32 cycles later, at the end of blocks ``8 WINDOW (e + 1)``
+
+While no block counts, no epoch closes and the loop controller starts no
+run, so ``STATUS.BUSY`` stays 0 once a run in progress has ended.
+Statistics reads, register accesses and software commands are served as
+usual, and software can still read the epochs that closed before.

@@ -247,9 +247,9 @@ A block counts only when its 32 cycles are all valid, the cycle before it
 and the cycle after it are valid too, and ``ph0`` advances by exactly 8
 (mod 16) at each of the 33 steps between these 34 cycles. A block that breaks
 this rule is discarded and increments the ``DISCARDS`` count. Its sums
-change nothing else. The block counter runs on regardless, so a discarded
-block is not taken again with the same lanes, and the next block takes the
-next lanes. Phases whose lanes lose blocks end the epoch with fewer samples,
+change nothing else. In release 1.1 the block counter runs on regardless,
+so a discarded block is not taken again with the same lanes, and the next
+block takes the next lanes. Phases whose lanes lose blocks end the epoch with fewer samples,
 or none, and the loop controller then treats the epoch as uneven (see Loop
 controller). An input that loses a cycle at the same place in every
 rotation therefore stops the gain and skew loops until the gap moves or
@@ -310,6 +310,99 @@ held to the old length of up to 3.7 ms.
      - 9363
      - 8192
 
+ECO 1 lane selection
+~~~~~~~~~~~~~~~~~~~~
+
+Functional ECO 1 (release 1.2) changes which lanes a block takes and where
+a rotation ends. The 32-cycle block grid, the block rule, ``DISCARDS``, the
+latency, the throughput, the ports and the register map stay as in release
+1.1, which remains buildable and signed off.
+
+In ECO 1 the lane selection advances only after a counted block. A take
+index of three bits counts the counted blocks since reset, modulo 8, and a
+block with take index ``i`` takes lanes ``(i EST_SLOTS + j) mod 8`` for
+``j = 0`` to ``EST_SLOTS - 1``. The lanes of a discarded block are
+therefore taken again by the next block, and a rotation ends with its eighth
+counted block. Every rotation gives every phase ``16 EST_SLOTS`` samples
+whatever the gaps, and each discarded block only makes its rotation 32
+cycles longer.
+
+.. list-table:: Release 1.1 and ECO 1
+   :header-rows: 1
+
+   * - Quantity
+     - Release 1.1
+     - ECO 1
+   * - Lanes of block ``k``
+     - ``((k mod 8) EST_SLOTS + j) mod 8``
+     - ``(i EST_SLOTS + j) mod 8``, with ``i`` the number of blocks counted
+       before block ``k`` since reset, modulo 8
+   * - Rotation
+     - eight blocks of the grid, 256 cycles
+     - eight counted blocks, 256 cycles plus 32 for each discarded block
+   * - Rotation boundary
+     - end of every block at position 7, counted or not
+     - end of a counted block with take index 7
+   * - Samples of a phase in an epoch
+     - ``16 EST_SLOTS WINDOW``, less 16 for each discarded block that would
+       have taken one of the phase's lanes
+     - exactly ``16 EST_SLOTS WINDOW`` while ``ph0`` keeps its value modulo 8
+   * - Blocks of epoch ``e`` in a run from reset without gaps
+     - ``8 W e`` to ``8 W (e + 1) - 1``, with ``W`` = ``WINDOW``
+     - ``8 W e + 1`` to ``8 W (e + 1)``, and block 0 in epoch 0
+   * - First epoch after reset, no gaps
+     - uneven, the phases of lanes 0 to ``EST_SLOTS - 1`` have 16 samples
+       fewer because block 0 is discarded
+     - complete and even
+   * - Input that loses a cycle in every block
+     - an epoch closes every ``256 WINDOW`` cycles with zero totals and zero
+       sample counts
+     - no epoch closes
+
+The free-running counter still sets the block grid and input cycle 0, and
+the first block after a reset is still discarded. The take index leaves
+reset at 0, so the first counted block takes lanes 0 to ``EST_SLOTS - 1``
+(0 and 1 at two slots), where block 1 of release 1.1 took lanes 2 and 3. In
+a run from reset without gaps the first epoch is therefore complete and
+even, and it ends with block ``8 WINDOW``. Every epoch boundary of such a
+run lies one block, 32 cycles, later than in release 1.1.
+
+A window still counts rotations, and ``WINDOW`` keeps its reset value, its
+shortest value and the moment at which it is read. Because a rotation now
+lasts 256 cycles or more, a window in which blocks are discarded lasts
+longer in time. An epoch holds exactly ``8 WINDOW`` counted blocks and
+``16 EST_SLOTS WINDOW`` samples of every phase, so every epoch is even
+while ``ph0`` keeps its value modulo 8, as shown below. The epochs are numbered in
+the same ring, and an epoch closes at the end of the counted block that ends
+the last rotation of its window. The discarded blocks before that block
+belong to the closing epoch and those after it to the next one. They change
+no total in either.
+
+An input that loses one cycle every 256 cycles discards one block of every
+eight, or two when the lost cycle is the first or the last of a block,
+since the rule also takes the cycle before and the cycle after a block. A
+window then lasts 8/7 (or 4/3) of its time without gaps, every epoch stays
+even, and the gain and skew loops go on at that slower rate. This removes
+the limitation of release 1.1, in which such a gap stops the gain and skew
+loops (see Loop controller).
+
+An input that loses a cycle in every block lets no block count. No rotation
+ends, so no epoch closes, ``STATUS.EPOCH`` holds and the loop controller
+does not run. ``DISCARDS`` rises by one every 32 cycles. Nothing waits for
+a close, so nothing hangs, and statistics reads, register accesses and
+software commands are served as usual. When blocks count again, the open
+epoch goes on from the totals, mask and counts that it holds, and closes
+after its remaining counted blocks. Its record keeps the generation of its
+start, so a swap during the stall leaves it unclean.
+
+A lane ``s`` takes the phases ``(ph0 + s) mod 16`` and that plus 8, so
+only ``ph0`` modulo 8 decides which phases a lane serves. A lost cycle
+or a gap in ``adc_valid`` moves ``ph0`` by a multiple of 8, so every lane
+stays on its phases. If ``ph0`` is realigned by a step that is not a
+multiple of 8, the lanes taken after the step serve other phases than those
+taken before it, and an epoch that holds such a step can still be uneven.
+It is then handled by the even rule of the loop controller.
+
 Statistics memory
 -----------------
 
@@ -352,6 +445,8 @@ When the window's last block has been stored, the epoch closes. Each phase
 whose mask bit is still clear gets zero in its three totals, then every
 phase gets its record word, and the epoch's number is passed to the loop
 controller. The next epoch's first block arrives at least 32 cycles later.
+In ECO 1 the window's last block is the counted block that ends the last
+rotation of the window (see ECO 1 lane selection).
 
 The SRAMs are single-port. A read-modify-write takes a read cycle and a
 write cycle. The update engine always has priority. The free cycles serve
@@ -516,7 +611,17 @@ the dead band. The gain update is skipped in
 an epoch that is not even, because phases with fewer samples have a
 smaller ``S2`` and would have their gains raised (a periodic gap of one
 invalid cycle per rotation would otherwise leave a 15% gain error at
-4 slots). The offset update depends only on the sign of ``S1`` and runs. An outer step uses the sums kept in the controller. It first adds
+4 slots). The offset update depends only on the sign of ``S1`` and runs.
+
+In release 1.1 a gap at the same place in every rotation makes every epoch
+uneven, so it stops the gain and skew loops, and the release notes list
+this as a limitation. In ECO 1 every epoch is even unless ``ph0`` is
+realigned within it by a step that is not a multiple of 8 (see ECO 1 lane
+selection). The controller is unchanged and keeps the even rule, which then
+acts only on such an epoch, and a periodic gap only makes the epochs
+longer.
+
+An outer step uses the sums kept in the controller. It first adds
 them into ``G``, then forms the three metrics in turn, each from the one
 before, since the metric of ``t`` is that of ``t - 1`` plus
 ``G - 4 G_(t-1)``. A run writes all
