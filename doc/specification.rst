@@ -386,6 +386,15 @@ even, and the gain and skew loops go on at that slower rate. This removes
 the limitation of release 1.1, in which such a gap stops the gain and skew
 loops (see Loop controller).
 
+A gap discards the blocks around it, so a gap whose period holds a whole
+number of periods of a strong tone always removes blocks at the same phase
+of that tone, and the ``R`` totals of the remaining blocks carry a bias. In
+the reference model a tone at 0.37 of the sample rate with one cycle lost
+every 300 cycles (888 periods of the tone) held the skews up to four steps
+from their nulls, against two steps with a cycle lost every 293 cycles and
+one step without gaps (run record ECO 1 reference model). Release 1.1
+leaves most epochs of that input uneven, and its outer loop hardly runs.
+
 An input that loses a cycle in every block lets no block count. No rotation
 ends, so no epoch closes, ``STATUS.EPOCH`` holds and the loop controller
 does not run. ``DISCARDS`` rises by one every 32 cycles. Nothing waits for
