@@ -3,8 +3,10 @@
 # Time the final layout (ICAL_STAGE, final by default) with the wire models
 # of the stages before routing and with the open extractor's SPEF, under
 # the flow's timing set-up and under release 1.0.1's (the platform's wire
-# values and the sign-off aim of the release_aim hook). Each row gives the
-# worst setup slack, at the slow corner, and hold slack, at the fast one.
+# values and the sign-off aim of the release_aim hook). The platform rows
+# take the platform's wire values without the aim, so that the two changes
+# show apart. Each row gives the worst setup slack, at the slow corner, and
+# hold slack, at the fast one.
 set ::from [expr {[info exists ::env(ICAL_STAGE)] ? $::env(ICAL_STAGE) : "final"}]
 set ::clock_tree_built 1
 source flow/setup.tcl
@@ -36,9 +38,12 @@ proc both_setups {wires} {
   if {$wires eq "placement"} { estimate_parasitics -placement }
   if {$wires eq "global_route"} { estimate_parasitics -global_routing }
   row $wires flow
-  run_hook release_aim
   source $::platform/setRC.tcl
   set_wire_rc -clock -layer $::place(clock_wire_layer)
+  if {$wires eq "placement"} { estimate_parasitics -placement }
+  if {$wires eq "global_route"} { estimate_parasitics -global_routing }
+  row $wires platform
+  run_hook release_aim
   if {$wires eq "placement"} { estimate_parasitics -placement }
   if {$wires eq "global_route"} { estimate_parasitics -global_routing }
   row $wires release
