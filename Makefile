@@ -138,18 +138,22 @@ stage-correlation: build/$(TOP)/final.odb
 	$(PNR) -exit scripts/stage_correlation.tcl 2>&1 | tee build/$(TOP)/stage_correlation.log | grep "^stage_correlation:"
 
 # Worst setup paths of a routed layout under release 1.0.1's set-up and
-# sign-off's, split into clock arrival, cells and wires. SPLIT_BUILD may name
-# another build's folder, such as a copy of release 1.0.1's, and SPLIT_STAGE
-# the ECO layout.
+# sign-off's, split into clock arrival, cells and wires, and the threshold
+# flavour trial. SPLIT_BUILD may name another build's folder, such as a copy
+# of release 1.0.1's, and SPLIT_STAGE the ECO layout.
 SPLIT_BUILD ?= build/$(TOP)
 SPLIT_STAGE ?= final
 SPLIT_OUT := $(SPLIT_BUILD)/setup_split_$(SPLIT_STAGE)
-.PHONY: setup-split
+.PHONY: setup-split flavour-trial
 
 setup-split:
 	ICAL_BUILD=$(SPLIT_BUILD) ICAL_STAGE=$(SPLIT_STAGE) $(PNR) -exit scripts/setup_split.tcl 2>&1 \
 	    | tee $(SPLIT_OUT).log | grep "^setup_split:"
 	python3 scripts/setup_split.py $(SPLIT_OUT) --stages 3 | tee $(SPLIT_OUT).txt
+
+flavour-trial:
+	ICAL_BUILD=$(SPLIT_BUILD) ICAL_STAGE=$(SPLIT_STAGE) $(PNR) -exit scripts/flavour_trial.tcl 2>&1 \
+	    | tee $(SPLIT_BUILD)/flavour_trial_$(SPLIT_STAGE).log | grep "^flavour_trial:"
 
 # Cells that the layout flow adds, by cause
 .PHONY: cell-causes worst-paths
