@@ -183,3 +183,11 @@ xprop-check:
 	@echo "xprop-check: simulating the RTL from reset"
 	@$(CHECK_SIM) -f $(XPROP_DIR)/files.f --top xprop_tb 2>&1 | tee $(XPROP_DIR)/sim.log
 	@grep -q '^xprop: PASSED' $(XPROP_DIR)/sim.log || { echo "xprop-check: FAIL, the simulation ended without passing"; exit 1; }
+
+# Factors of release 1.0.1's aim, one at a time, on the SPEF of a routed
+# layout (SPLIT_BUILD and SPLIT_STAGE as for make setup-split)
+.PHONY: aim-factors
+
+aim-factors:
+	ICAL_BUILD=$(SPLIT_BUILD) ICAL_STAGE=$(SPLIT_STAGE) $(PNR) -exit tools/aim_factors.tcl 2>&1 \
+	    | tee $(SPLIT_BUILD)/aim_factors_$(SPLIT_STAGE).log | grep "^aim_factors:"
