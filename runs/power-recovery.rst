@@ -78,8 +78,8 @@ stage-correlation``) the same comparison reads:
      - +19.7 ps, +7.0 ps
 
 The old set-up reads this layout some 330 ps below the SPEF and sign-off,
-far more than it did release 1.0.1's. Why was not looked into, since the
-flow no longer uses it. The plain timer reads
+far more than it did release 1.0.1's. The section on release 1.0.1's
+set-up, below, shows why. The plain timer reads
 setup 19 ps (placement) and 7 ps (global routes) below the SPEF, and hold
 about 1 ps above it; on ``pr-scan`` the setup gaps were 26 and 16 ps. The
 margins in ``flow/settings.tcl`` follow from that: 5 ps of setup before routing, no
@@ -417,6 +417,246 @@ shift within one clock net.
 
 The layout picture is ``doc/layout.png``.
 
+Release 1.0.1's set-up on this layout
+-------------------------------------
+
+Release 1.0.1's set-up reads the final layout of ``pr-final`` 327.5 ps
+below sign-off's conditions on the same SPEF at SS (-307.8 ps against
++19.7 ps), where it read release 1.0.1's own final layout 67.7 ps below
+(-3.7 ps against +64.0 ps). On the ECO layouts the gaps are 345.2 ps
+(-318.1 against +27.1) and 78.3 ps (-14.2 against +64.1). You can repeat
+this with ``make setup-split``, and with ``SPLIT_BUILD`` pointed at a copy
+of release 1.0.1's build. It takes the 20 worst setup endpoints under each
+set-up, times the release set-up's worst path to each one again under
+sign-off's conditions through the same pins and edges, and splits the loss
+into launch clock, cell delay, wire delay and capture clock. Both runs used
+4 threads.
+
+.. list-table:: Setup at SS on the final layouts, same path under both set-ups (ps)
+   :header-rows: 1
+
+   * - Layout
+     - Endpoint
+     - Release set-up
+     - Sign-off
+     - Loss
+     - Launch clock
+     - Cells
+     - Wires
+     - Capture clock
+   * - 1.1
+     - ``lanes[7].u_lane.offset_1[0]``
+     - -307.8
+     - +111.3
+     - 419.1
+     - 0.0
+     - 389.3
+     - 29.8
+     - 0.0
+   * - 1.1
+     - ``lanes[3].u_lane.gain_1[4]``
+     - -294.7
+     - +107.6
+     - 402.2
+     - 0.0
+     - 386.4
+     - 15.8
+     - 0.0
+   * - 1.1
+     - ``u_loop.write_value[10]``
+     - -162.5
+     - +63.6
+     - 226.1
+     - 0.0
+     - 212.7
+     - 13.4
+     - 0.0
+   * - 1.1
+     - ``lanes[2].u_lane.y_4[31]``
+     - -51.3
+     - +25.1
+     - 76.3
+     - 0.0
+     - 67.8
+     - 8.5
+     - 0.0
+   * - 1.1
+     - mean of 40 endpoints
+     -
+     -
+     - 299.7
+     - 0.0
+     - 281.3
+     - 18.3
+     - 0.0
+   * - 1.0.1
+     - ``u_stats.u_sram1.u_ram/wd_in[9]``
+     - -3.7
+     - +122.5
+     - 126.1
+     - 0.0
+     - 114.2
+     - 11.9
+     - 0.0
+   * - 1.0.1
+     - ``lanes[0].u_lane.full_9[54]``
+     - -3.2
+     - +64.0
+     - 67.2
+     - 0.0
+     - 64.7
+     - 2.5
+     - 0.0
+   * - 1.0.1
+     - mean of 32 endpoints
+     -
+     -
+     - 86.3
+     - 0.0
+     - 81.1
+     - 5.2
+     - 0.0
+
+The loss lies in the data path, 94% of it in cell delay on both layouts.
+Clock arrival does not move on any of the 72 paths, launch or capture
+(nor on the 74 of the ECO layouts), including the paths of ``u_loop.write_value`` that launch behind the
+sequencer's clock gate, so neither the 14 clock gates nor the tree
+settings play a part. The wire values play none either, because both rows
+read the SPEF. Before routing, the platform's values without the aim read
+the final layout 17 ps (placement) and 30 ps (global routes) below the
+fitted ones, and the aim takes 507 ps and 479 ps more
+(``make stage-correlation``, which now prints that row).
+
+The release set-up adds crosstalk delay to each late edge, by the wire
+that the edge drives and by its slew. Each cell arc of the paths above,
+counted once, takes these multiples of its delay under sign-off's
+conditions:
+
+.. list-table:: Cell arcs by the wire that they drive
+   :header-rows: 1
+
+   * - Wire driven
+     - Arcs, 1.1
+     - Release set-up, 1.1
+     - Arcs, 1.0.1
+     - Release set-up, 1.0.1
+   * - up to 1 fF
+     - 152
+     - 1.10
+     - 472
+     - 1.09
+   * - 1 to 5 fF
+     - 27
+     - 1.21
+     - 41
+     - 1.20
+   * - 5 to 10 fF
+     - 18
+     - 1.54
+     - 7
+     - 1.52
+   * - over 10 fF
+     - 20
+     - 1.78
+     - 3
+     - 1.55
+
+The set-up treats both layouts alike, arc by arc, and sign-off's timer has
+no crosstalk term at all. What differs is the layout. The worst path under
+the release set-up starts at ``lanes[7].u_lane.ph0_0[2]``, an SDFHx1 RVT
+flop that drives 10.1 fF of wire at a 186 ps slew in release 1.1, and
+0.26 fF at 40 ps in release 1.0.1, where a buffer stands beside it. Its
+stages, under sign-off's conditions and then the release set-up::
+
+   launch clock at the start    196.0    196.0
+   cell    166.3    359.7   slew  186.4  lanes[7].u_lane.ph0_0[2]$_DFF_P_/QN (SDFHx1_ASAP7_75t_R)
+   wire     15.7     18.2   slew  190.3  rebuffer14761/A (BUFx6f_ASAP7_75t_SL)
+   cell     38.4     81.1   slew   65.2  rebuffer14761/Y (BUFx6f_ASAP7_75t_SL)
+   wire     26.7     38.8   slew  100.2  lanes[7].u_lane._05655_/A (OR2x6_ASAP7_75t_L)
+   cell     59.1     83.5   slew   51.6  lanes[7].u_lane._05655_/Y (OR2x6_ASAP7_75t_L)
+   wire      3.8      4.2   slew   52.5  rebuffer16118/A (BUFx3_ASAP7_75t_SL)
+   cell     53.0    100.2   slew   92.4  rebuffer16118/Y (BUFx3_ASAP7_75t_SL)
+   ...
+   capture clock at the end    1053.4   1053.4
+   slack                        111.3   -307.8
+
+Sign-off reads this path at +111.3 ps, so the flow of release 1.1 had no
+reason to buffer it. Release 1.0.1 repaired every step under the release
+set-up, which prices such nets high, and its layout holds few of them. Over the whole
+final layout, these are the data nets with more than 5 fF of wire and a
+slew over 100 ps at SS:
+
+.. list-table:: Long nets with slow edges, final layouts
+   :header-rows: 1
+
+   * - Driver
+     - Release 1.1
+     - Release 1.0.1
+   * - Registers
+     - 385
+     - 89
+   * - Cells added by the layout flow
+     - 645
+     - 342
+   * - Cells of synthesis
+     - 1,013
+     - 151
+   * - All, of which RVT
+     - 2,043, 1,316
+     - 582, 333
+
+RVT drives 71% of the data nets of release 1.1, after the threshold
+swaps, against 46% in release 1.0.1. ``make flavour-trial`` swaps RVT
+data cells to LVT in memory and times the same SPEF under both set-ups.
+The gap of release 1.1 falls from 327.6 ps to 254.9 ps with the 1,327 RVT
+drivers of long, slow nets swapped, and to 205.2 ps with all 46,951 RVT
+data cells swapped, while that of release 1.0.1 stays at 67.5 to 80.1 ps.
+The flavours therefore explain about 120 ps of the 260 ps by which the gap
+grew, and the long nets that no repair buffered explain the rest.
+
+The loss reaches every kind of setup endpoint:
+
+.. list-table:: Setup endpoints at SS on the final layouts
+   :header-rows: 1
+
+   * - Endpoints
+     - Release 1.1: under 0 with the release set-up
+     - Median loss (ps)
+     - Release 1.0.1: under 0
+     - Median loss (ps)
+   * - Register inputs (21,342)
+     - 4,058
+     - 60.3
+     - 2
+     - 39.5
+   * - Clock gate enables (23 and 9)
+     - 10
+     - 125.9
+     - 0
+     - 87.1
+   * - SRAM inputs (296)
+     - 278
+     - 206.4
+     - 1
+     - 95.5
+
+The cause is therefore the release set-up's crosstalk term, which prices
+long nets with slow edges, on a layout that was repaired without it and
+then recovered to RVT. Nothing in the flow changes, since no step times
+with that set-up and sign-off has no crosstalk term. The set-up's factors,
+one at a time, are in the tools' README (section "Release 1.0.1's aim on
+release 1.1"). The rows of ``make stage-correlation`` under the release
+set-up no longer say anything about release 1.1's margins, and the flow's
+margins rest on the plain timer's rows alone.
+
+``scripts/setup_split.py`` fails when a report and its JSON list other
+pins, when the two set-ups time other pins or edges on one path, when a
+report lacks its setup, uncertainty or reconvergence line, and when the
+terms do not add up to the slack. It was seen to fail on a copy with one
+edge turned in a report and on a copy with one setup line deleted.
+``scripts/setup_split.tcl`` stops where a report and its path disagree on
+a pin, and did so on reports written without their input pins.
+
 Not run and open
 ----------------
 
@@ -430,3 +670,9 @@ Not run and open
   added.
 - A hold repair in shift mode, with both modes timed at once, is not in
   the flow.
+- Hold under the release set-up (-39.1 ps on release 1.1, -4.7 ps on
+  release 1.0.1, against +7.0 and +4.3 ps) was not split path by path. Its
+  crosstalk term alone moves it.
+- The flavour trial swaps cells in memory on the layout's own SPEF. Which
+  share of the long, slow nets came from the threshold swaps and which
+  from the repairs on the plain timer was not separated by a layout run.

@@ -246,6 +246,8 @@ on the routed DEF.
 | `make bench` | the testbench's signed-off runs in Verilator; `tb/run_bench.sh misses` runs the listed misses |
 | `make bench-long` | the two convergence runs at release 1.0's depth, which must pass (`runs/bench-budget.rst`) |
 | `make stage-correlation` | times the final layout under each stage's wire model, with the flow's and release 1.0.1's set-up (`runs/power-recovery.rst`) |
+| `make setup-split` | the worst setup paths of a routed layout under release 1.0.1's set-up and sign-off's, split into clock, cells and wires (`SPLIT_BUILD`, `SPLIT_STAGE`; `runs/power-recovery.rst`) |
+| `make flavour-trial` | the same layout with its RVT data cells swapped to LVT in memory, under both set-ups |
 | `make wire-rc` | fits each layer's wire values to the extraction of the final layout, into `build/ical/wire_rc.tcl` |
 | `make cell-causes` | the cells that each layout stage adds, by cause |
 | `make gatesim-times` | the longest gate-level run of each netlist in a sign-off run, against a third of its 20-minute time-out |
