@@ -81,8 +81,21 @@ lock:
 # The flow's target that ends at global placement
 FLOW_CHECK_TARGET ?= place
 
+# The function checks of release 1.1 and of the ECO's patched copy run side
+# by side, each into its own folder and log.
+CHECK_GROUPS := lock,design,bench,coverage,mutants
+
 check:
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci
+	$(MAKE) eco1-src
+	mkdir -p build/signoff
+	status=0; \
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only $(CHECK_GROUPS) --out build/signoff/ci > build/signoff/ci.log 2>&1 & release=$$!; \
+	$(SIGNOFF) run $(ECO1_SIGNOFF_CONFIG) --only $(CHECK_GROUPS) --out build/signoff/ci_eco1 > build/signoff/ci_eco1.log 2>&1 & eco=$$!; \
+	wait $$release || status=1; \
+	wait $$eco || status=1; \
+	cat build/signoff/ci.log build/signoff/ci_eco1.log; \
+	exit $$status
+	$(MAKE) eco1-model
 	$(MAKE) bench-long
 	$(MAKE) model
 	$(MAKE) $(FLOW_CHECK_TARGET)
@@ -95,10 +108,15 @@ check:
 # The whole sign-off, then the checks that it does not make
 ROUTED_DEF := build/$(TOP)/eco.def
 
-signoff: eco views
+# Release 1.1 with its configuration, then functional ECO 1 on its routed
+# database with the ECO's configuration, then the project's checks on both
+# routed DEFs
+signoff: eco views eco1-src eco1 eco1-views
 	status=0; \
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || status=$$?; \
+	$(SIGNOFF) run $(ECO1_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || status=$$?; \
 	$(MAKE) signoff-checks || status=1; \
+	$(MAKE) eco1-checks || status=1; \
 	exit $$status
 
 # Every check runs, and any failure fails the target
