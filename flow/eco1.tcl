@@ -37,11 +37,22 @@ set pins_start [net_pins $block]
 puts "eco1: start holds [dict size $places_start] cells"
 
 # Take on the patched netlist
-# Cells and wires that still serve stay. The command matches registers,
-# macros and ports by name, proves which nets of the new netlist equal nets
-# of the layout, and builds only the logic that differs.
+# The hook changes only the logic that differs from the layout's, and drops
+# the wires of the nets whose pins change. A layout without new cells
+# afterwards means that no update ran.
 global_route -start_incremental
-update_netlist $patched_netlist
+set ::eco_netlist $patched_netlist
+run_hook netlist_update
+set new_count 0
+foreach inst [$block getInsts] {
+  if {![dict exists $places_start [$inst getName]]} {
+    incr new_count
+  }
+}
+if {$new_count == 0} {
+  error "eco1: the layout holds no new cell after the netlist update"
+}
+puts "eco1: $new_count new cells after the netlist update"
 
 # Give the new flops their scan twins
 # They keep their place, drive and flavour. The chains take them after
