@@ -37,12 +37,12 @@ set pins_start [net_pins $block]
 puts "eco1: start holds [dict size $places_start] cells"
 
 # Take on the patched netlist
-# The hook changes only the logic that differs from the layout's, and drops
-# the wires of the nets whose pins change. A layout without new cells
-# afterwards means that no update ran.
+# The tools folder's netlist update changes only the logic that differs from
+# the layout's, and drops the wires of the nets whose pins change. A layout
+# without new cells afterwards means that no update ran.
 global_route -start_incremental
 set ::eco_netlist $patched_netlist
-run_hook netlist_update
+source tools/netlist_update.tcl
 set new_count 0
 foreach inst [$block getInsts] {
   if {![dict exists $places_start [$inst getName]]} {
