@@ -236,25 +236,29 @@ that is registered twice. It takes ``EST_SLOTS`` of the eight lanes.
 ``EST_SLOTS`` is a parameter of the top module, from 2 to 8, set to 2
 (see Size below).
 
-Time is divided by a free-running counter into blocks of 32 cycles and
-rotations of eight blocks (256 cycles). In block ``b`` (0 to 7 within the
-rotation) the estimator takes lanes ``(b EST_SLOTS + j) mod 8`` for
-``j = 0`` to ``EST_SLOTS - 1``. Over one rotation every lane is taken
-exactly ``EST_SLOTS`` times, so every phase gets ``16 EST_SLOTS`` samples
-per rotation.
+Time is divided by a free-running counter into blocks of 32 cycles. A
+block takes the lanes ``(i EST_SLOTS + j) mod 8`` for ``j = 0`` to
+``EST_SLOTS - 1``, where ``i`` (0 to 7) is the block's index in a rotation
+of eight blocks. Over one rotation every lane is taken exactly
+``EST_SLOTS`` times, so every phase gets ``16 EST_SLOTS`` samples from a
+rotation whose blocks all count. In release 1.1 the index is the block's
+place on the grid, and a rotation is eight blocks of the grid (256 cycles),
+counted or not. ECO 1 advances the index only after a counted block (see
+ECO 1 lane selection).
 
 A block counts only when its 32 cycles are all valid, the cycle before it
 and the cycle after it are valid too, and ``ph0`` advances by exactly 8
-(mod 16) at each of the 33 steps between these 34 cycles. A block that breaks
-this rule is discarded and increments the ``DISCARDS`` count. Its sums
-change nothing else. In release 1.1 the block counter runs on regardless,
-so a discarded block is not taken again with the same lanes, and the next
-block takes the next lanes. Phases whose lanes lose blocks end the epoch with fewer samples,
-or none, and the loop controller then treats the epoch as uneven (see Loop
-controller). An input that loses a cycle at the same place in every
-rotation therefore stops the gain and skew loops until the gap moves or
-ends, while the offsets of the phases that still get samples go on
-moving.
+(mod 16) at each of the 33 steps between these 34 cycles. A block that
+breaks this rule is discarded, its sums are dropped, and the ``DISCARDS``
+count is incremented. In release 1.1 nothing else changes. The block
+counter runs on, so the lanes of a discarded block come back only in the
+next rotation. Phases whose lanes lose blocks end the epoch with fewer
+samples, or none, and the loop controller then treats the epoch as uneven
+(see Loop controller). An input that loses a cycle at the same place in
+every rotation therefore stops the gain and skew loops until the gap moves
+or ends, while the offsets of the phases that still get samples go on
+moving. In ECO 1 a discarded block also holds back the take index, so its
+lanes are taken by the next block and its rotation lasts 32 cycles longer.
 
 For each taken lane and each of its two phases, the block gives:
 
@@ -272,9 +276,9 @@ from zero in the same cycle.
 Input cycle 0 is the sample captured at the first clock edge at which the
 core logic is out of reset, that is, the fifth rising edge of ``clk`` after
 ``rst_n`` rises. Block ``k`` holds the outputs of input cycles ``32k`` to
-``32k + 31``, and its position in the rotation is ``k mod 8``. Cycles
-before input cycle 0 count as invalid, so the first block after a reset is
-always discarded.
+``32k + 31``. In release 1.1 its index in the rotation is ``k mod 8``.
+Cycles before input cycle 0 count as invalid, so the first block after a
+reset is always discarded.
 
 A window is a whole number of rotations, set by the ``WINDOW`` register.
 After reset it is ``ceil(65536 / EST_SLOTS)`` rotations, the smallest
