@@ -9,6 +9,27 @@ locked RTL, bench and expected data stay as they are, and the ECO's changes
 are kept as patches in ``eco/`` that ``make eco1-src`` applies to a copy.
 No figure of this release has been recorded yet.
 
+Corrections
+~~~~~~~~~~~
+
+These statements of release 1.1's documents were wrong. The specification
+and these notes now give what the RTL of release 1.1 does, which ECO 1
+keeps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Where
+     - Stated in release 1.1
+     - What the RTL does
+   * - Specification, Estimator and Loop controller; Known limitations of
+       release 1.0
+     - A gap at the same place in every rotation stops the gain and skew
+       loops, while the offsets go on moving.
+     - Every epoch is uneven, so once the controller enters the outer phase
+       it never leaves it, and the offsets are held as well. With the reset
+       ``SCHEDULE`` the offsets move in four epochs at most.
+
 Release 1.1
 -----------
 
@@ -354,8 +375,10 @@ Known limitations and listed misses
   eight-tone sets take a track-and-hold two steps off in the reference
   model, and longer windows do not lower that share. Listed in
   ``signoff/pending``.
-- A gap in ``adc_valid`` at the same place in every rotation stops the gain
-  and skew loops, since the epochs are then uneven.
+- A gap in ``adc_valid`` at the same place in every rotation makes every
+  epoch uneven. That stops the gain and skew loops, and once the loop
+  controller enters the outer phase it stays there and holds the offsets
+  too, until the gap ends.
 - Paths through the SRAMs, the SRAMs' power and the IR drop rest on the
   SRAM's typical-only view and are estimates.
 - Sign-off's comparison of the final netlist with the RTL leaves 1,530

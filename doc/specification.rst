@@ -255,9 +255,9 @@ counter runs on, so the lanes of a discarded block come back only in the
 next rotation. Phases whose lanes lose blocks end the epoch with fewer
 samples, or none, and the loop controller then treats the epoch as uneven
 (see Loop controller). An input that loses a cycle at the same place in
-every rotation therefore stops the gain and skew loops until the gap moves
-or ends, while the offsets of the phases that still get samples go on
-moving. In ECO 1 a discarded block also holds back the take index, so its
+every rotation therefore makes every epoch uneven, which stops the gain and
+skew loops and, from the controller's first outer phase on, the offsets as
+well. In ECO 1 a discarded block also holds back the take index, so its
 lanes are taken by the next block and its rotation lasts 32 cycles longer.
 
 For each taken lane and each of its two phases, the block gives:
@@ -627,11 +627,19 @@ invalid cycle per rotation would otherwise leave a 15% gain error at
 4 slots). The offset update depends only on the sign of ``S1`` and runs.
 
 In release 1.1 a gap at the same place in every rotation makes every epoch
-uneven, so it stops the gain and skew loops, and the release notes list
-this as a limitation. In ECO 1 every epoch is even unless ``ph0`` is
-realigned within it by a step that is not a multiple of 8 (see ECO 1 lane
-selection). The controller is unchanged and keeps the even rule, which then
-acts only on such an epoch, and a periodic gap only makes the epochs
+uneven. The inner runs then move the offsets alone. Once the controller
+has entered the outer phase, every epoch clears the outer sums, so the
+outer loop never steps and the phase never ends. The inner loop, offsets
+included, is then held as well, until ``N`` clean and even epochs follow
+each other, in practice once the gap ends. With the reset ``SCHEDULE``
+(``P`` = 4) the offsets move in four epochs at most once the gap has begun.
+The release notes list this as a limitation.
+
+In ECO 1 every epoch is even unless ``ph0`` is realigned within it by a
+step that is not a multiple of 8 (see ECO 1 lane selection). The controller
+is unchanged and keeps the even rule, which then acts only on such an
+epoch. A realignment of that kind in every epoch holds the loops in the
+outer phase in the same way. A periodic gap only makes the epochs
 longer.
 
 An outer step uses the sums kept in the controller. It first adds

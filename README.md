@@ -87,8 +87,10 @@ Open:
   (0 -19 19 19 at 1/8), so the outer loop must be frozen for them. At the
   shortest window 3 of 36 random eight-tone sets still take a
   track-and-hold two steps off, and longer windows do not lower that share.
-- A gap in `adc_valid` at the same place in every rotation stops the gain
-  and skew loops. The specification states it as a limitation.
+- A gap in `adc_valid` at the same place in every rotation makes every
+  epoch uneven. That stops the gain and skew loops, and from the first outer
+  phase on the offsets as well. The specification states it as a
+  limitation, and ECO 1 removes it.
 - Sign-off's comparison of the final netlist with the RTL leaves some
   compare points to random cycles (Equivalence in the table above,
   `runs/equiv-final.rst`). The project's own proof of the same netlist is
