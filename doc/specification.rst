@@ -282,17 +282,20 @@ reset is always discarded.
 
 A window is a whole number of rotations, set by the ``WINDOW`` register.
 After reset it is ``ceil(65536 / EST_SLOTS)`` rotations, the smallest
-number that gives at least 2^20 samples per phase (32768 rotations, 2^23
-cycles or 7.46 ms at 2 slots). A phase gets ``16 EST_SLOTS`` samples in
-each rotation, and the skew loop needs at least 2,048 samples per phase in
-a window (see Loop controller), so the shortest window is
-``ceil(128 / EST_SLOTS)`` rotations (64 rotations or 16,384 cycles at
-2 slots). A written value below it is stored as the shortest window. The
-register is read at every rotation boundary,
-and a window closes at the first rotation boundary at which it has lasted
-at least ``WINDOW`` rotations. A new value therefore takes effect at the
-next rotation boundary, so a window that is shortened in progress is not
-held to the old length of up to 3.7 ms.
+number that gives at least 2^20 samples per phase. A phase gets
+``16 EST_SLOTS`` samples in each rotation, and the skew loop needs at least
+2,048 samples per phase in a window (see Loop controller), so the shortest
+window is ``ceil(128 / EST_SLOTS)`` rotations. A written value below it is
+stored as the shortest window. The register is read at every rotation
+boundary, and a window closes at the first rotation boundary at which it
+has lasted at least ``WINDOW`` rotations. A new value therefore takes
+effect at the next rotation boundary, and a window that has already lasted
+at least as many rotations as the new value closes there.
+
+Without gaps a rotation lasts 256 cycles. At 2 slots the reset window of
+32768 rotations then lasts 2^23 cycles (7.46 ms), and the shortest window
+of 64 rotations lasts 16,384 cycles. In ECO 1 discarded blocks make a
+window longer in time (see ECO 1 lane selection).
 
 .. list-table:: Reset value of ``WINDOW``
    :header-rows: 1
@@ -374,13 +377,16 @@ run lies one block, 32 cycles, later than in release 1.1.
 A window still counts rotations, and ``WINDOW`` keeps its reset value, its
 shortest value and the moment at which it is read. Because a rotation now
 lasts 256 cycles or more, a window in which blocks are discarded lasts
-longer in time. An epoch holds exactly ``8 WINDOW`` counted blocks and
-``16 EST_SLOTS WINDOW`` samples of every phase, so every epoch is even
-while ``ph0`` keeps its value modulo 8, as shown below. The epochs are numbered in
-the same ring, and an epoch closes at the end of the counted block that ends
-the last rotation of its window. The discarded blocks before that block
-belong to the closing epoch and those after it to the next one. They change
-no total in either.
+longer in time, and no time bounds it. A value written while no block
+counts takes effect at the first rotation boundary after blocks count
+again. The first epoch after reset also holds the discarded block 0, so
+without gaps it lasts 32 cycles longer than its window. An epoch holds
+exactly ``8 WINDOW`` counted blocks and ``16 EST_SLOTS WINDOW`` samples of
+every phase, so every epoch is even while ``ph0`` keeps its value modulo 8,
+as shown below. The epochs are numbered in the same ring, and an epoch
+closes at the end of the counted block that ends the last rotation of its
+window. The discarded blocks before that block belong to the closing epoch
+and those after it to the next one. They change no total in either.
 
 An input that loses one cycle every 256 cycles discards one block of every
 eight, or two when the lost cycle is the first or the last of a block,
@@ -815,8 +821,8 @@ its ``clk`` flops fit the 15 chains of 750. Three slots would also fit
      - 14,104
      - 14,839
 
-With 2 slots a 2^20-sample window per phase takes 7.46 ms, twice the time
-at 4 slots.
+With 2 slots and no gaps a 2^20-sample window per phase takes 7.46 ms,
+twice the time at 4 slots.
 
 The built block has two slots. Its size after synthesis, timing work and
 the layout's scan, clock trees and repairs is that of the last whole
