@@ -337,8 +337,7 @@ ECO 1 lane selection.
        realigned by a step that is not a multiple of 8 within the epoch
    * - ``DISCARDS``
      - one count for each discarded block
-     - the same, so one count every 32 cycles while every block loses a
-       cycle
+     - the same, so one count every 32 cycles while no block counts
    * - Epoch closes after reset, input without gaps
      - at the end of blocks ``8 WINDOW (e + 1) - 1``
      - 32 cycles later, at the end of blocks ``8 WINDOW (e + 1)``

@@ -330,9 +330,9 @@ index of three bits counts the counted blocks since reset, modulo 8, and a
 block with take index ``i`` takes lanes ``(i EST_SLOTS + j) mod 8`` for
 ``j = 0`` to ``EST_SLOTS - 1``. The lanes of a discarded block are
 therefore taken again by the next block, and a rotation ends with its eighth
-counted block. Every rotation gives every phase ``16 EST_SLOTS`` samples
-whatever the gaps, and each discarded block only makes its rotation 32
-cycles longer.
+counted block. Every rotation that ends gives every phase
+``16 EST_SLOTS`` samples whatever the gaps, and each discarded block makes
+its rotation 32 cycles longer.
 
 .. list-table:: Release 1.1 and ECO 1
    :header-rows: 1
@@ -361,7 +361,7 @@ cycles longer.
      - uneven, the phases of lanes 0 to ``EST_SLOTS - 1`` have 16 samples
        fewer because block 0 is discarded
      - complete and even
-   * - Input that loses a cycle in every block
+   * - Input that breaks the block rule in every block
      - an epoch closes every ``256 WINDOW`` cycles with zero totals and zero
        sample counts
      - no epoch closes
@@ -393,8 +393,8 @@ eight, or two when the lost cycle is the first or the last of a block,
 since the rule also takes the cycle before and the cycle after a block. A
 window then lasts 8/7 (or 4/3) of its time without gaps, every epoch stays
 even, and the gain and skew loops go on at that slower rate. This removes
-the limitation of release 1.1, in which such a gap stops the gain and skew
-loops (see Loop controller).
+the limitation of release 1.1, in which such a gap holds the loops (see
+Loop controller).
 
 A gap discards the blocks around it, so a gap whose period holds a whole
 number of periods of a strong tone always removes blocks at the same phase
@@ -405,11 +405,24 @@ from their nulls, against two steps with a cycle lost every 293 cycles and
 one step without gaps (run record ECO 1 reference model). Release 1.1
 leaves most epochs of that input uneven, and its outer loop hardly runs.
 
-An input that loses a cycle in every block lets no block count. No rotation
-ends, so no epoch closes, ``STATUS.EPOCH`` holds and the loop controller
-does not run. ``DISCARDS`` rises by one every 32 cycles. Nothing waits for
-a close, so nothing hangs, and statistics reads, register accesses and
-software commands are served as usual. When blocks count again, the open
+A periodic gap lengthens the epochs only while some blocks still count. A
+block is checked over 34 input cycles, ``32k - 1`` to ``32k + 32`` for
+block ``k``, and consecutive blocks share two of them. An input that breaks
+the rule somewhere in every block's 34 cycles lets no block count. Examples
+are:
+
+- a cycle lost every 34 cycles or less, or a ``ph0`` step other than 8
+  every 33 cycles or less, wherever it falls,
+- a cycle lost every 64 cycles on the last or the first cycle of a block
+  (input cycle 31, 32, 63 or 0 modulo 64), because each such cycle
+  discards the blocks on both sides of it,
+- a cycle lost in every block.
+
+No rotation then ends, so no epoch closes and the loop controller does not
+run. You see this as ``DISCARDS`` rising by one every 32 cycles while
+``STATUS.EPOCH`` holds. Nothing waits for a close, so nothing hangs, and
+statistics reads, register accesses and software commands are served as
+usual. When blocks count again, the open
 epoch goes on from the totals, mask and counts that it holds, and closes
 after its remaining counted blocks. Its record keeps the generation of its
 start, so a swap during the stall leaves it unclean.
@@ -645,8 +658,9 @@ In ECO 1 every epoch is even unless ``ph0`` is realigned within it by a
 step that is not a multiple of 8 (see ECO 1 lane selection). The controller
 is unchanged and keeps the even rule, which then acts only on such an
 epoch. A realignment of that kind in every epoch holds the loops in the
-outer phase in the same way. A periodic gap only makes the epochs
-longer.
+outer phase in the same way. A periodic gap makes the epochs longer, and a
+gap that breaks every block stops them from closing (see ECO 1 lane
+selection).
 
 An outer step uses the sums kept in the controller. It first adds
 them into ``G``, then forms the three metrics in turn, each from the one
