@@ -29,6 +29,14 @@ keeps.
      - Every epoch is uneven, so once the controller enters the outer phase
        it never leaves it, and the offsets are held as well. With the reset
        ``SCHEDULE`` the offsets move in four epochs at most.
+   * - Specification, Statistics memory and Loop controller
+     - The record's generation is taken when the epoch's first sample
+       reaches the estimator, about 12 cycles after its lookup, so a
+       software swap can go unseen for 12 cycles at most.
+     - The generation is taken when the previous epoch's close completes,
+       35 cycles after the lookup of the epoch's first sample at 2 slots,
+       up to 41 when phases of the closing epoch have no samples, and 47 at
+       8 slots. A software swap in those cycles goes unseen.
 
 Release 1.1
 -----------

@@ -422,10 +422,11 @@ No rotation then ends, so no epoch closes and the loop controller does not
 run. You see this as ``DISCARDS`` rising by one every 32 cycles while
 ``STATUS.EPOCH`` holds. Nothing waits for a close, so nothing hangs, and
 statistics reads, register accesses and software commands are served as
-usual. When blocks count again, the open
-epoch goes on from the totals, mask and counts that it holds, and closes
-after its remaining counted blocks. Its record keeps the generation of its
-start, so a swap during the stall leaves it unclean.
+usual. When blocks count again, the open epoch goes on from the totals,
+mask and counts that it holds, and closes after its remaining counted
+blocks. Its record holds the generation taken when the epoch before it
+closed, so a swap during the stall leaves it unclean (see Loop
+controller).
 
 A lane ``s`` takes the phases ``(ph0 + s) mod 16`` and that plus 8, so
 only ``ph0`` modulo 8 decides which phases a lane serves. A lost cycle
@@ -460,7 +461,8 @@ word address ``{epoch[3:0], u[1:0], stat[1:0]}`` with ``u = p div 4``.
      - 52 signed
    * - 3
      - record: bits 31 to 0 the number of samples of the phase in the
-       epoch, bits 47 to 32 the generation in force when the epoch began,
+       epoch, bits 47 to 32 the generation when the previous epoch's close
+       completed (see Loop controller),
        bits 63 to 48 zero
      - 64
 
@@ -536,12 +538,41 @@ counts as clean unless a swap happened during it, which the controller
 sees without reading the record. Otherwise it is busy (``STATUS.BUSY``) from
 the close until it has finished, swap included.
 
-The record's generation is taken when the epoch's first sample reaches the
-estimator, about 12 cycles after that sample's lookup. A software swap in
-those 12 cycles leaves the epoch counted as clean although its first
-samples used the old set. The controller's own swaps come later in the
-epoch than that, so only software can cause it, and the error is at most
-12 cycles of a window of at least 16,384 cycles at 2 slots.
+The record's generation is taken when the close of the epoch before it
+completes, once the update engines have written the closing block's sums,
+the zero totals of phases without samples and every record word, and at
+reset for the first epoch. The table gives that moment for a closing block
+that counts, in cycles after the lookup of the new epoch's first sample. A
+discarded closing block, which only release 1.1 has, leaves less work, so
+its close completes earlier. A software swap in that time leaves the new
+epoch counted as clean although its first samples used the old set, for at
+most 0.25% of the shortest window at 2 slots and 1.15% at 8 slots. The
+controller's own swaps come after the close, so only software can cause
+it.
+
+.. list-table:: Generation taken after the new epoch's first lookup
+   :header-rows: 1
+
+   * - ``EST_SLOTS``
+     - Cycles
+     - Closing epoch
+   * - 2 to 4
+     - 35
+     - every phase has samples
+   * - 2 to 4
+     - 41 at most
+     - some phases have none, and their totals are zeroed at the close
+   * - 5 to 8
+     - 47
+     - any, since the closing block holds all four phases of an SRAM
+
+In ECO 1 the closing block always counts. When blocks after it are
+discarded, the next epoch's first counted sample comes later, and with two
+or more discarded blocks it comes after the generation is taken. A swap in
+that time makes the epoch unclean although all of its counted samples used
+the new set. This errs on the safe side and costs the outer loop one epoch
+at most. A stall in which no block counts is the longest case of it (see
+ECO 1 lane selection).
 
 The updates are as follows. ``sign(0)`` is 0.
 
