@@ -877,6 +877,10 @@ sign-off:
    :start-after: .. begin size
    :end-before: .. end size
 
+These are release 1.1's figures. ECO 1 adds three ``clk`` flops, the take
+index of the estimator, and its layout figures will be those of its own
+sign-off, given apart in the release notes.
+
 RTL freeze
 ----------
 
@@ -891,6 +895,19 @@ third of the sample rate and of three low tones failed with the old one.
 It was frozen again at ``daacea3``, and changed once more at commit
 ``459fcb3``, which stores no window shorter than ``ceil(128 / EST_SLOTS)``
 rotations because the bench's run of DR-5 at the shortest window failed
-(run record Shortest window for the skew loop). A further RTL change needs
-a reason from a report, a review or a failing test, and the run record
-that follows it names that reason.
+(run record Shortest window for the skew loop). It was reopened for power
+in release 1.1, which added fourteen clock gates over rarely loaded flops
+and left the function as it was, and frozen again at commit ``b36249c``
+(run record Clock gates for the rarely loaded registers). A further RTL
+change needs a reason from a report, a review or a failing test, and the
+run record that follows it names that reason.
+
+Functional ECO 1 (release 1.2) changes the estimator for the limitation of
+release 1.1 that a gap at the same place in every rotation holds the loops
+(see Estimator and Loop controller). Release 1.1 (commit ``37e91ad``)
+stays buildable and signed off, and its RTL, bench and expected data are
+not edited. The change is kept as a patch in ``eco/``, which
+``make eco1-src`` applies to a copy of the sources together with the
+patches of the bench, the reference model and the expected data. The ECO's
+netlist is synthesized from that copy and taken onto release 1.1's routed
+database.
