@@ -236,25 +236,29 @@ that is registered twice. It takes ``EST_SLOTS`` of the eight lanes.
 ``EST_SLOTS`` is a parameter of the top module, from 2 to 8, set to 2
 (see Size below).
 
-Time is divided by a free-running counter into blocks of 32 cycles and
-rotations of eight blocks (256 cycles). In block ``b`` (0 to 7 within the
-rotation) the estimator takes lanes ``(b EST_SLOTS + j) mod 8`` for
-``j = 0`` to ``EST_SLOTS - 1``. Over one rotation every lane is taken
-exactly ``EST_SLOTS`` times, so every phase gets ``16 EST_SLOTS`` samples
-per rotation.
+Time is divided by a free-running counter into blocks of 32 cycles. A
+block takes the lanes ``(i EST_SLOTS + j) mod 8`` for ``j = 0`` to
+``EST_SLOTS - 1``, where ``i`` (0 to 7) is the block's index in a rotation
+of eight blocks. Over one rotation every lane is taken exactly
+``EST_SLOTS`` times, so every phase gets ``16 EST_SLOTS`` samples from a
+rotation whose blocks all count. In release 1.1 the index is the block's
+place on the grid, and a rotation is eight blocks of the grid (256 cycles),
+counted or not. ECO 1 advances the index only after a counted block (see
+ECO 1 lane selection).
 
 A block counts only when its 32 cycles are all valid, the cycle before it
 and the cycle after it are valid too, and ``ph0`` advances by exactly 8
-(mod 16) at each of the 33 steps between these 34 cycles. A block that breaks
-this rule is discarded and increments the ``DISCARDS`` count. Its sums
-change nothing else. In release 1.1 the block counter runs on regardless,
-so a discarded block is not taken again with the same lanes, and the next
-block takes the next lanes. Phases whose lanes lose blocks end the epoch with fewer samples,
-or none, and the loop controller then treats the epoch as uneven (see Loop
-controller). An input that loses a cycle at the same place in every
-rotation therefore stops the gain and skew loops until the gap moves or
-ends, while the offsets of the phases that still get samples go on
-moving.
+(mod 16) at each of the 33 steps between these 34 cycles. A block that
+breaks this rule is discarded, its sums are dropped, and the ``DISCARDS``
+count is incremented. In release 1.1 nothing else changes. The block
+counter runs on, so the lanes of a discarded block come back only in the
+next rotation. Phases whose lanes lose blocks end the epoch with fewer
+samples, or none, and the loop controller then treats the epoch as uneven
+(see Loop controller). An input that loses a cycle at the same place in
+every rotation therefore makes every epoch uneven, which stops the gain and
+skew loops and, from the controller's first outer phase on, the offsets as
+well. In ECO 1 a discarded block also holds back the take index, so its
+lanes are taken by the next block and its rotation lasts 32 cycles longer.
 
 For each taken lane and each of its two phases, the block gives:
 
@@ -272,23 +276,26 @@ from zero in the same cycle.
 Input cycle 0 is the sample captured at the first clock edge at which the
 core logic is out of reset, that is, the fifth rising edge of ``clk`` after
 ``rst_n`` rises. Block ``k`` holds the outputs of input cycles ``32k`` to
-``32k + 31``, and its position in the rotation is ``k mod 8``. Cycles
-before input cycle 0 count as invalid, so the first block after a reset is
-always discarded.
+``32k + 31``. In release 1.1 its index in the rotation is ``k mod 8``.
+Cycles before input cycle 0 count as invalid, so the first block after a
+reset is always discarded.
 
 A window is a whole number of rotations, set by the ``WINDOW`` register.
 After reset it is ``ceil(65536 / EST_SLOTS)`` rotations, the smallest
-number that gives at least 2^20 samples per phase (32768 rotations, 2^23
-cycles or 7.46 ms at 2 slots). A phase gets ``16 EST_SLOTS`` samples in
-each rotation, and the skew loop needs at least 2,048 samples per phase in
-a window (see Loop controller), so the shortest window is
-``ceil(128 / EST_SLOTS)`` rotations (64 rotations or 16,384 cycles at
-2 slots). A written value below it is stored as the shortest window. The
-register is read at every rotation boundary,
-and a window closes at the first rotation boundary at which it has lasted
-at least ``WINDOW`` rotations. A new value therefore takes effect at the
-next rotation boundary, so a window that is shortened in progress is not
-held to the old length of up to 3.7 ms.
+number that gives at least 2^20 samples per phase. A phase gets
+``16 EST_SLOTS`` samples in each rotation, and the skew loop needs at least
+2,048 samples per phase in a window (see Loop controller), so the shortest
+window is ``ceil(128 / EST_SLOTS)`` rotations. A written value below it is
+stored as the shortest window. The register is read at every rotation
+boundary, and a window closes at the first rotation boundary at which it
+has lasted at least ``WINDOW`` rotations. A new value therefore takes
+effect at the next rotation boundary, and a window that has already lasted
+at least as many rotations as the new value closes there.
+
+Without gaps a rotation lasts 256 cycles. At 2 slots the reset window of
+32768 rotations then lasts 2^23 cycles (7.46 ms), and the shortest window
+of 64 rotations lasts 16,384 cycles. In ECO 1 discarded blocks make a
+window longer in time (see ECO 1 lane selection).
 
 .. list-table:: Reset value of ``WINDOW``
    :header-rows: 1
@@ -323,9 +330,9 @@ index of three bits counts the counted blocks since reset, modulo 8, and a
 block with take index ``i`` takes lanes ``(i EST_SLOTS + j) mod 8`` for
 ``j = 0`` to ``EST_SLOTS - 1``. The lanes of a discarded block are
 therefore taken again by the next block, and a rotation ends with its eighth
-counted block. Every rotation gives every phase ``16 EST_SLOTS`` samples
-whatever the gaps, and each discarded block only makes its rotation 32
-cycles longer.
+counted block. Every rotation that ends gives every phase
+``16 EST_SLOTS`` samples whatever the gaps, and each discarded block makes
+its rotation 32 cycles longer.
 
 .. list-table:: Release 1.1 and ECO 1
    :header-rows: 1
@@ -354,7 +361,7 @@ cycles longer.
      - uneven, the phases of lanes 0 to ``EST_SLOTS - 1`` have 16 samples
        fewer because block 0 is discarded
      - complete and even
-   * - Input that loses a cycle in every block
+   * - Input that breaks the block rule in every block
      - an epoch closes every ``256 WINDOW`` cycles with zero totals and zero
        sample counts
      - no epoch closes
@@ -370,21 +377,24 @@ run lies one block, 32 cycles, later than in release 1.1.
 A window still counts rotations, and ``WINDOW`` keeps its reset value, its
 shortest value and the moment at which it is read. Because a rotation now
 lasts 256 cycles or more, a window in which blocks are discarded lasts
-longer in time. An epoch holds exactly ``8 WINDOW`` counted blocks and
-``16 EST_SLOTS WINDOW`` samples of every phase, so every epoch is even
-while ``ph0`` keeps its value modulo 8, as shown below. The epochs are numbered in
-the same ring, and an epoch closes at the end of the counted block that ends
-the last rotation of its window. The discarded blocks before that block
-belong to the closing epoch and those after it to the next one. They change
-no total in either.
+longer in time, and no time bounds it. A value written while no block
+counts takes effect at the first rotation boundary after blocks count
+again. The first epoch after reset also holds the discarded block 0, so
+without gaps it lasts 32 cycles longer than its window. An epoch holds
+exactly ``8 WINDOW`` counted blocks and ``16 EST_SLOTS WINDOW`` samples of
+every phase, so every epoch is even while ``ph0`` keeps its value modulo 8,
+as shown below. The epochs are numbered in the same ring, and an epoch
+closes at the end of the counted block that ends the last rotation of its
+window. The discarded blocks before that block belong to the closing epoch
+and those after it to the next one. They change no total in either.
 
 An input that loses one cycle every 256 cycles discards one block of every
 eight, or two when the lost cycle is the first or the last of a block,
 since the rule also takes the cycle before and the cycle after a block. A
 window then lasts 8/7 (or 4/3) of its time without gaps, every epoch stays
 even, and the gain and skew loops go on at that slower rate. This removes
-the limitation of release 1.1, in which such a gap stops the gain and skew
-loops (see Loop controller).
+the limitation of release 1.1, in which such a gap holds the loops (see
+Loop controller).
 
 A gap discards the blocks around it, so a gap whose period holds a whole
 number of periods of a strong tone always removes blocks at the same phase
@@ -395,14 +405,28 @@ from their nulls, against two steps with a cycle lost every 293 cycles and
 one step without gaps (run record ECO 1 reference model). Release 1.1
 leaves most epochs of that input uneven, and its outer loop hardly runs.
 
-An input that loses a cycle in every block lets no block count. No rotation
-ends, so no epoch closes, ``STATUS.EPOCH`` holds and the loop controller
-does not run. ``DISCARDS`` rises by one every 32 cycles. Nothing waits for
-a close, so nothing hangs, and statistics reads, register accesses and
-software commands are served as usual. When blocks count again, the open
-epoch goes on from the totals, mask and counts that it holds, and closes
-after its remaining counted blocks. Its record keeps the generation of its
-start, so a swap during the stall leaves it unclean.
+A periodic gap lengthens the epochs only while some blocks still count. A
+block is checked over 34 input cycles, ``32k - 1`` to ``32k + 32`` for
+block ``k``, and consecutive blocks share two of them. An input that breaks
+the rule somewhere in every block's 34 cycles lets no block count. Examples
+are:
+
+- a cycle lost every 34 cycles or less, or a ``ph0`` step other than 8
+  every 33 cycles or less, wherever it falls,
+- a cycle lost every 64 cycles on the last or the first cycle of a block
+  (input cycle 31, 32, 63 or 0 modulo 64), because each such cycle
+  discards the blocks on both sides of it,
+- a cycle lost in every block.
+
+No rotation then ends, so no epoch closes and the loop controller does not
+run. You see this as ``DISCARDS`` rising by one every 32 cycles while
+``STATUS.EPOCH`` holds. Nothing waits for a close, so nothing hangs, and
+statistics reads, register accesses and software commands are served as
+usual. When blocks count again, the open epoch goes on from the totals,
+mask and counts that it holds, and closes after its remaining counted
+blocks. Its record holds the generation taken when the epoch before it
+closed, so a swap during the stall leaves it unclean (see Loop
+controller).
 
 A lane ``s`` takes the phases ``(ph0 + s) mod 16`` and that plus 8, so
 only ``ph0`` modulo 8 decides which phases a lane serves. A lost cycle
@@ -437,7 +461,8 @@ word address ``{epoch[3:0], u[1:0], stat[1:0]}`` with ``u = p div 4``.
      - 52 signed
    * - 3
      - record: bits 31 to 0 the number of samples of the phase in the
-       epoch, bits 47 to 32 the generation in force when the epoch began,
+       epoch, bits 47 to 32 the generation when the previous epoch's close
+       completed (see Loop controller),
        bits 63 to 48 zero
      - 64
 
@@ -513,12 +538,41 @@ counts as clean unless a swap happened during it, which the controller
 sees without reading the record. Otherwise it is busy (``STATUS.BUSY``) from
 the close until it has finished, swap included.
 
-The record's generation is taken when the epoch's first sample reaches the
-estimator, about 12 cycles after that sample's lookup. A software swap in
-those 12 cycles leaves the epoch counted as clean although its first
-samples used the old set. The controller's own swaps come later in the
-epoch than that, so only software can cause it, and the error is at most
-12 cycles of a window of at least 16,384 cycles at 2 slots.
+The record's generation is taken when the close of the epoch before it
+completes, once the update engines have written the closing block's sums,
+the zero totals of phases without samples and every record word, and at
+reset for the first epoch. The table gives that moment for a closing block
+that counts, in cycles after the lookup of the new epoch's first sample. A
+discarded closing block, which only release 1.1 has, leaves less work, so
+its close completes earlier. A software swap in that time leaves the new
+epoch counted as clean although its first samples used the old set, for at
+most 0.25% of the shortest window at 2 slots and 1.15% at 8 slots. The
+controller's own swaps come after the close, so only software can cause
+it.
+
+.. list-table:: Generation taken after the new epoch's first lookup
+   :header-rows: 1
+
+   * - ``EST_SLOTS``
+     - Cycles
+     - Closing epoch
+   * - 2 to 4
+     - 35
+     - every phase has samples
+   * - 2 to 4
+     - 41 at most
+     - some phases have none, and their totals are zeroed at the close
+   * - 5 to 8
+     - 47
+     - any, since the closing block holds all four phases of an SRAM
+
+In ECO 1 the closing block always counts. When blocks after it are
+discarded, the next epoch's first counted sample comes later, and with two
+or more discarded blocks it comes after the generation is taken. A swap in
+that time makes the epoch unclean although all of its counted samples used
+the new set. This errs on the safe side and costs the outer loop one epoch
+at most. A stall in which no block counts is the longest case of it (see
+ECO 1 lane selection).
 
 The updates are as follows. ``sign(0)`` is 0.
 
@@ -623,12 +677,21 @@ invalid cycle per rotation would otherwise leave a 15% gain error at
 4 slots). The offset update depends only on the sign of ``S1`` and runs.
 
 In release 1.1 a gap at the same place in every rotation makes every epoch
-uneven, so it stops the gain and skew loops, and the release notes list
-this as a limitation. In ECO 1 every epoch is even unless ``ph0`` is
-realigned within it by a step that is not a multiple of 8 (see ECO 1 lane
-selection). The controller is unchanged and keeps the even rule, which then
-acts only on such an epoch, and a periodic gap only makes the epochs
-longer.
+uneven. The inner runs then move the offsets alone. Once the controller
+has entered the outer phase, every epoch clears the outer sums, so the
+outer loop never steps and the phase never ends. The inner loop, offsets
+included, is then held as well, until ``N`` clean and even epochs follow
+each other, in practice once the gap ends. With the reset ``SCHEDULE``
+(``P`` = 4) the offsets move in four epochs at most once the gap has begun.
+The release notes list this as a limitation.
+
+In ECO 1 every epoch is even unless ``ph0`` is realigned within it by a
+step that is not a multiple of 8 (see ECO 1 lane selection). The controller
+is unchanged and keeps the even rule, which then acts only on such an
+epoch. A realignment of that kind in every epoch holds the loops in the
+outer phase in the same way. A periodic gap makes the epochs longer, and a
+gap that breaks every block stops them from closing (see ECO 1 lane
+selection).
 
 An outer step uses the sums kept in the controller. It first adds
 them into ``G``, then forms the three metrics in turn, each from the one
@@ -803,8 +866,8 @@ its ``clk`` flops fit the 15 chains of 750. Three slots would also fit
      - 14,104
      - 14,839
 
-With 2 slots a 2^20-sample window per phase takes 7.46 ms, twice the time
-at 4 slots.
+With 2 slots and no gaps a 2^20-sample window per phase takes 7.46 ms,
+twice the time at 4 slots.
 
 The built block has two slots. Its size after synthesis, timing work and
 the layout's scan, clock trees and repairs is that of the last whole
@@ -813,6 +876,10 @@ sign-off:
 .. include:: figures_signoff.rst
    :start-after: .. begin size
    :end-before: .. end size
+
+These are release 1.1's figures. ECO 1 adds three ``clk`` flops, the take
+index of the estimator, and its layout figures will be those of its own
+sign-off, given apart in the release notes.
 
 RTL freeze
 ----------
@@ -828,6 +895,19 @@ third of the sample rate and of three low tones failed with the old one.
 It was frozen again at ``daacea3``, and changed once more at commit
 ``459fcb3``, which stores no window shorter than ``ceil(128 / EST_SLOTS)``
 rotations because the bench's run of DR-5 at the shortest window failed
-(run record Shortest window for the skew loop). A further RTL change needs
-a reason from a report, a review or a failing test, and the run record
-that follows it names that reason.
+(run record Shortest window for the skew loop). It was reopened for power
+in release 1.1, which added fourteen clock gates over rarely loaded flops
+and left the function as it was, and frozen again at commit ``b36249c``
+(run record Clock gates for the rarely loaded registers). A further RTL
+change needs a reason from a report, a review or a failing test, and the
+run record that follows it names that reason.
+
+Functional ECO 1 (release 1.2) changes the estimator for the limitation of
+release 1.1 that a gap at the same place in every rotation holds the loops
+(see Estimator and Loop controller). Release 1.1 (commit ``37e91ad``)
+stays buildable and signed off, and its RTL, bench and expected data are
+not edited. The change is kept as a patch in ``eco/``, which
+``make eco1-src`` applies to a copy of the sources together with the
+patches of the bench, the reference model and the expected data. The ECO's
+netlist is synthesized from that copy and taken onto release 1.1's routed
+database.
