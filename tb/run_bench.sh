@@ -4,7 +4,10 @@ set -u
 
 root=$(cd "$(dirname "$0")/.." && pwd)
 cd "$root"
-out=build/bench
+
+# Take another design description and build folder from the environment, as the ECO does
+design=${DESIGN:-design.json}
+out=${BENCH_OUT:-build/bench}
 mkdir -p "$out"
 
 # Listed misses stay runnable here and out of the signed-off list. They are
@@ -24,10 +27,10 @@ misses="loop_polarity_negative"
 long="+test=loop_skew +full
 +test=loop_polarity_third +full"
 
-# Read the source lists and the signed-off runs from design.json
-rtl_files=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-bench_files=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
-runs=$(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))')
+# Read the source lists and the signed-off runs from the design description
+rtl_files=$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' "$design")
+bench_files=$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["bench"]["files"]))' "$design")
+runs=$(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["bench"]["plusargs"]))' "$design")
 
 # Take named runs, the listed misses or the long runs in place of the signed-off runs
 mode=signed
