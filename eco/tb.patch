@@ -290,7 +290,7 @@
      inject_gap_at_cycle(32 * 42 + 1);
      inject_gap_at_cycle(32 * (est_blocks_per_epoch + 71));
      wait_epochs_closed(2, close_wait_edges);
-@@ -2507,122 +2588,142 @@
+@@ -2507,122 +2588,148 @@
        fail($sformatf("DISCARDS %0d, expected %0d", data, est_discards));
      compare_ring("", 0, 2, compared);
  
@@ -352,7 +352,7 @@
 -    if (est_slots != 2)
 -      fail($sformatf("the periodic gap run expects EST_SLOTS 2, INFO reads %0d", est_slots));
 -    full = 16 * est_slots * window_rotations;
--
+ 
 -    // blocks 1 and 5 take lanes 2 and 3, which carry these four phases
 -    base = edge_total - longint'(hist_n[edge_total & RING_MASK]);
 -    ph0_even = hist_ph0[base & RING_MASK];
@@ -361,7 +361,7 @@
 -      lost[(int'(ph0_even) + lane) % 16] = 1'b1;
 -      lost[(int'(ph0_even) + lane + 8) % 16] = 1'b1;
 -    end
- 
+-
 -    // one gap a rotation, epochs 0 and 1
 +    // one gap in every 256 cycles, epochs 0 and 1
      epoch = 0;
@@ -462,14 +462,17 @@
 +  // Hold a gap in every block for longer than an epoch. No epoch may close and the controller stays idle,
 +  // while DISCARDS counts every block, the statistics still answer and software can swap.
 +  task automatic every_block_gap(int epoch);
-+    logic [63:0] kept [16];
++    logic [63:0] kept [2][16];
 +    logic [63:0] word;
 +    logic [31:0] status, first, last;
 +    longint first_cycle, last_cycle;
-+    int last_slot;
-+    last_slot = (epoch + 15) % 16;
-+    for (int p = 0; p < 16; p++)
-+      read_stat_word(last_slot, p, 3, kept[p]);
++    int slots [2];
++
++    // records of the last closed epoch and of the open one, which is written only when it closes
++    slots = '{(epoch + 15) % 16, epoch};
++    for (int i = 0; i < 2; i++)
++      for (int p = 0; p < 16; p++)
++        read_stat_word(slots[i], p, 3, kept[i][p]);
 +
 +    // read DISCARDS mid-block, away from the block decisions
 +    wait_block_position(20);
@@ -481,9 +484,12 @@
 +      if (int'(status[7:4]) != epoch || status[0] !== 1'b0 || int'(status[31:16]) != generation)
 +        fail($sformatf("STATUS %h with a gap in every block, expected EPOCH %0d, BUSY 0 and GENERATION %0d", status,
 +                       epoch, generation));
-+      read_stat_word(last_slot, k, 3, word);
-+      if (word !== kept[k])
-+        fail($sformatf("record of slot %0d phase %0d changed to %h with a gap in every block", last_slot, k, word));
++      for (int i = 0; i < 2; i++) begin
++        read_stat_word(slots[i], k, 3, word);
++        if (word !== kept[i][k])
++          fail($sformatf("record of slot %0d phase %0d changed from %h to %h with a gap in every block", slots[i], k,
++                         kept[i][k], word));
++      end
 +
 +      // swap from software halfway, with both loops frozen for the commands
 +      if (k == 7) begin
@@ -515,7 +521,7 @@
    task automatic count_discards(int per_rotation, int closes, inout int epoch);
      logic signed [31:0] entries [ENTRIES];
      logic [31:0] status;
-@@ -2636,17 +2737,17 @@
+@@ -2636,17 +2743,17 @@
        follow_epoch(epoch, epoch, swapped, entries, status);
        $display("stats_ring: close %0d %s, offsets %0d %0d %0d %0d, gains %0d %0d", model_closes - 1, last_action,
                 entries[0], entries[1], entries[2], entries[3], entries[16], entries[17]);
@@ -538,7 +544,7 @@
               (last_cycle - first_cycle) / 256);
    endtask
  
-@@ -2661,15 +2762,6 @@
+@@ -2661,15 +2768,6 @@
      end
    endtask
  
@@ -554,7 +560,7 @@
    // make one input cycle invalid, by its index after the last core reset
    task automatic inject_gap_at_cycle(longint cycle);
      fork
-@@ -2700,7 +2792,7 @@
+@@ -2700,7 +2798,7 @@
      wait_epochs_closed(1, close_wait_edges);
      wait_edges(200);
      drain_checks();
@@ -563,7 +569,7 @@
      stim_kind = STIM_RANDOM;
      wait_edges(40);
      measure_latency();
-@@ -2733,7 +2825,7 @@
+@@ -2733,7 +2831,7 @@
    longint model_sums [4];
    int     model_epoch_generation = 0;
    int     model_closes = 0;
@@ -572,7 +578,7 @@
    int     runs_checked = 0;
    int     uneven_epochs = 0;
    int     idle_epochs = 0;
-@@ -2746,7 +2838,10 @@
+@@ -2746,7 +2844,10 @@
    task automatic write_window(int rotations);
      write_ok(REG_WINDOW, 32'(rotations));
      window_rotations = rotations < window_min() ? window_min() : rotations;
@@ -584,7 +590,7 @@
    endtask
  
    // R3-5: STEP and one DEADBAND register written while a run is busy, each from an old value to a new one
-@@ -2945,6 +3040,55 @@
+@@ -2945,6 +3046,55 @@
      return 32'(value);
    endfunction
  
@@ -640,7 +646,7 @@
    // follow one epoch close: predict the controller's run from the statistics it read, then compare
    task automatic follow_epoch(input int from_epoch, output int epoch, output bit swapped,
                                output logic signed [31:0] entries [ENTRIES], output logic [31:0] status);
-@@ -2969,6 +3113,7 @@
+@@ -2969,6 +3119,7 @@
        fail("epoch did not close");
        return;
      end
@@ -648,7 +654,7 @@
      switch_new_set = -1;
      switch_low = edge_total - 300;
      switch_high = NEVER;
-@@ -2993,8 +3138,8 @@
+@@ -2993,8 +3144,8 @@
          even = 1'b0;
      end
      clean = closing_generation == model_epoch_generation;
@@ -659,7 +665,7 @@
      if (!even)
        uneven_epochs++;
  
-@@ -3319,7 +3464,8 @@
+@@ -3319,7 +3470,8 @@
        if (close >= 2 && close % 3 != 1) begin
          delay = inner ? inner_delays[(close - 3) / 3] : outer_delays[(close - 2) / 3];
          split_band = inner ? 0 : 2;
@@ -669,7 +675,7 @@
          while (hist_n[edge_total & RING_MASK] < target)
            @(negedge clk);
  
-@@ -3366,53 +3512,64 @@
+@@ -3366,53 +3518,64 @@
      drain_checks();
    endtask
  
@@ -773,7 +779,7 @@
    endtask
  
    // SR-4 uneven epochs and the counts of frozen loops, and SR-9 with a software swap while idle
-@@ -3433,8 +3590,11 @@
+@@ -3433,8 +3596,11 @@
      noise_gain_phase = 10;
      noise_gain = 1.02;
      noise_amplitude = 1000;
@@ -787,7 +793,7 @@
  
      // hold phase 12 above the offset range, so its offset saturates once set near 2047
      noise_dc_phase = swap_while_idle ? 12 : -1;
-@@ -3455,16 +3615,18 @@
+@@ -3455,16 +3621,18 @@
                fail($sformatf("gain of phase %0d moved to %0d in uneven epochs", p, bank_active[16 + p]));
            if (bank_active[5] == 0)
              fail("the offset loop did not run in uneven epochs");
@@ -808,7 +814,7 @@
          11:
            if (bank_active[16 + noise_gain_phase] >= gains_before[noise_gain_phase])
              fail("the gain of the high-gain phase did not fall in even inner epochs");
-@@ -3617,7 +3779,8 @@
+@@ -3617,7 +3785,8 @@
      approach_steps = 0;
      label = "";
      failed_sets = "";
@@ -818,7 +824,7 @@
  
      // loop settings
      case (name)
-@@ -3648,19 +3811,23 @@
+@@ -3648,19 +3817,23 @@
          step_size = 64;
          passes = 2;
        end
@@ -848,7 +854,7 @@
        end
        default: begin
          set_tone(0, 0.3613, 1500.0, 0.7);
-@@ -3689,9 +3856,10 @@
+@@ -3689,9 +3862,10 @@
            control = pass == 0 ? 32'h5 : 32'h1;
            outer_steps = pass == 0 ? 1 : 12;
          end
@@ -861,7 +867,7 @@
          end
          "loop_polarity_third_noise": begin
            set_tone(0, 1.0 / 3.0, 990.0, noisy_phases[pass]);
-@@ -3722,7 +3890,7 @@
+@@ -3722,7 +3896,7 @@
        check_approach(label == "" ? name : $sformatf("%s, %s", name, label), approach_steps, skews);
        if (name == "loop_skew_tones")
          check_skews_near_null($sformatf(" with %s", label), 2, 3, skews);
@@ -870,7 +876,7 @@
          check_polarity_convergence(label, skew_null(1.0 / 3.0, 3), outer_steps, skews);
        if (phase_sets) begin
          outcome = "met";
-@@ -3738,7 +3906,7 @@
+@@ -3738,7 +3912,7 @@
  
      // verdict
      case (name)
@@ -879,7 +885,7 @@
          if (failed_sets == "")
            $display("%s: all %0d phase sets within the bounds", name, passes);
          else
-@@ -3859,7 +4027,7 @@
+@@ -3859,7 +4033,7 @@
    function automatic longint part_edges(string part);
      case (part)
        "stats_ring": return 700_000;
@@ -888,7 +894,7 @@
        "loop_schedule", "loop_schedule_swap": return 500_000;
        "loop_polarity", "loop_polarity_negative": return 1_800_000;
        "loop_skew_window": return 1_800_000;
-@@ -3868,6 +4036,7 @@
+@@ -3868,6 +4042,7 @@
        "loop_busy_write": return 250_000;
        "loop_skew_tones": return 5_000_000;
        "loop_polarity_third", "loop_polarity_third_noise": return full_depth ? 5_000_000 : 450_000;
@@ -896,7 +902,7 @@
        "full_scale": return 60_000;
        default: return 40_000;
      endcase
-@@ -3887,7 +4056,7 @@
+@@ -3887,7 +4062,7 @@
        "loop_skew_deadband": fork test_skew_deadband(); join
        "loop_busy_write": fork test_busy_write(); join
        "loop_skew_noise", "loop_skew_window", "loop_skew_tones", "loop_polarity", "loop_polarity_negative",
@@ -905,7 +911,7 @@
          fork test_skew(part); join
        default: fail($sformatf("unknown test %s", part));
      endcase
-@@ -3930,6 +4099,10 @@
+@@ -3930,6 +4105,10 @@
      for (int t = 0; t < 4; t++) hold_delay[t] = 0.0;
      gap_rotation_cycle = -1;
      gap_rotation_cycle_second = -1;
@@ -916,7 +922,7 @@
      valid_held_low = 1'b0;
      file_length = 0;
      file_position = 0;
-@@ -3942,7 +4115,8 @@
+@@ -3942,7 +4121,8 @@
      est_blocks_per_epoch = 128;
      est_restart();
      est_slots = 4;
@@ -926,7 +932,7 @@
      uneven_epochs = 0;
      idle_epochs = 0;
      last_action = "";
-@@ -3976,7 +4150,7 @@
+@@ -3976,7 +4156,7 @@
        "loop_schedule":       parts = '{"loop_schedule", "loop_schedule_swap"};
        "loop_skew":           if (full_depth) parts = '{"loop_skew_noise", "loop_skew_tones"};
                               else parts = '{"loop_skew_noise"};
@@ -935,7 +941,7 @@
        default:               parts = '{test_name};
      endcase
  
-@@ -4001,6 +4175,9 @@
+@@ -4001,6 +4181,9 @@
      $display("FIGURE cycles %0d", edge_total);
      $display("SUMMARY run %s: %0d cycles checked, %0d valid samples, %0d swaps found at the outputs, %0d AXI responses, %0d controller runs checked, %0d rounding ties",
               test_name, checked_cycles, checked_samples, switches_resolved, axi_handshakes, runs_checked, rounding_ties);
