@@ -10,29 +10,31 @@
    // rising clk edges after rst_n rises: input cycle 0, and the first edge at which ddc_valid follows it
    localparam int CYCLE_ZERO_EDGE = 5;
    localparam int DDC_VALID_EDGE = 16;
-@@ -265,6 +268,10 @@
+@@ -265,6 +268,12 @@
    real         hold_delay [4];
    int          gap_rotation_cycle = -1;
    int          gap_rotation_cycle_second = -1;
 +  int          gap_period = 0;
 +  int          gap_offset = 0;
-+  int          slip_rotation_cycle = -1;
++  int          slip_period = 0;
++  int          slip_offset = 0;
++  logic [3:0]  slip_step = 4'd0;
 +  logic [3:0]  ph0_slip = 4'd0;
    bit          valid_held_low = 1'b0;
  
    // lanes vectors
-@@ -300,6 +307,10 @@
+@@ -300,6 +309,10 @@
      ph0 = last_ph0 + 4'd8;
      valid = 1'b1;
  
-+    // slip ph0 by one phase at the same input cycle of every 256
-+    if (cycle >= 0 && cycle % 256 == slip_rotation_cycle)
-+      ph0_slip = ph0_slip + 4'd1;
++    // realign ph0 of the noise input periodically by a step that is not a multiple of 8
++    if (cycle >= 0 && slip_period > 0 && cycle % slip_period == slip_offset)
++      ph0_slip = ph0_slip + slip_step;
 +
      case (stim_kind)
        STIM_RANDOM: begin
          for (int s = 0; s < 8; s++)
-@@ -349,7 +360,7 @@
+@@ -349,7 +362,7 @@
        end
        STIM_NOISE: begin
          int group;
@@ -41,7 +43,7 @@
          group = int'(((cycle % 8) + 8) % 8);
          for (int s = 0; s < 8; s++) begin
            int  phase;
-@@ -384,6 +395,8 @@
+@@ -384,6 +397,8 @@
      endcase
      if (cycle >= 0 && (cycle % 256 == gap_rotation_cycle || cycle % 256 == gap_rotation_cycle_second))
        valid = 1'b0;
@@ -50,7 +52,7 @@
      if (valid_held_low)
        valid = 1'b0;
  
-@@ -469,6 +482,8 @@
+@@ -469,6 +484,8 @@
    logic [3:0] est_prev_ph0;
    logic [127:0] est_prev_out;
    int     est_good = 0;
@@ -59,7 +61,7 @@
    longint est_block_s1 [16];
    longint est_block_s2 [16];
    longint est_block_r [16];
-@@ -498,6 +513,8 @@
+@@ -498,6 +515,8 @@
        est_count[p] = 0;
      end
      est_good = 0;
@@ -68,7 +70,7 @@
      est_epoch = 0;
      est_discards = 0;
      est_closed = 0;
-@@ -519,12 +536,10 @@
+@@ -519,12 +538,10 @@
  
      // finish the previous cycle now that lane 0 of this one is known
      if (est_prev_cycle >= 0 && est_prev_cycle == cycle - 1) begin
@@ -82,7 +84,7 @@
          phase = (int'(est_prev_ph0) + lane) % 16;
          x = out_sample(est_prev_out, lane);
          next = lane < 7 ? out_sample(est_prev_out, lane + 1) : out_sample(out, 0);
-@@ -543,13 +558,13 @@
+@@ -543,13 +560,13 @@
      else
        est_good = 1;
  
@@ -100,7 +102,7 @@
          for (int p = 0; p < 16; p++) begin
            if (est_block_count[p] == 0)
              continue;
-@@ -565,11 +580,16 @@
+@@ -565,11 +582,16 @@
            end
            est_count[p] += est_block_count[p];
          end
@@ -118,7 +120,7 @@
          for (int p = 0; p < 16; p++) begin
            if (!est_mask[p]) begin
              est_ring[slot][p][0] = 0;
-@@ -594,6 +614,57 @@
+@@ -594,6 +616,57 @@
    endfunction
  
    // ------------------------------------------------------------------
@@ -176,7 +178,7 @@
    // output checks, run a fixed lag behind the outputs
    // ------------------------------------------------------------------
  
-@@ -754,6 +825,7 @@
+@@ -754,6 +827,7 @@
      obs_data[now & RING_MASK] = ddc_data;
      obs_valid[now & RING_MASK] = ddc_valid;
      obs_gate[now & RING_MASK] = rst_n && core_run >= DDC_VALID_EDGE;
@@ -184,7 +186,7 @@
      if (scan_out !== 16'd0)
        fail($sformatf("scan_out is %h with scan_en low", scan_out));
      if (throughput_on) begin
-@@ -1242,15 +1314,19 @@
+@@ -1242,15 +1316,19 @@
    endtask
  
    longint epoch_seen_cycle = 0;
@@ -204,7 +206,7 @@
        read_status(status);
        if (int'(status[7:4]) != from_epoch) begin
          epoch = int'(status[7:4]);
-@@ -1258,6 +1334,9 @@
+@@ -1258,6 +1336,9 @@
          seen = 1'b1;
          return;
        end
@@ -214,7 +216,7 @@
        wait_edges(8);
      end
    endtask
-@@ -1328,15 +1407,15 @@
+@@ -1328,15 +1409,15 @@
      foreach (stim_lines[i]) stim_lines[i] = {104{1'b1}};
      foreach (expect_lines[i]) expect_lines[i] = {136{1'b1}};
      foreach (coef_lines[i]) coef_lines[i] = 'x;
@@ -235,7 +237,7 @@
      file_length = 0;
      while (file_length < FILE_LINES && stim_lines[file_length][103:101] == 3'b000)
        file_length++;
-@@ -2076,7 +2155,8 @@
+@@ -2076,7 +2157,8 @@
      wait_edges(100);
      write_ok(REG_STEP, 32'h0011_2233);
  
@@ -245,7 +247,7 @@
      base = edge_total - longint'(hist_n[edge_total & RING_MASK]);
      phase = hist_ph0[base & RING_MASK];
      write_ok(REG_STAT_SELECT, {22'd0, 2'd0, phase, 4'd0});
-@@ -2157,7 +2237,7 @@
+@@ -2157,7 +2239,7 @@
      checked = 0;
      write_ok(REG_STEP, 32'h0011_2233);
  
@@ -254,7 +256,7 @@
      phase = hist_ph0[(edge_total - longint'(hist_n[edge_total & RING_MASK])) & RING_MASK];
      read_stat_word(0, int'(phase), 3, word);
      slowest = 0;
-@@ -2451,6 +2531,7 @@
+@@ -2451,6 +2533,7 @@
          fail($sformatf("epoch %0d did not close", closed));
          return;
        end
@@ -262,7 +264,7 @@
        closed++;
      end
    endtask
-@@ -2472,15 +2553,16 @@
+@@ -2472,15 +2555,16 @@
      est_blocks_per_epoch = 8 * window_rotations;
      measure_latency();
  
@@ -282,7 +284,7 @@
      select_with_reads();
  
      // DR-13: a core reset, then an invalid cycle inside a block and one right after a block
-@@ -2495,7 +2577,6 @@
+@@ -2495,7 +2579,6 @@
      write_ok(REG_CONTROL, 32'h3);
      write_window(16);
      est_blocks_per_epoch = 8 * window_rotations;
@@ -290,7 +292,7 @@
      inject_gap_at_cycle(32 * 42 + 1);
      inject_gap_at_cycle(32 * (est_blocks_per_epoch + 71));
      wait_epochs_closed(2, close_wait_edges);
-@@ -2507,122 +2588,148 @@
+@@ -2507,122 +2590,217 @@
        fail($sformatf("DISCARDS %0d, expected %0d", data, est_discards));
      compare_ring("", 0, 2, compared);
  
@@ -317,6 +319,7 @@
 +    check_full_counts("DR-13", 0, 2);
  
      periodic_gap_run();
++    empty_phases_run();
    endtask
  
 -  // One invalid cycle inside block 5 of every rotation. The block counter runs on, so block 5 never counts and
@@ -459,6 +462,74 @@
    endtask
  
 -  // follow epoch closes with the loops running, and check that DISCARDS rises by the gaps in each rotation
++  // From reset, ph0 of the noise input is realigned by six phases in the middle of every second block. Only
++  // the other blocks count, and the lanes of each serve the same four phases as the last, so the other
++  // twelve phases end the epoch with no samples. Their totals are written as zero and their offsets hold.
++  task automatic empty_phases_run();
++    logic signed [31:0] entries [ENTRIES];
++    logic [31:0] status;
++    logic [63:0] word;
++    bit swapped;
++    int epoch, empty, compared;
++    $display("stats_ring: ph0 realigned by six phases in every second block, loops running");
++    assert_core_reset(1'b0);
++    controller_model_reset();
++    est_blocks_per_epoch = 128;
++    stim_kind = STIM_NOISE;
++    ph0_start = 4'd15;
++    ph0_slip = 4'd0;
++    slip_period = 64;
++    slip_offset = 48;
++    slip_step = 4'd6;
++    phase_steady = 1'b0;
++    wait_edges(8);
++    release_core_reset();
++    wait_edges(2);
++    write_window(16);
++    est_blocks_per_epoch = 8 * window_rotations;
++    epoch = 0;
++    follow_epoch(epoch, epoch, swapped, entries, status);
++    $display("stats_ring: close %0d %s, offset[5] %0d", model_closes - 1, last_action, entries[5]);
++    if (last_action != "inner, offsets only")
++      fail($sformatf("close %0d with four phases served was %s, expected inner, offsets only", model_closes - 1,
++                     last_action));
++    slip_period = 0;
++    set_control(3);
++
++    // At two slots the first counted block starts at ph0 5 and takes lanes 0 and 1, and each further one
++    // moves its lanes by two and ph0 by six. All 8 W blocks serve phases 5, 6, 13 and 14, 16 samples each.
++    if (est_slots != 2)
++      fail($sformatf("the run with ph0 realigned expects EST_SLOTS 2, INFO reads %0d", est_slots));
++    empty = 0;
++    for (int p = 0; p < 16; p++) begin
++      bit served;
++      served = p == 5 || p == 6 || p == 13 || p == 14;
++      read_stat_word(0, p, 3, word);
++      if (word[31:0] != (served ? 128 * window_rotations : 0))
++        fail($sformatf("phase %0d holds %0d samples with ph0 realigned in every second block", p, word[31:0]));
++      if (served)
++        continue;
++      empty++;
++      for (int stat = 0; stat < 3; stat++) begin
++        read_stat_word(0, p, stat, word);
++        if (word !== 64'd0)
++          fail($sformatf("stat %0d of phase %0d, which has no samples, reads %h, expected 0", stat, p, word));
++      end
++      if (entries[p] != 0)
++        fail($sformatf("offset of phase %0d moved to %0d in an epoch with no samples of it", p, entries[p]));
++    end
++    if (entries[5] == 0)
++      fail("the offset of phase 5 did not move, although it is served and reads high");
++    $display("stats_ring: %0d phases without samples, their totals read 0", empty);
++
++    wait_edges(300);
++    drain_checks();
++    compare_ring("", 0, 1, compared);
++    read_ok(REG_DISCARDS, status);
++    if (status !== est_discards)
++      fail($sformatf("DISCARDS is %0d, the bench model counts %0d", status, est_discards));
++  endtask
++
 +  // Hold a gap in every block for longer than an epoch. No epoch may close and the controller stays idle,
 +  // while DISCARDS counts every block, the statistics still answer and software can swap.
 +  task automatic every_block_gap(int epoch);
@@ -521,7 +592,7 @@
    task automatic count_discards(int per_rotation, int closes, inout int epoch);
      logic signed [31:0] entries [ENTRIES];
      logic [31:0] status;
-@@ -2636,17 +2743,17 @@
+@@ -2636,17 +2814,17 @@
        follow_epoch(epoch, epoch, swapped, entries, status);
        $display("stats_ring: close %0d %s, offsets %0d %0d %0d %0d, gains %0d %0d", model_closes - 1, last_action,
                 entries[0], entries[1], entries[2], entries[3], entries[16], entries[17]);
@@ -544,7 +615,7 @@
               (last_cycle - first_cycle) / 256);
    endtask
  
-@@ -2661,15 +2768,6 @@
+@@ -2661,15 +2839,6 @@
      end
    endtask
  
@@ -560,7 +631,7 @@
    // make one input cycle invalid, by its index after the last core reset
    task automatic inject_gap_at_cycle(longint cycle);
      fork
-@@ -2700,7 +2798,7 @@
+@@ -2700,7 +2869,7 @@
      wait_epochs_closed(1, close_wait_edges);
      wait_edges(200);
      drain_checks();
@@ -569,7 +640,7 @@
      stim_kind = STIM_RANDOM;
      wait_edges(40);
      measure_latency();
-@@ -2733,7 +2831,7 @@
+@@ -2733,7 +2902,7 @@
    longint model_sums [4];
    int     model_epoch_generation = 0;
    int     model_closes = 0;
@@ -578,7 +649,7 @@
    int     runs_checked = 0;
    int     uneven_epochs = 0;
    int     idle_epochs = 0;
-@@ -2746,7 +2844,10 @@
+@@ -2746,7 +2915,10 @@
    task automatic write_window(int rotations);
      write_ok(REG_WINDOW, 32'(rotations));
      window_rotations = rotations < window_min() ? window_min() : rotations;
@@ -590,7 +661,7 @@
    endtask
  
    // R3-5: STEP and one DEADBAND register written while a run is busy, each from an old value to a new one
-@@ -2945,6 +3046,55 @@
+@@ -2945,6 +3117,55 @@
      return 32'(value);
    endfunction
  
@@ -646,7 +717,7 @@
    // follow one epoch close: predict the controller's run from the statistics it read, then compare
    task automatic follow_epoch(input int from_epoch, output int epoch, output bit swapped,
                                output logic signed [31:0] entries [ENTRIES], output logic [31:0] status);
-@@ -2969,6 +3119,7 @@
+@@ -2969,6 +3190,7 @@
        fail("epoch did not close");
        return;
      end
@@ -654,7 +725,7 @@
      switch_new_set = -1;
      switch_low = edge_total - 300;
      switch_high = NEVER;
-@@ -2993,8 +3144,8 @@
+@@ -2993,8 +3215,8 @@
          even = 1'b0;
      end
      clean = closing_generation == model_epoch_generation;
@@ -665,7 +736,7 @@
      if (!even)
        uneven_epochs++;
  
-@@ -3319,7 +3470,8 @@
+@@ -3319,7 +3541,8 @@
        if (close >= 2 && close % 3 != 1) begin
          delay = inner ? inner_delays[(close - 3) / 3] : outer_delays[(close - 2) / 3];
          split_band = inner ? 0 : 2;
@@ -675,7 +746,7 @@
          while (hist_n[edge_total & RING_MASK] < target)
            @(negedge clk);
  
-@@ -3366,53 +3518,64 @@
+@@ -3366,53 +3589,64 @@
      drain_checks();
    endtask
  
@@ -779,7 +850,7 @@
    endtask
  
    // SR-4 uneven epochs and the counts of frozen loops, and SR-9 with a software swap while idle
-@@ -3433,8 +3596,11 @@
+@@ -3433,8 +3667,13 @@
      noise_gain_phase = 10;
      noise_gain = 1.02;
      noise_amplitude = 1000;
@@ -788,17 +859,19 @@
 +
 +    // A gap no longer makes an epoch uneven, since the next block takes the lanes of a discarded one. A slip of
 +    // ph0 by one phase at input cycle 100 of every 256 moves the phases under the lanes instead.
-+    slip_rotation_cycle = 100;
++    slip_period = 256;
++    slip_offset = 100;
++    slip_step = 4'd1;
 +    phase_steady = 1'b0;
  
      // hold phase 12 above the offset range, so its offset saturates once set near 2047
      noise_dc_phase = swap_while_idle ? 12 : -1;
-@@ -3455,16 +3621,18 @@
+@@ -3455,16 +3694,18 @@
                fail($sformatf("gain of phase %0d moved to %0d in uneven epochs", p, bank_active[16 + p]));
            if (bank_active[5] == 0)
              fail("the offset loop did not run in uneven epochs");
 -          gap_rotation_cycle = -1;
-+          slip_rotation_cycle = -1;
++          slip_period = 0;
          end
 +        6: phase_steady = 1'b1;
          9: begin
@@ -814,7 +887,7 @@
          11:
            if (bank_active[16 + noise_gain_phase] >= gains_before[noise_gain_phase])
              fail("the gain of the high-gain phase did not fall in even inner epochs");
-@@ -3617,7 +3785,8 @@
+@@ -3617,7 +3858,8 @@
      approach_steps = 0;
      label = "";
      failed_sets = "";
@@ -824,7 +897,7 @@
  
      // loop settings
      case (name)
-@@ -3648,19 +3817,23 @@
+@@ -3648,19 +3890,23 @@
          step_size = 64;
          passes = 2;
        end
@@ -854,7 +927,7 @@
        end
        default: begin
          set_tone(0, 0.3613, 1500.0, 0.7);
-@@ -3689,9 +3862,10 @@
+@@ -3689,9 +3935,10 @@
            control = pass == 0 ? 32'h5 : 32'h1;
            outer_steps = pass == 0 ? 1 : 12;
          end
@@ -867,7 +940,7 @@
          end
          "loop_polarity_third_noise": begin
            set_tone(0, 1.0 / 3.0, 990.0, noisy_phases[pass]);
-@@ -3722,7 +3896,7 @@
+@@ -3722,7 +3969,7 @@
        check_approach(label == "" ? name : $sformatf("%s, %s", name, label), approach_steps, skews);
        if (name == "loop_skew_tones")
          check_skews_near_null($sformatf(" with %s", label), 2, 3, skews);
@@ -876,7 +949,7 @@
          check_polarity_convergence(label, skew_null(1.0 / 3.0, 3), outer_steps, skews);
        if (phase_sets) begin
          outcome = "met";
-@@ -3738,7 +3912,7 @@
+@@ -3738,7 +3985,7 @@
  
      // verdict
      case (name)
@@ -885,7 +958,7 @@
          if (failed_sets == "")
            $display("%s: all %0d phase sets within the bounds", name, passes);
          else
-@@ -3859,7 +4033,7 @@
+@@ -3859,7 +4106,7 @@
    function automatic longint part_edges(string part);
      case (part)
        "stats_ring": return 700_000;
@@ -894,7 +967,7 @@
        "loop_schedule", "loop_schedule_swap": return 500_000;
        "loop_polarity", "loop_polarity_negative": return 1_800_000;
        "loop_skew_window": return 1_800_000;
-@@ -3868,6 +4042,7 @@
+@@ -3868,6 +4115,7 @@
        "loop_busy_write": return 250_000;
        "loop_skew_tones": return 5_000_000;
        "loop_polarity_third", "loop_polarity_third_noise": return full_depth ? 5_000_000 : 450_000;
@@ -902,7 +975,7 @@
        "full_scale": return 60_000;
        default: return 40_000;
      endcase
-@@ -3887,7 +4062,7 @@
+@@ -3887,7 +4135,7 @@
        "loop_skew_deadband": fork test_skew_deadband(); join
        "loop_busy_write": fork test_busy_write(); join
        "loop_skew_noise", "loop_skew_window", "loop_skew_tones", "loop_polarity", "loop_polarity_negative",
@@ -911,18 +984,20 @@
          fork test_skew(part); join
        default: fail($sformatf("unknown test %s", part));
      endcase
-@@ -3930,6 +4105,10 @@
+@@ -3930,6 +4178,12 @@
      for (int t = 0; t < 4; t++) hold_delay[t] = 0.0;
      gap_rotation_cycle = -1;
      gap_rotation_cycle_second = -1;
 +    gap_period = 0;
 +    gap_offset = 0;
-+    slip_rotation_cycle = -1;
++    slip_period = 0;
++    slip_offset = 0;
++    slip_step = 4'd0;
 +    ph0_slip = 4'd0;
      valid_held_low = 1'b0;
      file_length = 0;
      file_position = 0;
-@@ -3942,7 +4121,8 @@
+@@ -3942,7 +4196,8 @@
      est_blocks_per_epoch = 128;
      est_restart();
      est_slots = 4;
@@ -932,7 +1007,7 @@
      uneven_epochs = 0;
      idle_epochs = 0;
      last_action = "";
-@@ -3976,7 +4156,7 @@
+@@ -3976,7 +4231,7 @@
        "loop_schedule":       parts = '{"loop_schedule", "loop_schedule_swap"};
        "loop_skew":           if (full_depth) parts = '{"loop_skew_noise", "loop_skew_tones"};
                               else parts = '{"loop_skew_noise"};
@@ -941,7 +1016,7 @@
        default:               parts = '{test_name};
      endcase
  
-@@ -4001,6 +4181,9 @@
+@@ -4001,6 +4256,9 @@
      $display("FIGURE cycles %0d", edge_total);
      $display("SUMMARY run %s: %0d cycles checked, %0d valid samples, %0d swaps found at the outputs, %0d AXI responses, %0d controller runs checked, %0d rounding ties",
               test_name, checked_cycles, checked_samples, switches_resolved, axi_handshakes, runs_checked, rounding_ties);
