@@ -905,7 +905,7 @@
 +      "loop_polarity_third", "loop_polarity_third_noise", "loop_polarity_third_gap": begin
          // Run the first phase set of each part to outer step 7, two steps into the tight bound.
 -        // The other sets and steps 8 to 12 take about 2.9 M cycles, which +full adds.
-+        // The other sets and steps 8 to 12 take about 5.6 M cycles, which +full adds.
++        // The other sets and steps 8 to 12 take about 5.2 M cycles, which +full adds.
          schedule = 32'h0201;
          step_size = 64;
          outer_steps = full_depth ? 12 : 7;
