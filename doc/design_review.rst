@@ -318,10 +318,13 @@ of them (R2-1) rests on a premise that the model does not bear out.
        phases with stale or unequal totals that the gain loop compares.
      - Medium
      - Already handled. Phases without samples get zero totals at the
-       close, and gain and skew updates skip uneven epochs (SR-4). The
-       rotation advances with every block, as now stated. A gap at the
-       same place in every rotation therefore stops the gain and skew
-       loops, which the specification states as a limitation.
+       close, and gain and skew updates skip uneven epochs (SR-4). In
+       release 1.1 the rotation advances with every block. A gap at the
+       same place in every rotation therefore makes every epoch uneven:
+       the inner runs move the offsets alone until the controller enters
+       the outer phase, and it then stays there with the offsets held as
+       well (ER-4). Release 1.1 lists this as a limitation, and ECO 1
+       removes it (Review of ECO 1).
      - ``stats_ring`` run: one gap a rotation leaves four phases with 256
        of 512 samples, two gaps leave them none and their totals zero, and
        no gain moves. Model periodic-gap test.
@@ -420,3 +423,141 @@ simulation of the controller against the model.
        inner runs and three outer steps and checks the split. Its outer
        steps cannot see a dead band taken too early when the three metrics
        share a sign (``runs/bench-mutants.rst``).
+
+Review of ECO 1
+---------------
+
+Functional ECO 1 (release 1.2) changes the estimator's lane selection (see
+the specification, ECO 1 lane selection). The change was reviewed as the
+statement of work describes (Design review), by a pass that had no part in
+the change and saw only the statement of work, the specification and the
+change as asked for. It worked concrete cases through the change by hand:
+periodic gaps at several places and periods, a gap across a block edge, a
+gap right after reset, the epoch ring, the outer loop's epochs after an
+inner move and ``WINDOW`` at its shortest. It reported nine findings. The
+specification, the interface description and the release notes were
+corrected for the faults before release 1.2, and the ECO's bench and model
+were written against the corrected text. The pass's own report was not
+kept with the project; the table gives each finding as the documents now
+answer it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 32 8 30 24
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - ER-1
+     - The lanes of a block now come from the take index, plus one when
+       the block that is ending counts, through the lane multiplexer of
+       the estimator's input. That adds logic ahead of a select that
+       drives 8 lanes' worth of multiplexers, on a layout whose worst
+       setup path had 27 ps to spare.
+     - Medium
+     - None needed in the design. The ECO's layout was timed at sign-off
+       with the same limits and margins as release 1.1.
+     - ECO sign-off ``timing`` (``runs/eco1-layout.rst``: setup +27.2 ps
+       at SS, as on release 1.1)
+   * - ER-2
+     - The change said that only an input that loses a cycle in every
+       block closes no epoch. A block is checked over 34 input cycles, so
+       a cycle lost every 34 cycles or less, every 64 cycles on a block
+       edge, or a ``ph0`` step other than 8 every 33 cycles or less lets
+       no block count either.
+     - Medium
+     - Fixed in the specification (ECO 1 lane selection): the 34 checked
+       cycles, the examples, and what software then sees (``EPOCH``
+       holds, ``BUSY`` stays 0, ``DISCARDS`` counts on).
+     - ``stats_ring`` run (a gap in every block for 18,400 cycles), model
+       tests ``test_gap_in_every_block_closes_no_epoch`` and
+       ``test_stalled_epoch_goes_on_after_the_gaps``. The other patterns
+       follow from the same block rule and were not run apart.
+   * - ER-3
+     - The specification said that a record's generation is taken 12
+       cycles into the epoch. It is taken when the previous epoch's close
+       completes: 35 cycles after the new epoch's first lookup at two to
+       four slots, up to 41 when phases went without samples, and 47 at
+       five to eight. In ECO 1, discarded blocks after the closing block
+       can put a swap after the first counted sample's set but before the
+       generation is taken.
+     - Low
+     - Fixed in the specification, with ECO 1's case stated: such an
+       epoch is marked unclean, which errs on the safe side and costs the
+       outer loop one epoch at most. The wrong figure is listed among
+       release 1.1's corrections in the release notes.
+     - ``stats_ring`` run: a swap during a stall must leave the next
+       close unclean (seen to fail with the swap left out,
+       ``runs/eco1-bench.rst``)
+   * - ER-4
+     - The release notes and the specification said that in release 1.1 a
+       gap at the same place in every rotation stops the gain and skew
+       loops while the offsets go on. The controller enters the outer
+       phase and stays there, since every epoch clears the outer sums, so
+       the offsets are held too once it has.
+     - Medium
+     - Fixed in the specification (Loop controller), in the release notes'
+       limitation and corrections, and in the README's open items.
+     - Reading of the controller. Release 1.1's bench shows the first
+       closes of such an input as ``inner, offsets only`` with the gains
+       held (``stats_ring``); no run follows release 1.1 into the held
+       outer phase.
+   * - ER-5
+     - The specification gave a window as a time (3.7 ms). The built
+       two-slot block's reset window lasts 7.46 ms without gaps, and
+       under ECO 1 discarded blocks lengthen a window without a bound. A
+       ``WINDOW`` written while no block counts waits for counted blocks,
+       and the first epoch after reset holds the discarded block 0, so it
+       is one block longer than its window.
+     - Low
+     - Fixed in the specification: the window is given in rotations, its
+       time only for an input without gaps, and the three ECO 1 cases
+       are stated.
+     - ``stats_ring`` (the end of the valid input at cycle
+       ``17 x 256 W + 32``) and ``loop_offset`` (busy writes 32 cycles
+       later) in the ECO's bench; model test
+       ``test_first_counted_block_takes_lanes_from_zero``
+   * - ER-6
+     - The estimator's lane rule was written with the block grid's index,
+       and a discarded block was said to change nothing but
+       ``DISCARDS``. Under ECO 1 both read as wrong for the block.
+     - Low
+     - Fixed in the specification: the lane rule uses the take index, and
+       release 1.1's index and discard rule are marked as release 1.1's.
+     - ``lanes`` run on the ECO's data; model test
+       ``test_lanes_after_a_discarded_block``
+   * - ER-7
+     - In the change as written, ``& block_live`` in the take index's
+       increment and the ``decided`` term of the rotation's end repeat
+       conditions that the terms beside them already imply. A mutant of
+       either changes no output, so no test can catch it.
+     - Low
+     - None. The RTL keeps the terms, which make the intent plain. If the
+       sign-off's draw picks one, it stays a survivor and is listed as
+       equivalent by this reasoning.
+     - Not drawn in the ECO's mutant runs (``runs/eco1-bench.rst``), so
+       not tested
+   * - ER-8
+     - Release 1.2's documents must keep release 1.1's figures and rule
+       apart from ECO 1's: the RTL freeze, the size figures, and what
+       stays buildable and signed off.
+     - Low
+     - Fixed in the specification's RTL freeze section, with the ECO's
+       three added flops given apart from release 1.1's size figures.
+     - ECO checks (``make eco1-checks``) and the sign-off's ``frozen``
+       check against release 1.1's routed database
+   * - ER-9
+     - The cases worked by hand (periodic gaps at several places, a gap
+       across a block edge, a gap after reset, a moving gap, a gap in
+       every block, the gain and skew loops with a gap) need runs, since
+       the bench of release 1.1 expects the old behaviour for some.
+     - Medium
+     - The ECO's bench (``eco/tb.patch``) and model (``eco/model.patch``)
+       add them, and the checks that ECO 1 moves are listed with their
+       reasons.
+     - ``stats_ring``, ``loop_offset`` and ``loop_polarity_third`` runs
+       of the ECO's bench, each new check seen to fail on release 1.1's
+       RTL or on a bad copy (``runs/eco1-bench.rst``); model tests in
+       ``runs/eco1-model.rst``
