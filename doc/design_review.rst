@@ -452,10 +452,9 @@ answer it.
      - Covered by
    * - ER-1
      - The lanes of a block now come from the take index, plus one when
-       the block that is ending counts, through the lane multiplexer of
-       the estimator's input. That adds logic ahead of a select that
-       drives 8 lanes' worth of multiplexers, on a layout whose worst
-       setup path had 27 ps to spare.
+       the block that is ending counts. That adds an increment and a
+       condition ahead of the estimator's lane select, on a layout whose
+       worst setup path had 27 ps to spare.
      - Medium
      - None needed in the design. The ECO's layout was timed at sign-off
        with the same limits and margins as release 1.1.
