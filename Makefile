@@ -224,10 +224,14 @@ checks: vt-check scan-check xprop-check reset-check
 .PHONY: doc-figures
 SIGNOFF_REPORT ?= build/signoff/$(TOP)/report.json
 
+# The ECO's figures: make doc-figures RUN=NAME SIGNOFF_REPORT=build/signoff/ical_eco1/report.json
+# DOC_CHAINS=build/ical_eco1/scan_chains.txt
+DOC_CHAINS ?= build/$(TOP)/scan_chains.txt
+
 doc-figures:
 	@test -n "$(RUN)" || { echo "doc-figures: name the sign-off run, as in make doc-figures RUN=NAME"; exit 1; }
 	python3 scripts/doc_figures.py --report $(SIGNOFF_REPORT) --run $(RUN) \
-	  --chains build/$(TOP)/scan_chains.txt --out doc/figures_signoff.rst
+	  --chains $(DOC_CHAINS) --out doc/figures_signoff.rst
 
 # Placement picture for the floorplan description
 # It draws the layout as it stands, so the slices must be those of the
