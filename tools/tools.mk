@@ -191,3 +191,47 @@ xprop-check:
 aim-factors:
 	ICAL_BUILD=$(SPLIT_BUILD) ICAL_STAGE=$(SPLIT_STAGE) $(PNR) -exit tools/aim_factors.tcl 2>&1 \
 	    | tee $(SPLIT_BUILD)/aim_factors_$(SPLIT_STAGE).log | grep "^aim_factors:"
+
+# Proof of mutant ical_loop.v:426
+# The sign-off's draw left the position test of the loop controller's record
+# walk, stuck at 1 in the logic of sum2, as a survivor. The mutated copy
+# (MUTANT_PATCH on rtl/ical_loop.v) is synthesized alone, and the equivalence
+# checker proves its netlist against the reference of the RTL (the claim)
+# and against the reference of the mutated copy (that the netlist is the
+# mutant's), both from a reset with the registers free. Only two verdicts of
+# equivalence pass. tests/mutants/loop_426_whole.patch, the same test stuck
+# at 1 in all its logic, is a bad input: the first proof must then fail.
+MUTANT_PATCH ?= tests/mutants/loop_426.patch
+MUTANT_DIR := build/mutant_426
+MUTANT_FILES := rtl/ical_loop.v rtl/ical_clock_gate.v
+MUTANT_BUDGET_S ?= 3600
+MUTANT_LIBS := $(foreach group,INVBUF_RVT_SS_nldm_220122.lib.gz SIMPLE_RVT_SS_nldm_211120.lib.gz AO_RVT_SS_nldm_211120.lib.gz \
+                 OA_RVT_SS_nldm_211120.lib.gz SEQ_RVT_SS_nldm_220123.lib,$(LIB_DIR)/asap7sc7p5t_$(group))
+
+.PHONY: mutant-426
+mutant-426:
+	@rm -rf $(MUTANT_DIR)
+	@mkdir -p $(MUTANT_DIR)/golden/rtl $(MUTANT_DIR)/mutant/rtl $(MUTANT_DIR)/in
+	@cp $(MUTANT_FILES) $(MUTANT_DIR)/golden/rtl/
+	@cp $(MUTANT_FILES) $(MUTANT_DIR)/mutant/rtl/
+	@echo "mutant-426: applying $(MUTANT_PATCH)"
+	@patch -p1 --no-backup-if-mismatch -s -d $(MUTANT_DIR)/mutant < $(MUTANT_PATCH)
+	@for side in golden mutant; do \
+	  $(SYNTH) ref --top ical_loop $(addprefix --lib ,$(MUTANT_LIBS)) --findings $(MUTANT_DIR)/in/$$side.findings \
+	    -o $(MUTANT_DIR)/in/$$side.v $(addprefix $(MUTANT_DIR)/$$side/,$(MUTANT_FILES)) > $(MUTANT_DIR)/ref_$$side.log 2>&1 \
+	    || { echo "mutant-426: FAIL, no reference of the $$side copy"; exit 1; }; \
+	done
+	@MUTANT_TOP=ical_loop MUTANT_RTL="$(addprefix $(MUTANT_DIR)/mutant/,$(MUTANT_FILES))" MUTANT_OUT=$(MUTANT_DIR)/in/mutant_netlist.v \
+	    MUTANT_THREADS=$(TOOL_THREADS) $(SYNTH) tools/mutant_synth.tcl > $(MUTANT_DIR)/synth.log 2>&1 \
+	    || { echo "mutant-426: FAIL, the mutated copy did not synthesize"; exit 1; }
+	@for ref in golden mutant; do \
+	  sed -e "s|@REF@|$$ref|g" -e 's|@BUDGET@|$(MUTANT_BUDGET_S)|' -e 's|@THREADS@|$(TOOL_THREADS)|' \
+	      -e "s|@LIBS@|$(foreach lib,$(MUTANT_LIBS),'$(lib)',)|" -e 's|,\]|]|' tools/mutant.yaml > $(MUTANT_DIR)/$$ref.yaml; \
+	done
+	@cd "$$(readlink -f $(MUTANT_DIR))" && status=0 && for ref in mutant golden; do \
+	  echo "mutant-426: netlist of the mutated copy against the reference of the $$ref RTL, budget $(MUTANT_BUDGET_S) s"; \
+	  start=$$(date +%s); code=0; $(EQUIV) --config $$ref.yaml > $$ref.log 2>&1 || code=$$?; \
+	  echo "mutant-426: exit $$code after $$(( $$(date +%s) - start )) s: $$(grep -h 'Verdict:' $$ref.log | sed 's/.*Verdict: //' | cut -c1-160)"; \
+	  grep -q 'Verdict: EQUIVALENT (exit 0)' $$ref.log && [ $$code -eq 0 ] || status=1; \
+	done; \
+	if [ $$status -eq 0 ]; then echo "mutant-426: PASS, the mutant is equivalent to the RTL"; else echo "mutant-426: FAIL"; fi; exit $$status
