@@ -259,7 +259,8 @@ fall within a walk, so the sixteenth record then fails too, and the RTL
 clears ``sum2`` and goes to ``FINISH`` as the mutant does. Nothing reads
 ``sum2`` in between. By this reasoning no test at the ports can catch the
 mutant, but the sign-off's prover did not show it equivalent, and no proof
-of it was run here. The release RTL holds the same logic, and the draw
+of it was run here. A later proof with the equivalence checker, in release
+1.2's work, ended without an answer (``runs/mutant-loop-426.rst``). The release RTL holds the same logic, and the draw
 picked it only now.
 
 Branch coverage fell because the hold branch of four gated blocks can no
