@@ -7,13 +7,56 @@ each around that channel's retimer, connects its grid to their M7 straps and
 times them flat. The behaviour at the ports is in the interface description,
 and the floorplan, pins and grid are in the floorplan description.
 
+Release 1.2
+-----------
+
+Release 1.2 is functional ECO 1 on release 1.1: the estimator's lane
+selection advances only after a counted block (see the specification, ECO 1
+lane selection). It was made on release 1.1's routed database, and no cell
+of release 1.1 moved. For the chip this changes the following.
+
+- Deliver the ECO's views. They are built from the ECO's database into
+  ``build/ical_eco1/views``, and its LEF and timing models are committed in
+  ``views/eco1/``, beside release 1.1's in ``views/``, which stay as they
+  were and which the sign-off of release 1.1 keeps comparing.
+- The outline, the pins and their order, the grid, the blockages and the
+  LEF are those of release 1.1; the ECO's LEF equals release 1.1's byte for
+  byte. Nothing changes in the chip's floorplan or routing over the block.
+- The timing models change: 667 values in each differ from release 1.1's,
+  165 at SS and 68 at FF by more than 0.5 ps and none by more than 3.1 ps,
+  mostly setup and hold constraints of ``adc_data`` pins whose paths run
+  through the ECO's new or rerouted nets, and the area grows by 4.3 um2.
+  Time the chip again with the ECO's models. The block's own worst setup
+  and hold slacks are unchanged at +27.2 ps (SS) and +10.6 ps (FF).
+- Three flops are added, the estimator's take index, on a leaf of ``clk``'s
+  tree. The ECO took out 106 cells of release 1.1 and added 173, of which
+  2 are repair buffers. Power on the same workload at TT is 46.26 mW,
+  against 46.16 mW.
+- Scan: the three flops are stitched into chains 6 and 7, which now hold
+  697 and 698 flops. Chain 6 has an odd number of flops and so shifts out
+  the complement of its input (parity 1). The ECO's chain list is
+  ``build/ical_eco1/scan_chains.txt``; regenerate the chip's patterns from
+  it.
+- Behaviour: the ports, the register map, the latency and the throughput
+  are unchanged. A discarded block's lanes are taken by the next block, so
+  every epoch is even whatever the gaps in ``adc_valid``, and a periodic gap
+  makes epochs longer instead of holding the gain and skew loops. Every
+  epoch boundary of a run without gaps comes one block (32 cycles) later
+  than in release 1.1, and an input that breaks every block closes no
+  epoch: ``STATUS.EPOCH`` then holds while ``DISCARDS`` counts on (see the
+  interface description, ECO 1).
+
 Views
 -----
 
-Build the layout and the views with ``make signoff`` or ``make views``.
-Everything that you receive is written into ``build/ical/views``. The LEF
-and both timing models are also committed in ``views/``, and the
-sign-off's rebuilt check compares them with the ones just built.
+Build the layout and the views with ``make signoff``, or ``make views`` for
+release 1.1 and ``make eco1-views`` for the ECO. Everything that you receive
+is written into ``build/ical_eco1/views`` for release 1.2, and into
+``build/ical/views`` for release 1.1. The ECO's LEF and both timing models
+are also committed in ``views/eco1/``, release 1.1's in ``views/``, and each
+sign-off's rebuilt check compares its own with the ones just built. The
+table names release 1.1's files; the ECO's have the same names in its
+folders.
 
 .. list-table::
    :header-rows: 1
@@ -324,7 +367,8 @@ MHz with aligned edges. Chains 0 to 14 shift on ``clk`` and chain 15, the
 AXI slave's flops, on ``aclk``. Every scan flop inverts, so a chain with an
 odd number of flops (parity 1) shifts out the complement of its input. The
 port budgets of this mode are in the budget table above. The chains of the
-judged layout are below, and ``build/ical/scan_chains.txt`` lists every flop
+judged layout are below, and ``build/ical_eco1/scan_chains.txt`` (release
+1.1: ``build/ical/scan_chains.txt``) lists every flop
 of a build in shift order.
 
 .. include:: figures_signoff.rst

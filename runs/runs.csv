@@ -10,19 +10,19 @@ place-stats-pipe,global_place,-412.2,-45.933,,0.0992,,,,as place-synth-aim with 
 place-stats-pipe,place,16.7,0.000,-28.0,0.0992,0,10266,68424,add and saturation still in one stage; more repair and area; RTL change withdrawn
 backend-trial,cts,-2.0,-0.0085,-49.9,,,,,clock trees on the 4-slot trial placement; SRAM gates sized and moved up the tree
 backend-trial,route,-7.7,,-10.1,251,0,11385,79725,router's reading after two rounds of routed repair; sign-off read setup +81.7 ps SS and hold +1.9 ps FF; electrical failed on 80 unbuffered inputs
-signoff-first,signoff,101.5,0,-52.6,0,1,10023,67805,whole sign-off of the first routed 2-slot layout; FAIL on input hold, scan_en slew, port buffers, one V0 marker, IR feed points and the renamed bench run
+signoff-first,signoff,101.5,0,-52.6,0,1,10023,67805,"whole sign-off of the first routed 2-slot layout; FAIL on input hold, scan_en slew, port buffers, one V0 marker, IR feed points and the renamed bench run"
 signoff-second,signoff,92.8,0,-40.7,0,0,10100,68855,whole sign-off; func hold met (+24.8 SS +5.3 FF); 2 shift hold ends; 11 scan_en slews; 24 unbuffered ports; mutants 25 of 30
 signoff-eco-first,signoff,82.2,0,-9.1,0,1,10147,69910,first ECO; ports buffered; 1 shift hold end; 14 scan_en slews; mutants 25 of 30 on the older bench
 signoff-eco,signoff,88.0,0,8.8,0,2,10161,69929,ECO with strong port buffers and scan input padding; 26 checks pass; 3 slews at the scan_out buffers and 2 V0.M1.AUX.3 markers open
 fixes-scan-route,signoff,92.6,0,13.3,,0,,71543,scan_out gates at their pins and routing above M1; --only slack and electrical and --only drc; 0 slews over at SS (worst 0.304 ns in the scan_en tree); no V0.M1.AUX.3 marker
-signoff-review2,signoff,77.2,0,8.0,0,0,10171,70335,whole sign-off after the second review: retimed resets and gain reference in the RTL, scan output gates at their pins and routing above M1; SIGNOFF PASS with 28 checks
+signoff-review2,signoff,77.2,0,8.0,0,0,10171,70335,"whole sign-off after the second review: retimed resets and gain reference in the RTL, scan output gates at their pins and routing above M1; SIGNOFF PASS with 28 checks"
 signoff-review2b,signoff,77.2,0,8.0,0,0,10171,70335,the same layout with the resets run sweeping the core reset across a write and a read handshake; SIGNOFF PASS with 28 checks; coverage 99.0/98.2%; mutants 27 of 30 and 18 of 20
 signoff-metric,signoff,82.2,0,8.4,0,0,10209,70006,whole sign-off on the gap-total skew metric (RTL of daacea3); 27 checks pass; design fails with 16 bench runs against 12; figures written by --record
 signoff-metric2,signoff,82.2,0,8.4,0,0,10209,70006,the same layout with the bench grouped into 12 runs; SIGNOFF PASS with 29 checks; coverage 99.1/98.2%; mutants 27 of 30 and 18 of 20; place WNS +12.1 ps
 signoff-views,signoff,82.2,0,8.4,0,0,10209,70006,committed LEF and Liberty views under the rebuilt check; abstract freed above M7; timing models still written with no wires; SIGNOFF PASS with 30 checks
 signoff-views2,signoff,82.2,0,8.4,0,0,10209,70006,timing views written on sign-off's extractor and timer; SIGNOFF PASS with 30 checks; figures equal to signoff-metric2
-corr-before,signoff,64.3,0,7.3,,,,69787,main's build of 459fcb3 judged with --only timing,power; electrical fails on 8 scan_en slews at SS (0.379 ns); ECO repaired on placement estimates and added 1546 hold buffers
-corr-timing,signoff,64.3,0,8.5,,,,68626,final and ECO stages timed on the open extractor's SPEF with the sign-off aim off; ECO adds 383 hold buffers; --only timing,power with 9 passed; worst slew 0.271 ns at SS; power 50.63 mW
+corr-before,signoff,64.3,0,7.3,,,,69787,"main's build of 459fcb3 judged with --only timing,power; electrical fails on 8 scan_en slews at SS (0.379 ns); ECO repaired on placement estimates and added 1546 hold buffers"
+corr-timing,signoff,64.3,0,8.5,,,,68626,"final and ECO stages timed on the open extractor's SPEF with the sign-off aim off; ECO adds 383 hold buffers; --only timing,power with 9 passed; worst slew 0.271 ns at SS; power 50.63 mW"
 signoff-closure,signoff,64.3,0,8.5,0,0,10107,68626,whole make signoff at 982d0c6 with --record; outline at the locked box; routed stages timed on sign-off's extractor; SIGNOFF PASS with 29 checks; project checks and equiv-final pass
 signoff-release,signoff,64.3,0,8.5,0,0,10107,68626,make signoff from a clean clone of 170d466 with an empty build folder; SIGNOFF PASS with 29 checks; record 20 of 20; DEF equal to signoff-closure's; project checks pass
 release-check,signoff,64.3,0,8.5,0,0,10107,68626,signoff run --release on the database of signoff-release; SIGNOFF PASS with 29 checks; record 20 of 20
@@ -31,15 +31,25 @@ signoff-release-101,signoff,64.3,0,8.5,0,0,10107,68626,make signoff from a clean
 gatesim-load,gatesim,,,,,,,68626,--only gatesim beside the whole sign-off of signoff-release-101; 24 of 24 passed in 1433 s; longest loop_skew 378.5 s synthesized and 502.2 s final (41.8% of the time-out)
 release-check-101,signoff,64.3,0,8.5,0,0,10107,68626,signoff run --release on the database of signoff-release-101; SIGNOFF PASS with 30 checks; record 20 of 20; bench 22.8 s; longest gate-level run 251.3 s
 corr-release101,final,64.0,,4.3,,,,68626,make stage-correlation on release 1.0.1's final layout; the sign-off aim read setup -74.0/-57.4/-3.7 ps on placement/global-route/SPEF wires and the plain timer +54.7/+57.9/+64.0 ps; fitted wire values +55.8/+58.0 ps
-pr-aim,eco,43.2,0,8.8,,,,64324,trial: sign-off aim off in every step and fitted wire values; --only timing,power; 49.56 mW
-pr-setup,eco,29.8,0,9.5,,,,62903,trial: global placement keeps no buffers of its own and repairs before routing aim at 5 ps; --only timing,power; 49.50 mW
-pr-tree,eco,31.4,0,11.9,,,,62933,trial: pr-setup with the tree at 70 ps slew and clusters of 30 sinks within 50 um; --only timing,power; 49.31 mW; clock slew 49.3 ps at TT
-pr-vt,eco,28.2,0,9.5,,,,62903,trial: pr-setup's ECO layout with 13127 threshold swaps on its extracted wires; --only timing,power; 48.92 mW; SLVT 6.8%
-pr-gates,eco,30.0,0,5.9,,,,62704,trial: clock-gated RTL with pr-setup's flow; --only timing,power; 46.87 mW; hold 5.9 ps in shift mode from scan_in[14] into a gated flop
-pr-scan,eco,6.8,0,9.8,,,,62243,trial: chains grouped by clock net and the tree of pr-tree with threshold swaps in the ECO; --only timing,power; 46.05 mW; setup lost to the ECO's new routes
-pr-route-vt,eco,26.1,0,10.6,,,,62284,trial: threshold swaps on the global routes and three scan input buffers; ECO setup margin 28 ps; --only timing,power; 46.16 mW
-pr-final,eco,27.2,0,10.6,,,,62285,trial: pr-route-vt with an ECO setup margin of 32 ps; --only timing,power; 46.16 mW; the layout that main builds (ECO DEF sum 99485fc29d20)
+pr-aim,eco,43.2,0,8.8,,,,64324,"trial: sign-off aim off in every step and fitted wire values; --only timing,power; 49.56 mW"
+pr-setup,eco,29.8,0,9.5,,,,62903,"trial: global placement keeps no buffers of its own and repairs before routing aim at 5 ps; --only timing,power; 49.50 mW"
+pr-tree,eco,31.4,0,11.9,,,,62933,"trial: pr-setup with the tree at 70 ps slew and clusters of 30 sinks within 50 um; --only timing,power; 49.31 mW; clock slew 49.3 ps at TT"
+pr-vt,eco,28.2,0,9.5,,,,62903,"trial: pr-setup's ECO layout with 13127 threshold swaps on its extracted wires; --only timing,power; 48.92 mW; SLVT 6.8%"
+pr-gates,eco,30.0,0,5.9,,,,62704,"trial: clock-gated RTL with pr-setup's flow; --only timing,power; 46.87 mW; hold 5.9 ps in shift mode from scan_in[14] into a gated flop"
+pr-scan,eco,6.8,0,9.8,,,,62243,"trial: chains grouped by clock net and the tree of pr-tree with threshold swaps in the ECO; --only timing,power; 46.05 mW; setup lost to the ECO's new routes"
+pr-route-vt,eco,26.1,0,10.6,,,,62284,"trial: threshold swaps on the global routes and three scan input buffers; ECO setup margin 28 ps; --only timing,power; 46.16 mW"
+pr-final,eco,27.2,0,10.6,,,,62285,"trial: pr-route-vt with an ECO setup margin of 32 ps; --only timing,power; 46.16 mW; the layout that main builds (ECO DEF sum 99485fc29d20)"
 signoff-record-11,signoff,27.2,0,10.6,0,0,9634,62285,whole make signoff with --record on main's build of release 1.1's RTL and flow; SIGNOFF PASS with 29 checks (record written not compared); 46.16 mW; coverage 99.1/97.2%; mutants 26 of 30 and 18 of 20; longest gate-level run 205.2 s (17.1%); project checks pass
 signoff-release-11,signoff,27.2,0,10.6,0,0,9634,62285,make signoff from a clean clone of 37e91ad beside the locked limits and bench with an empty build folder; SIGNOFF PASS with 30 checks; lock judged; record 20 of 20; DEF equal to main's build (99485fc29d20); bench 25.9 s; longest gate-level run 225.4 s (18.8%); project checks pass
 release-check-11,signoff,27.2,0,10.6,0,0,9634,62285,signoff run --release on the database of signoff-release-11; SIGNOFF PASS with 30 checks; record 20 of 20; bench 31.6 s; longest gate-level run 193.9 s (16.2%)
 ci-11,ci,,,,,,,,.ci/run on 37e91ad in a fresh clone with an empty home; make check passed in 832 s
+mutants-11,signoff,,,,,,,,signoff run signoff/ical.toml --only mutants on release 1.1's RTL; 26 of 30 and 18 of 20; survivor 29 is ical_loop.v:426 position == 4'd15 stuck at 1 in the logic of sum2 (runs/mutant-loop-426.rst)
+eco1-run1,eco,-286.2,,,,,,,ECO trial: the whole patched synthesis taken onto release 1.1's database with no repair; 202 cells in and 117 out; setup at SS on the new select logic (runs/eco1-layout.rst)
+eco1-run2,eco,-14.8,,,,,,,ECO trial: as eco1-run1 with repair on the global routes and start cells held; 270 cells in over the goal of 250 (runs/eco1-layout.rst)
+eco1-run3,eco,27.2,0,10.6,,0,9638,62352,ECO stage as committed: release 1.1's netlist with the changed cones; 173 cells in; 106 out; none moved; ECO DEF sum 874940533ac9
+eco1-part,signoff,27.2,0,10.6,0,0,9638,62352,signoff run signoff/ical_eco1.toml --only all but bench; coverage; mutants; gatesim; rebuilt; goals; faults and record on eco1-run3; size and equiv failed only while the views build remade the synthesized netlist; 46.26 mW
+eco1-equiv,signoff,,,,,,,,signoff run signoff/ical_eco1.toml --only size;equiv on eco1-run3; both passed (synth_cells 57246)
+eco-bench,signoff,,,,,,,,signoff run signoff/ical_eco1.toml --only lock;design;bench;coverage;mutants on the ECO's patched copy; bench 16.7 s; coverage 99.06/97.23%; mutants 26 of 30 and 18 of 20 (runs/eco1-bench.rst)
+mutant-426-bad,equiv,,,,,,,,make mutant-426 with tests/mutants/loop_426_whole.patch (bad input); failed as it must: not equivalent in 3 s
+mutant-426,equiv,,,,,,,,make mutant-426 with budget 3600 s; the mutated netlist equals its own RTL in 2 s; against the RTL no answer after 2387 s (exit 2); listed miss (runs/mutant-loop-426.rst)
+signoff-record-12,signoff,27.2,0,10.6,0,0,9638,62352,signoff run signoff/ical_eco1.toml --record on main's build of ECO 1; SIGNOFF PASS with 30 checks (record written not compared); frozen judged: 173 added; 106 removed; 0 moved; 0 resized; 426 nets rerouted; 46.26 mW; coverage 99.1/97.2%; mutants 26 of 30 and 18 of 20; bench 47.2 s under the load of a views build and two proofs; project ECO checks pass
