@@ -4,10 +4,180 @@ Releases
 Release 1.2 (functional ECO 1)
 ------------------------------
 
-Release 1.2 is functional ECO 1 on release 1.1, and it is in progress. The
-locked RTL, bench and expected data stay as they are, and the ECO's changes
-are kept as patches in ``eco/`` that ``make eco1-src`` applies to a copy.
-No figure of this release has been recorded yet.
+Release 1.2 of ical is commit ``706e044``. It is functional ECO 1 on release
+1.1 (commit ``37e91ad``): the estimator's lane selection advances only
+after a counted block, so a discarded block's lanes are taken by the next
+block and a rotation ends with its eighth counted block (specification,
+ECO 1 lane selection). Every rotation then gives every phase
+``16 EST_SLOTS`` samples whatever the gaps in ``adc_valid``, so a gap at
+the same place in every rotation lengthens the epochs instead of holding
+the gain and skew loops. The block grid, the block rule, ``DISCARDS``, the
+latency, the throughput, the ports and the register map are unchanged.
+
+Release 1.1 stays as it was: its RTL, bench, expected data and scripts are
+locked and unchanged, ``make`` rebuilds its layout bit for bit (ECO DEF sum
+``99485fc29d20``), and ``make signoff`` signs it off with
+``signoff/ical.toml`` before the ECO. The ECO's changes to the RTL, the
+bench, the expected data and the model are patches in ``eco/`` that
+``make eco1-src`` applies to a copy in ``build/ical_eco1/src``. The ECO's
+layout is a script on release 1.1's routed database (``flow/eco1.tcl``,
+``make eco1``), with its own sign-off configuration,
+``signoff/ical_eco1.toml``, under the same locked limits.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target of the ECO
+     - Release 1.1
+     - Release 1.2
+   * - SIGNOFF PASS of both configurations, ``frozen`` judged
+     - SIGNOFF PASS (``signoff/ical.toml``)
+     - @VERDICTS@
+   * - Setup slack at SS, at least +25 ps
+     - +27.2 ps
+     - +27.2 ps
+   * - Hold slack at FF, both modes, at least +8 ps
+     - +10.6 ps
+     - +10.6 ps
+   * - SLVT share, at most 35%
+     - 9.8%
+     - 9.8%
+   * - Power on the workload at TT, within 0.5 mW of 46.2 mW
+     - 46.16 mW
+     - 46.26 mW
+   * - Cells of release 1.1 moved: none
+     -
+     - 0
+   * - Slices, floorplan and chains, scan flush of 16 chains, four-state,
+       reset checks, full proof of the final netlist against the ECO's RTL
+     - pass
+     - pass
+   * - Cells, wire
+     - 62,285; 519,315 um
+     - 62,352; 524,217 um
+
+The ``[frozen]`` figures against the goals committed before the first ECO
+run (``runs/eco1-layout.rst``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Goal
+     - Release 1.2
+   * - ``cells_added``
+     - at most 250
+     - 173: 171 from the netlist update (168 gates of the new cones and the
+       3 flops) and 2 repair buffers
+   * - ``cells_removed``
+     - at most 130
+     - 106 (100 cells of the estimator's old select stage and 6 buffers
+       that only they loaded)
+   * - ``cells_moved``
+     - 0
+     - 0
+   * - ``cells_resized``
+     - none set
+     - 0
+   * - ``nets_rerouted``
+     - at most 800
+     - 426
+
+Pins, pin order, outline, placement and the clock tree are kept; the
+``except`` list names the 106 removed cells and the three new flops.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Where
+   * - The estimator's take index: lanes advance only after a counted
+       block, and a rotation ends with its eighth counted block
+     - ``eco/rtl.patch`` (``ical_estimator.v`` of the copy)
+   * - The specification, the interface description and the model give
+       release 1.1 and ECO 1 where they differ; the model's patch adds the
+       take index and its tests
+     - ``doc/specification.rst``, ``doc/interface.rst``,
+       ``eco/model.patch``, ``runs/eco1-model.rst``
+   * - The ECO's expected data, written by the ECO's model
+       (``make eco1-cases``): the 768 totals of ``stats_ring`` move by one
+       block with the epoch boundaries, and phases 0, 1, 8 and 9 of
+       ``full_scale`` hold 2,048 samples where block 0's discard left 2,032
+     - ``eco/cases.patch``
+   * - The ECO's bench: the checks that ECO 1 moves, and new runs with a
+       gap at a fixed place, a moving gap, a gap in every block, and the
+       gain and skew loops converging with a gap
+     - ``eco/tb.patch``, ``runs/eco1-bench.rst``
+   * - The review of ECO 1, nine findings with their tests
+     - ``doc/design_review.rst``
+   * - The ECO stage on release 1.1's routed database: release 1.1's
+       netlist with the changed registers' cones taken from the patched
+       synthesis, placed with every start cell locked, stitched into the
+       nearest chains, routed, repaired on the start's extraction and
+       filled
+     - ``flow/eco1.tcl``, ``scripts/eco_netlist.py``,
+       ``scripts/spef_filter.py``, ``eco/eco1.mk``,
+       ``runs/eco1-layout.rst``
+   * - The ECO's sign-off configuration with ``[frozen]`` and its goals,
+       its hand-off views, its checks and their place in ``make signoff``
+       and CI
+     - ``signoff/ical_eco1.toml``, ``views/eco1/``, ``eco/eco1.mk``,
+       ``Makefile``
+   * - The proof of mutant ``ical_loop.v:426`` (no answer)
+     - ``tests/mutants/``, ``runs/mutant-loop-426.rst``
+   * - Release 1.0.1's set-up on release 1.1's layout, explained
+     - ``runs/power-recovery.rst``, ``tools/README.rst``
+
+Runs
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - What it is
+     - Verdict
+   * - ``eco1-run1`` to ``eco1-run3``, ``eco1-part``, ``eco1-equiv``
+     - the ECO's layout tries and partial sign-offs
+       (``runs/eco1-layout.rst``)
+     - ``eco1-run3`` is the released layout (ECO DEF sum
+       ``874940533ac9``)
+   * - ``eco-bench``
+     - ``signoff run signoff/ical_eco1.toml --only
+       lock,design,bench,coverage,mutants`` on the patched copy
+       (``runs/eco1-bench.rst``)
+     - all passed; bench 16.7 s
+   * - ``signoff-record-12``
+     - ``signoff run signoff/ical_eco1.toml --record`` on main's build,
+       which wrote the ECO's rows of ``runs/signoff.csv``
+     - SIGNOFF PASS, 30 checks passed with the lock and ``frozen`` judged
+       (the record check wrote the figures instead of comparing them);
+       ECO checks passed; bench 47.2 s under the load of a views build and
+       two proofs
+@RUNROWS@
+
+Known limitations
+~~~~~~~~~~~~~~~~~
+
+The limitations and listed misses of release 1.1 below still hold, with
+these changes:
+
+- The limitation of release 1.0 and 1.1 that a gap at the same place in
+  every rotation holds the loops is removed.
+- A gap whose period holds a whole number of periods of a strong tone
+  biases the skew loop, since the discarded blocks fall at one phase of
+  the tone: in the model a tone at 0.37 of the sample rate with a cycle
+  lost every 300 cycles held track-and-hold 1 three to four steps off its
+  null. It is listed in ``signoff/pending`` and is a strict expected
+  failure in the ECO's model.
+- An input that breaks every block's 34 checked cycles (for example a
+  cycle lost every 34 cycles or less) closes no epoch while it lasts, and
+  the loops wait. ``DISCARDS`` shows it.
+- Mutant ``ical_loop.v:426`` is still equivalent by reasoning only: the
+  equivalence checker gave no answer (``runs/mutant-loop-426.rst``).
+- The ECO's new bench runs were not simulated at gate level at ``+full``
+  depth, and ten of the ECO's new cells sit up to 32.6 um from their pins
+  (``runs/eco1-bench.rst``, ``runs/eco1-layout.rst``).
 
 Corrections
 ~~~~~~~~~~~

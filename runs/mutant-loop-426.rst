@@ -61,7 +61,8 @@ find that one.
 An open model checker was tried in its place on a miter of the two RTL
 copies (both from any power-up state, compared at every port once a reset
 has been taken): property-directed reachability ran for 30 minutes to
-frame 55 without an answer, and k-induction with the relation written out
+frame 55, and again for three hours on one core, without an answer, and
+k-induction with the relation written out
 by hand failed at once, because registers that no reset sets power up apart
 in the two copies and the relation does not hold for them. Neither is a
 proof, and the miter is not part of the project.
