@@ -53,3 +53,5 @@ eco-bench,signoff,,,,,,,,signoff run signoff/ical_eco1.toml --only lock;design;b
 mutant-426-bad,equiv,,,,,,,,make mutant-426 with tests/mutants/loop_426_whole.patch (bad input); failed as it must: not equivalent in 3 s
 mutant-426,equiv,,,,,,,,make mutant-426 with budget 3600 s; the mutated netlist equals its own RTL in 2 s; against the RTL no answer after 2387 s (exit 2); listed miss (runs/mutant-loop-426.rst)
 signoff-record-12,signoff,27.2,0,10.6,0,0,9638,62352,signoff run signoff/ical_eco1.toml --record on main's build of ECO 1; SIGNOFF PASS with 30 checks (record written not compared); frozen judged: 173 added; 106 removed; 0 moved; 0 resized; 426 nets rerouted; 46.26 mW; coverage 99.1/97.2%; mutants 26 of 30 and 18 of 20; bench 47.2 s under the load of a views build and two proofs; project ECO checks pass
+eco1-views-check,views,27.2,,10.6,,,,,make eco1-views-check on main's build of ECO 1: each mode's hand-off SDC read back in a clean timer at SS and FF; every slack within 0.5 ps of the views report and sign-off (func FF setup 335.5 against 336.0); pass
+ci-12,ci,,,,,,,,.ci/run on 706e044 in a fresh clone with an empty home; make check passed in 1810 s beside the layout build of signoff-release-12 (load near 27 on 15 cores); both configurations' lock; design; bench; coverage and mutants passed
