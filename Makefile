@@ -224,14 +224,17 @@ checks: vt-check scan-check xprop-check reset-check
 .PHONY: doc-figures
 SIGNOFF_REPORT ?= build/signoff/$(TOP)/report.json
 
-# The ECO's figures: make doc-figures RUN=NAME SIGNOFF_REPORT=build/signoff/ical_eco1/report.json
-# DOC_CHAINS=build/ical_eco1/scan_chains.txt
-DOC_CHAINS ?= build/$(TOP)/scan_chains.txt
+# The ECO's figures: make doc-figures RUN=NAME DOC_CONFIG=ical_eco1
+DOC_CONFIG ?= $(TOP)
+DOC_CHAINS ?= build/$(DOC_CONFIG)/scan_chains.txt
+DOC_SYNTH ?= build/$(DOC_CONFIG)/synth/$(TOP).v
+DOC_LAYOUT ?= build/$(DOC_CONFIG)/eco.def
+DOC_LIMITS ?= signoff/$(DOC_CONFIG).limits.toml
 
 doc-figures:
 	@test -n "$(RUN)" || { echo "doc-figures: name the sign-off run, as in make doc-figures RUN=NAME"; exit 1; }
-	python3 scripts/doc_figures.py --report $(SIGNOFF_REPORT) --run $(RUN) \
-	  --chains $(DOC_CHAINS) --out doc/figures_signoff.rst
+	python3 scripts/doc_figures.py --report $(SIGNOFF_REPORT) --run $(RUN) --limits $(DOC_LIMITS) \
+	  --synth $(DOC_SYNTH) --layout $(DOC_LAYOUT) --chains $(DOC_CHAINS) --out doc/figures_signoff.rst
 
 # Placement picture for the floorplan description
 # It draws the layout as it stands, so the slices must be those of the

@@ -122,6 +122,8 @@ def main():
     parser.add_argument("--limits", default="signoff/ical.limits.toml")
     parser.add_argument("--chains", default="build/ical/scan_chains.txt",
                         help="chain list of the layout that the run judged")
+    parser.add_argument("--synth", default="build/ical/synth/ical.v", help="synthesized netlist that the run read")
+    parser.add_argument("--layout", default="build/ical/eco.def", help="routed DEF that the run read")
     parser.add_argument("--out", default="doc/figures_signoff.rst")
     args = parser.parse_args()
 
@@ -148,8 +150,8 @@ def main():
     doc.table("run", "Sign-off run", ["Item", "Value"], [
         ["Run", f"``{args.run}``"],
         ["Verdict", f"SIGNOFF {verdict}, {passed} checks passed, not applicable: {', '.join(not_applicable) or 'none'}"],
-        ["Synthesized netlist", f"sum ``{file_sum(report, 'build/ical/synth/ical.v')}``"],
-        ["Routed layout", f"``build/ical/eco.def``, sum ``{file_sum(report, 'build/ical/eco.def')}``"],
+        ["Synthesized netlist", f"``{args.synth}``, sum ``{file_sum(report, args.synth)}``"],
+        ["Routed layout", f"``{args.layout}``, sum ``{file_sum(report, args.layout)}``"],
         ["Committed inputs against this checkout", changed_inputs(report)],
     ])
     print(f"doc_figures: run table, {passed} checks passed")
