@@ -32,7 +32,8 @@ layout is a script on release 1.1's routed database (``flow/eco1.tcl``,
      - Release 1.2
    * - SIGNOFF PASS of both configurations, ``frozen`` judged
      - SIGNOFF PASS (``signoff/ical.toml``)
-     - @VERDICTS@
+     - SIGNOFF PASS of both in run ``signoff-release-12``; ``frozen`` 6 of
+       6 items passed
    * - Setup slack at SS, at least +25 ps
      - +27.2 ps
      - +27.2 ps
@@ -55,6 +56,12 @@ layout is a script on release 1.1's routed database (``flow/eco1.tcl``,
    * - Cells, wire
      - 62,285; 519,315 um
      - 62,352; 524,217 um
+   * - Bench at RTL, 40 s (this machine)
+     - 39.4 s
+     - 48.4 s, missed
+   * - Longest gate-level run, against a third of the time-out
+     - 350.3 s (29.2%)
+     - 378.9 s (31.6%)
 
 The ``[frozen]`` figures against the goals committed before the first ECO
 run (``runs/eco1-layout.rst``):
@@ -154,7 +161,22 @@ Runs
        (the record check wrote the figures instead of comparing them);
        ECO checks passed; bench 47.2 s under the load of a views build and
        two proofs
-@RUNROWS@
+   * - ``signoff-release-12``
+     - ``make signoff`` from a clean clone of ``706e044`` placed beside the
+       locked limits, RTL and bench, with an empty build folder: release
+       1.1 with ``signoff/ical.toml``, then the ECO with
+       ``signoff/ical_eco1.toml`` (``runs/signoff-release-1.2.rst``)
+     - SIGNOFF PASS with 30 checks passed for release 1.1 and SIGNOFF PASS with 31 checks passed for the ECO, each with
+       the lock judged and record 20 of 20; project checks passed on both DEFs,
+       each equal to main's build bit for bit
+   * - ``release-check-12``
+     - ``signoff run signoff/ical_eco1.toml --release`` on the database of
+       ``signoff-release-12``
+     - started when ``signoff-release-12`` ended; see ``runs/signoff-release-1.2.rst``
+   * - ``ci-12``
+     - ``.ci/run`` in a fresh clone of ``706e044`` with an empty home, beside
+       the first 30 minutes of ``signoff-release-12``
+     - passed in 30 min 10 s
 
 Known limitations
 ~~~~~~~~~~~~~~~~~
@@ -178,6 +200,11 @@ these changes:
 - The ECO's new bench runs were not simulated at gate level at ``+full``
   depth, and ten of the ECO's new cells sit up to 32.6 um from their pins
   (``runs/eco1-bench.rst``, ``runs/eco1-layout.rst``).
+- The ECO's bench takes 48.4 s at RTL on this machine, over the 40 s that
+  the sign-off asks for, since its gap runs add 17% to the cycles; the
+  sign-off notes it and passes (``runs/signoff-release-1.2.rst``).
+- CI took 30 min 10 s beside the release run's layout build, over the 20
+  minutes aimed at, and was not timed alone (run ``ci-12``).
 
 Corrections
 ~~~~~~~~~~~
