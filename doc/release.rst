@@ -172,7 +172,9 @@ Runs
    * - ``release-check-12``
      - ``signoff run signoff/ical_eco1.toml --release`` on the database of
        ``signoff-release-12``
-     - started when ``signoff-release-12`` ended; see ``runs/signoff-release-1.2.rst``
+     - SIGNOFF PASS with the release bars, 31 checks passed with the lock
+       and ``frozen`` judged, record 20 of 20; bench 44.6 s, longest
+       gate-level run 340.0 s (28.3% of the time-out)
    * - ``ci-12``
      - ``.ci/run`` in a fresh clone of ``706e044`` with an empty home, beside
        the first 30 minutes of ``signoff-release-12``

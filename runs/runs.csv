@@ -56,3 +56,4 @@ signoff-record-12,signoff,27.2,0,10.6,0,0,9638,62352,signoff run signoff/ical_ec
 eco1-views-check,views,27.2,,10.6,,,,,make eco1-views-check on main's build of ECO 1: each mode's hand-off SDC read back in a clean timer at SS and FF; every slack within 0.5 ps of the views report and sign-off (func FF setup 335.5 against 336.0); pass
 ci-12,ci,,,,,,,,.ci/run on 706e044 in a fresh clone with an empty home; make check passed in 1810 s beside the layout build of signoff-release-12 (load near 27 on 15 cores); both configurations' lock; design; bench; coverage and mutants passed
 signoff-release-12,signoff,27.2,0,10.6,0,0,9638,62352,"make signoff from a clean clone of 706e044 beside the locked limits, RTL and bench with an empty build folder; release 1.1: SIGNOFF PASS with 30 checks, record 20 of 20, DEF 99485fc29d20; ECO 1: SIGNOFF PASS with 31 checks, frozen judged, record 20 of 20, DEF 874940533ac9; project checks pass on both; 2 h 58 min 47 s; ECO bench 48.4 s (release 1.1's 39.4 s); longest gate-level runs 350.3 s and 378.9 s"
+release-check-12,signoff,27.2,0,10.6,0,0,9638,62352,"signoff run signoff/ical_eco1.toml --release on the database of signoff-release-12; SIGNOFF PASS with 31 checks, lock and frozen judged, record 20 of 20; bench 44.6 s; longest gate-level run 340.0 s (28.3%)"

@@ -70,9 +70,20 @@ Release bars
 ------------
 
 Run ``release-check-12`` is ``signoff run signoff/ical_eco1.toml --release``
-on the database of ``signoff-release-12``. It was started when
-``signoff-release-12`` ended and had not ended when this record was
-written; its result is added below when it ends.
+on the database of ``signoff-release-12``, started when that run ended,
+with the machine to itself. It took 42 min 47 s::
+
+   PASS  lock         3 of 3 items passed, 1 s
+   PASS  bench        16 of 16 items passed, 343 s
+           note: the runs took 45 s in all; over 40 s makes gatesim and mutants slow
+   PASS  frozen       6 of 6 items passed, 623 s
+   PASS  mutants      2 of 2 items passed, 2464 s
+   PASS  gatesim      24 of 24 items passed, 2485 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS ical_eco1: 31 passed; not applicable: antenna, levels, faults
+
+The release bars passed. Its bench took 44.6 s and its longest gate-level
+run 340.0 s (28.3% of the time-out).
 
 Targets of the ECO
 ------------------

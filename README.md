@@ -61,8 +61,8 @@ Release 1.2 (commit `706e044`) is signed off. Its release run `signoff-release-1
 locked limits, signed off release 1.1 with `signoff/ical.toml` and the ECO
 with `signoff/ical_eco1.toml`, both SIGNOFF PASS, and the project's checks
 passed on both routed DEFs. The release bars of the ECO's configuration
-were then run on the same database (run `release-check-12`, recorded in
-`runs/signoff-release-1.2.rst`). The release notes in `doc/release.rst` describe each release,
+passed on the same database (run `release-check-12`, SIGNOFF PASS with 31
+checks). The release notes in `doc/release.rst` describe each release,
 the runs that signed it off and its known limitations, and
 `doc/integration.rst` what release 1.2 changes for the chip.
 
