@@ -36,6 +36,7 @@ include tools/tools.mk
 -include flow/flow.mk
 -include flow/backend.mk
 -include eco/eco1.mk
+-include eco/eco2.mk
 
 # Synthesis and equivalence
 synth: $(SYNTH_NETLIST)
@@ -81,21 +82,26 @@ lock:
 # The flow's target that ends at global placement
 FLOW_CHECK_TARGET ?= place
 
-# The function checks of release 1.1 and of the ECO's patched copy run side
-# by side, each into its own folder and log.
+# The function checks of release 1.1 and of each ECO's patched copy run side
+# by side, each into its own folder and log. ECO 2 changes the AXI slave
+# alone, so its run takes the lock, design and bench checks.
 CHECK_GROUPS := lock,design,bench,coverage,mutants
+ECO2_CHECK_GROUPS := lock,design,bench
 
 check:
-	$(MAKE) eco1-src
+	$(MAKE) eco1-src eco2-src
 	mkdir -p build/signoff
 	status=0; \
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only $(CHECK_GROUPS) --out build/signoff/ci > build/signoff/ci.log 2>&1 & release=$$!; \
 	$(SIGNOFF) run $(ECO1_SIGNOFF_CONFIG) --only $(CHECK_GROUPS) --out build/signoff/ci_eco1 > build/signoff/ci_eco1.log 2>&1 & eco=$$!; \
+	$(SIGNOFF) run $(ECO2_SIGNOFF_CONFIG) --only $(ECO2_CHECK_GROUPS) --out build/signoff/ci_eco2 > build/signoff/ci_eco2.log 2>&1 & eco2=$$!; \
 	wait $$release || status=1; \
 	wait $$eco || status=1; \
-	cat build/signoff/ci.log build/signoff/ci_eco1.log; \
+	wait $$eco2 || status=1; \
+	cat build/signoff/ci.log build/signoff/ci_eco1.log build/signoff/ci_eco2.log; \
 	exit $$status
 	$(MAKE) eco1-model
+	$(MAKE) eco2-model
 	$(MAKE) bench-long
 	$(MAKE) model
 	$(MAKE) $(FLOW_CHECK_TARGET)
@@ -108,15 +114,17 @@ check:
 # The whole sign-off, then the checks that it does not make
 ROUTED_DEF := build/$(TOP)/eco.def
 
-# Release 1.1 with its configuration, then functional ECO 1 on its routed
-# database with the ECO's configuration, then the project's checks on both
-# routed DEFs
-signoff: eco views eco1-src eco1 eco1-views
+# Release 1.1 with its configuration, then functional ECO 1 (release 1.2)
+# on its routed database, then functional ECO 2 on ECO 1's, each with its
+# own configuration, then the project's checks on the three routed DEFs
+signoff: eco views eco1-src eco1 eco1-views eco2-src eco2 eco2-views
 	status=0; \
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || status=$$?; \
 	$(SIGNOFF) run $(ECO1_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || status=$$?; \
+	$(SIGNOFF) run $(ECO2_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || status=$$?; \
 	$(MAKE) signoff-checks || status=1; \
 	$(MAKE) eco1-checks || status=1; \
+	$(MAKE) eco2-checks || status=1; \
 	exit $$status
 
 # Every check runs, and any failure fails the target

@@ -1,8 +1,9 @@
 # Hand-off constraints
 
-# A session reads one mode (ICAL_MODE) at the corners in ICAL_CORNERS. With
-# one corner it tables the slacks that the read-back check expects. With
-# slow and fast together it writes the mode's hand-off SDC, so that each
+# A session reads one mode (ICAL_MODE) at the corners in ICAL_CORNERS, and
+# then any files that ICAL_SDC_EXTRA names for every mode. With one corner
+# it tables the slacks that the read-back check expects. With slow and
+# fast together it writes the mode's hand-off SDC, so that each
 # reference pin is the register nearest the mean clock arrival at SS and at
 # FF alike. A pin chosen at one corner alone can sit 3 ps off the mean at
 # the other.
@@ -44,6 +45,11 @@ foreach corner $corners {
 # the wires need not be read again.
 set ::clock_tree_built 1
 source constraints/ical_$mode.sdc
+if {[info exists ::env(ICAL_SDC_EXTRA)]} {
+  foreach sdc $::env(ICAL_SDC_EXTRA) {
+    source $sdc
+  }
+}
 set_propagated_clock [all_clocks]
 
 # Table the slacks of a single corner
@@ -72,7 +78,7 @@ while {[string match "#*" [lindex $lines 0]]} {
 }
 set title [list \
   "# ical $mode mode, hand-off constraints written by make views (flow/views_sdc.tcl)" \
-  "# from constraints/ical_$mode.sdc on the routed layout, times in ps" \
+  "# from [join [concat constraints/ical_$mode.sdc [expr {[info exists ::env(ICAL_SDC_EXTRA)] ? $::env(ICAL_SDC_EXTRA) : {}}]] { and }] on the routed layout, times in ps" \
   "# Port delays count from the clock pin of the register nearest the mean" \
   "# clock arrival at SS and FF (-reference_pin)."]
 set out [open $sdc w]
