@@ -55,7 +55,7 @@ ECO2_NETLIST := $(ECO2_DIR)/patched.v
 ECO2_PICTURE := doc/layout.png
 
 $(ECO2_NETLIST): $(ECO2_SYNTH_NETLIST) $(ECO1_SYNTH_NETLIST) $(ECO2_START) eco/eco2/registers.txt scripts/eco_netlist.py
-	python3 scripts/eco_netlist.py --base $(ECO1_SYNTH_NETLIST) --patched $(ECO2_SYNTH_NETLIST) \
+	python3 scripts/eco_netlist.py --from-layout --base $(ECO1_SYNTH_NETLIST) --patched $(ECO2_SYNTH_NETLIST) \
 	  --registers eco/eco2/registers.txt --layout $(ECO2_START_DIR)/eco.v --chains $(ECO2_START_DIR)/scan_chains.txt \
 	  --lef $(ECO1_LEFS) --prefix eco2 --out $@
 
@@ -85,14 +85,16 @@ eco2-model: $(ECO2_SRC)/applied
 
 # SRAM checks of release 1.2 under the ECO's constraints
 # The worst setup and hold slack at the SRAM inputs of release 1.2's routed
-# layout in both modes, timed with and without the check derate, one corner
-# a session.
+# layout, timed with and without the check derate, one corner a session.
+# The func mode alone, because in shift mode the SRAM's clock gate is held
+# open by scan_en and the timer passes no clock edge through it. Sign-off
+# times the shift mode.
 .PHONY: sram-checks
 SRAM_CHECKS_DIR := $(ECO1_DIR)/sram_checks
 
 sram-checks: $(ECO1_DIR)/eco.odb scripts/sram_checks.tcl
 	@mkdir -p $(SRAM_CHECKS_DIR)
-	for mode in $(VIEW_MODES); do for corner in slow fast; do for derate in without with; do \
+	for mode in func; do for corner in slow fast; do for derate in without with; do \
 	  ICAL_BUILD=$(ECO1_DIR) ICAL_MODE=$$mode ICAL_CORNER=$$corner ICAL_SRAM_DERATE=$$derate ICAL_SRAM_SDC=$(ECO2_SDC_EXTRA) \
 	    $(OPENROAD) -no_splash -threads $(TOOL_THREADS) -exit scripts/sram_checks.tcl 2>&1 \
 	    | tee $(SRAM_CHECKS_DIR)/$${mode}_$${corner}_$$derate.log | grep '^sram_checks:'; \

@@ -234,11 +234,48 @@ dict for {name master} $flavour_swaps {
 }
 report_worst_slack -max -digits 3
 
-# Repair the new logic and the SRAM inputs
+# Slow down the SRAM's short input paths
+# The derate also lengthens the SRAM's hold time by 15 ps at FF. Slower
+# flavours on the short paths add delay where a hold buffer at the pin
+# would take it from the setup path too.
+report_worst_slack -min -digits 3
+set hold_swaps [sram_hold_flavours $::sram_master $::closure(setup_routed) $::closure(hold_routed)]
+dict for {name master} $hold_swaps {
+  puts "eco2: $name is now $master"
+}
+report_worst_slack -min -digits 3
+
+# Repair the new logic and the SRAM inputs under the margins
 # The start cells, and the start nets that reach neither a new cell nor an
-# SRAM input, are left as they are, so the repairs can only size, buffer and
-# move the patch and buffer the SRAM's input nets, whose checks the derate
-# has tightened. They aim at the routed stage's margins.
+# SRAM input under the routed stage's margins, are left as they are, so the
+# repairs can only size, buffer and move the patch and buffer those SRAM
+# input nets, whose checks the derate has tightened. A pin short of hold
+# frees the nets of its whole hold path.
+set short_sram_nets [dict create]
+foreach inst [get_cells -hierarchical *] {
+  if {[get_property $inst ref_name] ne $::sram_master} continue
+  foreach pattern {ce_in we_in addr_in* wd_in*} {
+    foreach pin [get_pins -quiet "[get_full_name $inst]/$pattern"] {
+      set setup [get_property $pin slack_max]
+      set hold [get_property $pin slack_min]
+      if {$setup ne "" && $setup < $::closure(setup_routed)} {
+        dict set short_sram_nets [[sta::sta_to_db_net [get_nets -of_objects $pin]] getName] 1
+      }
+
+      # Free every net of a short path, so that a hold buffer can go
+      # where it does not also slow the pin's setup path
+      if {$hold ne "" && $hold < $::closure(hold_routed)} {
+        set path [lindex [find_timing_paths -to $pin -path_delay min -group_path_count 1] 0]
+        foreach point [get_property $path points] {
+          set net [get_nets -quiet -of_objects [get_property $point pin]]
+          if {$net ne ""} {
+            dict set short_sram_nets [[sta::sta_to_db_net $net] getName] 1
+          }
+        }
+      }
+    }
+  }
+}
 set new_cells [dict create]
 foreach inst [$block getInsts] {
   if {![dict exists $places_start [$inst getName]]} {
@@ -261,18 +298,16 @@ foreach net [$block getNets] {
       set free 1
       break
     }
-    if {[[[$term getInst] getMaster] getName] eq $::sram_master && [$term isInputSignal]
-        && [[$term getMTerm] getName] ne "clk"} {
-      set free 1
-      incr sram_nets
-      break
-    }
+  }
+  if {!$free && [dict exists $short_sram_nets [$net getName]]} {
+    set free 1
+    incr sram_nets
   }
   if {$free} continue
   lappend held_nets $net
   $net setDoNotTouch 1
 }
-puts "eco2: $sram_nets SRAM input nets free for the repairs"
+puts "eco2: $sram_nets nets into SRAM inputs under the margins free for the repairs"
 puts "eco2: [llength $held_cells] start cells and [llength $held_nets] start nets held for the repairs"
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3

@@ -145,14 +145,20 @@ def main():
     parser.add_argument("--chains", required=True, help="scan chain list of that layout")
     parser.add_argument("--lef", nargs="+", required=True, help="LEF views of the cells and macros")
     parser.add_argument("--prefix", default="eco1", help="prefix of the names of copied cells and nets")
+    parser.add_argument("--from-layout", action="store_true",
+                        help="copy the cones into the layout's own netlist in place of the released synthesis")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
     # Read the netlists, the cells' outputs and the changed registers
     outputs = read_outputs(args.lef)
-    base = Netlist(args.base)
+    # A layout that an earlier ECO changed holds logic of two syntheses, and
+    # the router's netlist update can fail to prove the released synthesis
+    # equal to it. Its own netlist needs no proof outside the cones, and its
+    # registers already have their scan cells and chains.
     patched = Netlist(args.patched)
     layout = Netlist(args.layout)
+    base = Netlist(args.layout) if args.from_layout else Netlist(args.base)
     chains = read_chains(args.chains)
     with open(args.registers) as handle:
         patterns = [glob(line.split("#")[0].strip()) for line in handle if line.split("#")[0].strip()]
@@ -275,6 +281,11 @@ def main():
         removed += len(dead)
     base.order = [name for name in base.order if name in base.instances]
     print(f"eco_netlist: {len(cone)} cells copied, {removed} released cells swept")
+
+    if args.from_layout:
+        base.write(args.out, "Written by scripts/eco_netlist.py from the released layout's netlist and the patched synthesis",
+                   new_nets)
+        return
 
     # Give the registers the layout's cells and scan pins
     scan_input = {}

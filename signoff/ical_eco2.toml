@@ -28,15 +28,23 @@ committed = "views/eco2/ical_fast.lib"
 built = "build/ical_eco2/views/ical_fast.lib"
 
 # The ECO's start and what it keeps
-# Release 1.2's routed layout (make eco1). The except list names the start
-# cells that the patch removes and the flops that join the clock tree. The
-# list was printed by scripts/eco_changes.py, and make eco2-changes checks
-# it against the layouts.
+# Release 1.2's routed layout (make eco1). The except list names the eight
+# start cells of the AXI slave's accept states that the patch replaces. The
+# ECO adds no flop. The list was printed by scripts/eco_changes.py, and make
+# eco2-changes checks it against the layouts.
 [frozen]
 start = "build/ical_eco1/eco.def"
 keep = ["pins", "pin_order", "outline", "placement", "clock_tree"]
-reason = "the patch rebuilds the accept states of the AXI slave and removes the gates that only the old ones used"
+reason = "the patch rebuilds the logic of the AXI slave's accept states and removes the gates that only the old logic used"
 except = [
+    "u_axi._163_",
+    "u_axi._201_",
+    "u_axi._203_",
+    "u_axi._206_",
+    "u_axi._212_",
+    "u_axi._222_",
+    "u_axi._223_",
+    "u_axi._226_"
 ]
 
 # Goals of the ECO, set before its first layout run
@@ -50,7 +58,9 @@ except = [
 # cells_resized leaves room for the 32 ps margin of the ECO stage.
 # nets_rerouted allows for the 156 nets, the nets of the hold buffers, and
 # neighbours that the router moves to make room. A flavour swap keeps every
-# pin, so its nets are not routed again.
+# pin, so its nets are not routed again. The goals stand as set, though
+# the patched netlist now starts from the layout's own netlist, whose
+# update built 18 cells, took out 8 and changed the pins of 44 nets.
 [[goal]]
 figure = "cells_added"
 max = 100
