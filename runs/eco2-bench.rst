@@ -16,26 +16,24 @@ Functional ECO 2 makes both states return to idle when the valids are low
 at that edge. Its bench is ``eco/eco2/tb.patch``, which applies to a copy of
 ECO 1's patched sources after the RTL patch, and ``eco/eco2/design.json``
 points the bench at that copy. The patched bench reads its expected data
-from the same copy (``build/ical_eco2/src/tests/cases/``). The tests were
-written from the interface description (AXI4-Lite slave, Where requests
-meet) and the specification (Clocks, resets and crossings), without the
-RTL change.
+from the same copy (``build/ical_eco2/src/tests/cases/``). The tests
+follow the interface description (AXI4-Lite slave, Where requests meet)
+and the specification (Clocks, resets and crossings).
 
-You build the copy and run the bench as follows::
+``make eco2-src`` writes the copy, and ``make eco2-bench`` builds and runs
+the bench on it.
 
-    make eco1-src
-    rm -rf build/ical_eco2/src && cp -r build/ical_eco1/src build/ical_eco2/src
-    rm build/ical_eco2/src/applied
-    root=$PWD
-    (cd build/ical_eco2/src && patch -p1 < $root/eco/eco2/rtl.patch && patch -p1 < $root/eco/eco2/tb.patch)
-    DESIGN=eco/eco2/design.json BENCH_OUT=build/bench2 tb/run_bench.sh
+New parts of the resets run
+---------------------------
 
-The RTL patch is ``eco/eco2/rtl.patch``. The patches are given by full path
-because ``build`` may be a link, which relative paths up from the copy do
-not follow back.
+Sign-off takes at most 12 bench runs, and ECO 1's bench already has 12.
+The three new tests are therefore parts of the ``resets`` run, each from a
+fresh start after the run's own part, as the loop runs hold several parts.
+``tb/run_bench.sh withdrawn_swap`` and the like still run one part alone.
+A first whole sign-off of the ECO, with the tests as three runs of their
+own, failed its design check on that count (``bench/runs: 15 runs (at most
+12)``).
 
-New runs
---------
 
 Each run offers one access to the idle slave, and takes ``s_axi_aresetn``
 low and drops the valids at the same moment, between the ``aclk`` edge at
@@ -124,6 +122,11 @@ The failing lines on release 1.2's RTL:
    ERROR edge 1151: withdrawn_swap: GENERATION moved by 2 for the one swap transferred, expected 1
    ERROR edge 597: withdrawn_shadow: after a withdrawn write of 00006a5c to SHADOW[21]: SHADOW[21] reads 00006a5c, expected 00004000
 
+With the tests as parts of the ``resets`` run, the same bench against
+release 1.2's RTL fails that run (``withdrawn_swap`` 646 errors,
+``withdrawn_shadow`` 1 error, ``withdrawn_stat`` and the run's own part
+passed), and against ECO 2's RTL all four parts pass.
+
 The other errors of ``withdrawn_swap`` come from the output check, which sees
 the extra swap as a switch that matches no expected set. With the RTL change
 the same runs print:
@@ -197,7 +200,7 @@ about 63 s.
      - 12 passed, 0 failed
      - 17.09 s
      - 80.5 s
-   * - ECO 2 (``eco/eco2/design.json``)
+   * - ECO 2 (``eco/eco2/design.json``), three runs of their own
      - 15 passed, 0 failed
      - 17.79 s
      - 81.1 s

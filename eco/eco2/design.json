@@ -63,10 +63,7 @@
       "+test=loop_schedule",
       "+test=loop_skew",
       "+test=loop_polarity",
-      "+test=loop_polarity_third",
-      "+test=withdrawn_swap",
-      "+test=withdrawn_shadow",
-      "+test=withdrawn_stat"
+      "+test=loop_polarity_third"
     ]
   },
   "spec": "doc/specification.rst",

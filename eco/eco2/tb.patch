@@ -190,3 +190,11 @@
        "stats_ring": fork test_stats_ring(); join
        "full_scale": fork test_full_scale(); join
        "loop_offset": fork test_loop_offset(); join
+@@ -4228,6 +4395,7 @@
+     // of release 1.0, whose further outer steps and phase sets are too long for the signed-off list
+     case (test_name)
+       "loop_offset":         parts = '{"loop_offset", "loop_skew_deadband", "loop_busy_write"};
++      "resets":              parts = '{"resets", "withdrawn_swap", "withdrawn_shadow", "withdrawn_stat"};
+       "loop_schedule":       parts = '{"loop_schedule", "loop_schedule_swap"};
+       "loop_skew":           if (full_depth) parts = '{"loop_skew_noise", "loop_skew_tones"};
+                              else parts = '{"loop_skew_noise"};
