@@ -90,12 +90,14 @@ eco2-model: $(ECO2_SRC)/applied
 # open by scan_en and the timer passes no clock edge through it. Sign-off
 # times the shift mode.
 .PHONY: sram-checks
-SRAM_CHECKS_DIR := $(ECO1_DIR)/sram_checks
+# SRAM_CHECKS_BUILD names another release's folder, such as build/ical.
+SRAM_CHECKS_BUILD ?= $(ECO1_DIR)
+SRAM_CHECKS_DIR := $(SRAM_CHECKS_BUILD)/sram_checks
 
-sram-checks: $(ECO1_DIR)/eco.odb scripts/sram_checks.tcl
+sram-checks: $(SRAM_CHECKS_BUILD)/eco.odb scripts/sram_checks.tcl
 	@mkdir -p $(SRAM_CHECKS_DIR)
 	for mode in func; do for corner in slow fast; do for derate in without with; do \
-	  ICAL_BUILD=$(ECO1_DIR) ICAL_MODE=$$mode ICAL_CORNER=$$corner ICAL_SRAM_DERATE=$$derate ICAL_SRAM_SDC=$(ECO2_SDC_EXTRA) \
+	  ICAL_BUILD=$(SRAM_CHECKS_BUILD) ICAL_MODE=$$mode ICAL_CORNER=$$corner ICAL_SRAM_DERATE=$$derate ICAL_SRAM_SDC=$(ECO2_SDC_EXTRA) \
 	    $(OPENROAD) -no_splash -threads $(TOOL_THREADS) -exit scripts/sram_checks.tcl 2>&1 \
 	    | tee $(SRAM_CHECKS_DIR)/$${mode}_$${corner}_$$derate.log | grep '^sram_checks:'; \
 	done; done; done
