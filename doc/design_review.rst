@@ -136,9 +136,12 @@ all six third-rate phase sets to outer step 12 (``runs/bench-budget.rst``).
      - The SRAM has only a typical view, and sign-off derates it by 10%
        while SS cells are 1.35 to 1.5 times slower.
      - Low
-     - The constraints derate the SRAM 50% late and 30% early, and those
-       figures are marked as estimates.
-     - Slow- and fast-corner timing of the SRAM paths in ``runs/``
+     - The constraints derate the SRAM's delays 50% late and 30% early,
+       and those figures are marked as estimates. Releases 1.1 and 1.2
+       leave its setup and hold times typical. ECO 2 derates them by the
+       same 50% and 30%, each toward the longer time.
+     - Slow- and fast-corner timing of the SRAM paths in ``runs/``, and
+       run record SRAM check derate
    * - DR-16
      - The SRAM Liberty charges every clock edge, 3.16 mW free-running
        against the 2.5 mW assumed.

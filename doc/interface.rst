@@ -287,6 +287,11 @@ Where requests meet
    * - core reset while an AXI access is pending
      - the access completes with SLVERR, every core register returns to
        its reset value, and new accesses wait until the core leaves reset
+   * - AXI reset while a ready output is high
+     - the ready stays high until the next ``aclk`` edge. An access whose
+       valids are still high there is transferred and carried out, and its
+       response is lost to the reset. An access whose valids fell with the
+       reset is dropped, so the core sees no request (ECO 2)
    * - AXI reset while a request is pending on the core side
      - the core completes the request it already saw, and its answer is
        dropped; the toggles are resynchronized so no request is invented
@@ -346,3 +351,17 @@ While no block counts, no epoch closes and the loop controller starts no
 run, so ``STATUS.BUSY`` stays 0 once a run in progress has ended.
 Statistics reads, register accesses and software commands are served as
 usual, and software can still read the epochs that closed before.
+
+ECO 2
+-----
+
+Functional ECO 2 (release 1.3) keeps the ports, the register map, the
+reset values and every other outcome. Its AXI slave takes an access only
+at an ``aclk`` edge that sees the access's valids together with its ready
+outputs, as the row AXI reset while a ready output is high gives.
+Releases 1.1 and 1.2 also carry out an access whose valids fell with
+``s_axi_aresetn`` after its ready outputs rose. A swap, ``SHADOW`` or
+register write withdrawn that way takes effect, so a swap that is offered
+again after the reset moves ``STATUS.GENERATION`` by 2. A withdrawn
+``STAT_LOW`` read is dropped by the core in those releases too, so
+``STAT_HIGH`` keeps its word.

@@ -802,7 +802,11 @@ write that the core has already carried out stays done.
        completes its handshake, and the access ends with SLVERR
      - low from the second ``aclk`` edge after ``s_axi_aresetn`` falls,
        when the synchronous AXI reset asserts, until it releases at the
-       fourth ``aclk`` edge after ``s_axi_aresetn`` rises
+       fourth ``aclk`` edge after ``s_axi_aresetn`` rises. A ready output
+       that is high when ``s_axi_aresetn`` falls stays high until the next
+       edge. The access is carried out if its valids are still high at
+       that edge, and dropped with no request to the core if they fell
+       with the reset (ECO 2)
    * - ``s_axi_bvalid``, ``s_axi_rvalid``
      - an access accepted before the core reset, and not yet answered,
        completes with SLVERR
