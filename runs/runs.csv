@@ -57,3 +57,13 @@ eco1-views-check,views,27.2,,10.6,,,,,make eco1-views-check on main's build of E
 ci-12,ci,,,,,,,,.ci/run on 706e044 in a fresh clone with an empty home; make check passed in 1810 s beside the layout build of signoff-release-12 (load near 27 on 15 cores); both configurations' lock; design; bench; coverage and mutants passed
 signoff-release-12,signoff,27.2,0,10.6,0,0,9638,62352,"make signoff from a clean clone of 706e044 beside the locked limits, RTL and bench with an empty build folder; release 1.1: SIGNOFF PASS with 30 checks, record 20 of 20, DEF 99485fc29d20; ECO 1: SIGNOFF PASS with 31 checks, frozen judged, record 20 of 20, DEF 874940533ac9; project checks pass on both; 2 h 58 min 47 s; ECO bench 48.4 s (release 1.1's 39.4 s); longest gate-level runs 350.3 s and 378.9 s"
 release-check-12,signoff,27.2,0,10.6,0,0,9638,62352,"signoff run signoff/ical_eco1.toml --release on the database of signoff-release-12; SIGNOFF PASS with 31 checks, lock and frozen judged, record 20 of 20; bench 44.6 s; longest gate-level run 340.0 s (28.3%)"
+rebuild-13,eco,27.1,0,10.6,0,0,,62352,"make eco views eco1-src eco1 eco1-views on a new machine with an empty build folder in 39 min 16 s at 8 threads; release 1.1's ECO DEF 99485fc29d20 and ECO 1's 874940533ac9, both bit for bit"
+eco2-bench,bench,,,,,,,,"the ECO 2 bench's three withdrawn-access tests: withdrawn_swap and withdrawn_shadow fail on release 1.2's RTL and pass on ECO 2's; withdrawn_stat passes on both and fails on a register block that ignores the AXI reset (runs/eco2-bench.rst)"
+sram-checks-12,signoff,8.5,,7.3,,,,,"make sram-checks on release 1.2's routed layout in func mode: worst SRAM input setup at SS +33.5 ps without the check derate and +8.5 ps with it; hold at FF +22.3 and +7.3 ps; release 1.1 alike (runs/eco2-sram-derate.rst)"
+eco2-run1,eco,-52.5,,7.4,,0,,,"ECO 2 stage with the patched netlist from ECO 1's synthesis: the netlist update gave up on 4 nets of the loop controller and rebuilt 36 of its gates; loop path -49.7 ps; aclk core reset to u_axi.toggle -14.2 ps; 68 hold buffers on SRAM input nets (runs/eco2-layout.rst)"
+eco2-run2,eco,27.1,0,7.3,,0,,,"patched netlist from release 1.2's layout netlist: 18 cells in; 8 out; 44 nets; 103 flavour swaps on SRAM input paths; hold at u_sram0 wd_in[0] left at +7.3 ps"
+eco2-run3,eco,27.1,0,7.3,,0,,,"slower flavours on the short path into wd_in[0]: both swaps refused for setup"
+eco2-run4,eco,27.1,0,9.2,,0,,62364,"the short path's nets free for hold repair: 2 hold buffers; 20 cells in; 8 out; the ECO's layout"
+signoff-eco2-1,signoff,27.2,0,9.2,0,0,9639,62364,"whole signoff run signoff/ical_eco2.toml on eco2-run4: SIGNOFF FAIL on design (15 bench runs; at most 12) and record (no rows yet); the other 29 checks passed"
+signoff-record-13,signoff,27.2,0,9.2,0,0,9639,62364,"signoff run signoff/ical_eco2.toml --record on main's build of ECO 2; SIGNOFF PASS with 30 checks (record written not compared); frozen judged: 20 added; 8 removed; 0 moved; 103 resized; 51 nets rerouted; 46.26 mW; mutants 26 of 30 and 18 of 20; project ECO checks pass"
+eco2-views-check,views,27.2,,9.2,,,,,"make eco2-handoff on main's build of ECO 2: each mode's hand-off SDC (with the SRAM check derate) read back in a clean timer at SS and FF within 1 ps of the views report; pass"
