@@ -63,9 +63,9 @@ Runs
 Run 1. The patched netlist was ECO 1's synthesis with the accept-state cones
 of ECO 2's synthesis copied in, as ECO 1 had done on release 1.1. Release
 1.2's layout holds logic of two syntheses, and the netlist update gave up
-proving four nets of the loop controller equal to it (``The solver proved
-11988 nets equal and gave up on 4``), so it rebuilt 36 of the controller's
-gates from the synthesized netlist, which the repairs could not touch. The
+proving four nets of the loop controller equal to it (the log lines are
+in ``tools/logs.rst``), so it rebuilt 36 of the controller's gates from
+the synthesized netlist, which the repairs could not touch. The
 worst path, from ``u_loop.position[0]`` to ``u_loop.write_value[10]``, ran
 through two of the new inverters and ended at -49.7 ps. The new enable of
 the access registers came as an ``INVx1`` driving 26 loads in front of two
