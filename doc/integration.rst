@@ -7,6 +7,42 @@ each around that channel's retimer, connects its grid to their M7 straps and
 times them flat. The behaviour at the ports is in the interface description,
 and the floorplan, pins and grid are in the floorplan description.
 
+Release 1.3
+-----------
+
+Release 1.3 is functional ECO 2 on release 1.2. Its AXI slave takes an
+access only at an ``aclk`` edge that sees the access's valids with its
+ready outputs (interface description, ECO 2), and its constraints derate
+the SRAM's setup and hold times as well as its delays. It was made on
+release 1.2's routed database, and no cell of release 1.2 moved. For the
+chip this changes the following.
+
+- Deliver the ECO's views, committed in ``views/eco2/`` and built into
+  ``build/ical_eco2/views``. The LEF equals release 1.2's byte for byte, so
+  nothing changes in the chip's floorplan or routing over the block.
+- Read the hand-off SDC of ``build/ical_eco2/views``. Both modes add the
+  SRAM check derate of ``constraints/ical_sram_checks.sdc``, 50% on every
+  setup time and 30% on every hold time at the SRAMs' inputs. Releases 1.1
+  and 1.2 timed those checks at their typical values. Under the corrected
+  constraints their worst SRAM input slacks are +8.5 ps of setup at SS and
+  +7.3 ps of hold at FF, against +33.5 ps and +22.3 ps as released (run
+  record SRAM check derate).
+- The timing models change at the AXI pins alone. The setup times of
+  ``s_axi_awvalid``, ``s_axi_wvalid`` and ``s_axi_arvalid`` grow by up to
+  320 ps at SS (to 434 ps) and 162 ps at FF, since the valids now also
+  enable the access registers, which leaves them well inside the
+  interface's 890 ps budget. 111 values at SS and 57 at FF move by more
+  than 0.5 ps, all of them at AXI pins, and the area grows by 1.0 um2.
+  Time the chip again with the ECO's models.
+- The ECO took out 8 cells of release 1.2 and added 20, of which 2 are hold
+  buffers, and put 103 cells of the SRAMs' write paths on faster threshold
+  flavours in place. No flop is added, so the scan chains and their list
+  are those of release 1.2. Power on the same workload at TT is 46.26 mW,
+  as before.
+- Behaviour: an access whose valids fall with ``s_axi_aresetn`` after its
+  ready outputs rose is dropped, where releases 1.1 and 1.2 carried it out.
+  Every other outcome, the ports and the register map are unchanged.
+
 Release 1.2
 -----------
 
@@ -50,13 +86,14 @@ Views
 -----
 
 Build the layout and the views with ``make signoff``, or ``make views`` for
-release 1.1 and ``make eco1-views`` for the ECO. Everything that you receive
-is written into ``build/ical_eco1/views`` for release 1.2, and into
-``build/ical/views`` for release 1.1. The ECO's LEF and both timing models
-are also committed in ``views/eco1/``, release 1.1's in ``views/``, and each
-sign-off's rebuilt check compares its own with the ones just built. The
-table names release 1.1's files; the ECO's have the same names in its
-folders.
+release 1.1, ``make eco1-views`` for release 1.2 and ``make eco2-views`` for
+release 1.3. Everything that you receive is written into
+``build/ical_eco2/views`` for release 1.3, ``build/ical_eco1/views`` for
+release 1.2 and ``build/ical/views`` for release 1.1. Each release's LEF and
+both timing models are also committed, in ``views/eco2/``, ``views/eco1/``
+and ``views/``, and each sign-off's rebuilt check compares its own with the
+ones just built. The table names release 1.1's files; the ECOs' have the
+same names in their folders.
 
 .. list-table::
    :header-rows: 1
