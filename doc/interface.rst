@@ -126,7 +126,8 @@ slave sees the valid inputs. An accepted access is passed to the register
 block on ``clk`` and its answer returns a few cycles later. The exact
 number of cycles is free. A read of ``STAT_LOW`` also waits for a free
 SRAM cycle after the update engine and the loop controller, which takes at
-most one controller run (under 400 ``clk`` cycles).
+most one controller run (652 ``clk`` cycles, the longest at any
+``EST_SLOTS``).
 
 Every write must have ``s_axi_wstrb`` = ``4'b1111``. Any other strobe
 completes with SLVERR and changes nothing.

@@ -700,8 +700,23 @@ before, since the metric of ``t`` is that of ``t - 1`` plus
 36 entries of the shadow set, each the active value plus its update (skews
 or offsets and gains unchanged where the loop did not run), and requests a
 swap if any entry differs from the active set. A run that changes nothing
-leaves no swap. One 64-bit adder and comparator serve both loops. A run
-takes under 400 cycles, well inside the shortest window.
+leaves no swap. One 64-bit adder and comparator serve both loops.
+
+A run reads one statistics word at a time, in every second cycle at most,
+and only in cycles that the update engine of the word's SRAM leaves free.
+Statistics reads by software do not delay it, because the controller is
+served first. At eight slots every engine updates four phases of each
+block, which keeps its SRAM busy for 25 of the block's 32 cycles, so with
+the hand-over cycle 6 are left free. The first block of an epoch is written
+plainly and leaves 18. A run therefore gets 9 words in the 32 cycles that
+follow the hand-over of that block and 3 after each later one. While it
+decides offsets and gains it gets only one phase's ``S1`` and ``S2`` a
+block, since it asks for a word only once it has taken the one before. An
+inner run reads 49 words and keeps ``STATUS.BUSY`` high for 652 cycles, and
+an outer step reads 32 and writes 36 entries in 376 cycles. Fewer slots
+keep every engine busy for less of each block, and a discarded block is not
+stored, so these are the longest runs at any ``EST_SLOTS``. They end far
+inside the shortest window, which is 4,096 cycles at eight slots.
 
 Clocks, resets and crossings
 ----------------------------
