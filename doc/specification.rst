@@ -696,11 +696,15 @@ selection).
 An outer step uses the sums kept in the controller. It first adds
 them into ``G``, then forms the three metrics in turn, each from the one
 before, since the metric of ``t`` is that of ``t - 1`` plus
-``G - 4 G_(t-1)``. A run writes all
-36 entries of the shadow set, each the active value plus its update (skews
-or offsets and gains unchanged where the loop did not run), and requests a
-swap if any entry differs from the active set. A run that changes nothing
-leaves no swap. One 64-bit adder and comparator serve both loops.
+``G - 4 G_(t-1)``.
+
+Only an inner run with the inner loop free and an outer step with the
+outer loop free write the shadow set. Any other run leaves it as it is.
+Such a run writes all 36 entries, each the active value plus its update
+(skews unchanged in an inner run, offsets and gains in an outer step), and
+requests a swap if any entry differs from the active set. A run that
+changes nothing leaves no swap. One 64-bit adder and comparator serve both
+loops.
 
 A run reads one statistics word at a time, in every second cycle at most,
 and only in cycles that the update engine of the word's SRAM leaves free.
