@@ -516,10 +516,13 @@ come from ``SCHEDULE`` and are 1 to 15.
 
 The freeze bits are read in the cycle of the epoch's close, so a change
 takes effect on the loops at the next epoch boundary. ``SKEW_NEGATIVE`` is
-taken at the same time. Step sizes and dead bands are read when the run
-uses them. A run decides its entries one at a time, offset and then gain
-of phase 0 to 15 in an inner run and the skews of track-and-holds 1 to 3
-in an outer run. Each decision compares the metric with the dead band that
+taken at the same time. ``P`` and ``N`` are read as each epoch is counted,
+during its run (at the close when both loops are frozen), and a value at or
+below the count already reached ends the phase with the next epoch
+counted. Step sizes and dead bands are read when the run uses them. A run
+decides its entries one at a time, offset and then gain of phase 0 to 15
+in an inner run and the skews of track-and-holds 1 to 3 in an outer run.
+Each decision compares the metric with the dead band that
 the register holds in that cycle, and the entry is then stepped by the
 step size that the register holds one or two cycles later. A write while
 ``STATUS.BUSY`` is set therefore splits the run. Every entry moves by 0,
