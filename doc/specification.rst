@@ -466,9 +466,10 @@ word address ``{epoch[3:0], u[1:0], stat[1:0]}`` with ``u = p div 4``.
        bits 63 to 48 zero
      - 64
 
-A saturating total sticks at the most positive or most negative value of
-its width. A 16-bit written mask, one bit per phase, is cleared when
-an epoch closes and by reset. Every handed-over block belongs to the epoch
+A total that would pass the most positive or most negative value of its
+width is clamped to it, and later sums are added to the clamped value. A
+16-bit written mask, one bit per phase, is cleared when an epoch closes
+and by reset. Every handed-over block belongs to the epoch
 in which its last cycle lies, so the last block of a window is still stored
 under that window's mask. The first update of a phase in an epoch
 writes the block's sums plainly, which also clears what the ring slot held
