@@ -479,9 +479,11 @@ by read-modify-write. The mask, not the block number, decides.
 When the window's last block has been stored, the epoch closes. Each phase
 whose mask bit is still clear gets zero in its three totals, then every
 phase gets its record word, and the epoch's number is passed to the loop
-controller. The next epoch's first block arrives at least 32 cycles later.
-In ECO 1 the window's last block is the counted block that ends the last
-rotation of the window (see ECO 1 lane selection).
+controller. ``STATUS.EPOCH`` advances once the close has written every
+record word, so every word of the closed epoch is final when it has moved.
+The next epoch's first block arrives at least 32 cycles later. In ECO 1
+the window's last block is the counted block that ends the last rotation
+of the window (see ECO 1 lane selection).
 
 The SRAMs are single-port. A read-modify-write takes a read cycle and a
 write cycle. The update engine always has priority. The free cycles serve
