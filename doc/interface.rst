@@ -294,6 +294,9 @@ Where requests meet
    * - AXI reset while the core waits to answer a request
      - the core drops the request and answers nothing, so a new access
        after the reset gets its own answer
+   * - ``STAT_LOW`` read cut by an AXI reset
+     - ``STAT_HIGH`` holds the new word if the core answered before it saw
+       the reset and the old one otherwise, so read ``STAT_LOW`` again
    * - access offered while a reset ends
      - accepted and served normally; a ready output can first rise at the
        fourth ``aclk`` edge after ``rst_n`` rises, or the fifth after
