@@ -96,9 +96,12 @@ reads the sign-off's slacks (setup +27.2 ps at SS, hold +10.6 ps at FF, run
 ``ddc_data[0]`` rises in 331 ps in the slow model and 185 ps in the fast
 one, the clock tree included (the committed models of the same layout). The models are
 written from the block's constraints without the input driving cells, so
-the chip's own drivers are not counted twice. Paths through the SRAMs rest
-on a typical-only view of the SRAM, derated to cover the slow and fast
-corners, and are estimates. The header of each timing model says so too.
+the chip's own drivers are not counted twice. Both timing models are of
+the ``func`` mode, with ``scan_en`` held at 0, so ``scan_en`` and
+``scan_out`` have no arcs. Time shift mode flat with ``ical_shift.sdc``.
+Paths through the SRAMs rest on a typical-only view of the SRAM, derated
+to cover the slow and fast corners, and are estimates. The header of each
+timing model says so too.
 
 The constraints in ``constraints/`` take their port budgets from a
 procedure of the sign-off installation, which your timer will not have.
