@@ -109,8 +109,14 @@ sample gives ``d = 1``. The skew scale is ``K = 15``: ``c = 1`` stands for
 -1/16 to just under +1/16 of a period.
 
 The correction is ``z = y - c d``. A track-and-hold that samples
-``tau`` periods late gives ``y[n] = s(n + tau)``, about ``s(n) + tau s'(n)``,
-so ``c = tau x 2^15`` removes the error to first order.
+``tau`` periods late gives ``y[n] = s(n + tau)``, about ``s(n) + tau s'(n)``.
+The differentiator has the gain of a derivative only at low frequencies.
+For a tone at a fraction ``g`` of the sample rate it gives ``d`` =
+``s' H(g) / (2 pi g)``, with
+``H(g) = (96 sin 2 pi g - 19 sin 4 pi g + 2 sin 6 pi g) / 64``, so the
+coefficient that removes the error to first order is
+``c = tau x 2^15 x 2 pi g / H(g)``. The factor ``2 pi g / H(g)`` is 1.002
+at ``g`` = 0.15, 1.07 at 0.25, 1.35 at 1/3 and 2.1 at 0.4.
 
 Rounding is half to even at the 1/16 LSB step. With ``r = z mod 2^36``,
 ``q = floor(z / 2^36)`` is incremented when ``r > 2^35``, or when
@@ -633,10 +639,12 @@ those of the sampled, corrected stream, whose autocorrelation slope at one
 sample is negative for every input, because the sampled stream always lies
 in the first Nyquist zone (for a tone at a fraction ``f`` of the sample
 rate the slope is ``-2 pi f sin(2 pi f)`` times its power). The default
-polarity therefore converges for inputs of either Nyquist zone. For an
-input in the second zone it converges on the coefficient that cancels the
-skew of the alias, which for a tone at ``f`` is ``-f / (1 - f)`` times the
-physical skew and removes the tone's interleaving spurs. ``SKEW_NEGATIVE``
+polarity therefore converges for inputs of either Nyquist zone, on the
+coefficient that cancels the skew (see Correction lane). For an input in
+the second zone that is the coefficient that cancels the skew of the
+alias, which for a tone at ``f`` is
+``-f / (1 - f) x 2 pi g / H(g)`` times ``tau x 2^15``, with ``g = 1 - f``
+the alias, and removes the tone's interleaving spurs. ``SKEW_NEGATIVE``
 inverts the loop and is kept for inputs that break this rule. The
 reference model found none: with it set, the skew walked away for every
 tone tried in both zones. The metric fades near DC and near half the
