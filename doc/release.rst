@@ -578,10 +578,12 @@ Known limitations and listed misses
 - A tone at a multiple of an eighth of the sample rate runs the skews to
   their limits (0 -19 19 19 at 1/8). Freeze the outer loop for such inputs.
   Listed in ``signoff/pending``.
-- At the shortest window (64 rotations at two slots) 3 of 36 random
-  eight-tone sets take a track-and-hold two steps off in the reference
-  model, and longer windows do not lower that share. Listed in
-  ``signoff/pending``.
+- At the shortest window (64 rotations at two slots) and ``STEP.SKEW`` =
+  64, 3 of 36 random eight-tone sets take a track-and-hold two steps off in
+  the reference model (one of them three in ECO 1's), and longer windows do
+  not lower that share. The counts are of a sample and not a bound, and at the reset ``STEP.SKEW`` of
+  1 the worst of 16 sets ends 8.9 steps off (specification, Loop
+  controller). Listed in ``signoff/pending``.
 - A gap in ``adc_valid`` at the same place in every rotation makes every
   epoch uneven. That stops the gain and skew loops, and once the loop
   controller enters the outer phase it stays there and holds the offsets

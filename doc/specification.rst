@@ -656,19 +656,34 @@ so the outer loop must be frozen for such inputs.
 
 The metric of ``t`` adds all four gap sums, so it carries more of their
 noise than a difference of two does, while its signal is only twice as
-large. With eight random tones between 0.02 and 0.15 of the sample rate,
-``N = 15`` and a window of 512 samples per phase (16 rotations at
-2 slots), the noise exceeds one step's signal, and 27 of 36 tone sets took
-a track-and-hold two or more steps past its null in the reference model
-(run record Shortest window for the skew loop, for this and the counts
-below).
-The ``WINDOW`` register therefore stores no window shorter than 2,048
-samples per phase. There, 33 of 36 tone sets held every skew within one
-step and the other three reached two steps. Longer windows do not lower
-that share (2 of 36 sets at 3,072 samples per phase, one of them five
-steps off, and 2 of 36 at 4,096), so the remaining cases depend on the
-tones more than on the window. A smaller ``N`` sums fewer windows, so it
-needs a longer window for the same noise.
+large. The ``WINDOW`` register therefore stores no window shorter than
+2,048 samples per phase. There, in the reference model with
+``STEP.SKEW`` = 64 as the step, eight random tones between 0.02 and 0.15
+of the sample rate at 500 LSB rms together and no added noise, ``P`` = 1,
+``N`` = 15, the inner loop frozen, track-and-hold 2 alone 192 late, the
+skews started at 0 and epochs 64 to 128 judged, 33 of 36 tone sets held
+every skew within one step and the other three reached two steps (one of
+them three steps in the model of ECO 1, whose epochs end one block later).
+These counts are of a sample of tone sets and are not a bound. Sets 37 to
+44 of the same draw held within one step in 14 of 16 runs at two and
+eight slots, and set 39 reached four steps at two slots (three in the
+model of ECO 1). Under the same conditions a window of 512 samples per
+phase (16 rotations at 2 slots) lets the noise exceed the signal of one
+step, and 27 of 36 tone sets took a track-and-hold two or more steps past
+its null. Windows longer than the shortest do not lower the share that
+misses (2 of 36 sets at 3,072 samples per phase, one of them five steps
+off, and 2 of 36 at 4,096), so the remaining cases depend on the tones
+more than on the window (run record Shortest window for the skew loop,
+for these counts). A smaller ``N`` sums fewer windows, so it needs a
+longer window for the same noise.
+
+At the reset ``STEP.SKEW`` of 1 the skew loop holds the skews only to
+several steps. With ``P`` = 1, ``N`` = 15, the inner loop frozen, the
+shortest window, eight random tones between 0.02 and 0.15 of the sample
+rate at 110 to 150 LSB each with 0.7 LSB of noise, and the skews started
+4 to 7 steps from their nulls, 2 of 16 tone sets held every skew within
+one step at two slots and 5 within two, and the worst ended 8.9 steps off.
+At eight slots 3 of 16 held within one step and 9 within two.
 
 The difference of the two gaps beside ``t``, ``G_t - G_(t-1)``, is not
 used, because it moves as much with the skews of both neighbours as with

@@ -103,6 +103,46 @@ the case for which the specification tells software to freeze the outer
 loop. Seed 6 does not, and reaches two steps up to 32 rotations. The block
 is built with two slots, so the four-slot figures are for the record only.
 
+Further tone sets
+-----------------
+
+The counts above are a sample of tone sets. The scan was run again at the
+shortest window on sets 1 to 44, at two and at eight slots, with release
+1.1's model and with ECO 1's (``build/ical_eco1/src/model/scan_dr5.py``
+after ``make eco1-src``)::
+
+    python3 model/scan_dr5.py --windows 64 --seeds 44 --jobs 4
+    python3 model/scan_dr5.py --slots 8 --windows 16 --seeds 44 --jobs 4
+
+.. list-table:: Shortest window, 2,048 samples per phase, 44 tone sets each
+   :header-rows: 1
+
+   * - Model
+     - Slots
+     - Held within one step
+     - Worse (seed: steps)
+   * - Release 1.1
+     - 2
+     - 40
+     - 20: 2, 23: 2, 24: 2, 39: 4
+   * - Release 1.1
+     - 8
+     - 41
+     - 5: 2, 18: 2, 40: 2
+   * - ECO 1
+     - 2
+     - 40
+     - 20: 2, 23: 3, 24: 2, 39: 3
+   * - ECO 1
+     - 8
+     - 41
+     - 5: 2, 18: 3, 40: 2
+
+Sets 1 to 36 at two slots repeat the first table for release 1.1. ECO 1's
+epochs end one block later and take other blocks, so its model differs in
+single sets, and set 23 reaches three steps there. Set 39 reaches four
+steps, so the share at the shortest window is no bound.
+
 Busy-time writes
 ----------------
 
