@@ -395,7 +395,7 @@ multiple of an eighth of the sample rate, because the skews can then run
 to their limits. ``WINDOW`` stores no window shorter than 64 rotations at
 two estimator slots. There, with ``STEP.SKEW`` at 64, the skew loop held
 33 of 36 eight-tone sets of the reference model within one step, and at
-the reset ``STEP.SKEW`` of 1 the worst of 16 sets ended 8.9 steps off.
+the reset ``STEP.SKEW`` of 1 the worst of 16 sets reached 18.6 steps off.
 These counts are of a sample, not a bound, and the specification's section
 Loop controller gives their conditions. With ``N`` below 15 in
 ``SCHEDULE``, use a longer window. The registers are in the interface

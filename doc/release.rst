@@ -581,9 +581,10 @@ Known limitations and listed misses
 - At the shortest window (64 rotations at two slots) and ``STEP.SKEW`` =
   64, 3 of 36 random eight-tone sets take a track-and-hold two steps off in
   the reference model (one of them three in ECO 1's), and longer windows do
-  not lower that share. The counts are of a sample and not a bound, and at the reset ``STEP.SKEW`` of
-  1 the worst of 16 sets ends 8.9 steps off (specification, Loop
-  controller). Listed in ``signoff/pending``.
+  not lower that share. The counts are of a sample and not a bound. At the
+  reset ``STEP.SKEW`` of 1 the skews wander, and the worst of 16 sets
+  reaches 18.6 steps off at two slots (specification, Loop controller).
+  Listed in ``signoff/pending``.
 - A gap in ``adc_valid`` at the same place in every rotation makes every
   epoch uneven. That stops the gain and skew loops, and once the loop
   controller enters the outer phase it stays there and holds the offsets

@@ -681,9 +681,11 @@ At the reset ``STEP.SKEW`` of 1 the skew loop holds the skews only to
 several steps. With ``P`` = 1, ``N`` = 15, the inner loop frozen, the
 shortest window, eight random tones between 0.02 and 0.15 of the sample
 rate at 110 to 150 LSB each with 0.7 LSB of noise, and the skews started
-4 to 7 steps from their nulls, 2 of 16 tone sets held every skew within
-one step at two slots and 5 within two, and the worst ended 8.9 steps off.
-At eight slots 3 of 16 held within one step and 9 within two.
+4 to 7 steps from their nulls, no tone set of 16 held every skew within
+two steps over the second half of a run of 8,192 epochs, at two or at
+eight slots. The skews wandered about 3 steps rms from their nulls at two
+slots and 1.5 at eight, and the worst reached 18.6 and 6.0 steps (run
+record Shortest window for the skew loop).
 
 The difference of the two gaps beside ``t``, ``G_t - G_(t-1)``, is not
 used, because it moves as much with the skews of both neighbours as with

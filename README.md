@@ -98,9 +98,10 @@ Open:
   shortest window and `STEP.SKEW` = 64, 3 of 36 random eight-tone sets
   still take a track-and-hold two steps off in the model (one of them
   three in ECO 1's), and these counts are a sample, not a bound. At the
-  reset `STEP.SKEW` of 1 the worst of 16 sets ends 8.9 steps off. Under
-  ECO 1 a gap whose period holds a whole number of periods of a strong
-  tone biases the skew loop (three to four steps in the model's case).
+  reset `STEP.SKEW` of 1 the skews wander, and the worst of 16 sets
+  reaches 18.6 steps off at two slots. Under ECO 1 a gap whose period
+  holds a whole number of periods of a strong tone biases the skew loop
+  (three to four steps in the model's case).
 - Under ECO 1 an input that breaks every block's 34 checked cycles closes
   no epoch, so the loops wait while it lasts (specification, ECO 1 lane
   selection).
