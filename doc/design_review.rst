@@ -384,9 +384,10 @@ simulation of the controller against the model.
        late track-and-hold ends two steps past its null.
      - Medium
      - ``WINDOW`` stores no window shorter than 2,048 samples per phase
-       (64 rotations at 2 slots). There 33 of 36 random eight-tone sets
-       held within one step in the reference model and three reached two
-       steps, which stays a listed limit.
+       (64 rotations at 2 slots). There, with ``STEP.SKEW`` = 64 as the
+       step, 33 of a sample of 36 random eight-tone sets held within one
+       step in the reference model and three reached two steps, which
+       stays a listed limit.
      - ``loop_skew`` run, which is ``loop_skew_noise`` (writes 16
        rotations, stored as 64, and passes), model DR-5 tests at two slots with 16 and 64 rotations, and
        a model run of a tone set that reaches two steps (expected to
