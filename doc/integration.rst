@@ -133,9 +133,12 @@ reads the sign-off's slacks (setup +27.2 ps at SS, hold +10.6 ps at FF, run
 ``ddc_data[0]`` rises in 331 ps in the slow model and 185 ps in the fast
 one, the clock tree included (the committed models of the same layout). The models are
 written from the block's constraints without the input driving cells, so
-the chip's own drivers are not counted twice. Paths through the SRAMs rest
-on a typical-only view of the SRAM, derated to cover the slow and fast
-corners, and are estimates. The header of each timing model says so too.
+the chip's own drivers are not counted twice. Both timing models are of
+the ``func`` mode, with ``scan_en`` held at 0, so ``scan_en`` and
+``scan_out`` have no arcs. Time shift mode flat with ``ical_shift.sdc``.
+Paths through the SRAMs rest on a typical-only view of the SRAM, derated
+to cover the slow and fast corners, and are estimates. The header of each
+timing model says so too.
 
 The constraints in ``constraints/`` take their port budgets from a
 procedure of the sign-off installation, which your timer will not have.
@@ -427,9 +430,13 @@ copy the active set into it with ``COMMAND.COPY``) and swap it in with
 ``COMMAND.SWAP``. Freeze the outer loop while the input is a tone at a
 multiple of an eighth of the sample rate, because the skews can then run
 to their limits. ``WINDOW`` stores no window shorter than 64 rotations at
-two estimator slots, the shortest at which the skew loop holds within one
-step for most inputs. With ``N`` below 15 in ``SCHEDULE``, use a longer
-window. The registers are in the interface description.
+two estimator slots. There, with ``STEP.SKEW`` at 64, the skew loop held
+33 of 36 eight-tone sets of the reference model within one step, and at
+the reset ``STEP.SKEW`` of 1 the worst of 16 sets reached 18.6 steps off.
+These counts are of a sample, not a bound, and the specification's section
+Loop controller gives their conditions. With ``N`` below 15 in
+``SCHEDULE``, use a longer window. The registers are in the interface
+description.
 
 Figures and their runs
 ----------------------

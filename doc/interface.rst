@@ -126,7 +126,8 @@ slave sees the valid inputs. An accepted access is passed to the register
 block on ``clk`` and its answer returns a few cycles later. The exact
 number of cycles is free. A read of ``STAT_LOW`` also waits for a free
 SRAM cycle after the update engine and the loop controller, which takes at
-most one controller run (under 400 ``clk`` cycles).
+most one controller run (652 ``clk`` cycles, the longest at any
+``EST_SLOTS``).
 
 Every write must have ``s_axi_wstrb`` = ``4'b1111``. Any other strobe
 completes with SLVERR and changes nothing.
@@ -298,6 +299,9 @@ Where requests meet
    * - AXI reset while the core waits to answer a request
      - the core drops the request and answers nothing, so a new access
        after the reset gets its own answer
+   * - ``STAT_LOW`` read cut by an AXI reset
+     - ``STAT_HIGH`` holds the new word if the core answered before it saw
+       the reset and the old one otherwise, so read ``STAT_LOW`` again
    * - access offered while a reset ends
      - accepted and served normally; a ready output can first rise at the
        fourth ``aclk`` edge after ``rst_n`` rises, or the fifth after

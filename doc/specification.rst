@@ -109,8 +109,14 @@ sample gives ``d = 1``. The skew scale is ``K = 15``: ``c = 1`` stands for
 -1/16 to just under +1/16 of a period.
 
 The correction is ``z = y - c d``. A track-and-hold that samples
-``tau`` periods late gives ``y[n] = s(n + tau)``, about ``s(n) + tau s'(n)``,
-so ``c = tau x 2^15`` removes the error to first order.
+``tau`` periods late gives ``y[n] = s(n + tau)``, about ``s(n) + tau s'(n)``.
+The differentiator has the gain of a derivative only at low frequencies.
+For a tone at a fraction ``g`` of the sample rate it gives ``d`` =
+``s' H(g) / (2 pi g)``, with
+``H(g) = (96 sin 2 pi g - 19 sin 4 pi g + 2 sin 6 pi g) / 64``, so the
+coefficient that removes the error to first order is
+``c = tau x 2^15 x 2 pi g / H(g)``. The factor ``2 pi g / H(g)`` is 1.002
+at ``g`` = 0.15, 1.07 at 0.25, 1.35 at 1/3 and 2.1 at 0.4.
 
 Rounding is half to even at the 1/16 LSB step. With ``r = z mod 2^36``,
 ``q = floor(z / 2^36)`` is incremented when ``r > 2^35``, or when
@@ -466,9 +472,10 @@ word address ``{epoch[3:0], u[1:0], stat[1:0]}`` with ``u = p div 4``.
        bits 63 to 48 zero
      - 64
 
-A saturating total sticks at the most positive or most negative value of
-its width. A 16-bit written mask, one bit per phase, is cleared when
-an epoch closes and by reset. Every handed-over block belongs to the epoch
+A total that would pass the most positive or most negative value of its
+width is clamped to it, and later sums are added to the clamped value. A
+16-bit written mask, one bit per phase, is cleared when an epoch closes
+and by reset. Every handed-over block belongs to the epoch
 in which its last cycle lies, so the last block of a window is still stored
 under that window's mask. The first update of a phase in an epoch
 writes the block's sums plainly, which also clears what the ring slot held
@@ -478,9 +485,11 @@ by read-modify-write. The mask, not the block number, decides.
 When the window's last block has been stored, the epoch closes. Each phase
 whose mask bit is still clear gets zero in its three totals, then every
 phase gets its record word, and the epoch's number is passed to the loop
-controller. The next epoch's first block arrives at least 32 cycles later.
-In ECO 1 the window's last block is the counted block that ends the last
-rotation of the window (see ECO 1 lane selection).
+controller. ``STATUS.EPOCH`` advances once the close has written every
+record word, so every word of the closed epoch is final when it has moved.
+The next epoch's first block arrives at least 32 cycles later. In ECO 1
+the window's last block is the counted block that ends the last rotation
+of the window (see ECO 1 lane selection).
 
 The SRAMs are single-port. A read-modify-write takes a read cycle and a
 write cycle. The update engine always has priority. The free cycles serve
@@ -516,10 +525,13 @@ come from ``SCHEDULE`` and are 1 to 15.
 
 The freeze bits are read in the cycle of the epoch's close, so a change
 takes effect on the loops at the next epoch boundary. ``SKEW_NEGATIVE`` is
-taken at the same time. Step sizes and dead bands are read when the run
-uses them. A run decides its entries one at a time, offset and then gain
-of phase 0 to 15 in an inner run and the skews of track-and-holds 1 to 3
-in an outer run. Each decision compares the metric with the dead band that
+taken at the same time. ``P`` and ``N`` are read as each epoch is counted,
+during its run (at the close when both loops are frozen), and a value at or
+below the count already reached ends the phase with the next epoch
+counted. Step sizes and dead bands are read when the run uses them. A run
+decides its entries one at a time, offset and then gain of phase 0 to 15
+in an inner run and the skews of track-and-holds 1 to 3 in an outer run.
+Each decision compares the metric with the dead band that
 the register holds in that cycle, and the entry is then stepped by the
 step size that the register holds one or two cycles later. A write while
 ``STATUS.BUSY`` is set therefore splits the run. Every entry moves by 0,
@@ -627,10 +639,12 @@ those of the sampled, corrected stream, whose autocorrelation slope at one
 sample is negative for every input, because the sampled stream always lies
 in the first Nyquist zone (for a tone at a fraction ``f`` of the sample
 rate the slope is ``-2 pi f sin(2 pi f)`` times its power). The default
-polarity therefore converges for inputs of either Nyquist zone. For an
-input in the second zone it converges on the coefficient that cancels the
-skew of the alias, which for a tone at ``f`` is ``-f / (1 - f)`` times the
-physical skew and removes the tone's interleaving spurs. ``SKEW_NEGATIVE``
+polarity therefore converges for inputs of either Nyquist zone, on the
+coefficient that cancels the skew (see Correction lane). For an input in
+the second zone that is the coefficient that cancels the skew of the
+alias, which for a tone at ``f`` is
+``-f / (1 - f) x 2 pi g / H(g)`` times ``tau x 2^15``, with ``g = 1 - f``
+the alias, and removes the tone's interleaving spurs. ``SKEW_NEGATIVE``
 inverts the loop and is kept for inputs that break this rule. The
 reference model found none: with it set, the skew walked away for every
 tone tried in both zones. The metric fades near DC and near half the
@@ -642,19 +656,36 @@ so the outer loop must be frozen for such inputs.
 
 The metric of ``t`` adds all four gap sums, so it carries more of their
 noise than a difference of two does, while its signal is only twice as
-large. With eight random tones between 0.02 and 0.15 of the sample rate,
-``N = 15`` and a window of 512 samples per phase (16 rotations at
-2 slots), the noise exceeds one step's signal, and 27 of 36 tone sets took
-a track-and-hold two or more steps past its null in the reference model
-(run record Shortest window for the skew loop, for this and the counts
-below).
-The ``WINDOW`` register therefore stores no window shorter than 2,048
-samples per phase. There, 33 of 36 tone sets held every skew within one
-step and the other three reached two steps. Longer windows do not lower
-that share (2 of 36 sets at 3,072 samples per phase, one of them five
-steps off, and 2 of 36 at 4,096), so the remaining cases depend on the
-tones more than on the window. A smaller ``N`` sums fewer windows, so it
-needs a longer window for the same noise.
+large. The ``WINDOW`` register therefore stores no window shorter than
+2,048 samples per phase. There, in the reference model with
+``STEP.SKEW`` = 64 as the step, eight random tones between 0.02 and 0.15
+of the sample rate at 500 LSB rms together and no added noise, ``P`` = 1,
+``N`` = 15, the inner loop frozen, track-and-hold 2 alone 192 late, the
+skews started at 0 and epochs 64 to 128 judged, 33 of 36 tone sets held
+every skew within one step and the other three reached two steps (one of
+them three steps in the model of ECO 1, whose epochs end one block later).
+These counts are of a sample of tone sets and are not a bound. Sets 37 to
+44 of the same draw held within one step in 14 of 16 runs at two and
+eight slots, and set 39 reached four steps at two slots (three in the
+model of ECO 1). Under the same conditions a window of 512 samples per
+phase (16 rotations at 2 slots) lets the noise exceed the signal of one
+step, and 27 of 36 tone sets took a track-and-hold two or more steps past
+its null. Windows longer than the shortest do not lower the share that
+misses (2 of 36 sets at 3,072 samples per phase, one of them five steps
+off, and 2 of 36 at 4,096), so the remaining cases depend on the tones
+more than on the window (run record Shortest window for the skew loop,
+for these counts). A smaller ``N`` sums fewer windows, so it needs a
+longer window for the same noise.
+
+At the reset ``STEP.SKEW`` of 1 the skew loop holds the skews only to
+several steps. With ``P`` = 1, ``N`` = 15, the inner loop frozen, the
+shortest window, eight random tones between 0.02 and 0.15 of the sample
+rate at 110 to 150 LSB each with 0.7 LSB of noise, and the skews started
+4 to 7 steps from their nulls, no tone set of 16 held every skew within
+two steps over the second half of a run of 8,192 epochs, at two or at
+eight slots. The skews wandered about 3 steps rms from their nulls at two
+slots and 1.5 at eight, and the worst reached 18.6 and 6.0 steps (run
+record Shortest window for the skew loop).
 
 The difference of the two gaps beside ``t``, ``G_t - G_(t-1)``, is not
 used, because it moves as much with the skews of both neighbours as with
@@ -696,12 +727,31 @@ selection).
 An outer step uses the sums kept in the controller. It first adds
 them into ``G``, then forms the three metrics in turn, each from the one
 before, since the metric of ``t`` is that of ``t - 1`` plus
-``G - 4 G_(t-1)``. A run writes all
-36 entries of the shadow set, each the active value plus its update (skews
-or offsets and gains unchanged where the loop did not run), and requests a
-swap if any entry differs from the active set. A run that changes nothing
-leaves no swap. One 64-bit adder and comparator serve both loops. A run
-takes under 400 cycles, well inside the shortest window.
+``G - 4 G_(t-1)``.
+
+Only an inner run with the inner loop free and an outer step with the
+outer loop free write the shadow set. Any other run leaves it as it is.
+Such a run writes all 36 entries, each the active value plus its update
+(skews unchanged in an inner run, offsets and gains in an outer step), and
+requests a swap if any entry differs from the active set. A run that
+changes nothing leaves no swap. One 64-bit adder and comparator serve both
+loops.
+
+A run reads one statistics word at a time, in every second cycle at most,
+and only in cycles that the update engine of the word's SRAM leaves free.
+Statistics reads by software do not delay it, because the controller is
+served first. At eight slots every engine updates four phases of each
+block, which keeps its SRAM busy for 25 of the block's 32 cycles, so with
+the hand-over cycle 6 are left free. The first block of an epoch is written
+plainly and leaves 18. A run therefore gets 9 words in the 32 cycles that
+follow the hand-over of that block and 3 after each later one. While it
+decides offsets and gains it gets only one phase's ``S1`` and ``S2`` a
+block, since it asks for a word only once it has taken the one before. An
+inner run reads 49 words and keeps ``STATUS.BUSY`` high for 652 cycles, and
+an outer step reads 32 and writes 36 entries in 376 cycles. Fewer slots
+keep every engine busy for less of each block, and a discarded block is not
+stored, so these are the longest runs at any ``EST_SLOTS``. They end far
+inside the shortest window, which is 4,096 cycles at eight slots.
 
 Clocks, resets and crossings
 ----------------------------
