@@ -1,6 +1,242 @@
 Releases
 ========
 
+Release 1.3 (functional ECO 2)
+------------------------------
+
+Release 1.3 of ical is commit ``efe050b``. It is functional ECO 2 on
+release 1.2 (commit ``706e044``), and mends two faults of releases 1.1 and
+1.2:
+
+- The AXI slave took an access at the edge after its ready outputs rose
+  without looking at the valids again. An access whose valids fell with
+  ``s_axi_aresetn`` in that cycle, which no edge transferred, was carried
+  out, so a swap withdrawn that way and offered again after the reset moved
+  ``STATUS.GENERATION`` by 2. The accept states now take the access only
+  while its valids are still high, and return to idle otherwise (interface
+  description, ECO 2, and the row AXI reset while a ready output is high).
+- The constraints derated the SRAM's delays but not its setup and hold
+  times, which stayed typical at SS and FF. Both modes of the ECO derate
+  them as well, by 50% (setup) and 30% (hold), each toward the longer time
+  (``constraints/ical_sram_checks.sdc``, run record SRAM check derate).
+
+Releases 1.1 and 1.2 stay as they were. ``make`` rebuilds both layouts bit
+for bit (ECO DEF sums ``99485fc29d20`` and ``874940533ac9``) with their own
+constraints, and ``make signoff`` signs them off before ECO 2. Their SRAM
+checks were timed without the check derate. Under the corrected
+constraints the worst SRAM input slack of release 1.2 is +8.5 ps of setup
+at SS and +7.3 ps of hold at FF (against +33.5 ps and +22.3 ps as
+released), below the block's +25 ps and +8 ps though still met, and
+release 1.1 reads the same. ECO 2's RTL and bench changes are patches in
+``eco/eco2/`` that ``make eco2-src`` applies on top of ECO 1's copy, and
+its layout is a script on release 1.2's routed database
+(``flow/eco2.tcl``, ``make eco2``) with its own sign-off configuration,
+``signoff/ical_eco2.toml``, under the same locked limits.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target of the ECO
+     - Release 1.2
+     - Release 1.3
+   * - SIGNOFF PASS of the three configurations, ``frozen`` judged
+     - SIGNOFF PASS (``signoff/ical_eco1.toml``)
+     - SIGNOFF PASS of the three in run ``signoff-release-13``; ``frozen``
+       6 of 6 items passed
+   * - Setup slack at SS, at least +25 ps, SRAM checks derated
+     - +27.2 ps (+8.5 ps at the SRAM inputs with the derate)
+     - +27.2 ps (+32.3 ps at the SRAM inputs)
+   * - Hold slack at FF, both modes, at least +8 ps, SRAM checks derated
+     - +10.6 ps (+7.3 ps at the SRAM inputs with the derate)
+     - +9.2 ps (at the SRAM inputs)
+   * - SLVT share, at most 35%
+     - 9.83%
+     - 9.88%
+   * - Power on the workload at TT, within 0.5 mW of 46.26 mW
+     - 46.26 mW
+     - 46.26 mW
+   * - Cells of release 1.2 moved: none
+     -
+     - 0
+   * - Slices, floorplan and chains, scan flush of 16 chains, four-state,
+       reset checks, full proof of the final netlist against the ECO's RTL
+     - pass
+     - pass
+   * - Cells, wire
+     - 62,352; 524,217 um
+     - 62,364; 524,278 um
+   * - Bench at RTL, 40 s (this machine, run ``signoff-release-13``)
+     - 19.9 s
+     - 25.3 s (19.9 s in ``release-check-13``)
+
+The ``[frozen]`` figures against the goals committed before the first ECO
+run (``runs/eco2-layout.rst``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Goal
+     - Release 1.3
+   * - ``cells_added``
+     - at most 100
+     - 20: 18 from the netlist update and 2 hold buffers
+   * - ``cells_removed``
+     - at most 50
+     - 8, the old accept-state logic of the AXI slave
+   * - ``cells_moved``
+     - 0
+     - 0
+   * - ``cells_resized``
+     - at most 130
+     - 103, each a threshold flavour swap in place on an SRAM write path
+       (75 to LVT, 28 to SLVT)
+   * - ``nets_rerouted``
+     - at most 300
+     - 51
+
+Pins, pin order, outline, placement and the clock tree are kept; the
+``except`` list names the 8 removed cells. No flop is added, so the scan
+chains are those of release 1.2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Where
+   * - The AXI slave's accept states take an access only while its valids
+       are still high
+     - ``eco/eco2/rtl.patch`` (``ical_axi_slave.v`` of the copy)
+   * - The SRAM check derate in both modes of the ECO
+     - ``constraints/ical_sram_checks.sdc``, ``runs/eco2-sram-derate.rst``
+   * - The ECO's bench: a swap, a ``SHADOW`` write and a ``STAT_LOW`` read
+       withdrawn in an AXI reset after the ready edge, as parts of the
+       ``resets`` run. The model describes no bus handshake, so it and the
+       expected data are unchanged
+     - ``eco/eco2/tb.patch``, ``eco/eco2/design.json``,
+       ``runs/eco2-bench.rst``
+   * - The specification's reset table, the interface's table and its ECO 2
+       section, DR-15
+     - ``doc/specification.rst``, ``doc/interface.rst``,
+       ``doc/design_review.rst``
+   * - The ECO stage on release 1.2's routed database: the layout's own
+       netlist with the changed registers' cones from the patched
+       synthesis, faster flavours on the SRAM's write paths, hold repair on
+       the short paths into SRAM inputs, routing and fill
+     - ``flow/eco2.tcl``, ``flow/sram_paths.tcl``,
+       ``scripts/eco_netlist.py`` (``--from-layout``), ``eco/eco2.mk``,
+       ``runs/eco2-layout.rst``
+   * - The ECO's sign-off configuration with ``[frozen]`` and its goals, its
+       hand-off views with the derate in their SDC, its checks and their
+       place in ``make signoff`` and CI
+     - ``signoff/ical_eco2.toml``, ``views/eco2/``, ``flow/views_sdc.tcl``,
+       ``eco/eco2.mk``, ``Makefile``
+
+Runs
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - What it is
+     - Verdict
+   * - ``rebuild-13``
+     - ``make eco views eco1-src eco1 eco1-views`` on a new machine with an
+       empty build folder
+     - release 1.1's and 1.2's ECO DEFs bit for bit
+   * - ``eco2-bench``, ``sram-checks-12``
+     - the ECO's new tests on both RTL trees, and release 1.2's SRAM checks
+       with and without the derate (``runs/eco2-bench.rst``,
+       ``runs/eco2-sram-derate.rst``)
+     - the swap and ``SHADOW`` tests fail on release 1.2 and pass on the
+       ECO; +8.5 ps and +7.3 ps with the derate
+   * - ``eco2-run1`` to ``eco2-run4``, ``signoff-eco2-1``
+     - the ECO's layout tries and its first whole sign-off
+       (``runs/eco2-layout.rst``)
+     - ``eco2-run4`` is the released layout (ECO DEF sum
+       ``68dfa15603f4``); ``signoff-eco2-1`` failed on 15 bench runs and
+       the missing record
+   * - ``signoff-record-13``
+     - ``signoff run signoff/ical_eco2.toml --record`` on main's build,
+       which wrote the ECO's rows of ``runs/signoff.csv``
+     - SIGNOFF PASS, 30 checks passed with the lock and ``frozen`` judged
+   * - ``signoff-release-13``
+     - ``make signoff`` from a clean clone of ``efe050b`` placed beside the
+       locked limits, RTL and bench, with an empty build folder
+       (``runs/signoff-release-1.3.rst``)
+     - SIGNOFF PASS with 30 checks passed for release 1.1, 31 for release
+       1.2 and 31 for ECO 2, each with the lock judged and record 20 of 20;
+       project checks passed on the three DEFs, each equal to main's build
+       bit for bit; 1 h 56 min 7 s
+   * - ``release-check-13``
+     - ``signoff run signoff/ical_eco2.toml --release`` on the database of
+       ``signoff-release-13``
+     - SIGNOFF PASS with the release bars, 31 checks passed with the lock
+       and ``frozen`` judged, record 20 of 20; bench 19.9 s, longest
+       gate-level run 102.0 s (8.5% of the time-out)
+
+Known limitations
+~~~~~~~~~~~~~~~~~
+
+The limitations and listed misses of release 1.2 below still hold, with
+these changes:
+
+- An access withdrawn in an AXI reset after its ready outputs rose is no
+  longer carried out.
+- The ``STAT_LOW`` part of the ECO's test passes on release 1.2 as well,
+  because the core of that release already drops a read that it sees
+  after the AXI reset has reached it, so only the swap and ``SHADOW``
+  parts tell the releases apart. A register block that ignores the AXI
+  reset makes it fail (``runs/eco2-bench.rst``).
+- Each withdrawn access is taken back at one place between two ``aclk``
+  edges; other places were not swept.
+- The bench fits the sign-off's 40 s on this machine (25.3 s at most for
+  ECO 2, 19.9 s for release 1.2), where release 1.2's run on an earlier
+  machine took 48.4 s.
+- CI was not run on the release commit before it landed.
+- The SRAM checks of releases 1.1 and 1.2, timed with the derate, stay at
+  +8.5 ps of setup and +7.3 ps of hold, under the block's +25 ps and +8 ps.
+  Those releases are not changed.
+
+Corrections
+~~~~~~~~~~~
+
+These statements of release 1.2's documents were wrong, for every release.
+The documents now give what the RTL and the model do.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Where
+     - Stated in release 1.2
+     - What is true
+   * - Specification, Loop controller; interface description, AXI4-Lite
+       slave
+     - A controller run takes under 400 cycles, and a ``STAT_LOW`` read
+       waits at most that long.
+     - The longest run is 652 cycles (an inner run at seven or eight
+       slots), since the controller reads one word at a time in the cycles
+       that the update engines leave free.
+   * - Specification, Loop controller; integration notes, Software;
+       ``dr5_tone_sets``
+     - At the shortest window 33 of 36 tone sets held every skew within
+       one step.
+     - That holds with ``STEP.SKEW`` = 64 as the step, under the conditions
+       that the specification now gives, for a sample of sets. At the reset
+       ``STEP.SKEW`` of 1 no set of 16 held within two steps.
+   * - Specification, Correction lane and Loop controller
+     - ``c = tau x 2^15`` cancels a skew, and ``-f / (1 - f)`` times it for
+       a second-zone tone.
+     - Both are larger by ``2 pi g / H(g)``, the differentiator's gain
+       against a derivative (1.35 at a third of the sample rate).
+
+The specification and the interface description also now say which runs
+write the shadow set, when ``SCHEDULE`` is read, how a saturated total
+takes later sums, when ``STATUS.EPOCH`` advances, what ``STAT_HIGH`` holds
+after a ``STAT_LOW`` read cut by an AXI reset, and that both timing models
+are of the ``func`` mode.
+
 Release 1.2 (functional ECO 1)
 ------------------------------
 

@@ -67,3 +67,5 @@ eco2-run4,eco,27.1,0,9.2,,0,,62364,"the short path's nets free for hold repair: 
 signoff-eco2-1,signoff,27.2,0,9.2,0,0,9639,62364,"whole signoff run signoff/ical_eco2.toml on eco2-run4: SIGNOFF FAIL on design (15 bench runs; at most 12) and record (no rows yet); the other 29 checks passed"
 signoff-record-13,signoff,27.2,0,9.2,0,0,9639,62364,"signoff run signoff/ical_eco2.toml --record on main's build of ECO 2; SIGNOFF PASS with 30 checks (record written not compared); frozen judged: 20 added; 8 removed; 0 moved; 103 resized; 51 nets rerouted; 46.26 mW; mutants 26 of 30 and 18 of 20; project ECO checks pass"
 eco2-views-check,views,27.2,,9.2,,,,,"make eco2-handoff on main's build of ECO 2: each mode's hand-off SDC (with the SRAM check derate) read back in a clean timer at SS and FF within 1 ps of the views report; pass"
+signoff-release-13,signoff,27.2,0,9.2,0,0,9639,62364,"make signoff from a clean clone of efe050b beside the locked limits, RTL and bench with an empty build folder; release 1.1: SIGNOFF PASS with 30 checks, record 20 of 20, DEF 99485fc29d20; release 1.2: SIGNOFF PASS with 31 checks, frozen judged, record 20 of 20, DEF 874940533ac9; ECO 2: SIGNOFF PASS with 31 checks, frozen judged, record 20 of 20, DEF 68dfa15603f4; project checks pass on the three; 1 h 56 min 7 s"
+release-check-13,signoff,27.2,0,9.2,0,0,9639,62364,"signoff run signoff/ical_eco2.toml --release on the database of signoff-release-13; SIGNOFF PASS with 31 checks, lock and frozen judged, record 20 of 20; bench 19.9 s; longest gate-level run 102.0 s (8.5%)"

@@ -12,26 +12,31 @@ block is hardened in ASAP7 as one flat L-shaped macro.
 
 <img src="doc/layout.png" alt="Routed layout" width="400">
 
-The picture is the routed layout of release 1.2: functional ECO 1 on
-release 1.1's routed database, from the build that run `signoff-record-12`
-judged. The release run `signoff-release-12` rebuilt the same layout (commit `706e044`).
+The picture is the routed layout of release 1.3: functional ECO 2 on
+release 1.2's routed database, from the build that run `signoff-record-13`
+judged. The release run `signoff-release-13` rebuilt the same layout (commit `efe050b`).
 
 ## Targets and results
 
 Timing is the sign-off command's, on extracted parasitics with 5% OCV and
 the specification's uncertainties. Figures that involve the SRAMs rest on
-their typical-only view, derated 50% late and 30% early, and are
-estimates. Every figure is from run `signoff-release-12` of release 1.2 (commit `706e044`),
-the ECO's sign-off with `signoff/ical_eco1.toml`, and equals that of run
-`signoff-record-12`. What is still open is listed below and, for the
-project's own misses, in `signoff/pending`.
+their typical-only view and are estimates. In release 1.3 that view's
+delays are derated 50% late and 30% early, and its setup and hold times
+50% and 30% longer. Releases 1.1 and 1.2 derate the delays alone, so their
+SRAM checks were timed at the typical setup and hold times. Under the
+corrected constraints the worst SRAM input slack of release 1.2 is +8.5 ps
+of setup at SS and +7.3 ps of hold at FF (run record SRAM check derate).
+Every figure is from run `signoff-release-13` of release 1.3 (commit
+`efe050b`), the ECO's sign-off with `signoff/ical_eco2.toml`, and equals
+that of run `signoff-record-13`. What is still open is listed below and,
+for the project's own misses, in `signoff/pending`.
 
 | Target | Specification | Measured |
 |---|---|---|
-| Core clock | 1.125 GHz at SS, 0.63 V, 100 C, 5% OCV, 27 ps setup uncertainty | setup slack +27.2 ps (SS), +336.0 ps (FF) |
-| Placed timing | within 5% of the period at SS after placement (WNS no worse than -44 ps) | WNS +24.1 ps at the placement stage of release 1.1, which the ECO starts from |
+| Core clock | 1.125 GHz at SS, 0.63 V, 100 C, 5% OCV, 27 ps setup uncertainty | setup slack +27.2 ps (SS), +336.0 ps (FF), with the SRAM check derate |
+| Placed timing | within 5% of the period at SS after placement (WNS no worse than -44 ps) | WNS +24.1 ps at the placement stage of release 1.1, which both ECOs build on |
 | AXI clock | 562.5 MHz, synchronous with the core clock, 53 ps uncertainty | timed with `clk`, no failing path |
-| Hold | met at FF (and SS), 8 ps uncertainty | +10.6 ps (FF), +26.0 ps (SS), in `func` and `shift` |
+| Hold | met at FF (and SS), 8 ps uncertainty | +9.2 ps (FF), +26.0 ps (SS), in `func` and `shift`, with the SRAM check derate |
 | Scan shift | 200 MHz, 16 chains of at most 750 flops | 12 chains of 696, one each of 697, 698 and 685, and the `aclk` chain of 92, each clock net's flops together; setup +871.9 ps at SS; all 16 flushed in gate-level simulation |
 | Port budgets | inputs 310 ps, outputs 400 ps, AXI 890 ps | sdc and slack checks pass; port skew 7.4 ps (`clk`), 1.3 ps (`aclk`) at SS |
 | Throughput | 8 samples per cycle, 9 GSPS | 8.0 samples per cycle, 9.0 GSPS (bench workload) |
@@ -40,49 +45,56 @@ project's own misses, in `signoff/pending`.
 | Starting utilization | 54% of the L | 53.85% at release 1.1's floorplan, with the outline fixed |
 | Pins | samples and clock on the notch, output east, AXI north | floorplan check passes on the ECO's DEF; pins and their order unchanged from release 1.1 |
 | Layers | signals on M1 to M7 | routing check with M7 as top layer passes |
-| Vt mix | SLVT at most 35% of cells | 9.8% |
+| Vt mix | SLVT at most 35% of cells | 9.9% |
 | Static IR drop | at most 3% per rail, 2.5 mW per SRAM | VDD 0.65%, VSS 0.80% (estimate: typical-only SRAM view) |
 | Bit slices | lane registers in their slices, in flow order, in the routed database | slice check passes on the ECO's DEF |
-| Size | about 50,000 cells | 57,246 synthesized from the ECO's RTL, 62,352 after the ECO stage with buffers and repairs |
-| Power | within 0.5 mW of release 1.1's 46.2 mW (ECO 1) | 46.26 mW on the workload at TT, 12.8 mW of it in the SRAMs (estimate) |
-| ECO | on release 1.1's routed database, no cell of it moved; `frozen` judged | `frozen` passes: 173 cells added (goal at most 250), 106 removed (at most 130), 0 moved, 0 resized, 426 nets rerouted (at most 800) |
+| Size | about 50,000 cells | 57,738 synthesized from ECO 2's RTL, 62,364 after the ECO stage with buffers and repairs |
+| Power | within 0.5 mW of release 1.2's 46.26 mW (ECO 2) | 46.26 mW on the workload at TT, 12.8 mW of it in the SRAMs (estimate) |
+| ECO | on release 1.2's routed database, no cell of it moved; `frozen` judged | `frozen` passes: 20 cells added (goal at most 100), 8 removed (at most 50), 0 moved, 103 resized in place to faster flavours (at most 130), 51 nets rerouted (at most 300) |
 | DRC | no error beyond a stock block's | none, on the deck's 64 sampled windows |
 | LVS | every pin on its net | passes |
 | Slew, capacitance | Liberty limits | worst slew 0.264 ns at SS against 0.32 ns; worst load 12.7 fF against 23.0 fF |
-| Equivalence | final netlist equal to the RTL | sign-off's comparison passes with 1,522 of 32,058 points on random cycles; the project's proof of the ECO's final netlist against the ECO's RTL (`make eco1-equiv-final`) is full |
+| Equivalence | final netlist equal to the RTL | sign-off's comparison passes with 1,523 of 32,058 points on random cycles; the project's proof of the ECO's final netlist against the ECO's RTL (`make eco2-equiv-final`) is full |
 | Coverage | 90% of lines and branches | 99.1% of lines, 97.2% of branches |
 | Mutants | 26 of 30, 14 of 20 in control logic | 26 of 30, 18 of 20 |
-| Hand-off views | LEF, GDS, netlist, SS and FF timing models, SPEF, SDC | built from the ECO's database; LEF and both Liberty models committed in `views/eco1/` and equal to the rebuilt ones; GDS, netlist, SPEF and a stand-alone SDC for each mode built by `make eco1-views`, read back within 0.5 ps of the views' slacks (`make eco1-views-check`) |
+| Hand-off views | LEF, GDS, netlist, SS and FF timing models, SPEF, SDC | built from ECO 2's database; LEF and both Liberty models committed in `views/eco2/` and equal to the rebuilt ones; GDS, netlist, SPEF and a stand-alone SDC for each mode, with the SRAM check derate, built by `make eco2-views`, read back within 1 ps of the views' slacks (`make eco2-views-check`) |
 
 ## Status
 
-Release 1.2 (commit `706e044`) is signed off. Its release run `signoff-release-12`, a
-`make signoff` from a clean clone with an empty build folder beside the
-locked limits, signed off release 1.1 with `signoff/ical.toml` and the ECO
-with `signoff/ical_eco1.toml`, both SIGNOFF PASS, and the project's checks
-passed on both routed DEFs. The release bars of the ECO's configuration
-passed on the same database (run `release-check-12`, SIGNOFF PASS with 31
-checks). The release notes in `doc/release.rst` describe each release,
-the runs that signed it off and its known limitations, and
-`doc/integration.rst` what release 1.2 changes for the chip.
+Release 1.3 (commit `efe050b`) is signed off. Its release run
+`signoff-release-13`, a `make signoff` from a clean clone with an empty
+build folder beside the locked limits, signed off release 1.1 with
+`signoff/ical.toml`, release 1.2 with `signoff/ical_eco1.toml` and
+functional ECO 2 with `signoff/ical_eco2.toml`, each SIGNOFF PASS, and
+the project's checks passed on the three routed DEFs. The release bars of
+ECO 2's configuration passed on the same database (run `release-check-13`,
+SIGNOFF PASS with 31 checks, bench 19.9 s at RTL against the 40 s budget,
+longest gate-level run 8.5% of the time-out).
+The release notes in `doc/release.rst` describe each release, the runs
+that signed it off and its known limitations, and `doc/integration.rst`
+what release 1.3 changes for the chip.
 
 Closed:
 
-- Functional ECO 1: the estimator's lanes advance only after a counted
-  block, so a gap at the same place in every rotation lengthens the epochs
-  instead of holding the gain and skew loops. Every target of the ECO is
-  met in run `signoff-release-12` (table above): SIGNOFF PASS of both configurations
-  with `frozen` judged, +27.2 ps and +10.6 ps, SLVT 9.8%, 46.26 mW, no
-  cell of release 1.1 moved, and the project's checks on the ECO's DEF.
-- Release 1.1 stays buildable and signed off: `make` rebuilds its layout
-  bit for bit (ECO DEF sum `99485fc29d20`) and run `signoff-release-12` signed it off
-  again.
-- The review of ECO 1 (`doc/design_review.rst`, Review of ECO 1) and the
-  ECO's bench, model and expected data as patches in `eco/`
-  (`runs/eco1-bench.rst`, `runs/eco1-model.rst`).
-- Why release 1.0.1's set-up read release 1.1's final layout some 330 ps
-  below sign-off: cell delay on long nets with slow edges, which that set-up
-  prices as crosstalk (`runs/power-recovery.rst`, `tools/README.rst`).
+- Functional ECO 2: the AXI slave takes an access only while its valids
+  are still high at the edge after its ready outputs rose, so an access
+  withdrawn in an AXI reset is no longer carried out (a withdrawn swap
+  moved `STATUS.GENERATION` by 2). Both modes now derate the SRAM's setup
+  and hold times as well as its delays. Every target of the ECO is met in
+  run `signoff-release-13` (table above): SIGNOFF PASS of the three
+  configurations with `frozen` judged, +27.2 ps and +9.2 ps with the SRAM
+  check derate, SLVT 9.9%, 46.26 mW, no cell of release 1.2 moved, and the
+  project's checks on the ECO's DEF.
+- Releases 1.1 and 1.2 stay buildable and signed off: `make` rebuilds their
+  layouts bit for bit (ECO DEF sums `99485fc29d20` and `874940533ac9`) and
+  run `signoff-release-13` signed both off again. Their SRAM checks were
+  timed without the check derate (see above).
+- The documents' corrections: the loop controller's longest run (652
+  cycles), the conditions of the skew-hold counts and the hold at the reset
+  `STEP.SKEW`, the differentiator's gain in the skew nulls, which runs
+  write the shadow set, when `SCHEDULE` is read, saturating totals, when
+  `STATUS.EPOCH` moves, `STAT_HIGH` after an AXI reset, and the mode of the
+  timing models.
 
 Open:
 
@@ -117,7 +129,7 @@ Open:
   input stand for it (`runs/power-recovery.rst`).
 - Branch coverage is 97.2%: the clock gates' hold branches can no longer
   be taken (`runs/rtl-clock-gates.rst`).
-- Mutant survivors of both configurations: `ical_registers.v:175`,
+- Mutant survivors of the configurations: `ical_registers.v:175`,
   `ical_stats.v:146` and `ical_stats.v:55` (two draws) could not be
   caught by any run tried at the ports, the DISCARDS counter's bit 22
   needs about 134 million cycles (`runs/bench-mutants.rst`), and
@@ -127,14 +139,16 @@ Open:
   gates whose scan enable is held at 1; sign-off times them
   (`doc/integration.rst`). No mirrored or rotated copy of the block was
   routed or checked. CI runs the early sign-off, not the whole one.
-- The ECO's bench takes 48.4 s at RTL on this machine (release 1.1's,
-  unchanged, 39.4 s), over the 40 s that the sign-off asks for, because its
-  gap runs add 17% to the cycles. The sign-off notes it and passes; its
-  longest gate-level run took 31.6% of the time-out
-  (`runs/signoff-release-1.2.rst`).
-- CI aims at 20 minutes. Run `ci-12` took 30 min 10 s beside the release
-  run's layout build, with the machine's load near twice its cores, and
-  was not timed alone.
+- CI aims at 20 minutes. Run `ci-12` took 30 min 10 s on the machine of
+  release 1.2, beside that release run's layout build, and CI was not run
+  on release 1.3's commit before it landed.
+- The `STAT_LOW` part of ECO 2's withdrawn-access test passes on release
+  1.2 as well, whose core already drops that read, so only the swap and
+  `SHADOW` parts tell the releases apart (`runs/eco2-bench.rst`). Each
+  access is withdrawn at one place between two edges.
+- Releases 1.1 and 1.2 keep their constraints, so their SRAM input
+  slacks with the check derate, +8.5 ps of setup and +7.3 ps of hold, stay
+  under the block's +25 ps and +8 ps.
 - The long runs of `make bench-long` and `make eco1-bench-long` are not in
   the sign-off's bench, so its gate-level simulation and mutant checks do
   not repeat them (`runs/bench-budget.rst`).
@@ -147,17 +161,19 @@ long bench runs, the reference model's tests, the layout flow through
 placement with the floorplan, slice, macro and supply checks, the
 equivalence of the synthesized netlist with the RTL, the early sign-off on
 the placed layout, and the scan flush, four-state, Vt and reset fan-out
-checks. The lock, design, bench, coverage and mutant checks run for both
-configurations side by side, release 1.1's on the locked sources and the
-ECO's on the patched copy, followed by the ECO model's tests. It took
-30 min 10 s in a fresh clone of commit `706e044` on this machine, run beside
-the release run's layout build (run `ci-12`).
+checks. The lock, design, bench, coverage and mutant checks run for
+release 1.1 on the locked sources and for ECO 1 on its patched copy, and
+the lock, design and bench checks for ECO 2 on its copy, side by side,
+followed by both ECO models' tests. It took 30 min 10 s in a fresh clone
+of commit `706e044` on the machine of release 1.2, beside that release
+run's layout build (run `ci-12`), and was not timed for release 1.3.
 
 `make signoff` builds every stage from a clean checkout to release 1.1's
 GDS and hand-off views, then ECO 1 on that routed database and its views,
-runs the whole sign-off of release 1.1 (`signoff/ical.toml`) and of the ECO
-(`signoff/ical_eco1.toml`), then the project's own checks on both routed
-DEFs.
+then ECO 2 on ECO 1's routed database and its views, runs the whole
+sign-off of release 1.1 (`signoff/ical.toml`), of ECO 1
+(`signoff/ical_eco1.toml`) and of ECO 2 (`signoff/ical_eco2.toml`), then
+the project's own checks on the three routed DEFs.
 
 | Target | What it does |
 |---|---|
@@ -180,8 +196,11 @@ DEFs.
 | `make eco1-views` `make eco1-views-check` `make eco1-handoff` | the ECO's hand-off views, their read-back, and the copy of its LEF and Liberty models into `views/eco1/` |
 | `make eco1-bench` `make eco1-bench-long` `make eco1-model` | the ECO's bench runs, its long runs and its model's tests on the patched copy |
 | `make eco1-checks` | the project's checks on the ECO's DEF, the frozen list against the layouts and the proof of its final netlist against the ECO's RTL |
+| `make eco2-src` `make eco2` | ECO 2's patched copy on top of ECO 1's (patches in `eco/eco2/`), and ECO 2 on release 1.2's routed database: netlist update from the layout's own netlist, faster flavours on the SRAM's write paths, hold repair, routing and fill (`flow/eco2.tcl`, `runs/eco2-layout.rst`) |
+| `make eco2-views` `make eco2-views-check` `make eco2-handoff` `make eco2-bench` `make eco2-model` `make eco2-checks` | as for ECO 1, for ECO 2, with the views in `views/eco2/` |
+| `make sram-checks` | the worst SRAM input slacks of a routed layout with and without the SRAM check derate (`SRAM_CHECKS_BUILD`, release 1.2's by default; `runs/eco2-sram-derate.rst`) |
 | `make mutant-426` | the proof of mutant `ical_loop.v:426` against the RTL (`runs/mutant-loop-426.rst`) |
-| `make signoff` | both sign-offs and the project's own checks on both layouts |
+| `make signoff` | the three sign-offs and the project's own checks on the three layouts |
 
 Each stage is redone when the content of its inputs changes. `build/` may
 be a link to a cache folder, and is created when it is missing.
