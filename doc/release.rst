@@ -169,6 +169,9 @@ Runs
        1.2 and 31 for ECO 2, each with the lock judged and record 20 of 20;
        project checks passed on the three DEFs, each equal to main's build
        bit for bit; 1 h 56 min 7 s
+   * - ``ci-13``
+     - ``.ci/run`` in a fresh clone of ``f4e7fbb`` with an empty home
+     - passed in 14 min 44 s
    * - ``release-check-13``
      - ``signoff run signoff/ical_eco2.toml --release`` on the database of
        ``signoff-release-13``
@@ -194,7 +197,8 @@ these changes:
 - The bench fits the sign-off's 40 s on this machine (25.3 s at most for
   ECO 2, 19.9 s for release 1.2), where release 1.2's run on an earlier
   machine took 48.4 s.
-- CI was not run on the release commit before it landed.
+- CI took 14 min 44 s on commit ``f4e7fbb``, which records this release,
+  alone on this machine (run ``ci-13``).
 - The SRAM checks of releases 1.1 and 1.2, timed with the derate, stay at
   +8.5 ps of setup and +7.3 ps of hold, under the block's +25 ps and +8 ps.
   Those releases are not changed.

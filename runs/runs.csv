@@ -69,3 +69,4 @@ signoff-record-13,signoff,27.2,0,9.2,0,0,9639,62364,"signoff run signoff/ical_ec
 eco2-views-check,views,27.2,,9.2,,,,,"make eco2-handoff on main's build of ECO 2: each mode's hand-off SDC (with the SRAM check derate) read back in a clean timer at SS and FF within 1 ps of the views report; pass"
 signoff-release-13,signoff,27.2,0,9.2,0,0,9639,62364,"make signoff from a clean clone of efe050b beside the locked limits, RTL and bench with an empty build folder; release 1.1: SIGNOFF PASS with 30 checks, record 20 of 20, DEF 99485fc29d20; release 1.2: SIGNOFF PASS with 31 checks, frozen judged, record 20 of 20, DEF 874940533ac9; ECO 2: SIGNOFF PASS with 31 checks, frozen judged, record 20 of 20, DEF 68dfa15603f4; project checks pass on the three; 1 h 56 min 7 s"
 release-check-13,signoff,27.2,0,9.2,0,0,9639,62364,"signoff run signoff/ical_eco2.toml --release on the database of signoff-release-13; SIGNOFF PASS with 31 checks, lock and frozen judged, record 20 of 20; bench 19.9 s; longest gate-level run 102.0 s (8.5%)"
+ci-13,ci,,,,,,,,".ci/run on f4e7fbb in a fresh clone with an empty home, alone on the machine; make check passed in 14 min 44 s; lock, design, bench, coverage and mutants of release 1.1 and ECO 1 and lock, design and bench of ECO 2 passed"

@@ -110,5 +110,7 @@ configurations' reports read 16.2 s (release 1.1) and 19.9 s (release
 Not run
 -------
 
-- CI (``.ci/run``) was not run on the release commit before it landed.
+- CI (``.ci/run``) ran on ``f4e7fbb``, the commit that records this run,
+  not on ``efe050b`` itself; the two differ in documents, run records and
+  the tools' notes (run ``ci-13``, passed in 14 min 44 s).
 - No other thread count was tried.

@@ -89,6 +89,8 @@ Closed:
   layouts bit for bit (ECO DEF sums `99485fc29d20` and `874940533ac9`) and
   run `signoff-release-13` signed both off again. Their SRAM checks were
   timed without the check derate (see above).
+- CI within its 20-minute aim: 14 min 44 s for the three configurations
+  (run `ci-13`).
 - The documents' corrections: the loop controller's longest run (652
   cycles), the conditions of the skew-hold counts and the hold at the reset
   `STEP.SKEW`, the differentiator's gain in the skew nulls, which runs
@@ -139,9 +141,6 @@ Open:
   gates whose scan enable is held at 1; sign-off times them
   (`doc/integration.rst`). No mirrored or rotated copy of the block was
   routed or checked. CI runs the early sign-off, not the whole one.
-- CI aims at 20 minutes. Run `ci-12` took 30 min 10 s on the machine of
-  release 1.2, beside that release run's layout build, and CI was not run
-  on release 1.3's commit before it landed.
 - The `STAT_LOW` part of ECO 2's withdrawn-access test passes on release
   1.2 as well, whose core already drops that read, so only the swap and
   `SHADOW` parts tell the releases apart (`runs/eco2-bench.rst`). Each
@@ -164,9 +163,9 @@ the placed layout, and the scan flush, four-state, Vt and reset fan-out
 checks. The lock, design, bench, coverage and mutant checks run for
 release 1.1 on the locked sources and for ECO 1 on its patched copy, and
 the lock, design and bench checks for ECO 2 on its copy, side by side,
-followed by both ECO models' tests. It took 30 min 10 s in a fresh clone
-of commit `706e044` on the machine of release 1.2, beside that release
-run's layout build (run `ci-12`), and was not timed for release 1.3.
+followed by both ECO models' tests. It took 14 min 44 s in a fresh clone
+of commit `f4e7fbb` with an empty home, alone on this machine (run
+`ci-13`), within the 20 minutes aimed at.
 
 `make signoff` builds every stage from a clean checkout to release 1.1's
 GDS and hand-off views, then ECO 1 on that routed database and its views,
